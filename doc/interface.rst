@@ -35,7 +35,8 @@ bus_ecc[6:0]   inout bus_clk      check bits of the data
 ============== ===== ============ ===========================================================
 
 In test mode (``test_mode`` high) ``bus_data[3:0]`` are the scan inputs of chains 0 to 3 and
-``bus_addr[3:0]`` their scan outputs. The chip then drives no other bus pin but ``bus_clk``, and
+``bus_addr[3:0]`` their scan outputs. The chip then holds ``bus_cs_n``, ``bus_we_n`` and
+``bus_oe_n`` high, ``bus_clk`` follows ``clk``, ``bus_addr[17:4]`` have no defined value, and
 ``bus_data[31:4]`` and ``bus_ecc`` stay undriven.
 
 Resets
@@ -234,13 +235,13 @@ SPI register port
 The SPI port is a target in mode 0 (clock idle low, data taken on the rising edge), most
 significant bit first, at up to 20 MHz. A frame is 48 bits long while ``spi_cs_n`` is low:
 
-======= ================================================================================
-Bits    Content
-======= ================================================================================
-0 to 7  command: bit 7 is 1 for a write and 0 for a read, bits 6:0 the register address
-8 to 15 turnaround, MOSI ignored
+======== ================================================================================
+Bits     Content
+======== ================================================================================
+0 to 7   command: bit 7 is 1 for a write and 0 for a read, bits 6:0 the register address
+8 to 15  turnaround, MOSI ignored
 16 to 47 data, 32 bits, most significant first
-======= ================================================================================
+======== ================================================================================
 
 On ``spi_miso`` the chip sends 0xA5 during the command byte, zeros during the turnaround and the
 register's contents during the data bits. The first bit is driven when ``spi_cs_n`` falls, and each
