@@ -61,18 +61,27 @@ module puffin_sram #(
     );
   end
 
-  // comparator: read data arrives late in the cycle after the read, so the compare is registered there
+  // comparator: read data arrives late in the cycle after the read, so only a byte-wide compare
+  // fits there; the byte results are combined one cycle later
+  localparam int BYTES = WIDTH / 8;
+
+  logic [BYTES-1:0] mismatch_q;
+
   always_ff @(posedge bist_clk or negedge bist_rst_n) begin
     if (!bist_rst_n) begin
       check_pending <= 1'b0;
       check_value <= 1'b0;
+      mismatch_q <= '0;
       bist_fail <= 1'b0;
     end else begin
       check_pending <= bist_access && !bist.write && bist.check;
       check_value <= bist.expect_data;
+      for (int byte_index = 0; byte_index < BYTES; byte_index++) begin
+        mismatch_q[byte_index] <= check_pending && (rdata[byte_index*8 +: 8] != {8{check_value}});
+      end
       if (bist.clear) begin
         bist_fail <= 1'b0;
-      end else if (check_pending && (rdata != {WIDTH{check_value}})) begin
+      end else if (|mismatch_q) begin
         bist_fail <= 1'b1;
       end
     end

@@ -1,0 +1,299 @@
+module puffin_regs
+  import puffin_pkg::*;
+(
+  input  logic        clk,
+  input  logic        clk_regs,
+  input  logic        rst_n,
+
+  input  logic        spi_read_toggle,
+  input  logic        spi_write_toggle,
+  input  logic [7:0]  spi_command,
+  input  logic [31:0] spi_write_data,
+  output logic [31:0] spi_read_data,
+
+  input  logic        error_flag_rise,
+  input  logic        retired,
+  input  err_events_t events,
+  input  logic        bus_error_clear,
+  output logic        bus_error_pending,
+  output logic [17:0] bus_error_addr,
+  output inject_t     inject,
+
+  input  logic        bus_error_set,
+  input  logic [17:0] bus_error_set_addr,
+
+  input  logic        cpu_in_reset,
+  input  logic        sleeping,
+  input  logic        bist_busy,
+  input  logic        bist_done,
+  input  logic [8:0]  bist_result,
+
+  output logic        cpu_reset,
+  output logic        bist_start,
+  output logic        err,
+  output logic        clock_request
+);
+
+  localparam logic [6:0] ADDR_ID = 7'h00;
+  localparam logic [6:0] ADDR_CONTROL = 7'h01;
+  localparam logic [6:0] ADDR_STATUS = 7'h02;
+  localparam logic [6:0] ADDR_BUS_ERROR_ADDR = 7'h03;
+  localparam logic [6:0] ADDR_BIST_RESULT = 7'h04;
+  localparam logic [6:0] ADDR_RECOVERY_CYCLES = 7'h05;
+  localparam logic [6:0] ADDR_COUNTER_FIRST = 7'h08;
+  localparam logic [6:0] ADDR_INJECT_GROUP = 7'h10;
+  localparam logic [6:0] ADDR_INJECT_FILL = 7'h11;
+  localparam logic [6:0] ADDR_INJECT_REG = 7'h12;
+  localparam logic [6:0] ADDR_INJECT_CHECKPOINT = 7'h13;
+  localparam int COUNTERS = 7;
+
+  // requests from the SPI frame logic
+  // the toggles are synchronized on the free-running clock, because the pending request itself
+  // turns on this block's clock while the core sleeps
+  logic read_sync;
+  logic write_sync;
+  logic read_taken_q;
+  logic write_taken_q;
+  logic read_pending;
+  logic write_pending;
+  logic read_strobe;
+  logic write_strobe;
+  logic [6:0] address;
+  logic [31:0] data;
+
+  puffin_sync u_sync_read (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (spi_read_toggle),
+    .q     (read_sync)
+  );
+
+  puffin_sync u_sync_write (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (spi_write_toggle),
+    .q     (write_sync)
+  );
+
+  assign read_pending = read_sync ^ read_taken_q;
+  assign write_pending = write_sync ^ write_taken_q;
+
+  // a write is taken before a read that is pending with it, so the read sees the write
+  assign write_strobe = write_pending;
+  assign read_strobe = read_pending && !write_pending;
+  assign address = spi_command[6:0];
+  assign data = spi_write_data;
+
+  always_ff @(posedge clk_regs or negedge rst_n) begin
+    if (!rst_n) begin
+      read_taken_q <= 1'b0;
+      write_taken_q <= 1'b0;
+    end else begin
+      if (write_strobe) begin
+        write_taken_q <= write_sync;
+      end
+      if (read_strobe) begin
+        read_taken_q <= read_sync;
+      end
+    end
+  end
+
+  // write decode
+  logic write_control;
+  logic write_status;
+  logic write_recovery;
+  logic [COUNTERS-1:0] write_counter;
+
+  assign write_control = write_strobe && (address == ADDR_CONTROL);
+  assign write_status = write_strobe && (address == ADDR_STATUS);
+  assign write_recovery = write_strobe && (address == ADDR_RECOVERY_CYCLES);
+
+  always_comb begin
+    for (int index = 0; index < COUNTERS; index++) begin
+      write_counter[index] = write_strobe && (address == (ADDR_COUNTER_FIRST + 7'(index)));
+    end
+  end
+
+  // control and status
+  logic cpu_reset_q;
+  logic bist_start_q;
+  logic err_q;
+  logic bus_error_q;
+  logic [17:0] bus_error_addr_q;
+
+  always_ff @(posedge clk_regs or negedge rst_n) begin
+    if (!rst_n) begin
+      cpu_reset_q <= 1'b0;
+      bist_start_q <= 1'b0;
+      err_q <= 1'b0;
+      bus_error_q <= 1'b0;
+      bus_error_addr_q <= 18'd0;
+    end else begin
+      if (write_control) begin
+        cpu_reset_q <= data[0];
+      end
+      bist_start_q <= write_control && data[1] && cpu_in_reset && !bist_busy;
+
+      if (error_flag_rise) begin
+        err_q <= 1'b1;
+      end else if (write_status && data[0]) begin
+        err_q <= 1'b0;
+      end
+
+      if (bus_error_set) begin
+        bus_error_q <= 1'b1;
+      end else if ((write_status && data[1]) || bus_error_clear) begin
+        bus_error_q <= 1'b0;
+      end
+
+      if (bus_error_set) begin
+        bus_error_addr_q <= bus_error_set_addr;
+      end
+    end
+  end
+
+  assign cpu_reset = cpu_reset_q;
+  assign bist_start = bist_start_q;
+  assign err = err_q;
+  assign bus_error_pending = bus_error_q;
+  assign bus_error_addr = bus_error_addr_q;
+
+  // recovery length
+  // a second flag rise before the first instruction retires does not restart the measurement
+  logic       measuring_q;
+  logic [7:0] length_q;
+  logic [7:0] last_q;
+  logic [7:0] worst_q;
+  logic [7:0] length_next;
+  logic       finished;
+
+  assign length_next = (length_q == 8'hFF) ? 8'hFF : length_q + 8'd1;
+  assign finished = measuring_q && retired && !cpu_in_reset;
+
+  always_ff @(posedge clk_regs or negedge rst_n) begin
+    if (!rst_n) begin
+      measuring_q <= 1'b0;
+      length_q <= 8'd0;
+      last_q <= 8'd0;
+      worst_q <= 8'd0;
+    end else begin
+      if (cpu_in_reset) begin
+        measuring_q <= 1'b0;
+      end else if (!measuring_q && error_flag_rise) begin
+        measuring_q <= 1'b1;
+        length_q <= 8'd1;
+      end else if (measuring_q) begin
+        measuring_q <= !retired;
+        length_q <= length_next;
+      end
+
+      if (finished) begin
+        last_q <= length_next;
+        if (write_recovery || (length_next > worst_q)) begin
+          worst_q <= length_next;
+        end
+      end else if (write_recovery) begin
+        last_q <= 8'd0;
+        worst_q <= 8'd0;
+      end
+    end
+  end
+
+  // event counters, cleared by any write; an event in the clearing cycle is counted after the clear
+  logic [COUNTERS-1:0] event_bits;
+  logic [15:0]         counter_q [COUNTERS];
+
+  assign event_bits = {events.bus_uncorrectable, events.bus_corrected, events.dcache_parity,
+                       events.icache_parity, events.checkpoint_corrected, events.regfile_parity,
+                       events.recovery};
+
+  always_ff @(posedge clk_regs or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        counter_q[index] <= 16'd0;
+      end
+    end else begin
+      for (int index = 0; index < COUNTERS; index++) begin
+        if (write_counter[index]) begin
+          counter_q[index] <= {15'd0, event_bits[index]};
+        end else if (event_bits[index] && (counter_q[index] != 16'hFFFF)) begin
+          counter_q[index] <= counter_q[index] + 16'd1;
+        end
+      end
+    end
+  end
+
+  // error injection, one-cycle pulses with operands held
+  inject_t inject_q;
+
+  always_ff @(posedge clk_regs or negedge rst_n) begin
+    if (!rst_n) begin
+      inject_q <= '0;
+    end else begin
+      inject_q.group_valid <= write_strobe && (address == ADDR_INJECT_GROUP);
+      inject_q.reg_valid <= write_strobe && (address == ADDR_INJECT_REG);
+      inject_q.checkpoint_valid <= write_strobe && (address == ADDR_INJECT_CHECKPOINT);
+      inject_q.icache_fill <= write_strobe && (address == ADDR_INJECT_FILL) && data[0];
+      inject_q.dcache_fill <= write_strobe && (address == ADDR_INJECT_FILL) && data[1];
+      if (write_strobe && (address == ADDR_INJECT_GROUP)) begin
+        inject_q.group_id <= data[INJECT_ID_BITS-1:0];
+      end
+      if (write_strobe && (address == ADDR_INJECT_REG)) begin
+        inject_q.reg_index <= data[4:0];
+      end
+      if (write_strobe && (address == ADDR_INJECT_CHECKPOINT)) begin
+        inject_q.checkpoint_index <= data[4:0];
+        inject_q.checkpoint_bit <= data[13:8];
+      end
+    end
+  end
+
+  assign inject = inject_q;
+
+  // read data, taken when the command byte arrives and before the frame's own write
+  logic [31:0] read_value;
+  logic [31:0] snapshot_q;
+  logic [6:0]  status;
+
+  assign status = {bist_done && (bist_result != 9'd0), bist_done, bist_busy, sleeping, cpu_in_reset,
+                   bus_error_q, err_q};
+
+  always_comb begin
+    read_value = 32'd0;
+    case (address)
+      ADDR_ID: read_value = CHIP_ID;
+      ADDR_CONTROL: read_value = {31'd0, cpu_reset_q};
+      ADDR_STATUS: read_value = {25'd0, status};
+      ADDR_BUS_ERROR_ADDR: read_value = {14'd0, bus_error_addr_q};
+      ADDR_BIST_RESULT: read_value = {23'd0, bist_result};
+      ADDR_RECOVERY_CYCLES: read_value = {8'd0, worst_q, 8'd0, last_q};
+      7'h08: read_value = {16'd0, counter_q[0]};
+      7'h09: read_value = {16'd0, counter_q[1]};
+      7'h0A: read_value = {16'd0, counter_q[2]};
+      7'h0B: read_value = {16'd0, counter_q[3]};
+      7'h0C: read_value = {16'd0, counter_q[4]};
+      7'h0D: read_value = {16'd0, counter_q[5]};
+      7'h0E: read_value = {16'd0, counter_q[6]};
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk_regs or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_q <= 32'd0;
+    end else if (read_strobe) begin
+      snapshot_q <= read_value;
+    end
+  end
+
+  assign spi_read_data = snapshot_q;
+
+  // clock request while the core sleeps
+  logic pulse_pending;
+
+  assign pulse_pending = bist_start_q || inject_q.group_valid || inject_q.reg_valid ||
+                         inject_q.checkpoint_valid || inject_q.icache_fill || inject_q.dcache_fill;
+  assign clock_request = read_pending || write_pending || (|event_bits) || error_flag_rise ||
+                         bus_error_set || bus_error_clear || pulse_pending || measuring_q;
+
+endmodule

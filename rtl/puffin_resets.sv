@@ -1,0 +1,115 @@
+module puffin_resets (
+  input  logic clk,
+  input  logic clk_bus,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic spi_cs_n,
+  input  logic cpu_reset,
+  input  logic bus_quiet,
+  input  logic bist_busy,
+  output logic root_rst_n,
+  output logic cpu_rst_n,
+  output logic bus_rst_n,
+  output logic spi_rst_n,
+  output logic spi_frame_rst_n,
+  output logic cpu_reset_req,
+  output logic cpu_in_reset
+);
+
+  // chip reset into the core clock domain
+  logic root_sync;
+
+  puffin_sync u_sync_root (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (1'b1),
+    .q     (root_sync)
+  );
+
+  puffin_reset_mux u_mux_root_rst_n (
+    .functional_rst_n (root_sync),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (root_rst_n)
+  );
+
+  // CPU reset hold
+  // the hold is taken only once the bus unit reports a quiet cycle boundary, and is kept while
+  // BIST runs so that the CPU never restarts on arrays that BIST is still writing
+  logic hold_q;
+
+  always_ff @(posedge clk or negedge root_rst_n) begin
+    if (!root_rst_n) begin
+      hold_q <= 1'b0;
+    end else if (cpu_reset && bus_quiet) begin
+      hold_q <= 1'b1;
+    end else if (!cpu_reset && !bist_busy) begin
+      hold_q <= 1'b0;
+    end
+  end
+
+  assign cpu_reset_req = cpu_reset;
+  assign cpu_in_reset = hold_q;
+
+  // CPU and bus unit resets
+  // the bus side is released first and the core side follows it, so the bus unit is out of reset
+  // before the core can ask for a transfer
+  logic hold_rst_n;
+  logic bus_sync;
+  logic cpu_sync;
+
+  logic hold_functional_rst_n;
+
+  assign hold_functional_rst_n = rst_n && !hold_q;
+
+  puffin_reset_mux u_mux_hold_rst_n (
+    .functional_rst_n (hold_functional_rst_n),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (hold_rst_n)
+  );
+
+  puffin_sync u_sync_bus (
+    .clk   (clk_bus),
+    .rst_n (hold_rst_n),
+    .d     (1'b1),
+    .q     (bus_sync)
+  );
+
+  puffin_sync u_sync_cpu (
+    .clk   (clk),
+    .rst_n (hold_rst_n),
+    .d     (bus_sync),
+    .q     (cpu_sync)
+  );
+
+  puffin_reset_mux u_mux_bus_rst_n (
+    .functional_rst_n (bus_sync),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (bus_rst_n)
+  );
+
+  puffin_reset_mux u_mux_cpu_rst_n (
+    .functional_rst_n (cpu_sync),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (cpu_rst_n)
+  );
+
+  // SPI resets
+  // SCK runs only inside a frame, so the frame logic takes spi_cs_n as an asynchronous reset and
+  // its release is timed against the first SCK edge
+  assign spi_rst_n = rst_n;
+  logic frame_functional_rst_n;
+
+  assign frame_functional_rst_n = rst_n && !spi_cs_n;
+
+  puffin_reset_mux u_mux_spi_frame_rst_n (
+    .functional_rst_n (frame_functional_rst_n),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (spi_frame_rst_n)
+  );
+
+endmodule
