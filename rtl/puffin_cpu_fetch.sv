@@ -1,0 +1,204 @@
+module puffin_cpu_fetch
+  import puffin_pkg::*;
+  import puffin_cpu_pkg::*;
+(
+  input  logic        clk_fetch,
+  input  logic        clk_exec,
+  input  logic        rst_n,
+  input  logic        kill,
+  input  inject_t     inject,
+
+  input  logic        restart_enable,
+  input  logic [31:2] pc_arch,
+  input  logic        redirect,
+  input  logic [31:2] redirect_target,
+  input  logic        id_advance,
+
+  output fetch_req_t  fetch_req,
+  input  fetch_rsp_t  fetch_rsp,
+
+  output logic        id_present,
+  output logic [31:0] id_instr,
+  output logic        id_fault,
+  output logic [31:2] id_pc,
+  output logic [PC_GROUPS-1:0] id_pc_parity,
+  output logic        error
+);
+
+  logic        running;
+  logic        running_next;
+  logic [31:2] if_pc;
+  logic [PC_GROUPS-1:0] if_pc_parity;
+  logic [31:2] if_pc_next;
+  logic [PC_GROUPS-1:0] if_pc_next_parity;
+  logic [PC_GROUPS-1:0] if_pc_fresh_parity;
+  logic        if_pc_from_id;
+  logic        if_load;
+  logic        request_valid;
+
+  logic        id_valid;
+  logic        id_held;
+  logic        id_valid_next;
+  logic        id_held_next;
+  logic        id_take;
+  logic        id_capture;
+  logic        id_miss;
+  logic        id_stall;
+  logic [32:0] held_instr;
+  logic [0:0]  if_state_q;
+  logic [1:0]  id_state_q;
+
+  logic        error_if_state;
+  logic        error_if_pc;
+  logic        error_id_state;
+  logic        error_id_pc;
+  logic        error_id_instr;
+
+  // ID instruction, from the cache or held over a stall
+  assign id_valid = id_state_q[0];
+  assign id_held = id_state_q[1];
+  assign id_miss = id_valid && !id_held && !fetch_rsp.ready;
+  assign id_present = id_valid && (id_held || fetch_rsp.ready);
+  assign id_stall = id_present && !id_advance;
+  assign id_instr = id_held ? held_instr[31:0] : fetch_rsp.instr;
+  assign id_fault = id_held ? held_instr[32] : fetch_rsp.fault;
+
+  // next request
+  always_comb begin
+    request_valid = 1'b1;
+    if_load = 1'b1;
+    if_pc_next = if_pc + 30'd1;
+    if_pc_from_id = 1'b0;
+    running_next = running;
+    id_take = 1'b0;
+    id_capture = 1'b0;
+    id_valid_next = id_valid;
+    id_held_next = id_held;
+    if (!running) begin
+      request_valid = restart_enable;
+      if_pc_next = pc_arch;
+      running_next = restart_enable;
+      id_valid_next = 1'b0;
+      id_held_next = 1'b0;
+    end else if (redirect) begin
+      if_pc_next = redirect_target;
+      id_valid_next = 1'b0;
+      id_held_next = 1'b0;
+    end else if (id_miss) begin
+      if_pc_next = id_pc;
+      if_pc_from_id = 1'b1;
+      id_valid_next = 1'b0;
+      id_held_next = 1'b0;
+    end else if (id_stall) begin
+      // the cache output registers move on, so the word is kept and IF asks again
+      if_load = 1'b0;
+      id_capture = !id_held;
+      id_held_next = 1'b1;
+    end else begin
+      id_take = 1'b1;
+      id_valid_next = 1'b1;
+      id_held_next = 1'b0;
+    end
+  end
+
+  assign fetch_req.valid = request_valid && !kill;
+  assign fetch_req.addr = {if_load ? if_pc_next[ADDR_BITS-1:2] : if_pc[ADDR_BITS-1:2], 2'b00};
+
+  puffin_cpu_parity #(
+    .WIDTH (30)
+  ) u_if_pc_parity (
+    .data   (if_pc_next),
+    .parity (if_pc_fresh_parity)
+  );
+
+  assign if_pc_next_parity = if_pc_from_id ? id_pc_parity : if_pc_fresh_parity;
+
+  // IF
+  puffin_preg #(
+    .WIDTH (1),
+    .ID    (0)
+  ) u_if_state (
+    .clk      (clk_fetch),
+    .rst_n    (rst_n),
+    .flush    (kill),
+    .enable   (1'b1),
+    .d        (running_next),
+    .d_parity ('0),
+    .inject   (inject),
+    .q        (if_state_q),
+    .q_parity (),
+    .error    (error_if_state)
+  );
+
+  assign running = if_state_q[0];
+
+  puffin_preg #(
+    .WIDTH (30),
+    .ID    (1),
+    .CARRY (1'b1)
+  ) u_if_pc (
+    .clk      (clk_fetch),
+    .rst_n    (rst_n),
+    .flush    (kill),
+    .enable   (if_load),
+    .d        (if_pc_next),
+    .d_parity (if_pc_next_parity),
+    .inject   (inject),
+    .q        (if_pc),
+    .q_parity (if_pc_parity),
+    .error    (error_if_pc)
+  );
+
+  // ID
+  puffin_preg #(
+    .WIDTH (2),
+    .ID    (2)
+  ) u_id_state (
+    .clk      (clk_exec),
+    .rst_n    (rst_n),
+    .flush    (kill),
+    .enable   (1'b1),
+    .d        ({id_held_next, id_valid_next}),
+    .d_parity ('0),
+    .inject   (inject),
+    .q        (id_state_q),
+    .q_parity (),
+    .error    (error_id_state)
+  );
+
+  puffin_preg #(
+    .WIDTH (30),
+    .ID    (3),
+    .CARRY (1'b1)
+  ) u_id_pc (
+    .clk      (clk_exec),
+    .rst_n    (rst_n),
+    .flush    (kill),
+    .enable   (id_take),
+    .d        (if_pc),
+    .d_parity (if_pc_parity),
+    .inject   (inject),
+    .q        (id_pc),
+    .q_parity (id_pc_parity),
+    .error    (error_id_pc)
+  );
+
+  puffin_preg #(
+    .WIDTH (33),
+    .ID    (4)
+  ) u_id_instr (
+    .clk      (clk_exec),
+    .rst_n    (rst_n),
+    .flush    (kill),
+    .enable   (id_capture),
+    .d        ({fetch_rsp.fault, fetch_rsp.instr}),
+    .d_parity ('0),
+    .inject   (inject),
+    .q        (held_instr),
+    .q_parity (),
+    .error    (error_id_instr)
+  );
+
+  assign error = error_if_state || error_if_pc || error_id_state || error_id_pc || error_id_instr;
+
+endmodule
