@@ -1,0 +1,3 @@
+module sg13g2_IOPadIn (input pad, output p2c);
+  assign p2c = pad;
+endmodule
