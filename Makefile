@@ -1,0 +1,161 @@
+BUILD ?= build
+BUILD_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)
+STAMPS := $(BUILD)/stamps
+SIGNOFF ?= signoff
+PDK_ROOT ?= /opt/pdk
+
+include tools/tools.mk
+
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+# design, as design.json states it
+design = $(shell python3 -c 'import json; value = json.load(open("design.json"))["$(1)"]; print(" ".join(value) if isinstance(value, list) else value)')
+DESIGN_TOP := $(call design,top)
+DESIGN_RTL := $(call design,files)
+DESIGN_MACROS := $(call design,macros)
+
+# process kit, slow corner
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CELL_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+PAD_LIB := $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+MACRO_LIBS := $(foreach macro,$(DESIGN_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SLOW_LIBS := $(CELL_LIB) $(PAD_LIB) $(MACRO_LIBS)
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# equivalence
+CLOCK_PORTS := clk spi_sck
+HELD_PORTS := scan_en=0 test_mode=0
+EQUIVALENCE_LIBS := $(CELL_LIB) $(MACRO_LIBS)
+EQUIVALENCE_SECONDS := 1200
+
+# results
+NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
+NETLIST_SDC := $(BUILD)/synth/$(DESIGN_TOP).sdc
+STAGES := floorplan pdn scan_swap place
+PLACED_NETLIST := $(BUILD)/place.v
+
+export PUFFIN_BUILD := $(BUILD_DIR)
+export PUFFIN_NETLIST := $(abspath $(NETLIST))
+export PUFFIN_SDC := $(abspath $(NETLIST_SDC))
+export PUFFIN_TOP := $(DESIGN_TOP)
+export PUFFIN_LIBS := $(SLOW_LIBS)
+export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
+export PUFFIN_THREADS := $(THREADS)
+
+.PHONY: all help synth equiv floorplan pdn scan_swap place floorplan-check ci-flow early bench versions clean FORCE
+
+all: ci-flow equiv early
+
+help:
+	@echo "make synth      synthesis of $(DESIGN_TOP) at the slow corner, into $(BUILD)/synth"
+	@echo "make floorplan  the layout stages in order, each from the database of the one before"
+	@echo "make pdn"
+	@echo "make scan_swap"
+	@echo "make place"
+	@echo "make floorplan-check  holds the placed design to the floorplan and scan targets"
+	@echo "make ci-flow    synthesis through global placement, and the floorplan check"
+	@echo "make equiv      proves the placed netlist equal to the RTL"
+	@echo "make early      sign-off of constraints and taps on the placed design"
+	@echo "make bench      sign-off of the design description and the testbench"
+	@echo "make model      the protocol models, where model/model.mk exists"
+	@echo "make versions   the versions of the tools"
+	@echo "make clean      removes the results below $(BUILD)"
+	@echo "make           ci-flow, equiv and early"
+	@echo "Set THREADS=N to share the machine."
+
+versions:
+	@$(tool_versions)
+
+# content stamps: a stamp is rewritten only when the hashes of its inputs change, so a stage
+# runs again only when an input changed in content
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@echo '$(2)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+
+# synthesis
+SYNTH_INPUTS := design.json $(DESIGN_RTL) tools/synth.tcl tools/tools.mk \
+  constraints/puffin_func.sdc constraints/puffin_common.sdc $(SLOW_LIBS) $(TECH_LEF) $(CELL_LEF)
+
+$(STAMPS)/synth: FORCE
+	$(call stamp,$(SYNTH_INPUTS),$(DESIGN_TOP) $(SLOW_LIBS))
+
+$(NETLIST): $(STAMPS)/synth
+	@mkdir -p $(@D)
+	PUFFIN_SYNTH=$(@D) PUFFIN_RTL="$(DESIGN_RTL)" PUFFIN_SDC=constraints/puffin_func.sdc $(call synthesize,$(@D))
+	cp constraints/puffin_func.sdc $(NETLIST_SDC)
+	cp constraints/puffin_common.sdc $(@D)/puffin_common.sdc
+	@cat $(@D)/counts.txt
+
+$(NETLIST_SDC): $(NETLIST)
+
+synth: $(NETLIST)
+
+# layout stages, each read from the database that the one before saved
+FLOW_SHARED := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wildcard flow/*.tcl)) tools/tools.mk
+
+$(STAMPS)/floorplan: $(NETLIST) $(NETLIST_SDC) FORCE
+	$(call stamp,$(NETLIST) $(NETLIST_SDC) $(BUILD)/synth/puffin_common.sdc flow/floorplan.tcl $(FLOW_SHARED))
+
+$(STAMPS)/pdn: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(BUILD)/floorplan.odb flow/pdn.tcl $(FLOW_SHARED))
+
+$(STAMPS)/scan_swap: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$(BUILD)/pdn.odb flow/scan_swap.tcl $(FLOW_SHARED))
+
+$(STAMPS)/place: $(BUILD)/scan_swap.odb FORCE
+	$(call stamp,$(BUILD)/scan_swap.odb flow/place.tcl $(FLOW_SHARED))
+
+$(BUILD)/%.odb: $(STAMPS)/%
+	$(call route,flow/$*.tcl,$(BUILD)/$*)
+
+$(BUILD)/%.def $(BUILD)/%.v: $(BUILD)/%.odb
+	@test -f $@ || { echo "flow/$*.tcl wrote no $@"; exit 1; }
+
+floorplan: $(BUILD)/floorplan.odb
+pdn: $(BUILD)/pdn.odb
+scan_swap: $(BUILD)/scan_swap.odb
+place: $(BUILD)/place.odb
+
+floorplan-check: $(BUILD)/place.def
+	$(call check_layout,checks/floorplan_check.tcl,$(BUILD)/floorplan_check)
+
+ci-flow: place floorplan-check
+
+# equivalence of the last netlist of the flow with the RTL
+EQUIVALENCE_DIR := $(BUILD_DIR)/equiv
+
+$(STAMPS)/equiv: $(PLACED_NETLIST) FORCE
+	$(call stamp,$(PLACED_NETLIST) design.json $(DESIGN_RTL) tools/pad_boxes.v tools/pad_models.v tools/tools.mk $(EQUIVALENCE_LIBS),$(CLOCK_PORTS) $(HELD_PORTS))
+
+$(BUILD)/equiv.pass: $(STAMPS)/equiv
+	@rm -f $@
+	$(call equivalence,$(EQUIVALENCE_DIR),$(PLACED_NETLIST))
+	@touch $@
+
+equiv: $(BUILD)/equiv.pass
+
+# sign-off
+early: $(BUILD)/place.def
+	$(SIGNOFF) run signoff/puffin.toml --early $(BUILD)/place.def
+
+bench:
+	$(SIGNOFF) run signoff/puffin.toml --only lock,design,bench
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "model/model.mk is missing, so no protocol model can run"
+	@exit 1
+endif
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/equiv.pass $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES)))

@@ -1,0 +1,109 @@
+include = "signoff/puffin.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/puffin_top.v"
+def = "build/final.def"
+gds = "build/final.gds"
+
+# the kit's views with the pad ring's
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+       "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
+netlist = ["$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl", "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl"]
+
+# pad views at each corner
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/puffin_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/puffin_shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/puffin_capture.sdc"]
+
+# the tester drives and strobes every data pin in test mode
+[[timing.port]]
+name = ["*"]
+modes = ["shift", "capture"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# output pads
+[[timing.macro_pin]]
+name = ["*/pad"]
+reason = "the board load of 10 pF lies above the Liberty limit of the output pads, but inside their delay tables"
+
+# asynchronous inputs
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*"]
+modes = ["func"]
+reason = "SCK runs only inside a frame, so rst_n clears the SPI registers directly and their release is timed against the first SCK edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset pin, asserted at once and released through a synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "test mode bypasses the reset synchronizers, so that the tester drives every reset from the pin"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["irq"]
+reason = "external interrupt pin, taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+modes = ["func"]
+reason = "chip select clears the SPI frame logic directly, and its release is timed against the first SCK edge as an input of spi_clk"
+
+# spi hand-off
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.read_toggle_q", "u_core.u_spi.write_toggle_q"]
+modes = ["func"]
+reason = "request toggles of the SPI port, synchronized into the core clock domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.command_q", "u_core.u_spi.data_q"]
+modes = ["func"]
+reason = "received command and word, held until the core clock domain has taken the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_regs.snapshot_q"]
+modes = ["func"]
+reason = "register contents, loaded during the turnaround bits and held while the frame shifts them out"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "the layout stages swap in the scan flops and stitch the chains, and test mode reroutes the shared bus pins"
