@@ -1,0 +1,172 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage floorplan
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# rail width from the cells' own supply pins
+set rail_width 0.0
+foreach mterm [[[ord::get_db] findMaster sg13g2_inv_1] getMTerms] {
+  if {[$mterm getName] eq "VDD"} {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getDX] > [$box getDY]} {
+          set rail_width [expr {double([$box getDY]) / $dbu}]
+        }
+      }
+    }
+  }
+}
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# core grid, fed from the pads through the ring
+define_pdn_grid -name core_grid -voltage_domains CORE
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width \
+  -spacings $ring_spacing -core_offsets $ring_core_offset -connect_to_pads
+add_pdn_stripe -grid core_grid -layer Metal1 -width $rail_width -followpins -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $mesh_width -pitch $mesh_pitch \
+  -offset [expr {$mesh_pitch / 4}] -extend_to_core_ring
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $mesh_width -pitch $mesh_pitch \
+  -offset [expr {$mesh_pitch / 4}] -extend_to_core_ring
+add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
+
+# arrays: Metal5 straps across their Metal4 supply pins, tied up to TopMetal1
+# every pin piece must hold a whole strap of each net, so the pitch follows the shortest piece
+set shortest_pin 1e9
+foreach master $sram_masters {
+  foreach mterm [[[ord::get_db] findMaster $master] getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "Metal4"} {
+          set shortest_pin [expr {min($shortest_pin, double([$box getDY]) / $dbu)}]
+        }
+      }
+    }
+  }
+}
+set sram_strap_pitch [expr {floor($shortest_pin - $sram_strap_width)}]
+define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE
+add_pdn_stripe -grid sram_grid -layer Metal5 -width $sram_strap_width -pitch $sram_strap_pitch \
+  -offset [expr {$sram_strap_pitch / 4}]
+add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
+
+pdngen
+
+# The ring reaches the pads of the east and west sides only, since a link to a north or south pad
+# would run against the preferred direction of TopMetal2. These links are drawn here: VDD, the outer
+# ring, on TopMetal2 down to the pad's VDD rail, and VSS on TopMetal1 into the pad's VSS rail, which
+# lies nearest the core.
+set tech [[ord::get_db] getTech]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set link_width [expr {round($mesh_width * $dbu)}]
+
+proc ring_segment {net side} {
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getWireShapeType] ne "RING" || [[$sbox getTechLayer] getName] ne "TopMetal2"} {
+        continue
+      }
+      if {($side eq "north" && [$sbox yMin] > [$::core yMax]) \
+        || ($side eq "south" && [$sbox yMax] < [$::core yMin])} {
+        return $sbox
+      }
+    }
+  }
+  error "no ring on the $side side for [$net getName]"
+}
+
+proc block_via {width height} {
+  foreach via [$::block getVias] {
+    set box [$via getBBox]
+    if {[[$via getBottomLayer] getName] eq "TopMetal1" && [[$via getTopLayer] getName] eq "TopMetal2" \
+      && [$box getDX] == $width && [$box getDY] == $height} {
+      return $via
+    }
+  }
+  error "no TopMetal1 to TopMetal2 via of $width by $height"
+}
+
+proc pad_rail {inst pin side} {
+  set rail NULL
+  set best 1e12
+  set box [$inst getBBox]
+  foreach geometry [[$inst findITerm $pin] getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] ne "TopMetal1" || [$rect dx] < [$box getDX]} {
+      continue
+    }
+    set depth [expr {$side eq "north" ? [$rect yMin] - [$box yMin] : [$box yMax] - [$rect yMax]}]
+    if {$depth < $best} {
+      set best $depth
+      set rail $rect
+    }
+  }
+  return $rail
+}
+
+set vdd [$block findNet VDD]
+set vss [$block findNet VSS]
+if {[[ring_segment $vdd north] yMin] < [[ring_segment $vss north] yMax]} {
+  error "the VDD ring must lie outside the VSS ring for the pad links"
+}
+set ring_height [expr {round($ring_width * $dbu)}]
+set ring_via [block_via $link_width $ring_height]
+set rail_via [block_via $link_width $link_width]
+set links 0
+foreach inst [$block getInsts] {
+  if {![$inst isPad] || ![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set to_side [expr {min([$box xMin] - [$die xMin], [$die xMax] - [$box xMax])}]
+  if {[$die yMax] - [$box yMax] < $to_side} {
+    set side north
+  } elseif {[$box yMin] - [$die yMin] < $to_side} {
+    set side south
+  } else {
+    continue
+  }
+  foreach net [list $vdd $vss] pin {vdd vss} shift {-0.25 0.25} {
+    set ring [ring_segment $net $side]
+    set rail [pad_rail $inst $pin $side]
+    set x0 [expr {$middle + round($shift * [$box getDX]) - $link_width / 2}]
+    set x1 [expr {$x0 + $link_width}]
+    if {$rail eq "NULL" || $x0 < [$ring xMin] || $x1 > [$ring xMax]} {
+      continue
+    }
+    set rail_middle [expr {([$rail yMin] + [$rail yMax]) / 2}]
+    if {$side eq "north"} {
+      set y0 [$ring yMin]
+      set y1 [expr {$rail_middle + $link_width / 2}]
+    } else {
+      set y0 [expr {$rail_middle - $link_width / 2}]
+      set y1 [$ring yMax]
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set ring_middle [expr {([$ring yMin] + [$ring yMax]) / 2}]
+    if {$pin eq "vdd"} {
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 $y0 $x1 $y1 STRIPE
+      odb::dbSBox_create $swire $rail_via [expr {($x0 + $x1) / 2}] $rail_middle STRIPE
+    } else {
+      odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x0 $y0 $x1 $y1 STRIPE
+      odb::dbSBox_create $swire $ring_via [expr {($x0 + $x1) / 2}] $ring_middle STRIPE
+    }
+    incr links
+  }
+}
+puts "pdn: $links links from the ring to north and south pads"
+
+global_connect
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+save_stage pdn

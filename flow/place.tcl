@@ -1,0 +1,318 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+load_stage scan_swap
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_thread_count $threads
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, timing driven at the slow corner; the shift enable gets its own tree below
+set_dont_touch [get_nets scan_enable]
+global_placement -timing_driven -virtual_cts -density $place_density
+
+# scan chains by location
+proc pad_pin_net {port pin} {
+  foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
+    if {[[$iterm getInst] isPad]} {
+      return [[[$iterm getInst] findITerm $pin] getNet]
+    }
+  }
+  error "port $port has no pad"
+}
+
+proc scan_mux {chain} {
+  foreach inst [$::block getInsts] {
+    if {[regexp "^u_core\[./\]u_scan_mux_$chain\$" [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "scan output mux $chain is missing"
+}
+
+proc is_inverter {inst} {
+  return [string match sg13g2_inv* [[$inst getMaster] getName]]
+}
+
+proc is_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# a chain must not end where a synchronizer or any plain register-to-register hop starts
+proc may_end_chain {inst} {
+  if {[string match -nocase *sync* [$inst getName]]} {
+    return 0
+  }
+  set driver [[$inst findITerm D] getNet]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && ([is_flop [$iterm getInst]] || [[$iterm getInst] isPad])} {
+      return 0
+    }
+  }
+  if {[llength [$driver getBTerms]]} {
+    return 0
+  }
+  set q_net [[$inst findITerm Q] getNet]
+  if {$q_net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$q_net getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && ![is_flop $load]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[is_flop $inst]} {
+    lassign [center $inst] x y
+    lappend flops [list $inst $x $y]
+    set clock_driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$clock_driver ne "NULL" && [is_inverter [$clock_driver getInst]]} {
+      error "[$inst getName] takes the falling edge, and the chains are built for one edge"
+    }
+  }
+}
+
+# bands of equal count from north to south, each a serpentine from east to west
+set flops [lsort -real -decreasing -index 2 $flops]
+set column_width [expr {round($scan_column * $dbu)}]
+set chain_lists {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * [llength $flops] / $scan_chains}]
+  set last [expr {($chain + 1) * [llength $flops] / $scan_chains - 1}]
+  set keyed {}
+  foreach flop [lrange $flops $first $last] {
+    lassign $flop inst x y
+    set column [expr {-($x / $column_width)}]
+    set row [expr {$column % 2 ? $y : -$y}]
+    lappend keyed [list $inst $column $row]
+  }
+  set order {}
+  foreach flop [lsort -integer -index 1 [lsort -integer -index 2 $keyed]] {
+    lappend order [lindex $flop 0]
+  }
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[may_end_chain [lindex $order $index]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "chain $chain has no register that may end it"
+  }
+  set tail [lindex $order $index]
+  set order [concat [lreplace $order $index $index] $tail]
+  lappend chain_lists $order
+}
+
+set chain_file [open $build_dir/scan_chains.txt w]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set previous [pad_pin_net bus_data\[$chain\] p2c]
+  foreach inst [lindex $chain_lists $chain] {
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+      $q connect [odb::dbNet_create $block [$inst getName].scan_q]
+    }
+    set previous [$q getNet]
+    puts $chain_file "$chain [$inst getName]"
+  }
+  set mux_input [[scan_mux $chain] findITerm A1]
+  set tie [$mux_input getNet]
+  $mux_input disconnect
+  $mux_input connect $previous
+  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1} {
+    set tie_cell [[lindex [$tie getITerms] 0] getInst]
+    odb::dbInst_destroy $tie_cell
+    odb::dbNet_destroy $tie
+  }
+  puts "scan: chain $chain holds [llength [lindex $chain_lists $chain]] registers"
+}
+close $chain_file
+
+# shift enable tree, clustered by location
+proc split_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+unset_dont_touch [get_nets scan_enable]
+set enable_net [$block findNet scan_enable]
+set sinks {}
+foreach iterm [$enable_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [center [$iterm getInst]] x y
+    lappend sinks [list $iterm $x $y]
+  }
+}
+set buffer_master [$db findMaster $scan_buffer]
+set level 0
+while {[llength $sinks] > $scan_fanout} {
+  set next {}
+  set index 0
+  foreach group [split_by_location $sinks $scan_fanout] {
+    set name scan_enable_${level}_$index
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    set sum_x 0
+    set sum_y 0
+    foreach sink $group {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm X] connect $net
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+    incr index
+  }
+  set sinks $next
+  incr level
+}
+foreach sink $sinks {
+  set iterm [lindex $sink 0]
+  $iterm disconnect
+  $iterm connect $enable_net
+}
+puts "scan: shift enable tree of $level levels"
+global_connect
+
+detailed_placement
+
+# repair at the slow corner
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# reports
+set report [open $build_dir/place.rpt w]
+proc report_line {text} {
+  puts $text
+  puts $::report $text
+}
+
+proc report_path {label path} {
+  report_line [format "%s to %s: slack %.3f ns" $label [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
+}
+
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+report_line [format "core %.1f um2, cells %.1f um2, macros %.1f um2, utilization %.2f %%" \
+  $core_area $cell_area $macro_area [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+report_line [format "wns %.3f ns, tns %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
+report_path "worst setup path from [get_full_name [get_property $worst startpoint]]" $worst
+
+# each array's worst read path, and its worst one into the logic beside the BIST comparator
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set paths [find_timing_paths -through [get_pins [$inst getName]/A_DOUT*] -path_delay max \
+    -group_path_count 100 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    continue
+  }
+  report_path "sram read path [$inst getName]" [lindex $paths 0]
+  foreach path $paths {
+    if {![string match -nocase *bist* [get_full_name [get_property $path endpoint]]]} {
+      report_path "  functional read" $path
+      break
+    }
+  }
+}
+set flag_pins [get_pins -quiet $error_flag_register/D]
+if {[llength $flag_pins]} {
+  set path [find_timing_paths -to $flag_pins -path_delay max]
+  report_path "error flag path from [get_full_name [get_property $path startpoint]]" $path
+} else {
+  report_line "error flag register $error_flag_register not found"
+}
+close $report
+
+report_checks -path_delay max -group_path_count 5 > $build_dir/place_paths.rpt
+report_checks -through [get_pins -hierarchical */A_DOUT*] -path_delay max \
+  >> $build_dir/place_paths.rpt
+
+save_stage place
+
+# the placed design must have every supply pin connected and every endpoint timed
+set unconnected {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend unconnected [$iterm getName]
+    }
+  }
+}
+check_setup -verbose -unconstrained_endpoints > $build_dir/place_unconstrained.rpt
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set file [open $build_dir/place_unconstrained.rpt]
+set unconstrained {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^  (\S+)$} $line -> name] && $name ni $clock_sources} {
+    lappend unconstrained $name
+  }
+}
+close $file
+
+if {[llength $unconnected]} {
+  puts "place: [llength $unconnected] supply pins unconnected, such as [lrange $unconnected 0 2]"
+}
+if {[llength $unconstrained]} {
+  puts "place: [llength $unconstrained] unconstrained endpoints, such as [lrange $unconstrained 0 2]"
+}
+if {[llength $unconnected] || [llength $unconstrained]} {
+  exit 1
+}

@@ -1,0 +1,2 @@
+# expected: layers
+set signal_layers Metal2-TopMetal1
