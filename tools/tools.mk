@@ -50,3 +50,10 @@ endef
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# the machine's own tools, which no package provides
+.PHONY: tools-present
+tools-present:
+	@for command in signoff $(SYNTHESIS) $(ROUTER) $(EQUIVALENCE) verilator; do \
+	  command -v $$command > /dev/null || { echo "required tool $$command is not installed"; exit 1; }; \
+	done
