@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all help synth equiv floorplan pdn scan_swap place floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci help synth equiv floorplan pdn scan_swap place floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -59,6 +59,7 @@ help:
 	@echo "make equiv      proves the placed netlist equal to the RTL"
 	@echo "make early      sign-off of constraints and taps on the placed design"
 	@echo "make bench      sign-off of the design description and the testbench"
+	@echo "make ci         bench, ci-flow, equiv and early, as continuous integration runs them"
 	@echo "make model      the protocol models, where model/model.mk exists"
 	@echo "make versions   the versions of the tools"
 	@echo "make clean      removes the results below $(BUILD)"
@@ -123,10 +124,9 @@ pdn: $(BUILD)/pdn.odb
 scan_swap: $(BUILD)/scan_swap.odb
 place: $(BUILD)/place.odb
 
-floorplan-check: $(BUILD)/place.def
-	$(call check_layout,checks/floorplan_check.tcl,$(BUILD)/floorplan_check)
+include checks/floorplan.mk
 
-ci-flow: place floorplan-check
+ci-flow: place floorplan-check floorplan-cases
 
 # equivalence of the last netlist of the flow with the RTL
 EQUIVALENCE_DIR := $(BUILD_DIR)/equiv
@@ -146,7 +146,10 @@ early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/puffin.toml --early $(BUILD)/place.def
 
 bench:
-	$(SIGNOFF) run signoff/puffin.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/puffin.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# continuous integration: sources, testbench, the flow through placement and its proofs
+ci: tools-present bench ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
