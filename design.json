@@ -53,7 +53,34 @@
     "active": "low",
     "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "puffin_tb",
+    "files": [
+      "model/puffin_ref.sv",
+      "tb/puffin_tb_sram.sv",
+      "tb/puffin_tb_spi.sv",
+      "tb/puffin_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": [
+      "+test=isa",
+      "+test=traps",
+      "+test=ordering",
+      "+test=bus_ecc",
+      "+test=cache_parity",
+      "+test=recovery",
+      "+test=workload",
+      "+test=wfi",
+      "+test=resets",
+      "+test=bist",
+      "+test=spi"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/puffin_ref.sv",
   "macros": [
