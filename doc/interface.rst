@@ -156,11 +156,22 @@ continues after the WFI. The cycle counter does not count while the core sleeps.
 Timing seen by a program
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-With every access hitting in the caches, the core retires one instruction per cycle, except that a
-taken branch or jump costs two cycles, a multiply four cycles and a divide 33 in all, and an
-instruction that reads the result of a load stalls until that load is three instructions
-ahead of it. A load of a word that an earlier store has written waits until the store has been
-written into the data cache.
+With every access hitting in the caches, the core retires one instruction per cycle, with these
+exceptions.
+
+========================================== ===========================================================
+Instruction                                Cycles
+========================================== ===========================================================
+taken branch, JAL, JALR                    3 (the target is fetched after the branch resolves in EX)
+MUL, MULH, MULHSU, MULHU                   4
+DIV, DIVU, REM, REMU                       33
+user of a load's result                    stalls until the load is three instructions ahead of it
+CSR instruction                            waits until every older instruction has retired
+MRET, WFI, FENCE.I                         retire, then fetch the next instruction anew
+========================================== ===========================================================
+
+A load of a word that an earlier store has written waits until the store has been written into the
+data cache.
 
 External memory bus
 -------------------
