@@ -302,7 +302,12 @@ set file [open $build_dir/place_unconstrained.rpt]
 set unconstrained {}
 foreach line [split [read $file] \n] {
   if {[regexp {^  (\S+)$} $line -> name] && $name ni $clock_sources} {
-    lappend unconstrained $name
+    # an endpoint that only a path delay exception times, such as a synchronizer's first stage
+    # behind an asynchronous input, has a path with a finite slack
+    set paths [find_timing_paths -to [get_pins $name] -path_delay max]
+    if {[llength $paths] == 0 || [get_property [lindex $paths 0] slack] eq "INF"} {
+      lappend unconstrained $name
+    }
   }
 }
 close $file
