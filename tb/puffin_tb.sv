@@ -204,7 +204,9 @@ module puffin_tb;
   initial begin
     failed = 0;
     clk = 0;
-    rst_n = 0;
+    // reset starts released and falls at 1 ns, so that the falling edge resets every register
+    // from any start state; the SPI host holds spi_cs_n low until then for the frame logic
+    rst_n = 1;
     irq = 0;
     test_mode = 0;
     scan_en = 0;
@@ -926,6 +928,7 @@ module puffin_tb;
       end
     join_none
     comparing = 1;
+    if ($realtime < 1.0) #(1.0 - $realtime);
     rst_n = 0;
     wait_cycles(6);
     wait_ns(period_ns * 0.41);

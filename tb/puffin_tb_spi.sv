@@ -22,7 +22,7 @@ module puffin_tb_spi (
 
   initial begin
     spi_sck = 0;
-    spi_cs_n = 1;
+    spi_cs_n = 0;
     spi_mosi = 0;
     busy = 0;
     checking = 1;
@@ -33,6 +33,8 @@ module puffin_tb_spi (
     tail_ns = HALF_NS;
     deselected = 0;
     received = '0;
+    #2.0;
+    spi_cs_n = 1;
   end
 
   function automatic void spi_error(input string text);
