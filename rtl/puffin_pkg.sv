@@ -3,7 +3,7 @@ package puffin_pkg;
   // sizes
   localparam int XLEN = 32;
   localparam int ADDR_BITS = 20;
-  localparam int PARITY_GROUP = 12;
+  localparam int PARITY_GROUP = 8;
   localparam int INJECT_ID_BITS = 10;
   localparam logic [31:0] RESET_PC = 32'h0000_0000;
   localparam logic [31:0] CHIP_ID = 32'h5046_0001;
