@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci help synth equiv floorplan pdn scan_swap place floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci picture help synth equiv floorplan pdn scan_swap place floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -147,6 +147,13 @@ early: $(BUILD)/place.def
 
 bench:
 	$(SIGNOFF) run signoff/puffin.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# layout picture of the newest stage, drawn by OpenROAD
+PICTURE_STAGE ?= place
+
+picture: $(BUILD)/$(PICTURE_STAGE).def
+	QT_QPA_PLATFORM=offscreen PUFFIN_PICTURE_STAGE=$(PICTURE_STAGE) PUFFIN_PICTURE=doc/images/puffin_$(PICTURE_STAGE).png \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 # continuous integration: sources, testbench, the flow through placement and its proofs
 ci: tools-present bench ci-flow equiv early
