@@ -7,8 +7,10 @@ for each one. The Puffin-MCU specification describes the result. Findings R2-1 t
 second reading of the corrected plan.
 
 A finding is serious when its case loses or corrupts data, hangs the core or misses one of the
-specification's limits, and minor otherwise. The last column names the testbench run or layout run
-that shows the case closed. No run has been made yet, so every entry there is planned.
+specification's limits, and minor otherwise. The last column names the testbench run, protocol
+model or layout run that shows the case closed. A testbench run marked as passing passes on the
+current RTL. A model entry means that ``make model`` passes and that the model's variant with the
+rule switched off fails. Whatever no run covers yet is marked planned.
 
 First round
 -----------
@@ -29,9 +31,9 @@ First round
      - serious
      - The register file is written at retirement from the voted C3 value, with forwarding from
        WB and C1 to C3. Recovery reloads only a word whose parity failed, and the divide retires
-       again at cycle 41 (42 with a reload).
-     - recovery run with a divide, and separately a register parity error, at the head,
-       ``FIGURE recovery_cycles`` at most 48 (planned)
+       again at cycle 42.
+     - recovery run, with a divide at the head and upsets of its operand's register word, passes
+       (``FIGURE recovery_cycles`` 42)
    * - DR-2
      - The commit hold flag was also the sticky ``err`` status, so nothing retired after the first
        upset. A group whose flops are disabled (an idle divider) kept mismatching after recovery
@@ -39,9 +41,8 @@ First round
      - serious
      - The flush clears the flag and resets every grouped flop with its parity flop. A separate
        sticky status bit drives ``err`` and is cleared over SPI.
-     - - recovery run with two injections into the same held group in a row, both of which
-         recover before the program completes (planned)
-       - spi run, in which ``err`` stays set until cleared (planned)
+     - recovery run, with two injections into one group in a row and ``err`` set until cleared,
+       passes
    * - DR-3
      - A retired sub-word store meets a double-bit error in its read-modify-write, or an upset hits
        a merge or bus output register. The store cannot be replayed, so it is lost, written to a
@@ -51,10 +52,9 @@ First round
        works between codeword registers, and the bus output registers are triplicated. Recovery
        leaves the bus unit running. A double-bit error in a merge writes the word with check bits
        0 and 1 inverted, keeps the address for SPI and raises the bus error interrupt.
-     - - bus_ecc run with a byte store to a word that has a double-bit error, after which a load
-         of it faults and ``BUS_ERROR_ADDR`` shows it (planned)
-       - recovery run with a recovery while a store is queued, which must reach the bus once
-         (planned)
+     - - bus_ecc run, with a byte store into a word that has a double-bit error, passes
+       - recovery run, with a recovery while stores are queued, each of which reaches the bus
+         once, passes
    * - DR-4
      - A load from an uncached device window is replayed after an unrelated upset and reads a FIFO
        twice.
@@ -71,10 +71,10 @@ First round
      - ``spi_cs_n`` or ``rst_n`` resets the frame logic directly, and its release is timed against
        the first SCK edge. The first MISO bit is on the pin when ``spi_cs_n`` falls. A received
        word is held until the core takes it.
-     - - spi run with frames at the shortest CS-to-SCK lead and with CS rising 25 ns after the
-         last edge (planned)
-       - resets run with a frame in the first cycle after each reset (planned)
-       - the exception's reason in the constraints (planned)
+     - - spi run, with a 30 ns CS-to-SCK lead and CS rising 25 ns after the last edge, passes
+       - resets run, with a frame in the first core cycle after ``rst_n``, passes
+       - the crossing's written reason in the functional-mode constraints
+       - timing of the frame logic release at sign-off (planned)
    * - DR-6
      - A load misses on a line that an older store, not yet on the bus, also writes. The refill
        reads memory first and installs the old word. FENCE.I followed by a jump can refill the
@@ -82,45 +82,44 @@ First round
      - serious
      - A refill waits until every older store to its line has been written on the bus. FENCE.I
        waits for an empty store buffer.
-     - - ordering run with a store and then a load of another word of an absent line, and with a
-         store, FENCE.I and a jump to the stored code (planned)
-       - pipeline model (planned)
+     - - ordering run, with a store and then a load of another word of an absent line, and a
+         store, FENCE.I and a jump to the stored code, passes
+       - both protocol models
    * - DR-7
      - WFI right after a store stops the bus unit with the store still buffered, so a host that
        waits for it never sees it.
      - serious
      - The memory stage and bus unit clocks stop only when the store buffer is empty and no
        transfer is in flight.
-     - wfi run with a store and then WFI, whose write must appear on the bus before the clocks
-       stop (planned)
+     - wfi run, with a store and then WFI, passes
    * - DR-8
      - Stores written into the single-port D-cache at retirement collide with loads. Stalling the
        load drops a store-and-load loop below one instruction a cycle, and deferring the write
        without a match returns stale data.
      - serious
-     - A one-entry write buffer writes the data arrays in a cycle without a load and takes part in
-       the load match. The throughput figure is defined over the straight-line body without the
+     - A one-entry write buffer writes the data arrays in a cycle in which no load reads them and
+       takes part in the load match. The throughput figure is defined over the straight-line body without the
        loop branch.
-     - - workload run with a full-word store every four instructions, ``FIGURE ipc_permille``
-         at least 1000 (planned)
-       - ordering run with a load of the buffered word right after its store (planned)
-       - pipeline model (planned)
+     - - workload run, with a full-word store every four instructions, passes
+         (``FIGURE ipc_permille`` 1000)
+       - ordering run, with a load of the buffered word right after its store, passes
+       - both protocol models
    * - DR-9
      - An upset in a fill data register writes a wrong instruction or datum whose parity was made
        from the same register, and a later hit returns it unflagged.
      - serious
      - Fill data carries byte parity generated at the ECC decoder from the checked word. Recovery
        also invalidates a line being filled.
-     - - cache_parity run with a fill parity injection, after which the next read of the line
-         refetches it (planned)
-       - recovery run with a recovery during a refill (planned)
+     - cache_parity run, with ``INJECT_FILL`` and a recovery during a refill, passes
    * - DR-10
      - The array-output registers were in predicted-parity groups. An XOR tree behind a 6.4 ns
        array read misses setup by 0.07 ns at G = 12, before skew and wire.
      - serious
      - The array-output registers carry the stored array parity instead and are left out of the
        groups.
-     - trial placement run, with slow-corner timing of every array read path (planned)
+     - - trial placement run, array read paths +0.35 ns to +1.03 ns at the slow corner with
+         ideal clocks
+       - routed timing at sign-off (planned)
    * - DR-11
      - An upset in a pass-through field late in the cycle misses its group's check and moves on,
        and the next stage predicts fresh parity from the corrupted value, so the error escapes.
@@ -128,21 +127,23 @@ First round
      - Pass-through fields carry their stored parity from stage to stage. The window that remains
        on values computed in the cycle is estimated and accepted in the specification, section
        Known limits.
-     - - mutants on the parity carry in sign-off (planned)
-       - trial placement run, whose check-path delays replace the estimate (planned)
+     - - listed in the specification, section Known limits
+       - mutants on the parity carry in sign-off (planned)
+       - the window measured on a netlist (planned)
    * - DR-12
      - A CPU reset asserted in the middle of a bus write changes strobes inside the external SRAM's
        setup window.
      - minor
      - The CPU reset takes effect at a bus cycle boundary after any transfer in flight.
-     - resets run with a CPU reset in mid-traffic and stores queued (planned)
+     - resets run, with a CPU reset in mid-traffic and stores queued, passes
    * - DR-13
      - The size table undercounted the commit stage, and G moves the count by only a few hundred
        cells, so G alone cannot reach 32,000 cells.
      - minor
      - The commit stage is estimated at about 1,000 flops. If the count is off with G set, the
        planned size is corrected, with no padding and no cut.
-     - first synthesis run, with the cell count and the chosen G in its run record (planned)
+     - trial synthesis, 30,564 cells at G = 8, the planned size corrected to about 30,600
+       cells
 
 Second round
 ------------
@@ -162,8 +163,8 @@ Second round
      - serious
      - The fetch and I-cache clock keeps running until any I-cache refill has been received and
        written.
-     - wfi run with WFI while an I-cache refill is in flight, then an interrupt, after which the
-       program continues (planned)
+     - wfi run, with WFI as the last word of its line and the next line not yet cached,
+       passes
    * - R2-2
      - A store to line A in way 0 looks up its set and waits in the write buffer. A load misses on
        line B of the same set, and its refill replaces A. The buffer then writes A's word into
@@ -171,18 +172,16 @@ Second round
      - serious
      - A refill of a set starts only when no looked-up store to that set is still waiting to write
        the data arrays.
-     - - ordering run with that sequence, followed by loads of A and B checked against the
-         reference model (planned)
-       - pipeline model (planned)
+     - - ordering run, with that sequence and loads of A and B, passes
+       - both protocol models
    * - R2-3
      - A recovery aborts a refill whose reads are still on the bus. The next refill takes the late
        words of the old line as its own data.
      - serious
-     - The words of the aborted refill are discarded. The bus unit drains the reads already issued,
+     - The words of the aborted refill are discarded. The cache drains the reads already issued,
        and a new refill starts only after that.
-     - - recovery run with an injection during a refill, followed by a miss on another line that
-         must hold none of the old line's words (planned)
-       - pipeline model (planned)
+     - - cache_parity run, with an upset while a refill is partly delivered, passes
+       - both protocol models
    * - R2-4
      - A refill brings a line in which a word other than the requested one is uncorrectable. The
        access completes, and a later read of that word hits and returns bad data as good.
@@ -190,5 +189,60 @@ Second round
      - An uncorrectable fill word is written with all four byte parity bits inverted, so a later
        access finds a parity error, refetches the line and faults. Only the requested word faults
        the access that caused the refill.
-     - bus_ecc run with a refill that has an uncorrectable word beside the requested one, whose
-       later load faults, also after a byte store to it (planned)
+     - bus_ecc run, with a refill that has an uncorrectable word beside the requested one, passes
+
+Protocol models
+---------------
+
+The protocol models (Puffin-MCU specification, section Protocol models) found these cases in the
+corrected plan. Each is a rule that the plan did not state, and the model fails with it switched
+off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - A store that missed is still in C1 to C3 when a load misses on another word of its line.
+       The refill checks only the store buffer, reads the line before the store is written and
+       installs the old word (counterexample 2).
+     - serious
+     - The refill compare also covers stores in C1 to C3 and the write buffer. A D-cache refill
+       starts only when the pending-store queue, the write buffer and the store buffer are empty.
+     - - both protocol models
+       - ordering run, with a store and then a load of another word of an absent line, passes
+   * - M-2
+     - A load waits on a match with the write buffer. Read literally, the load in MEM keeps the
+       write buffer from writing, and the core deadlocks (counterexample 5).
+     - serious
+     - Only a load that reads the arrays in that cycle holds off the write buffer.
+     - - both protocol models
+       - ordering run, with a load of the buffered word right after its store, passes
+   * - M-3
+     - Recovery clears the write buffer while it holds a retired store, and the cache keeps the
+       old word (counterexample 6).
+     - serious
+     - Recovery never resets the write buffer.
+     - - ``store_release`` model
+       - bench case with a recovery while a store hit waits in the write buffer (planned)
+   * - M-4
+     - The bus unit takes a refill burst in the cycle of the flush, and its words reach no refill
+       or the next one (counterexample 8).
+     - serious
+     - A flush takes priority, and a burst taken at the flush edge is drained and discarded too.
+     - - ``memory_pipeline`` model
+       - bench case with the flush at the start of a burst (planned)
+   * - M-5
+     - An upset in the refill control in the last fill cycle makes the line valid. The flag is
+       seen two cycles later, when nothing is being filled, and the bad line stays valid
+       (counterexample 9).
+     - serious
+     - Recovery also invalidates the line whose fill ended in the two cycles before the flag is
+       seen, or the refill line, way and count registers are triplicated.
+     - Open. The ``memory_pipeline`` model fails with the rule off, and the RTL does not have the rule yet.
+       Listed in the specification, section Known limits. Bench case planned.

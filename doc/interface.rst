@@ -34,10 +34,24 @@ bus_data[31:0] inout bus_clk      data
 bus_ecc[6:0]   inout bus_clk      check bits of the data
 ============== ===== ============ ===========================================================
 
-In test mode (``test_mode`` high) ``bus_data[3:0]`` are the scan inputs of chains 0 to 3 and
-``bus_addr[3:0]`` their scan outputs. The chip then holds ``bus_cs_n``, ``bus_we_n`` and
-``bus_oe_n`` high, ``bus_clk`` follows ``clk``, ``bus_addr[17:4]`` have no defined value, and
-``bus_data[31:4]`` and ``bus_ecc`` stay undriven.
+Test mode
+~~~~~~~~~
+
+In test mode (``test_mode`` high) the bus pins serve the four scan chains, and the strobes stay
+high so that the SRAM on the board is never selected.
+
+==================================== ===========================================================
+Pins                                 In test mode
+==================================== ===========================================================
+``bus_data[3:0]``                    scan inputs of chains 0 to 3
+``bus_addr[3:0]``                    scan outputs of chains 0 to 3
+``bus_cs_n``, ``bus_we_n``,          held high
+``bus_oe_n``
+``bus_clk``                          follows ``clk``
+``bus_addr[17:4]``                   no defined value
+``bus_data[31:4]``, ``bus_ecc``      not driven
+``scan_en``                          shifts the chains while high
+==================================== ===========================================================
 
 Resets
 ------
@@ -98,7 +112,7 @@ mepc            0x341   RW      bits 31:2; bits 1:0 read 0
 mcause          0x342   RW      trap cause
 mtval           0x343   RW      trap value
 mip             0x344   R       MEIP (bit 11), BEIP (bit 16)
-mbuserr         0x7C0   RW      bit 31 bus error pending, bits 19:2 its word address; a write clears the pending bit
+mbuserr         0x7C0   RW      see below
 mcycle(h)       0xB00   RW      core clock cycles while the core clock runs (0xB80 upper half)
 minstret(h)     0xB02   RW      instructions retired (0xB82 upper half)
 cycle, instret  0xC00   R       read-only copies (0xC02, and 0xC80, 0xC82 for the upper halves)
@@ -110,6 +124,10 @@ mhartid         0xF14   R       0
 
 An access to any other CSR number, and a write to a read-only CSR, is an illegal instruction.
 All RW CSRs reset to 0.
+
+mbuserr reads bit 31 as the bus error pending bit and bits 19:2 as the word address
+(``BUS_ERROR_ADDR`` bits 17:0), so that the field reads as the word's byte address. Bits 30:20 and
+1:0 read 0. A write clears the pending bit.
 
 Traps
 ~~~~~
@@ -178,7 +196,9 @@ External memory bus
 
 The bus connects to one synchronous SRAM of 256 K words of 39 bits. ``bus_clk`` is the core clock
 divided by three, and the SRAM samples its inputs on the rising edge of ``bus_clk``. A bus cycle is
-the time between two rising edges. The chip changes its outputs shortly after a rising edge of
+the time between two rising edges. ``bus_clk`` is high for half a core clock period (4.27 ns) and
+low for the remaining 21.37 ns of the 25.641 ns cycle, and the SRAM on the board must accept a
+clock high time of 4.27 ns. The chip changes its outputs shortly after a rising edge of
 ``bus_clk``, and they are valid at least 11 ns before the next rising edge. Read data must be valid
 on the pins 12 ns after the rising edge at which the SRAM drives it and stay valid until the next
 rising edge.
@@ -259,8 +279,20 @@ register's contents during the data bits. The first bit is driven when ``spi_cs_
 later bit is driven after the rising ``spi_sck`` edge that takes the MOSI bit before it, so the host
 takes each MISO bit on the rising edge, as in any mode 0 target. Every frame returns the register's
 contents as they were before the frame's own write. A write takes effect when its 48th bit has been
-received. Frames that are cut short are ignored. ``spi_cs_n`` must be high for at least 100 ns
-between frames.
+received. Frames that are cut short are ignored.
+
+============================================== =========
+Host timing                                    Minimum
+============================================== =========
+``spi_sck`` period                             50 ns
+``spi_cs_n`` falling to the first rising SCK   30 ns
+``spi_cs_n`` high between frames               100 ns
+============================================== =========
+
+``spi_cs_n`` and ``spi_mosi`` may change up to 20 ns after a rising SCK edge, and the chip is timed
+to take them at the next one, 50 - 20 = 30 ns later. The release of the frame logic by
+``spi_cs_n`` falling is timed the same way, so the host must leave at least 30 ns before the first
+rising SCK edge, whatever its SCK rate.
 
 Registers
 ~~~~~~~~~
@@ -296,7 +328,8 @@ other bits ignore writes. ERR is set whenever the pipeline's error flag rises, a
 
 RECOVERY_CYCLES measures each recovery in core clock cycles, from the first cycle in which the
 pipeline's error flag is set to the cycle at whose end the first instruction after it retires, both
-included. Both fields stop at 255, and any write clears them.
+included. A flag that rises again before that retirement does not restart the measurement. Both
+fields stop at 255, and any write clears them.
 
 The seven counters are 16 bits wide and stop at 0xFFFF. Any write to a counter clears it.
 
@@ -309,8 +342,8 @@ Error injection
 Each injection register write acts once.
 
 - INJECT_GROUP inverts the stored parity of the first group of the pipeline register with that
-  number. The register numbers are listed in the specification. The error flag rises and the core
-  recovers.
+  number. The numbers are listed in Puffin-MCU specification, section Pipeline register numbers,
+  and a number that is not listed there has no effect. The error flag rises and the core recovers.
 - INJECT_FILL arms the cache named. The next word written into it by a refill has the parity bit
   of its byte 0 inverted, so that the next read of that word finds a parity error, invalidates the
   line and refetches it.
@@ -327,4 +360,5 @@ BIST runs a March C- test on all nine arrays at once. Writing 1 to CONTROL.BIST_
 reset has taken effect starts it. BIST_BUSY is then set until the test ends, when BIST_DONE is set
 and BIST_RESULT holds the fail bits. A start while the CPU is not held in reset is ignored. BIST
 leaves the arrays' contents undefined, so the CPU reset must follow before the CPU runs again, which
-it does when CPU_RESET is cleared. The test takes 10 x 512 + 16 core cycles, about 44 us.
+it does when CPU_RESET is cleared. BIST_BUSY stays set for 5,124 core cycles (10 operations on
+each of 512 addresses and 4 cycles to finish the compares), about 43.8 us.

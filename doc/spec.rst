@@ -21,18 +21,17 @@ Pipeline
 
 The core is an in-order pipeline of five stages followed by a commit stage of three cycles. It
 executes RV32IM with Zicsr in machine mode and retires one instruction per cycle while both caches
-hit. Multiply takes 4 cycles in EX (8 by 32 bits a cycle) and divide takes 33, and both stall the
-pipeline behind them.
+hit.
 
 ========== ===================================================================================
 Stage      Work
 ========== ===================================================================================
 IF         I-cache read of both ways, the parity array and the tag array
-ID         way select, tag and byte parity check, decode, register read with word parity check,
-           forwarding
+ID         way select, tag and byte parity check, decode, register read, forwarding
 EX         ALU, shifter, branch resolution, multiply and divide, D-cache address
-MEM        D-cache read, lookup in the store buffer and the write buffer
-WB         way select, parity check, load alignment
+MEM        D-cache read
+WB         way select, tag and byte parity check, load alignment, match against pending stores
+           and the write buffer
 C1 to C3   triplicated hold until the parity result of the instruction's last cycle is known
 ========== ===================================================================================
 
@@ -60,9 +59,41 @@ Array       Access (ns)  Derated (ns) Left (ns)
 =========== ============ ============ ============
 
 The array-output registers carry the parity that the arrays store and are left out of the parity
-groups, because an XOR tree in front of them does not fit in 1.56 ns (DR-10). The arrays need up to
-1.05 ns of hold at the slow corner, and hold repair on their address, data and mask pins must keep
-margin at the fast corner too.
+groups, because an XOR tree in front of them does not fit in 1.56 ns (DR-10). In the trial
+placement (slow corner, ideal clocks) the array read paths have between +0.35 ns and +1.03 ns of
+slack, the BIST compare paths included. The arrays need up to 1.05 ns of hold at the slow corner,
+and hold repair on their address, data and mask pins must keep margin at the fast corner too.
+
+Multiply and divide
+~~~~~~~~~~~~~~~~~~~
+
+Multiply takes 4 cycles in EX. The multiplier operand is taken in digits of 11, 11 and 10 bits, one
+digit in each of the first three cycles, and the fourth cycle only reads the result registers. A
+step of 8 by 32 bits a cycle would have put its last step into that fourth cycle, and about 9 ns
+of logic in front of the result mux and the parity tree. Divide is restoring and takes 33 cycles,
+with the RISC-V results for division by zero and overflow. Both stall the pipeline behind them.
+
+Stalls and flushes
+~~~~~~~~~~~~~~~~~~
+
+Branches are resolved in EX, and fetch continues on the fall-through path until then. A CSR
+instruction waits in ID until every older instruction has retired, because the CSRs change only at
+retirement. MRET, WFI and FENCE.I retire with a pipeline flush and a refetch of the next PC, and
+after a WFI fetch stays stopped until the core wakes. The table gives the costs with every access
+hitting.
+
+===================================== ================================================
+Case                                  Cycles
+===================================== ================================================
+taken branch, JAL, JALR               3 (2 lost to the refetch)
+MUL, MULH, MULHSU, MULHU              4
+DIV, DIVU, REM, REMU                  33
+user of a load result                 2 lost at distance 1, 1 at distance 2, none from
+                                      distance 3
+CSR instruction                       about 6, for the older instructions to retire
+MRET, WFI, FENCE.I                    about 9, flush and refetch
+recovery                              10, or 42 with a divide at the head
+===================================== ================================================
 
 Retirement and stores
 ~~~~~~~~~~~~~~~~~~~~~
@@ -70,17 +101,21 @@ Retirement and stores
 An instruction retires at the end of C3 if the commit hold flag stayed clear. Architectural state
 changes only at retirement, which covers the register file and its checkpoint word, the PC and
 CSRs, the D-cache contents and the release of a store to the store buffer. The register file is
-written from the voted C3 value, and ID forwards from EX, MEM, WB and C1 to C3.
+written from the voted C3 value, and ID forwards from EX, MEM, WB and C1 to C3. Nothing retires in
+the cycle in which the flag is seen. Interrupts are taken at C3, with the PC of the next unretired
+instruction in ``mepc``.
 
-A retiring store is released to the store buffer, which writes it to the bus. If it hit in the
-D-cache it also goes to a one-entry write buffer, which writes the data arrays in the next cycle
-that has no load in MEM. A load that matches a store anywhere between MEM and the write buffer
-waits until that store has been written into the data arrays (DR-8). A store that missed is not
-allocated, so a load of its word misses and follows the refill rules in section Caches.
+A store looks up the D-cache like a load. When it leaves WB it joins a queue of pending stores
+(three entries), which holds stores that have looked up the cache and not yet retired. A store
+retires only when the store buffer has a free entry and, if it hit, the write buffer is empty. At
+retirement a store that hit moves to the one-entry write buffer, and every store goes to the store
+buffer, which writes it to the bus. A store that missed is not allocated and skips the write
+buffer.
 
-The stall and forwarding conditions are set in the RTL. What a program sees of them (taken branch,
-multiply, divide and load-use costs) is given in Puffin-MCU interface, section Timing seen by a
-program.
+The write buffer writes the data arrays in any cycle in which no load reads the arrays and no fill
+word is written. A load in WB whose word address matches a pending store or the write buffer waits
+until that store has been written into the data arrays (DR-8). A waiting load does not read the
+arrays, so it does not hold off the write buffer that it waits for.
 
 Throughput
 ~~~~~~~~~~
@@ -102,21 +137,21 @@ Parity groups
 Every pipeline flop that holds only flushable state belongs to a parity group, except the
 array-output registers. Pipeline registers are instances of ``puffin_preg``. A group of G flops
 keeps the parity predicted from its D inputs in an extra flop with the same enable, and a
-registered XOR tree compares it with the parity of the Q outputs every cycle. G is 12 by default
-and may be set anywhere from 8 to 24 after the first synthesis. Each covered flop costs about two
-XOR gates whatever G is, so G moves the cell count by only a few hundred cells (DR-13). Up to
-G = 15 the check tree (G data bits and the stored parity bit) has four XOR levels, and from G = 16
-to 24 it has five.
+registered XOR tree compares it with the parity of the Q outputs every cycle. G is 8
+(``puffin_pkg::PARITY_GROUP``), chosen from the trial synthesis in section Size. The check tree
+(eight data bits and the stored parity bit) has four XOR levels.
 
 A field that passes unchanged from one stage to the next carries its stored parity with it instead
 of predicting it again. An upset late in the cycle that the source group misses then shows up as a
 mismatch at the destination (DR-11). A carried field is held in a pipeline register of its own, so
-that its groups line up from stage to stage.
+that its groups line up from stage to stage. C1 keeps the group parity that WB carried and checks
+it once more, so that a late upset in WB cannot pass into the triplicated stages unflagged.
 
 The group results of each pipeline register are ORed locally, and the local results are ORed into
 the commit hold flag register beside the commit stage. This OR crosses about a millimetre of core
 and must close in one cycle. No register may be added to it, because the group register and the
-flag register are the two fixed stages on which the commit hold is built.
+flag register are the two fixed stages on which the commit hold is built. In the trial placement
+the worst path into the flag register (a multiplier group to the flag) has +5.26 ns of slack.
 
 =============== =====================================================
 Cycle           Event
@@ -133,15 +168,58 @@ upset in that cycle is seen by the commit stage before the instruction can retir
 The flush clears the flag and resets every grouped flop together with its parity flop. A group
 that held a corrupted value, or whose flops are disabled (an idle divider, for example), therefore
 cannot keep the flag set after recovery (DR-2). A separate sticky bit, ``STATUS.ERR``, is set when
-the flag rises, drives the ``err`` pin and is cleared over SPI.
+the flag rises, drives the ``err`` pin and is cleared over SPI. The flush signal (``pipe_kill``)
+also pulses when MRET, WFI or FENCE.I retires.
 
 Pipeline register numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``INJECT_GROUP`` takes a 10-bit pipeline register number. Each ``puffin_preg`` instance takes its
-number from its ``ID`` parameter, and an injection inverts the stored parity of its first group. The
-numbers are assigned as the pipeline registers are written, and the list is added to this section
-when the register set is fixed.
+number from its ``ID`` parameter, and an injection inverts the stored parity of its first group
+(bits 7:0). Instances are named below ``puffin_core``. A carried register takes its parity from the
+register named, and the others predict it. Numbers that are not listed hit nothing.
+
+====== ======================================= ====== ============================================
+Number Register                                Bits   Parity
+====== ======================================= ====== ============================================
+0      ``u_cpu.u_fetch.u_if_state``            1      predicted
+1      ``u_cpu.u_fetch.u_if_pc``               30     carried from the ID PC when IF asks again,
+                                                      predicted otherwise
+2      ``u_cpu.u_fetch.u_id_state``            2      predicted
+3      ``u_cpu.u_fetch.u_id_pc``               30     carried from the IF PC
+4      ``u_cpu.u_fetch.u_id_instr``            33     predicted
+5      ``u_cpu.u_execute.u_state``             3      predicted
+6      ``u_cpu.u_execute.u_pc``                30     carried from ID
+7      ``u_cpu.u_execute.u_rd``                5      predicted
+8      ``u_cpu.u_execute.u_operand_a``         32     predicted, also holds a finished multiply
+                                                      or divide result
+9      ``u_cpu.u_execute.u_operand_b``         32     predicted
+10     ``u_cpu.u_execute.u_imm``               32     predicted
+11     ``u_cpu.u_execute.u_control``           24     predicted
+12     ``u_cpu.u_memory.u_mem_state``          1      predicted
+13     ``u_cpu.u_memory.u_mem_rd``             5      carried from EX
+14     ``u_cpu.u_memory.u_mem_data``           72     predicted
+15     ``u_cpu.u_memory.u_wb_state``           1      predicted
+16     ``u_cpu.u_memory.u_wb_rd``              5      carried from MEM
+17     ``u_cpu.u_memory.u_wb_data``            72     carried from MEM
+600    ``u_cpu.u_execute.u_muldiv.u_operand``  33     predicted
+601    ``u_cpu.u_execute.u_muldiv.u_accum``    33     predicted
+602    ``u_cpu.u_execute.u_muldiv.u_shift``    32     predicted
+603    ``u_cpu.u_execute.u_muldiv.u_control``  10     predicted
+640    ``u_memsys.u_icache.u_control``         13     predicted
+641    ``u_memsys.u_icache.u_refill``          22     predicted
+642    ``u_memsys.u_icache.u_fault``           19     predicted
+643    ``u_memsys.u_icache.u_if_addr``         18     predicted
+644    ``u_memsys.u_icache.u_id_addr``         18     carried from 643
+645    ``u_memsys.u_icache.u_flags``           2      predicted
+656    ``u_memsys.u_dcache.u_mem``             24     predicted
+657    ``u_memsys.u_dcache.u_wb``              24     carried from 656
+658    ``u_memsys.u_dcache.u_flags``           5      predicted
+659    ``u_memsys.u_dcache.u_pend_index``      30     predicted
+660    ``u_memsys.u_dcache.u_control``         12     predicted
+661    ``u_memsys.u_dcache.u_refill``          22     predicted
+662    ``u_memsys.u_dcache.u_fault``           19     predicted
+====== ======================================= ====== ============================================
 
 Commit stage, PC and CSRs
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -149,24 +227,27 @@ Commit stage, PC and CSRs
 C1 to C3, the PC and the CSRs are triplicated flops with majority voters (``puffin_tmr_reg``). A
 copy that is not loaded in a cycle reloads the vote, so a single upset is scrubbed in one cycle.
 Synthesis must keep all three copies, and the floorplan places each copy in its own region so that
-one strike cannot upset two copies of a bit.
+one strike cannot upset two copies of a bit (section Regions).
 
 Register file
 ~~~~~~~~~~~~~
 
 The register file holds x1 to x31 in flops, 32 bits and one parity bit a word. The parity is
-generated when the word is written from C3 and checked on every read in ID. A failed check is
-registered and joins the group results into the commit hold flag, and the number of the failing
-register is kept for the reload. It is counted in ``REGFILE_PARITY``.
+generated when the word is written from C3. Every word's parity is checked every cycle, so the
+recovery unit finds a failing word in one cycle. A failed check on a read in ID is registered and
+joins the group results into the commit hold flag, but only when the operand really comes from the
+register file and not from forwarding. Each word that recovery reloads is counted once in
+``REGFILE_PARITY``.
 
 Checkpoint
 ~~~~~~~~~~
 
 The recovery unit keeps a SEC-DED copy of each register in the 64x64 checkpoint array, one word per
 register, in the (39,32) code of the bus (Puffin-MCU interface, section Check bits). The word is
-written at retirement together with the register file. The array is single-port, and nothing
-retires during a recovery, so the reload and the write-back of a corrected word never meet a
-retirement write. A corrected word is counted in ``CHECKPOINT_CORRECTED``.
+written at retirement together with the register file. After reset all 31 words are written with
+zero while the caches clear their tags. The array is single-port, and nothing retires during a
+recovery, so the reload and the write-back of a corrected word never meet a retirement write. A
+corrected word is counted in ``CHECKPOINT_CORRECTED``.
 
 Retired stores
 ~~~~~~~~~~~~~~
@@ -174,15 +255,20 @@ Retired stores
 A store cannot be replayed once it has retired, so nothing that holds one is protected by parity
 alone (DR-3).
 
-- The store buffer keeps each store as SEC-DED codewords, with the word address and byte strobes in
-  a codeword of their own, and frees an entry only when its bus write has completed.
-- The write buffer keeps its store as codewords too, and the byte parity written with it into the
-  D-cache is generated from the corrected word.
+- The store buffer has two entries. Each holds the data as a 39-bit codeword and the byte strobes
+  and word address as a 28-bit codeword. Its head and tail pointers are triplicated, and an entry is
+  freed only when its bus write has completed. At the workload's store rate an entry is held for at
+  most 6 core cycles.
+- A single upset in a queued entry is corrected on the way out. Two upsets in the data write the
+  word with check bits 0 and 1 inverted and raise the bus error interrupt. Two upsets in the
+  address drop the store and raise the bus error interrupt. Neither is counted in
+  ``BUS_UNCORRECTABLE``.
+- The write buffer has triplicated control. Its data carries byte parity computed from the
+  corrected word at retirement, and that parity is written with it into the D-cache.
 - Read-modify-write corrects, merges and re-encodes between codeword registers.
-- The bus output registers (address, strobes, data, check bits and output enables) are triplicated,
-  with the voters at the pads.
-- Recovery leaves the bus unit running, so a retired store reaches the bus once, even when a
-  recovery happens while it is queued.
+- The bus pin registers are triplicated, with the voters at the pads (section Bus unit).
+- Recovery leaves the bus unit and the write buffer running, so a retired store reaches the bus
+  once and the cache once, even when a recovery happens while it is queued.
 
 Recovery sequence
 ~~~~~~~~~~~~~~~~~
@@ -201,25 +287,26 @@ When the commit hold flag rises, the recovery unit does the following.
 The oldest unretired instruction must retire again within 48 cycles of the flag with all accesses
 hitting. The recovery run reports the worst case as ``FIGURE recovery_cycles``, counted as
 ``RECOVERY_CYCLES`` counts, and the specification's limit is 48. The worst case is a divide at the
-head of the pipeline (DR-1).
+head of the pipeline (DR-1), which the recovery run reports at 42 cycles.
 
 =========== ==================================================================================
 Cycle       Step
 =========== ==================================================================================
-1           flag set, restart PC on the I-cache address pins, flush at the end of the cycle
-2           IF
-3           ID
-4 to 36     EX, divide
-37          MEM
-38          WB
-39 to 41    C1 to C3, the divide retires at the end of cycle 41
+1           flag set, flush at the end of the cycle
+2           restart PC on the I-cache address pins
+3           IF
+4           ID
+5 to 37     EX, divide
+38          MEM
+39          WB
+40 to 42    C1 to C3, the divide retires at the end of cycle 42
 =========== ==================================================================================
 
-When the divide's operand register is the one being reloaded, the checkpoint array is read in cycle
-1, the corrected word is written into the register file at the end of cycle 3, and ID waits one
-cycle. The divide then retires at the end of cycle 42. Either case leaves at least 6 cycles to the
-limit. Reloading all 31 registers instead, one a cycle, would end at cycle 33 and put the divide's
-retirement near cycle 72.
+Without a divide the same sequence takes 10 cycles. When the divide's operand register is the one
+being reloaded, the checkpoint array is read in cycle 1, and the corrected word is written into the
+register file at the end of cycle 3, before ID reads it. The reload therefore adds no cycle, and the
+recovery run, which also reloads the divisor, reports 42 cycles as its worst case. Reloading all 31
+registers instead, one a cycle, would put the divide's retirement near cycle 72.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -256,13 +343,28 @@ Array            Macro                             Size (um)        Contents
 ================ ================================= ================ ==========================================
 Way 0, way 1     RM_IHPSG13_1P_512x64_c2_bm_bist   784.48 x 191.34  one way each, two words an entry
 Parity           RM_IHPSG13_1P_512x16_c2_bm_bist   236.80 x 191.34  byte parity, eight bits for each way
-Tags             RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78  tag, valid and parity for each way
+Tags             RM_IHPSG13_1P_256x32_c2_bm_bist   416.64 x 118.78  tag word of the set
 Checkpoint       RM_IHPSG13_1P_64x64_c2_bm_bist    784.48 x 64.36   one (39,32) codeword for each register
 ================ ================================= ================ ==========================================
 
-Each cache has two data arrays, a parity array and a tag array. The tag parity covers the tag and
-the valid bit of its way. The way to replace on a refill is chosen by the cache control and is not
-seen at the interface.
+Each cache has two data arrays, a parity array and a tag array. The tag word of a set holds both
+ways and the replacement bit.
+
+========= =========================================================================
+Bits      Content
+========= =========================================================================
+7:0       way 0 tag
+8         way 0 valid
+9         way 0 parity, even over bits 9:0
+17:10     way 1 tag
+18        way 1 valid
+19        way 1 parity, even over bits 19:10
+20        round-robin bit, the way to replace next
+31:21     unused
+========= =========================================================================
+
+A refill replaces an invalid way if the set has one, and otherwise the way named by the round-robin
+bit. Each fill points the bit at the other way.
 
 Lookup
 ~~~~~~
@@ -271,12 +373,15 @@ The I-cache reads both ways, the parity array and the tag array in IF, and ID co
 selects the way and checks the byte parity of the selected word. The D-cache does the same in MEM
 and WB. The parity check covers all four bytes of the addressed word, whatever the access size.
 
+When WB's copy of the array outputs was lost or has gone stale during a stall, WB reads the arrays
+again. This replay takes 2 cycles and happens only after a stall.
+
 Write policy
 ~~~~~~~~~~~~
 
 The D-cache writes through and allocates on read misses only. A store hit writes its bytes and
-their parity through the byte masks. Because no line is ever dirty, a line can always be
-invalidated without loss.
+their parity through the byte masks, from the write buffer (section Retirement and stores). Because
+no line is ever dirty, a line can always be invalidated without loss.
 
 Parity errors
 ~~~~~~~~~~~~~
@@ -292,20 +397,22 @@ Refills
 A refill reads the four words of the line in consecutive bus cycles, word 0 first. The following
 rules apply.
 
-- A refill starts only after every older store to its line has been written on the bus (DR-6).
-- A refill of a set starts only when no older store that has looked up that set is still waiting to
-  write the data arrays (R2-2). Without this, a store to a line in one way can write its word into
-  the line that replaced it. A younger store that looked up the set while the refill waited repeats
-  its lookup afterwards, so it cannot hold the refill back.
-- Recovery invalidates a line being filled. The bus unit finishes the reads of the aborted refill
-  and discards their data, and a new refill starts only after that, so no word of the old line is
-  taken as the new line's data (R2-3).
+- A D-cache refill starts only when the pending-store queue, the write buffer and the store buffer
+  are all empty. This is stronger than waiting for the older stores to the line (DR-6) and to the
+  set (R2-2), and it also covers stores that are still in C1 to C3 (model counterexample 2).
+- While a refill runs, accesses to its set wait until it ends. Hits in other sets continue.
 - A fill word with an uncorrectable error is written with all four of its byte parity bits
-  inverted. Only the requested word faults the access. A later access to another marked word finds
-  the parity error, refetches the line and faults then (R2-4). All four bits are inverted because
-  a sub-word store hit rewrites the parity of its own bytes only. Such a read is counted in
-  ``ICACHE_PARITY`` or ``DCACHE_PARITY``, since the cache cannot tell the mark from an upset, and
-  the refetch counts in ``BUS_UNCORRECTABLE`` again.
+  inverted. Only the requested word faults the access, and its fault is kept in a one-entry record
+  beside the refill. A later read that finds all four parity bits wrong refetches the line and is
+  not counted as a cache parity error. The refetch faults the access if the word is still
+  uncorrectable (R2-4). All four bits are inverted because a sub-word store hit rewrites the parity
+  of its own bytes only.
+- Recovery abandons a refill in flight and invalidates its line. The cache does not tag bus
+  responses. It drains the remaining words of the abandoned refill and discards them, and issues
+  the new request only after that, so no word of the old line is taken as the new line's data
+  (R2-3). Hits are served during the drain.
+- A flush takes priority over a refill. A burst that the bus unit takes in the cycle of the flush
+  is drained and discarded too (model counterexample 8).
 - When the core is about to sleep, an I-cache refill in flight is received and written before the
   fetch clock stops (R2-1, section Clock gates and WFI).
 
@@ -320,17 +427,124 @@ The bus unit connects to one synchronous SRAM of 256 K words of 39 bits (32 data
 of an extended Hamming code). It runs on ``bus_clk``, and its pin registers are clocked by it. The
 transfer rules, the code and the order of requests are given in Puffin-MCU interface, section
 External memory bus. A read takes two bus cycles, and reads can follow each other in consecutive
-cycles. A write takes one cycle. A sub-word store is a read-modify-write of its word with no other
-transfer in between.
+cycles. A write takes one cycle.
 
-A single-bit error is corrected and counted in ``BUS_CORRECTED``. A double-bit error is counted in
+A sub-word store is a read-modify-write of its word, which takes four bus cycles (the read, its
+data, the merge from the codeword registers and the write) with no other transfer in between. A
+single-bit error is corrected and counted in ``BUS_CORRECTED``. A double-bit error is counted in
 ``BUS_UNCORRECTABLE``. On a fetch or a load of the word the access faults. A read-modify-write that
 meets one writes the merged word with check bits 0 and 1 inverted so that it stays uncorrectable,
 keeps its word address in ``BUS_ERROR_ADDR``, sets ``STATUS.BUS_ERROR`` and raises the bus error
 interrupt, since the store has already retired.
 
+The pin registers (address, strobes, data, check bits and one output enable per pin) are
+triplicated, with voters at the outputs. While the bus is idle the address and data registers
+follow the next possible transfer.
+
+The core and bus clocks come from one tree, and requests and results pass between them as toggles.
+A cache flips its request toggle for each refill, and the bus unit answers on an acknowledge toggle
+and flips that cache's fill toggle for each fill word. The bus unit also flips one report toggle in
+each bus cycle. The receiver acts in the first core cycle after a toggle has changed.
+
 Stores reach the bus in program order, one transfer a store. Refills are ordered against them by
 the rules in section Refills.
+
+
+Protocol models
+---------------
+
+Two Murphi models check the order of loads, stores, refills and recovery in the D-cache and store
+path (``make model``). Both pass. Each rule under test is a switch in the model, and for each
+listed switch ``make model`` also builds a variant with that rule off and requires it to fail with
+the error expected for it. Every variant fails as expected.
+
+=================== =============================================== ========== =========
+Model               Level                                           States     Time
+=================== =============================================== ========== =========
+``store_release``   the units as steps in any interleaving, with    4,503,685  59 s
+                    refill requests, fill words and write
+                    completions as one-slot messages
+``memory_pipeline`` MEM, WB, C1 to C3, the write buffer, the store  4,316,406  124 s
+                    buffer, refills and the bus unit, one rule a
+                    core cycle, with upsets and recovery
+=================== =============================================== ========== =========
+
+The times are for 2 threads. Both models check that every load returns the last retired value, that
+the cache holds the retired value of every valid word, that every retired store reaches memory once
+and in order, and that no fill word is taken by another refill. ``store_release`` also checks that the
+program retires and the stores drain. ``memory_pipeline`` checks instead that no more than 29
+cycles pass without a retirement (a flush, the restart, two queued stores and a refill), and also
+that no corrupted instruction retires and no corrupted line is valid after recovery.
+
+With a rule switched off the models gave these counterexamples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 36 30
+
+   * - No.
+     - Rule switched off
+     - Counterexample
+     - Outcome
+   * - 1
+     - a load waits on a matching store
+     - A load right after a store to its word returns the old value.
+     - Confirms DR-8. The load waits 5 cycles behind such a store.
+   * - 2
+     - a refill waits for stores to its line in C1 to C3
+     - With the refill compared against the store buffer only, a store still in C1 to C3 reaches
+       memory after the refill has read the line, and the cache keeps the old word.
+     - The refill compare must also cover stores in C1 to C3 and the write buffer. The RTL blocks
+       every D-cache refill while any of them is occupied (section Refills).
+   * - 3
+     - a refill waits for stores to its line in the store buffer (DR-6)
+     - The refill installs the old word.
+     - Confirms DR-6.
+   * - 4
+     - a refill waits for looked-up stores to its set (R2-2)
+     - The write buffer writes into the line being filled.
+     - Confirms R2-2.
+   * - 5
+     - only a load that reads the arrays holds off the write buffer
+     - Read literally, "the next cycle without a load in MEM" lets a load that waits on the match
+       hold off the write buffer it waits for, and the core deadlocks.
+     - Only a load that reads the arrays in that cycle holds off the write buffer.
+   * - 6
+     - recovery keeps the write buffer
+     - Recovery clears the write buffer, and a retired store never reaches the cache.
+     - Recovery never resets the write buffer, since it holds a retired store.
+   * - 7
+     - the words of an aborted refill are dropped (R2-3)
+     - A late word of the aborted refill is taken as data of the next.
+     - Confirms R2-3.
+   * - 8
+     - a burst taken at the flush edge is dropped
+     - A burst that the bus unit takes in the cycle of the flush delivers words to no refill.
+     - A flush takes priority, and such a burst is discarded too.
+   * - 9
+     - recovery invalidates the line of a recent fill
+     - An upset in the refill control in the last fill cycle makes the line valid. The flag is
+       seen two cycles later, when nothing is being filled, and the bad line stays valid.
+     - Recovery must also invalidate the line whose fill ended in the two cycles before the flag
+       is seen, or the refill line, way and count registers must be triplicated. Not yet in the
+       RTL (section Known limits).
+   * - 10
+     - the write buffer carries parity made from the corrected word
+     - A write buffer that is only in a parity group writes a corrupted word with fresh parity.
+     - Confirms that the write buffer must hold parity made from the corrected word.
+
+Writing the models also settled the conditions under which a store retires, that a store that
+missed skips the write buffer and that nothing retires in the cycle in which the flag is seen
+(section Retirement and stores). The victim way, and the bus order of a refill against stores to
+other lines, are left free. ``memory_pipeline`` also passes with two commit stages, so C3 is one
+cycle of margin.
+
+The models are cut to the smallest size at which requests collide. They use lines of two words,
+programs of three instructions over four word addresses, data values 0 to 2 and word stores only,
+so read-modify-write and the bus code are not modelled. They leave out the I-cache, FENCE.I, WFI,
+the CPU reset, branches, multiply and divide, traps, the register reload and the 48-cycle bound.
+Each run has at most one upset, and none in the store buffer, the bus unit, the arrays or the fill
+data.
 
 
 SPI register port
@@ -342,25 +556,30 @@ CPU reset and BIST control and the injection registers.
 
 The frame logic runs on ``spi_clk`` and is reset directly by ``spi_cs_n`` high or ``rst_n``, because
 SCK runs only inside a frame and a synchronizer on it would lose the first bits (DR-5). Its release
-is timed against the first rising SCK edge. The MISO register resets to the first bit of the
-response (1, the top bit of 0xA5), so the first bit is on the pin as soon as ``spi_cs_n`` falls.
-A received word and its request are held in registers that only ``rst_n`` resets until the core
-domain has taken them, so a frame whose ``spi_cs_n`` rises 25 ns after the last edge still writes.
+is timed against the first rising SCK edge. Every frame flop resets to 0. The MISO flop holds the
+inverted bit, so the pin shows 1, the top bit of 0xA5, as soon as ``spi_cs_n`` falls.
 
-The request crosses into the core clock domain through a two-flop synchronizer. For a read, the
-turnaround byte gives 8 SCK periods, 400 ns at 20 MHz or about 46 core cycles, for the command to
-cross and the register value to come back. The value is stable before SCK samples it, and the
-constraints give that crossing its written reason.
+At the 48th SCK edge of a write the received word goes into a hold register and a write toggle
+flips. Only ``rst_n`` resets them, so a frame whose ``spi_cs_n`` rises 25 ns after the last edge
+still writes. The core side synchronizes the toggle on the free-running core clock and then takes
+the word.
+
+A read flips a second toggle at bit 8, and the core side takes a snapshot of the register, as it
+was before the frame's own write. The turnaround byte gives the snapshot 8 SCK periods, 400 ns at
+20 MHz or about 46 core cycles, to settle. Each later MISO bit is launched on the rising SCK edge
+before the one that takes it. The constraints give both crossings their written reason.
 
 
 Memory BIST
 -----------
 
 BIST runs a March C- test on all nine arrays at once through their ``A_BIST_*`` ports, at the core
-clock, with solid data backgrounds. Shallower arrays ignore the addresses they do not have. Read
-data arrives 6.4 ns after the edge, so a comparator stands beside each array and compares in the
-following cycle. BIST is started and read back over SPI while the CPU is held in reset, and its
-length and result bits are given in Puffin-MCU interface, section Memory BIST.
+clock, with solid data backgrounds. Shallower arrays ignore the addresses they do not have. It does
+one operation a cycle, 10 for each of 512 addresses, and 4 more cycles to drain the comparators, so
+it is busy for 5,124 cycles. Read data arrives 6.4 ns after the edge, so each wrapper compares the
+data a byte at a time in the cycle after the read and combines the bytes one cycle later. BIST is
+started and read back over SPI while the CPU is held in reset, and its result bits are given in
+Puffin-MCU interface, section Memory BIST.
 
 
 Clocking
@@ -388,8 +607,7 @@ ordinary synchronous paths. The same gate stops the bus clock in WFI.
 
 bus_clk leaves the chip on the ``bus_clk`` pad as the forwarded clock, bus_fwd_clk, against which
 the bus ports are timed. spi_clk reaches only the SPI frame logic. Its crossings into the core
-domain are asynchronous and go through the synchronizer and held registers of section SPI register
-port.
+domain are asynchronous and go through the toggles and hold registers of section SPI register port.
 
 Clock gates and WFI
 ~~~~~~~~~~~~~~~~~~~
@@ -397,34 +615,36 @@ Clock gates and WFI
 The clock gates stand near the root. Trunks down to the last gating level use double width and
 spacing. Skew is at most 0.6 ns and insertion delay at most 3.5 ns from the ``clk`` pad.
 
-============= =========================================================== ====================================
-Gate          Covers                                                      Closes in WFI
-============= =========================================================== ====================================
-fetch         IF, I-cache control and arrays                              once no I-cache refill is in flight
-                                                                          and its last word is written
-execute       ID, EX, register file, multiply and divide                  when the WFI has retired
-memory        MEM, WB, D-cache control and arrays, write buffer, store    once the store buffer and the write
-              buffer                                                      buffer are empty and no bus
-                                                                          transfer is in flight
-commit        C1 to C3, PC, CSRs, recovery unit, checkpoint array         when the WFI has retired
-bus           bus unit and pin registers (bus_clk)                        with the memory gate
-SPI registers core-clock side of the SPI port, counters, injection        when the WFI has retired, and
-                                                                          opens for each SPI request
-BIST          BIST controller, comparators, array BIST clocks             closed except while BIST runs
-============= =========================================================== ====================================
+============= =========================================================== ================================
+Gate          Covers                                                      Enable
+============= =========================================================== ================================
+fetch         IF, I-cache control and arrays                              not sleeping, or an I-cache
+                                                                          refill busy
+execute       ID, EX, register file, multiply and divide                  not sleeping
+memory        MEM, WB, D-cache control and arrays, write buffer, store    not sleeping, or the memory
+              buffer                                                      system busy
+commit        C1 to C3, PC, CSRs, recovery unit, checkpoint array         not sleeping
+bus           bus unit and pin registers (bus_clk)                        bus phase, and the memory
+                                                                          gate's enable
+SPI registers core-clock side of the SPI port, counters, injection        not sleeping, or register
+                                                                          activity
+BIST          BIST controller, comparators, array BIST clocks             BIST running
+============= =========================================================== ================================
 
-The divider, the wake-up synchronizer, the reset synchronizers and the gate enables run on the
-ungated core clock. The SPI register gate is the only one that opens while the core sleeps, for each
-request from the frame logic, so a host can poll the counters.
+The memory system is busy while the D-cache is busy, the store buffer holds a store, a bus transfer
+is in flight or a toggle between the core and bus clocks has not been answered. The divider, the
+sleep state, the wake-up and ``irq`` synchronizers, the reset synchronizers and the gate enables
+run on the free-running core clock. The SPI register gate is the only one that opens while the core
+sleeps, for each request from the frame logic, so a host can poll the counters.
 
-WFI retires, and then, while no interrupt is pending and enabled in ``mie``, the gates close as the
-table gives. The memory and bus gates wait for the store buffer (DR-7), so a store issued just
-before the WFI is on the bus before the clocks stop. The fetch gate waits for an I-cache refill
-(R2-1), because a refill stopped half way would leave the fetch unit waiting on wake-up for words
-that never arrive. Younger instructions already in the pipeline are held or flushed as the RTL
-decides, and these rules hold either way. ``STATUS.SLEEPING`` reads 1 while the core sleeps. When
-an interrupt becomes pending and enabled, all gates open together. A CPU reset request also wakes
-the core, so that the bus unit can reach a quiet point before the reset takes effect.
+WFI retires, and then, while no interrupt is pending and enabled in ``mie``, the core sleeps and
+the gates close as the table gives. The memory and bus gates wait for the store buffer (DR-7), so a
+store issued just before the WFI is on the bus before the clocks stop. The fetch gate waits for an
+I-cache refill (R2-1), because a refill stopped half way would leave the fetch unit waiting on
+wake-up for words that never arrive. ``STATUS.SLEEPING`` reads 1 while the core sleeps. The wake-up
+condition passes through a synchronizer, and when it is seen all gates open together. A CPU reset
+request also clears the sleep state, so that the bus unit can reach a quiet point before the reset
+takes effect.
 
 With the gates near the root, a sleeping core leaves running only the root trunk, the ungated logic
 and the SPI port. That is how standard-cell power in WFI, with a host polling over SPI, stays at or
@@ -435,9 +655,11 @@ Test mode
 
 In test mode (``test_mode`` 1) every register runs on ``clk``. Each clock gate's test enable is
 driven by ``test_mode``, so every gate is open and bus_clk follows clk. A clock mux puts the SPI
-frame logic on clk. Every asynchronous reset then comes from ``rst_n`` alone, so neither
-``spi_cs_n`` nor a reset synchronizer can reset a flop during shift. The four chains shift at
-25 MHz. With the estimated 5,000 flops they are about 1,250 flops long, which takes 50 us a load.
+frame logic on clk. Every asynchronous reset then comes straight from ``rst_n`` through the kit's
+mux cells, so neither ``spi_cs_n`` nor a reset synchronizer can reset a flop during shift. The scan
+enable of the flops is ``scan_en`` AND ``test_mode``, so a stray ``scan_en`` cannot disturb
+functional mode. The four chains shift at 25 MHz. In the trial placement they hold 1,211 or 1,212
+flops each, which takes about 48.5 us a load.
 
 
 Resets
@@ -456,15 +678,17 @@ CPU reset bit         pipeline, caches, recovery unit, bus unit    SPI port and 
                                                                    register
 ===================== ============================================ ==========================================
 
-``rst_n`` is released through a synchronizer in each clock domain (core_clk and bus_clk). The SPI
-frame logic has none and is released by ``spi_cs_n`` falling. After release both caches clear
-their tags and the CPU fetches from address 0.
+``rst_n`` is released through synchronizers for the core and register domain, for the bus clock
+and for the CPU. The CPU reset is released on the bus side first and then on the core side. The SPI
+frame logic has no synchronizer and is released by ``spi_cs_n`` falling. After release both caches
+clear their tags, the checkpoint is cleared and the CPU fetches from address 0.
 
-The CPU reset bit (``CONTROL.CPU_RESET``) is a request to the bus unit, which completes the transfer
-in flight and then lets the reset take effect at a bus cycle boundary (DR-12). A read-modify-write
-that has started counts as one transfer and completes its write. Queued stores that have not
-started are discarded. While the bit is set the bus stays idle and ``STATUS.CPU_IN_RESET`` reads 1.
-Clearing it restarts the CPU as after ``rst_n``, including the tag clear.
+The CPU reset bit (``CONTROL.CPU_RESET``) is a request. It is taken only when the bus unit reports a
+quiet bus cycle boundary, after the transfer in flight (DR-12), and it is held while BIST runs. A
+read-modify-write that has started counts as one transfer and completes its write. Queued stores
+that have not started are discarded. While the bit is set the bus stays idle and
+``STATUS.CPU_IN_RESET`` reads 1. Clearing it restarts the CPU as after ``rst_n``, including the tag
+clear.
 
 No port accepts a transfer while the logic behind it is in reset. SPI frames are ignored while
 ``rst_n`` is low, and the bus is idle while the CPU is in reset. A frame that starts in the first
@@ -508,8 +732,10 @@ outputs and the forwarded clock leave from the same edge through pads of the sam
 The SPI output is launched by the rising SCK edge that takes the previous MOSI bit, so MISO has a
 whole SCK period less 20 ns (50 - 20 - 0.25 = 29.75 ns, including SCK's own way in), since half a
 period cannot cover the pad delays into 10 pF. ``spi_mosi`` and ``spi_cs_n`` are timed against the
-rising edge with the same 20 ns. The minimum input delay is 0, so the MOSI path must not be shorter
-than the SCK path to the capture flop. The scan figures are a quarter of the 40 ns scan period.
+rising edge with the same 20 ns. The release of the frame logic is therefore timed for
+``spi_cs_n`` falling 50 - 20 = 30 ns before the first rising SCK edge, which the interface gives as
+the minimum lead. The minimum input delay is 0, so the MOSI path must not be shorter than the SCK
+path to the capture flop. The scan figures are a quarter of the 40 ns scan period.
 
 ``irq`` is synchronized, ``rst_n`` is asserted asynchronously and released through synchronizers,
 ``test_mode`` and ``scan_en`` are static within a mode, and ``err`` is a sticky status read at any
@@ -522,39 +748,51 @@ Floorplan
 Size
 ~~~~
 
-The core size rests on this cell estimate. The first synthesis replaces it, and the outline is
-fixed at RTL freeze from the first layout's cell area. G is set within its range to come nearest
-32,000 cells. If the count is still off, the planned size is corrected, and no logic is added and
-no function cut to reach it.
+The plan estimated 33,900 cells and set a target of 32,000, to be reached by the choice of G and
+otherwise corrected. The trial synthesis at the slow corner gave these counts.
+
+====== ========== ==========
+G      Cells      Registers
+====== ========== ==========
+8      30,564     4,886
+12     30,540     4,846
+24     30,412     4,810
+====== ========== ==========
+
+G moves the count by only about 150 cells (DR-13). G = 8 comes nearest 32,000 and is used. The
+planned size is corrected to about 30,600 cells, and no logic is added and no function cut to
+reach the old figure. Synthesized alone, the larger units give the following counts.
 
 ============================================ ======== ========
 Unit                                         Flops    Cells
 ============================================ ======== ========
-fetch and I-cache control                    250      2,500
-decode and register file                     1,100    5,500
-execute, multiply, divide                    400      4,500
-CSRs and traps                               350      2,000
-memory stage, D-cache control, store buffer  400      3,000
-commit stage, triplicated                    1,000    2,500
-recovery unit and checkpoint                 350      2,000
-parity groups at G = 12                      300      5,400
-bus unit                                     250      2,000
-SPI port, counters, injection                300      1,500
-memory BIST                                  250      2,500
-clocks, resets, test muxes                   50       500
-total                                        5,000    33,900
+register file                                1,023    6,599
+CSRs, with triplicated 64-bit counters       879      3,210
+execute, without multiply and divide         181      2,972
+D-cache                                      367      2,643
+commit stage                                 715      2,060
+bus unit, 297 flops in the pin registers     444      1,806
+I-cache                                      209      1,290
+memory stage                                 178      979
+recovery unit                                87       973
+decode                                       1        893
+fetch                                        112      837
+store buffer                                 140      730
 ============================================ ======== ========
+
+The core outline is fixed at RTL freeze from the first layout's cell area.
 
 Die and pads
 ~~~~~~~~~~~~
 
 The die is set by the pad ring. The pad cells are 80 um wide and 180 um deep, with 180 um corner
-cells. The west side carries 23 pads, so the ring is 23 x 80 + 2 x 180 = 2,200 um on a side. The
-other sides carry 22 pads (1,760 um) and are filled to the same length. The kit's 70 um bond pads
-and a 70 um allowance for the seal ring lie outside the ring, which gives a die of
-2,200 + 2 x 140 = 2,480 um square. Inside the pads the ring leaves 2,200 - 2 x 180 = 1,840 um, which holds the core and a
-76 um band on each side for the core supply ring. The chip is pad-limited, since the core alone
-would need a ring of only 1,688 + 2 x 180 = 2,048 um and the supply ring.
+cells. The kit's supply pads break the contact spacing rule (Cnt.b) where they abut other pads, so
+each supply pad has a 1 um filler on either side. The west side carries 23 pads and needs
+23 x 80 + 8 = 1,848 um with its fillers, so the ring is 1,848 + 2 x 180 = 2,208 um on a side. The
+other sides carry 22 pads and are filled to the same length. The kit's 70 um bond pads and a 70 um
+allowance for the seal ring lie outside the ring, which gives a die of 2,208 + 2 x 140 = 2,488 um
+square, 8 um more than the plan's 2,480 um. Inside the pads the ring leaves 1,848 um, which holds
+the core and the band for the core supply ring. The chip is pad-limited.
 
 The 89 pads are 71 signal pads, five VDD and five VSS for the core and four IOVDD and IOVSS pairs.
 Each side has one VDD, one VSS, one IOVDD and one IOVSS. The clock, reset, SPI and test pins and
@@ -579,22 +817,22 @@ west side, and the counts stay the same.
 Core
 ~~~~
 
-The core is square at 53% utilization, counting cells and SRAMs.
+The core is sized for 53% utilization from the netlist's cell area, with an allowance for scan,
+the clock tree and repair, and the SRAMs.
 
 ====================================== ==============
 Item                                   Area (mm2)
 ====================================== ==============
-cells after scan, tree and repair      0.670 (estimate)
 4 x 512x64 (784.48 x 191.34 um)        0.600
 2 x 512x16 (236.80 x 191.34 um)        0.091
 2 x 256x32 (416.64 x 118.78 um)        0.099
 1 x 64x64 (784.48 x 64.36 um)          0.050
-total                                  1.510
+SRAMs                                  0.840
 ====================================== ==============
 
-1.510 / 0.53 = 2.850 mm2, so the core is 1,688 um on a side. The 20 um halos around the arrays
-take at most 0.28 mm2, so the cells fill about 0.670 / (2.850 - 0.840 - 0.28) = 39% of the rows
-that remain.
+The trial placement, from the G = 12 netlist, gave a core of 1,673.76 x 1,674.54 um (2.803 mm2)
+at 51.1% utilization after placement, with worst setup slack +0.357 ns and no negative slack at the
+slow corner with ideal clocks. The G = 8 netlist is 24 cells larger.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -618,29 +856,42 @@ Checkpoint                        centre band, by the recovery     R0 or MX     
 ================================= ================================ ============ ===========
 
 Each row is 784.48 + 40 + 784.48 = 1,608.96 um long with a double halo between the ways, which
-leaves a channel of 79 um at its east end. The north and south bus pins reach the bus unit on the
-east side through these channels. The check bits on the west side reach it over the south row on
-Metal5.
+leaves a channel of about 65 um at its east end in the 1,673.76 um core. The north and south bus
+pins reach the bus unit on the east side through these channels. The check bits on the west side
+reach it over the south row on Metal5.
 
 The fetch strip under the north row holds IF and the I-cache control, with the I-cache tag and
 parity arrays on its far side facing it. Its height is at least the 80 um between facing pin edges,
-of which 40 um lies outside the halos. The I-cache control (about 0.05 mm2 at the estimate's average
-of 20 um2 a cell) therefore also spreads into the centre band beside the tag and parity arrays.
-The memory strip above the south row is laid out the same way for MEM and the D-cache. Each edge
-zone is 191.34 + 80 + 191.34 = 462.68 um deep, which leaves a centre band of
-1,688 - 2 x 462.68 = 762.6 um between the parity arrays. Decode, execute, the register file, the
-commit stage and the recovery unit with its checkpoint array fill the centre band. Its west end holds the clock, reset, SPI and BIST control,
-and its east end the bus unit. The three copies of the commit stage, PC and CSRs are placed in
-three separate regions of the band.
+of which 40 um lies outside the halos, so the I-cache control also spreads into the centre band
+beside the tag and parity arrays. The memory strip above the south row is laid out the same way
+for MEM and the D-cache. Each edge zone is 191.34 + 80 + 191.34 = 462.68 um deep, which leaves a
+centre band of 1,674.54 - 2 x 462.68 = 749.18 um between the parity arrays. Decode, execute, the
+register file, the commit stage and the recovery unit with its checkpoint array fill the centre
+band. Its west end holds the clock, reset, SPI and BIST control, and its east end the bus unit.
+
+Regions
+~~~~~~~
+
+Each unit's triplicated registers are placed in three regions side by side, one for each copy.
+
+==================== =================================================
+Unit                 Regions
+==================== =================================================
+bus unit             east end of the centre band
+I-cache              fetch strip
+rest of the memory   memory strip
+system
+CPU                  centre band, above the checkpoint array
+==================== =================================================
 
 
 Power plan
 ----------
 
 TopMetal1 and TopMetal2 carry only the core ring and the supply mesh, and signals use Metal1 to
-Metal5. The ring lies in the 76 um band between the pads and the core. The Metal1 rails are
-strapped to TopMetal1, and Metal5 stripes cross the arrays' Metal4 supply pins. The grid is fed
-only from the pads. Stripe widths and pitches are set from the drop and current-density reports.
+Metal5. The ring lies in the band between the pads and the core. The Metal1 rails are strapped to
+TopMetal1, and Metal5 stripes cross the arrays' Metal4 supply pins. The grid is fed only from the
+pads. Stripe widths and pitches are set from the drop and current-density reports.
 
 Peak load is the greater of two cases, a cache-resident loop that reads both caches and writes the
 checkpoint every cycle (the workload run) and BIST on all arrays at once (the bist run).
@@ -663,19 +914,30 @@ The chip is one level, so the whole drop budget belongs to it.
 Known limits
 ------------
 
-These weaknesses are accepted in the design.
+These weaknesses are accepted in the design or not yet closed.
 
 Window on computed values (DR-11)
   An upset in a grouped flop late in the cycle can pass into a value computed in that cycle before
-  the flop's own check sees it. Where the destination makes fresh protection from that value (the
-  commit stage entry and the array address pins), the error escapes. The window is the
-  flop's check path less its shortest path to the destination. At G = 12 the check path is four
-  XOR levels and the OR over the register's groups, about 1.1 to 1.5 ns at the slow corner at the
-  kit's light-load XOR delay of about 0.25 ns a level. For a one-gate path that is up to about 15%
-  of the cycle, for upsets in flops that are loaded in that cycle. At a destination that predicts
-  parity from the same value, the window opens only where the path and the destination's
-  prediction tree together are faster than the source check. This is an estimate from library
-  delays, and the trial netlist's timing replaces it.
+  the flop's own check sees it. This includes a register file word upset during its own read. Where
+  the destination makes fresh protection from that value (the commit stage entry and the array
+  address pins), the error escapes. The window is the flop's check path less its shortest path to
+  the destination. At G = 8 the check path is four XOR levels and the OR over the register's
+  groups, about 1.1 to 1.5 ns at the slow corner at the kit's light-load XOR delay of about 0.25 ns
+  a level. For a one-gate path that is up to about 15% of the cycle, for upsets in flops that are
+  loaded in that cycle. At a destination that predicts parity from the same value, the window opens
+  only where the path and the destination's prediction tree together are faster than the source
+  check. This is an estimate from library delays, and no run has measured it on a netlist yet.
+
+Double error in a checkpoint word
+  A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read
+  and counted nowhere. This lies outside the single-upset model.
+
+Upset in the cache refill control (model counterexample 9)
+  An upset in a cache control register can act for about two cycles before the recovery arrives.
+  If it hits the refill control in the last fill cycle, the line is made valid, and the flag is seen
+  when nothing is being filled any more, so recovery leaves the bad line valid. The fix (invalidate
+  the line whose fill ended in the two cycles before the flag, or triplicate the refill line, way
+  and count registers) is not yet in the RTL, and this case is open.
 
 Devices with read side effects (DR-4)
   A replay can repeat a load, so such devices are not supported on the bus. The whole space is
@@ -689,10 +951,6 @@ Transients in logic
 Scrubbing during sleep
   The triplicated flops are scrubbed only while their clock runs. During a long WFI, a second
   upset in another copy of the same bit can outvote the good copy.
-
-Double faults in one register
-  A register word whose parity fails while its checkpoint word has two bad bits cannot be
-  restored. This lies outside the single-upset model, and the outcome is undefined.
 
 Sub-word store into an uncorrectable word
   The merged word is written uncorrectable and reported through the bus error interrupt. The other

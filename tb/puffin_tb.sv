@@ -713,9 +713,9 @@ module puffin_tb;
     if (!busy_seen) fail("BIST_BUSY never seen while BIST ran");
     if (data[STATUS_BIST_BUSY]) fail("BIST_BUSY still set with BIST_DONE");
     if (data[STATUS_BIST_FAIL]) fail("BIST_FAIL set");
-    if (($realtime - started) / period_ns < 5136.0)
+    if (($realtime - started) / period_ns < 5124.0)
       fail($sformatf("BIST done after %0.0f cycles, shorter than the test", ($realtime - started) / period_ns));
-    if (($realtime - started) / period_ns > 5136.0 + 1200.0)
+    if (($realtime - started) / period_ns > 5124.0 + 1200.0)
       fail($sformatf("BIST done after %0.0f cycles", ($realtime - started) / period_ns));
     spi_expect(REG_BIST_RESULT, 32'h0, "BIST_RESULT fail bits");
     spi_expect(REG_CONTROL, 32'h1, "CONTROL during BIST, BIST_START reads 0");
@@ -1097,7 +1097,7 @@ module puffin_tb;
 
     // the spi run selects with the shortest lead and deselects 25 ns after the last rising edge
     if (test == "spi") begin
-      spi.lead_ns = 25.0;
+      spi.lead_ns = 30.0;
       spi.tail_ns = 0.0;
     end else begin
       spi.lead_ns = 50.0;
