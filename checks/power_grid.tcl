@@ -1,0 +1,182 @@
+source [file join [file dirname [file normalize [info script]]] layout_common.tcl]
+
+# Drop and current are linear in the load, so both are judged at 1.25 times their value under each
+# run. Peak power is the greater of the workload and BIST on all arrays at once, but the two lie
+# close, so the grid is analyzed under both and the worse result is judged.
+set load_factor 1.25
+set drop_limit_pct 2.0
+set supplies {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss}
+set supply_volts 1.2
+set runs {workload bist}
+
+# The pads draw their supply from the pad ring, not from the core grid. They stay on the nets,
+# since the ring's rails run through them, but with no power of their own and no board load.
+load_layout ir_drop typical_core
+set_load 0 [all_outputs]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set routed [routed_net_count]
+puts "layout routed: [expr {$routed > 0 ? {yes} : {no}}] ($routed signal nets with wires)"
+set parasitics [load_parasitics]
+puts "parasitics $parasitics"
+
+apply_case
+
+proc read_activity {run} {
+  set file $::activity_dir/$run.vcd
+  if {![file exists $file]} {
+    verdict ir_drop 0 "no activity of the $run run ($file)"
+  }
+  if {[catch {read_vcd -scope [activity_scope $run] -nets $file} message]} {
+    verdict ir_drop 0 "cannot read the activity of the $run run: $message"
+  }
+  return [activity_read_share]
+}
+
+proc core_power {run} {
+  report_power > $::output_dir/$run.power.rpt
+  set stream [open $::output_dir/$run.power.rpt]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> total] \
+    || ![regexp -line {^Pad\s+\S+\s+\S+\s+\S+\s+(\S+)} $text -> pads]} {
+    verdict ir_drop 0 "no power report for the $run run"
+  }
+  return [expr {$total - $pads}]
+}
+
+proc micron {value} {
+  return [expr {double($value) / $::dbu}]
+}
+
+# sources: the supply pads' own pins of the net, on the highest layer of each pin
+proc pad_sources {net master} {
+  set sources {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[master_name $inst] ne $master} {
+      continue
+    }
+    set boxes {}
+    set best_level -1
+    foreach shape [$iterm getGeometries] {
+      lassign $shape layer box
+      set level [$layer getRoutingLevel]
+      if {$level > $best_level} {
+        set boxes {}
+        set best_level $level
+      }
+      if {$level == $best_level} {
+        lappend boxes $box
+      }
+    }
+    foreach box $boxes {
+      lappend sources [list [$inst getName] [micron [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [micron [expr {([$box yMin] + [$box yMax]) / 2}]] [micron [expr {min([$box dx], [$box dy])}]]]
+    }
+  }
+  return $sources
+}
+
+# every supply wire and via, for the current density check
+proc write_shapes {net file} {
+  set stream [open $file w]
+  puts $stream "kind,layer,x0,y0,x1,y1,cuts"
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set corners [format "%.3f,%.3f,%.3f,%.3f" [micron [$box xMin]] [micron [$box yMin]] [micron [$box xMax]] \
+        [micron [$box yMax]]]
+      if {![$box isVia]} {
+        puts $stream "wire,[[$box getTechLayer] getName],$corners,0"
+        continue
+      }
+      set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+      set cuts [dict create]
+      foreach shape [$via getBoxes] {
+        set layer [$shape getTechLayer]
+        if {[$layer getType] eq "CUT"} {
+          dict incr cuts [$layer getName]
+        }
+      }
+      dict for {layer count} $cuts {
+        puts $stream "via,$layer,$corners,$count"
+      }
+    }
+  }
+  close $stream
+}
+
+# sources and shapes of each net
+foreach {net_name master} $supplies {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    verdict ir_drop 0 "no net $net_name"
+  }
+  set volts [expr {[$net getSigType] eq "POWER" ? $supply_volts : 0.0}]
+  set sources [pad_sources $net $master]
+  if {![llength $sources]} {
+    verdict ir_drop 0 "no $master pad on $net_name"
+  }
+  set stream [open $output_dir/$net_name.sources w]
+  foreach source $sources {
+    lassign $source pad x y size
+    puts $stream [format "%.3f, %.3f, %.3f, %.3f" $x $y $size $volts]
+  }
+  close $stream
+  puts "$net_name: [llength $sources] sources at [llength [lsort -unique [lmap source $sources {lindex $source 0}]]] pads"
+  set_pdnsim_net_voltage -net $net_name -voltage $volts
+  write_shapes $net $output_dir/$net_name.shapes.csv
+}
+
+# drop under each run, at the worst cell or array pin
+set powers [dict create]
+set drop_lines [dict create]
+set worst {0.0 {} {}}
+set estimate [expr {$parasitics ne "extracted"}]
+foreach run $runs {
+  set read [read_activity $run]
+  set estimate [expr {$estimate || $read < 0.99}]
+  dict set powers $run [core_power $run]
+  puts [format "%s: %.2f mW in the core, activity read for %.1f%% of the pins" $run \
+    [expr {1e3 * [dict get $powers $run]}] [expr {100 * $read}]]
+  set drops {}
+  foreach {net_name master} $supplies {
+    set volts [expr {[[$block findNet $net_name] getSigType] eq "POWER" ? $supply_volts : 0.0}]
+    set stem $output_dir/$net_name.$run
+    if {[catch {analyze_power_grid -net $net_name -vsrc $output_dir/$net_name.sources -enable_em \
+      -em_outfile $stem.current.csv -voltage_file $stem.voltage.csv} message]} {
+      verdict ir_drop 0 "analyze_power_grid on $net_name: $message"
+    }
+    set stream [open $stem.voltage.csv]
+    gets $stream
+    set drop 0.0
+    set place {}
+    while {[gets $stream line] >= 0} {
+      lassign [split $line ,] inst pin layer x y voltage
+      if {abs($voltage - $volts) > $drop} {
+        set drop [expr {abs($voltage - $volts)}]
+        set place "$inst ($x, $y)"
+      }
+    }
+    close $stream
+    set pct [expr {100.0 * $load_factor * $drop / $supply_volts}]
+    lappend drops [format "%s %.2f%%" $net_name $pct]
+    puts [format "%s under %s: worst drop %.2f mV at %s, %.2f%% of %.1f V at %.2f times" $net_name $run \
+      [expr {1e3 * $drop}] $place $pct $supply_volts $load_factor]
+    if {$pct > [lindex $worst 0]} {
+      set worst [list $pct $net_name $run]
+    }
+  }
+  dict set drop_lines $run [join $drops {, }]
+}
+set peak [expr {[dict get $powers workload] >= [dict get $powers bist] ? "workload" : "bist"}]
+puts "peak: $peak"
+
+lassign $worst worst_pct worst_net worst_run
+set figures [format "worst %.2f%% on %s under the %s run at %.2f times its power; %s under the peak, %s at %.2f mW%s; limit %.0f%%" \
+  $worst_pct $worst_net $worst_run $load_factor [dict get $drop_lines $peak] $peak [expr {1e3 * [dict get $powers $peak]}] \
+  [expr {$estimate ? " (estimate)" : ""}] $drop_limit_pct]
+if {$routed == 0} {
+  verdict ir_drop 0 "[file tail $::env(PUFFIN_CHECK_DEF)] is not routed, so it is not the final grid; on it $figures"
+}
+verdict ir_drop [expr {$worst_pct <= $drop_limit_pct}] $figures

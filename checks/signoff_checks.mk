@@ -1,0 +1,226 @@
+include tools/checks.mk
+
+TOP_MAKEFILE := $(firstword $(MAKEFILE_LIST))
+CHECKS_DIR ?= $(BUILD_DIR)/checks
+ACTIVITY_DIR ?= $(CHECKS_DIR)/activity
+CASES_DIR ?= $(CHECKS_DIR)/cases
+
+# the newest layout stage, unless one is named
+CHECK_STAGES := final eco route cts place
+CHECK_STAGE ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD_DIR)/$(stage).def),$(stage))))
+CHECK_NETLIST ?= $(if $(CHECK_STAGE),$(BUILD_DIR)/$(CHECK_STAGE).v)
+CHECK_DEF ?= $(if $(CHECK_STAGE),$(BUILD_DIR)/$(CHECK_STAGE).def)
+CHAIN_FILE ?= $(BUILD_DIR)/scan_chains.txt
+CHECK_CASE ?=
+
+# simulation models of the kit, and the parts that the benches share
+CHECK_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(KIT)/sg13g2_io/verilog/sg13g2_io.v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(foreach macro,$(DESIGN_MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+CHECK_BENCH := tests/common/puffin_check_memory.sv tests/common/puffin_check_spi.sv
+TOP_BENCH := model/puffin_ref.sv tb/puffin_tb_sram.sv tb/puffin_tb_spi.sv tb/puffin_tb.sv
+
+# the faulty array of the BIST check and the result it must give, in hexadecimal
+BIST_FAULT ?= tests/cases/bist_stuck_bit.sv
+BIST_FAULT_RESULT ?= 20
+BIST_CLEAN_FAULT ?=
+BIST_SEED ?= 1
+
+CHECK_NAMES := scan-shift xprop bist-netlist clock-tree trunk-rule idle-ratio ir-drop em
+CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_tree_slow_branch \
+  trunk_rule_single_width idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps
+
+.PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES))
+
+# The checks never rebuild the layout. Their own results are kept current by hand: file $(1) is
+# fresh if it exists and no file of $(2) is newer.
+fresh = test -f $(1) && test -z "$$(find $(2) -newer $(1) 2> /dev/null)"
+
+# a file list for the simulator, $(1), of the files $(2)
+file_list = mkdir -p $(dir $(1)) && printf '%s\n' -DFUNCTIONAL $(2) > $(1)
+
+# fails check $(1) unless every file of $(2) exists
+define need
+test -n "$(strip $(2))" || { echo "FAIL $(1): no layout in $(BUILD_DIR); build one or name it (CHECK_STAGE, CHECK_NETLIST, CHECK_DEF)"; exit 1; }; \
+for file in $(2); do test -f $$file || { echo "FAIL $(1): $$file is missing"; exit 1; }; done
+endef
+
+# the last PASS or FAIL line of check $(1) in log $(2), right after the command that wrote the log;
+# no such line, or a failing exit, is a failure
+define verdict
+status=$$?; line=$$(grep -E '^(PASS|FAIL) $(1):' $(2) | tail -n 1); \
+if [ -z "$$line" ]; then echo "FAIL $(1): no verdict, exit $$status (see $(2))"; exit 1; fi; \
+echo "$$line"; \
+case "$$line" in PASS*) test $$status -eq 0 || { echo "FAIL $(1): exit $$status (see $(2))"; exit 1; } ;; *) exit 1 ;; esac
+endef
+
+# layout scripts find their inputs in the environment
+layout_inputs = PUFFIN_CHECK_DEF=$(abspath $(CHECK_DEF)) PUFFIN_CHECK_OUT=$(abspath $(CHECKS_DIR)/$(1)) \
+  PUFFIN_CHECK_CASE=$(CHECK_CASE) PUFFIN_ACTIVITY_DIR=$(abspath $(ACTIVITY_DIR))
+
+# every check runs to its verdict, whatever the others give
+own-checks:
+	@failed=""; \
+	for check in $(CHECK_NAMES); do \
+	  $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+signoff-checks: own-checks
+
+# scan shift
+scan-shift:
+	@$(call need,scan_shift,$(CHECK_NETLIST) $(CHAIN_FILE))
+	@$(call file_list,$(CHECKS_DIR)/scan_shift.f,$(CHECK_MODELS) $(CHECK_NETLIST) tests/scan/puffin_scan_tb.sv)
+	@lengths=$$(awk '{count[$$1]++} END {for (chain in count) printf "+length%s=%d ", chain, count[chain]}' $(CHAIN_FILE)); \
+	$(call simulate_check,$(CHECKS_DIR)/scan_shift.f,puffin_scan_tb,$(netlist_models) $$lengths,$(CHECKS_DIR)/scan_shift.log); \
+	$(call verdict,scan_shift,$(CHECKS_DIR)/scan_shift.log)
+
+# unknown control outputs
+xprop:
+	@rtl=0; netlist=0; \
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory xprop-rtl || rtl=1; \
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory xprop-netlist || netlist=1; \
+	if [ $$rtl$$netlist = 00 ]; then echo "PASS xprop: RTL and netlist"; \
+	else text=$$(grep -h '^FAIL xprop_' $(CHECKS_DIR)/xprop_rtl.log $(CHECKS_DIR)/xprop_netlist.log 2> /dev/null \
+	  | sed 's/^FAIL xprop_//' | paste -sd ';' -); echo "FAIL xprop: $${text:-a run gave no verdict}"; exit 1; fi
+
+xprop-rtl:
+	@$(call file_list,$(CHECKS_DIR)/xprop_rtl.f,$(DESIGN_RTL) $(CHECK_MODELS) $(CHECK_BENCH) tests/xprop/puffin_xprop_tb.sv)
+	@$(call simulate_check,$(CHECKS_DIR)/xprop_rtl.f,puffin_xprop_tb,+check=xprop_rtl,$(CHECKS_DIR)/xprop_rtl.log); \
+	$(call verdict,xprop_rtl,$(CHECKS_DIR)/xprop_rtl.log)
+
+xprop-netlist:
+	@$(call need,xprop_netlist,$(CHECK_NETLIST))
+	@$(call file_list,$(CHECKS_DIR)/xprop_netlist.f,$(CHECK_MODELS) $(CHECK_NETLIST) $(CHECK_BENCH) tests/xprop/puffin_xprop_tb.sv)
+	@$(call simulate_check,$(CHECKS_DIR)/xprop_netlist.f,puffin_xprop_tb,$(netlist_models) +check=xprop_netlist,$(CHECKS_DIR)/xprop_netlist.log); \
+	$(call verdict,xprop_netlist,$(CHECKS_DIR)/xprop_netlist.log)
+
+# BIST over SPI
+# The netlist starts from random two-state values, because in four states the unknown values that
+# the xprop check reports keep the CPU reset from taking effect.
+BIST_FILES = $(CHECK_MODELS) $(CHECK_NETLIST) $(CHECK_BENCH) tests/bist/puffin_bist_tb.sv
+BIST_START = $(netlist_models) $(call random_start,$(BIST_SEED),puffin_bist_tb.dut)
+
+$(CHECKS_DIR)/bist_clean.log: FORCE
+	@$(call need,bist_netlist,$(CHECK_NETLIST))
+	@$(call fresh,$@,$(BIST_FILES) $(BIST_CLEAN_FAULT)) || { \
+	  $(call file_list,$(CHECKS_DIR)/bist_clean.f,$(BIST_FILES) $(BIST_CLEAN_FAULT)); \
+	  $(call simulate_check,$(CHECKS_DIR)/bist_clean.f,puffin_bist_tb $(if $(BIST_CLEAN_FAULT),puffin_bist_fault),$(BIST_START) +check=bist_clean,$@.new); \
+	  mv $@.new $@; }
+
+bist-netlist: $(CHECKS_DIR)/bist_clean.log
+	@$(call file_list,$(CHECKS_DIR)/bist_fault.f,$(BIST_FILES) $(BIST_FAULT))
+	@$(call simulate_check,$(CHECKS_DIR)/bist_fault.f,puffin_bist_tb puffin_bist_fault,$(BIST_START) +check=bist_fault +expect_result=$(BIST_FAULT_RESULT),$(CHECKS_DIR)/bist_fault.log); \
+	($(call verdict,bist_fault,$(CHECKS_DIR)/bist_fault.log)); fault=$$?; \
+	(true; $(call verdict,bist_clean,$<)); clean=$$?; \
+	if [ $$clean$$fault = 00 ]; then echo "PASS bist_netlist: BIST_RESULT 0 on clean arrays, $(BIST_FAULT_RESULT) (hexadecimal) with the fault of $(BIST_FAULT)"; \
+	else text=$$(grep -h '^FAIL bist_' $< $(CHECKS_DIR)/bist_fault.log 2> /dev/null \
+	  | sed 's/^FAIL bist_//' | paste -sd ';' -); echo "FAIL bist_netlist: $${text:-a run gave no verdict}"; exit 1; fi
+
+# Switching activity of the netlist's nets in a window of a run, as VCD. A first run prints the
+# edges of the window as figures, and the bench dumps the second one inside them.
+# $(1) name, $(2) files, $(3) top, $(4) options, $(5) figure of the start, $(6) of the end
+define activity_run
+$(ACTIVITY_DIR)/$(1).window.log: FORCE
+	@$$(call need,activity_$(1),$(CHECK_NETLIST))
+	@$$(call fresh,$$@,$(2)) || { $$(call file_list,$(ACTIVITY_DIR)/$(1).f,$(2)); \
+	  $$(call simulate_check,$(ACTIVITY_DIR)/$(1).f,$(3),$(4),$$@.new); mv $$@.new $$@; }
+
+$(ACTIVITY_DIR)/$(1).vcd: $(ACTIVITY_DIR)/$(1).window.log
+	@$$(call fresh,$$@,$$<) || { \
+	  start=$$$$(sed -n 's/^FIGURE $(5) //p' $$<); end=$$$$(sed -n 's/^FIGURE $(6) //p' $$<); \
+	  test -n "$$$$start" -a -n "$$$$end" || { echo "FAIL activity_$(1): no window in $$<"; exit 1; }; \
+	  $$(call simulate_check,$(ACTIVITY_DIR)/$(1).f,$(3),$(4) +vcd=$$@.new +start_ns=$$$$start +stop_ns=$$$$end,$(ACTIVITY_DIR)/$(1).log); \
+	  grep -q '^activity window closed' $(ACTIVITY_DIR)/$(1).log || { echo "FAIL activity_$(1): the run ended before its window (see $(ACTIVITY_DIR)/$(1).log)"; exit 1; }; \
+	  mv $$@.new $$@; echo "activity of $(1) from $$$$start to $$$$end ns"; }
+endef
+
+POWER_FILES = $(CHECK_MODELS) $(CHECK_NETLIST) $(TOP_BENCH) tests/power/puffin_power_tb.sv
+POWER_START = $(netlist_models) $(zero_start)
+$(eval $(call activity_run,workload,$(POWER_FILES),puffin_power_tb,$(POWER_START) +test=workload,workload_start_ns,workload_end_ns))
+$(eval $(call activity_run,wfi,$(POWER_FILES),puffin_power_tb,$(POWER_START) +test=wfi,idle_start_ns,idle_end_ns))
+$(eval $(call activity_run,bist,$(BIST_FILES),puffin_bist_tb,$(BIST_START),bist_start_ns,bist_end_ns))
+
+activity_files = $(addprefix $(ACTIVITY_DIR)/,$(addsuffix .vcd,$(1)))
+
+# power, supply drop and current density
+idle-ratio:
+	@$(call need,idle_ratio,$(CHECK_DEF))
+	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,workload wfi) || { echo "FAIL idle_ratio: no activity of the workload and WFI runs"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/idle_ratio
+	@$(call layout_inputs,idle_ratio) $(call layout_check,checks/idle_ratio.tcl,$(CHECKS_DIR)/idle_ratio.log); \
+	$(call verdict,idle_ratio,$(CHECKS_DIR)/idle_ratio.log)
+
+ir-drop:
+	@$(call need,ir_drop,$(CHECK_DEF))
+	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,workload bist) || { echo "FAIL ir_drop: no activity of the workload and BIST runs"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/ir_drop
+	@$(call layout_inputs,ir_drop) $(call layout_check,checks/power_grid.tcl,$(CHECKS_DIR)/ir_drop.log); \
+	$(call verdict,ir_drop,$(CHECKS_DIR)/ir_drop.log)
+
+em:
+	@$(call need,em,$(CHECK_DEF))
+	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,workload bist) || { echo "FAIL em: no activity of the workload and BIST runs"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/em
+	@$(call layout_inputs,em) $(call layout_check,checks/power_grid.tcl,$(CHECKS_DIR)/em_grid.log); \
+	grid=$$?; python3 checks/em_check.py --lef $(TECH_LEF) --grid $(CHECKS_DIR)/em --grid-log $(CHECKS_DIR)/em_grid.log --grid-status $$grid \
+	  > $(CHECKS_DIR)/em.log 2>&1; \
+	$(call verdict,em,$(CHECKS_DIR)/em.log)
+
+# clock tree and trunks
+clock-tree:
+	@$(call need,clock_tree,$(CHECK_DEF))
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	@$(call layout_inputs,clock_tree) $(call layout_check,checks/clock_tree.tcl,$(CHECKS_DIR)/clock_tree.log); \
+	$(call verdict,clock_tree,$(CHECKS_DIR)/clock_tree.log)
+
+trunk-rule:
+	@$(call need,trunk_rule,$(CHECK_DEF))
+	@mkdir -p $(CHECKS_DIR)/trunk_rule
+	@$(call layout_inputs,trunk_rule) $(call layout_check,checks/trunk_rule.tcl,$(CHECKS_DIR)/trunk_rule.log); \
+	$(call verdict,trunk_rule,$(CHECKS_DIR)/trunk_rule.log)
+
+# bad inputs, on which each check must fail with its own FAIL line
+own-checks-cases:
+	@failed=""; \
+	for case in $(CASE_NAMES); do \
+	  $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory case-$$case || failed="$$failed $$case"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "cases that did not fail as they must:$$failed"; exit 1; fi; \
+	echo "every case failed its check"
+
+# runs make target $(2) with settings $(3) into folder $(1), and passes only if check $(4) fails
+define expect_failure
+mkdir -p $(CASES_DIR)/$(1); \
+if $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(2) CHECKS_DIR=$(CASES_DIR)/$(1) $(3) > $(CASES_DIR)/$(1).log 2>&1; then \
+  echo "$(1): the check passed a bad input (see $(CASES_DIR)/$(1).log)"; exit 1; fi; \
+line=$$(grep -E "^FAIL $(4):" $(CASES_DIR)/$(1).log | grep -v ': no verdict' | tail -n 1); \
+test -n "$$line" || { echo "$(1): no failure of $(4) (see $(CASES_DIR)/$(1).log)"; exit 1; }; \
+echo "$(1): $$line"
+endef
+
+# a copy of the netlist edited by the sed script $(1), which must change it
+define edited_netlist
+$(call need,$(basename $(notdir $(1))),$(CHECK_NETLIST)); \
+mkdir -p $(CASES_DIR); \
+sed -f $(1) $(CHECK_NETLIST) > $(CASES_DIR)/$(basename $(notdir $(1))).v; \
+! cmp -s $(CASES_DIR)/$(basename $(notdir $(1))).v $(CHECK_NETLIST) || { echo "$(1) leaves the netlist unchanged"; exit 1; }
+endef
+
+case-scan_shift_open_chain:
+	@$(call edited_netlist,tests/cases/scan_shift_open_chain.sed)
+	@$(call expect_failure,scan_shift_open_chain,scan-shift,CHECK_NETLIST=$(CASES_DIR)/scan_shift_open_chain.v,scan_shift)
+
+case-xprop_floating_strobe:
+	@$(call edited_netlist,tests/cases/xprop_floating_strobe.sed)
+	@$(call expect_failure,xprop_floating_strobe,xprop-netlist,CHECK_NETLIST=$(CASES_DIR)/xprop_floating_strobe.v,xprop_netlist)
+
+case-bist_stuck_bit:
+	@$(call expect_failure,bist_stuck_bit,bist-netlist,BIST_CLEAN_FAULT=tests/cases/bist_stuck_bit.sv,bist_netlist)
+
+# the layout cases edit the design in the check's own session, and reuse the main activity files
+case-clock_tree_slow_branch case-trunk_rule_single_width case-idle_ratio_gates_open case-ir_drop_sparse_mesh case-em_thin_straps: case-%:
+	@check=$$(echo $* | sed 's/_\(slow_branch\|single_width\|gates_open\|sparse_mesh\|thin_straps\)$$//'); \
+	$(call expect_failure,$*,$$(echo $$check | tr _ -),ACTIVITY_DIR=$(ACTIVITY_DIR) CHECK_CASE=$(abspath tests/cases/$*.tcl),$$check)

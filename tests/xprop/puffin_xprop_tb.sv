@@ -1,0 +1,163 @@
+`timescale 1ns/1ps
+
+module puffin_xprop_tb;
+
+  localparam realtime PERIOD_NS = 8.547;
+  localparam int RESET_CYCLES = 12;
+  localparam int SETTLE_CYCLES = 4;
+  localparam int RUN_CYCLES = 3000;
+
+  // a store loop: word store, byte store (a read-modify-write on the bus), load, next word
+  localparam logic [31:0] PROGRAM [6] = '{
+    32'h10000093,  // addi x1, x0, 0x100
+    32'h0010a023,  // sw   x1, 0(x1)
+    32'h001080a3,  // sb   x1, 1(x1)
+    32'h0000a103,  // lw   x2, 0(x1)
+    32'h00408093,  // addi x1, x1, 4
+    32'hff1ff06f   // jal  x0, -16
+  };
+
+  logic clk;
+  logic rst_n;
+  wire spi_sck;
+  wire spi_cs_n;
+  wire spi_mosi;
+  wire err;
+  wire spi_miso;
+  wire bus_clk;
+  wire bus_cs_n;
+  wire bus_we_n;
+  wire bus_oe_n;
+  wire [17:0] bus_addr;
+  wire [31:0] bus_data;
+  wire [6:0] bus_ecc;
+
+  puffin_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .irq(1'b0),
+    .err(err),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .bus_clk(bus_clk),
+    .bus_cs_n(bus_cs_n),
+    .bus_we_n(bus_we_n),
+    .bus_oe_n(bus_oe_n),
+    .bus_addr(bus_addr),
+    .bus_data(bus_data),
+    .bus_ecc(bus_ecc)
+  );
+
+  puffin_check_memory memory (
+    .bus_clk(bus_clk),
+    .bus_cs_n(bus_cs_n),
+    .bus_we_n(bus_we_n),
+    .bus_addr(bus_addr),
+    .bus_data(bus_data),
+    .bus_ecc(bus_ecc)
+  );
+
+  puffin_check_spi host (
+    .spi_sck(spi_sck),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  always #(PERIOD_NS / 2.0) clk = !clk;
+
+  // output enables at the pads' core pins, which carry the same names in the RTL and the netlist
+  wire [31:0] data_enable = {
+    dut.u_pad_bus_data_31.c2p_en, dut.u_pad_bus_data_30.c2p_en, dut.u_pad_bus_data_29.c2p_en, dut.u_pad_bus_data_28.c2p_en,
+    dut.u_pad_bus_data_27.c2p_en, dut.u_pad_bus_data_26.c2p_en, dut.u_pad_bus_data_25.c2p_en, dut.u_pad_bus_data_24.c2p_en,
+    dut.u_pad_bus_data_23.c2p_en, dut.u_pad_bus_data_22.c2p_en, dut.u_pad_bus_data_21.c2p_en, dut.u_pad_bus_data_20.c2p_en,
+    dut.u_pad_bus_data_19.c2p_en, dut.u_pad_bus_data_18.c2p_en, dut.u_pad_bus_data_17.c2p_en, dut.u_pad_bus_data_16.c2p_en,
+    dut.u_pad_bus_data_15.c2p_en, dut.u_pad_bus_data_14.c2p_en, dut.u_pad_bus_data_13.c2p_en, dut.u_pad_bus_data_12.c2p_en,
+    dut.u_pad_bus_data_11.c2p_en, dut.u_pad_bus_data_10.c2p_en, dut.u_pad_bus_data_9.c2p_en, dut.u_pad_bus_data_8.c2p_en,
+    dut.u_pad_bus_data_7.c2p_en, dut.u_pad_bus_data_6.c2p_en, dut.u_pad_bus_data_5.c2p_en, dut.u_pad_bus_data_4.c2p_en,
+    dut.u_pad_bus_data_3.c2p_en, dut.u_pad_bus_data_2.c2p_en, dut.u_pad_bus_data_1.c2p_en, dut.u_pad_bus_data_0.c2p_en
+  };
+  wire [6:0] check_enable = {
+    dut.u_pad_bus_ecc_6.c2p_en, dut.u_pad_bus_ecc_5.c2p_en, dut.u_pad_bus_ecc_4.c2p_en, dut.u_pad_bus_ecc_3.c2p_en,
+    dut.u_pad_bus_ecc_2.c2p_en, dut.u_pad_bus_ecc_1.c2p_en, dut.u_pad_bus_ecc_0.c2p_en
+  };
+
+  // unknown control outputs, each reported the first time
+  bit checking;
+  int unsigned judged_cycles;
+  int unsigned unknown_samples;
+  string first_unknown;
+  bit reported [string];
+
+  function automatic void judge(input string name, input logic value);
+    if (!checking || !$isunknown(value)) return;
+    unknown_samples++;
+    if (!reported.exists(name)) begin
+      reported[name] = 1;
+      $display("%s is %b at %0.1f ns", name, value, $realtime);
+      if (first_unknown == "") first_unknown = $sformatf("%s at %0.1f ns", name, $realtime);
+    end
+  endfunction
+
+  always @(negedge clk) begin
+    if (checking) judged_cycles++;
+    judge("bus_cs_n", bus_cs_n);
+    judge("bus_we_n", bus_we_n);
+    judge("bus_oe_n", bus_oe_n);
+    judge("bus_clk", bus_clk);
+    judge("err", err);
+    for (int i = 0; i < 32; i++) judge($sformatf("bus_data[%0d] enable", i), data_enable[i]);
+    for (int i = 0; i < 7; i++) judge($sformatf("bus_ecc[%0d] enable", i), check_enable[i]);
+  end
+
+  initial begin
+    logic [31:0] id;
+    logic [31:0] status;
+    string check;
+
+    clk = 0;
+    rst_n = 1;
+    checking = 0;
+    judged_cycles = 0;
+    unknown_samples = 0;
+    first_unknown = "";
+    if (!$value$plusargs("check=%s", check)) check = "xprop";
+    foreach (PROGRAM[word]) memory.load(word, PROGRAM[word]);
+
+    // judged from a few cycles into the reset, through its release, traffic and SPI reads
+    #(PERIOD_NS / 4.0);
+    rst_n = 0;
+    repeat (SETTLE_CYCLES) @(posedge clk);
+    checking = 1;
+    repeat (RESET_CYCLES - SETTLE_CYCLES) @(posedge clk);
+    #(PERIOD_NS / 4.0);
+    rst_n = 1;
+
+    repeat (RUN_CYCLES / 2) @(posedge clk);
+    host.read(7'h00, id);
+    host.read(7'h02, status);
+    repeat (RUN_CYCLES / 2) @(posedge clk);
+
+    if (host.unknown_bits != 0) begin
+      unknown_samples += host.unknown_bits;
+      $display("spi_miso unknown in %0d bits taken by the host, first at %0.1f ns", host.unknown_bits, host.first_unknown);
+      if (first_unknown == "") first_unknown = $sformatf("spi_miso at %0.1f ns", host.first_unknown);
+    end
+    if (id !== 32'h50460001) $display("ID reads %h", id);
+
+    if (unknown_samples == 0) begin
+      $display("PASS %s: every control output known in %0d cycles from reset on, through bus traffic and SPI reads",
+               check, judged_cycles);
+    end else begin
+      $display("FAIL %s: %0d unknown samples on %0d outputs in %0d cycles, first %s", check, unknown_samples,
+               reported.num() + (host.unknown_bits != 0), judged_cycles, first_unknown);
+      $fatal(1);
+    end
+    $finish;
+  end
+
+endmodule
