@@ -45,6 +45,7 @@ module puffin_cpu_execute
   logic        started;
   logic        finished;
   logic        ex_take;
+  logic        ex_load;
 
   logic        muldiv_start;
   logic        muldiv_done;
@@ -89,6 +90,10 @@ module puffin_cpu_execute
   assign ex_leave = ex_valid && done && mem_free;
   assign ex_free = !ex_valid || ex_leave;
   assign ex_take = ex_free;
+
+  // the ID fields are taken only with an instruction, because an empty ID shows the unwritten
+  // cache arrays, whose unknown words would make the group check unknown in a four-state simulation
+  assign ex_load = ex_take && id_advance;
   assign ex_loading = control.load;
 
   assign state_next[0] = ex_take ? id_advance : ex_valid;
@@ -274,7 +279,7 @@ module puffin_cpu_execute
     .clk      (clk_exec),
     .rst_n    (rst_n),
     .flush    (kill),
-    .enable   (ex_take),
+    .enable   (ex_load),
     .d        (id_rd),
     .d_parity ('0),
     .inject   (inject),
@@ -291,8 +296,8 @@ module puffin_cpu_execute
     .clk      (clk_exec),
     .rst_n    (rst_n),
     .flush    (kill),
-    .enable   (ex_take || muldiv_done),
-    .d        (ex_take ? id_operand_a : muldiv_result),
+    .enable   (ex_load || muldiv_done),
+    .d        (ex_load ? id_operand_a : muldiv_result),
     .d_parity ('0),
     .inject   (inject),
     .q        (operand_a),
@@ -307,7 +312,7 @@ module puffin_cpu_execute
     .clk      (clk_exec),
     .rst_n    (rst_n),
     .flush    (kill),
-    .enable   (ex_take),
+    .enable   (ex_load),
     .d        (id_operand_b),
     .d_parity ('0),
     .inject   (inject),
@@ -323,7 +328,7 @@ module puffin_cpu_execute
     .clk      (clk_exec),
     .rst_n    (rst_n),
     .flush    (kill),
-    .enable   (ex_take),
+    .enable   (ex_load),
     .d        (id_imm),
     .d_parity ('0),
     .inject   (inject),
@@ -339,7 +344,7 @@ module puffin_cpu_execute
     .clk      (clk_exec),
     .rst_n    (rst_n),
     .flush    (kill),
-    .enable   (ex_take),
+    .enable   (ex_load),
     .d        (id_control),
     .d_parity ('0),
     .inject   (inject),

@@ -43,10 +43,11 @@ module puffin_dcache
   localparam logic [2:0] DRAIN  = 3'd6;
   localparam logic [2:0] CLEAR  = 3'd7;
   localparam int PENDING = 3;
+  localparam int INFO_GROUPS = (24 + PARITY_GROUP - 1) / PARITY_GROUP;
 
   // MEM and WB accesses, sign_ext, size, store and addr
   logic [23:0] mem_info;
-  logic [1:0]  mem_parity;
+  logic [INFO_GROUPS-1:0] mem_parity;
   logic        mem_error;
   logic [23:0] wb_info;
   logic        wb_error;
@@ -166,6 +167,7 @@ module puffin_dcache
   logic [3:0]  fill_written_parity;
   logic [15:0] parity_wdata;
   logic [15:0] parity_wmask;
+  logic [9:0]  tag_entry;
   logic [31:0] tag_wdata;
   logic [31:0] tag_wmask;
   logic [63:0] way0_rdata;
@@ -633,6 +635,10 @@ module puffin_dcache
   assign parity_wdata = own_fill ? {4{fill_written_parity}} : {4{wbuf_parity}};
   assign parity_wmask = own_fill ? (16'h000F << {way, fill_word[0], 2'b00}) : ({12'h000, wbuf_strb} << {wbuf_way, wbuf_index[0], 2'b00});
 
+  // the way's field is written out for each way, because Yosys reads a part-select at a
+  // variable offset as a shift by a negative amount, which Verilator takes as out of range
+  assign tag_entry = {^{1'b1, line[15:8]}, 1'b1, line[15:8]};
+
   always_comb begin
     tag_wdata = '0;
     tag_wmask = '0;
@@ -645,12 +651,15 @@ module puffin_dcache
         tag_wmask[9:0] = {10{mask[0]}};
       end
       START: begin
-        tag_wmask[10 * way +: 10] = '1;
+        tag_wmask[19:10] = {10{way}};
+        tag_wmask[9:0] = {10{!way}};
       end
       default: begin
-        tag_wdata[10 * way +: 10] = {^{1'b1, line[15:8]}, 1'b1, line[15:8]};
+        tag_wdata[19:10] = way ? tag_entry : 10'h000;
+        tag_wdata[9:0] = way ? 10'h000 : tag_entry;
         tag_wdata[20] = !way;
-        tag_wmask[10 * way +: 10] = '1;
+        tag_wmask[19:10] = {10{way}};
+        tag_wmask[9:0] = {10{!way}};
         tag_wmask[20] = 1'b1;
       end
     endcase

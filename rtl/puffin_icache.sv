@@ -37,6 +37,7 @@ module puffin_icache
   localparam logic [2:0] REFILL = 3'd4;
   localparam logic [2:0] DRAIN  = 3'd5;
   localparam logic [2:0] CLEAR  = 3'd6;
+  localparam int ADDR_GROUPS = (18 + PARITY_GROUP - 1) / PARITY_GROUP;
 
   // control state
   logic [2:0]  state;
@@ -74,7 +75,7 @@ module puffin_icache
 
   // request pipeline
   logic [17:0] if_addr;
-  logic [1:0]  if_parity;
+  logic [ADDR_GROUPS-1:0] if_parity;
   logic        if_error;
   logic [17:0] id_addr;
   logic        id_error;
@@ -101,6 +102,7 @@ module puffin_icache
   logic [63:0] way_wmask;
   logic [3:0]  fill_written_parity;
   logic [15:0] parity_wmask;
+  logic [9:0]  tag_entry;
   logic [31:0] tag_wdata;
   logic [31:0] tag_wmask;
   logic [63:0] way0_rdata;
@@ -366,6 +368,10 @@ module puffin_icache
   assign fill_written_parity = fill_parity ^ {4{fill_double}} ^ {3'b000, armed};
   assign parity_wmask = 16'h000F << {way, fill_word[0], 2'b00};
 
+  // the way's field is written out for each way, because Yosys reads a part-select at a
+  // variable offset as a shift by a negative amount, which Verilator takes as out of range
+  assign tag_entry = {^{1'b1, line[15:8]}, 1'b1, line[15:8]};
+
   always_comb begin
     tag_wdata = '0;
     tag_wmask = '0;
@@ -378,12 +384,15 @@ module puffin_icache
         tag_wmask[9:0] = {10{mask[0]}};
       end
       START: begin
-        tag_wmask[10 * way +: 10] = '1;
+        tag_wmask[19:10] = {10{way}};
+        tag_wmask[9:0] = {10{!way}};
       end
       default: begin
-        tag_wdata[10 * way +: 10] = {^{1'b1, line[15:8]}, 1'b1, line[15:8]};
+        tag_wdata[19:10] = way ? tag_entry : 10'h000;
+        tag_wdata[9:0] = way ? 10'h000 : tag_entry;
         tag_wdata[20] = !way;
-        tag_wmask[10 * way +: 10] = '1;
+        tag_wmask[19:10] = {10{way}};
+        tag_wmask[9:0] = {10{!way}};
         tag_wmask[20] = 1'b1;
       end
     endcase
