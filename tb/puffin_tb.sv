@@ -23,6 +23,8 @@ module puffin_tb;
   localparam logic [6:0] REG_INJECT_REG = 7'h12;
   localparam logic [6:0] REG_INJECT_CHECKPOINT = 7'h13;
 
+  localparam logic [7:0] RESPONSE_BYTE = 8'hA5;
+
   localparam int STATUS_ERR = 0;
   localparam int STATUS_BUS_ERROR = 1;
   localparam int STATUS_CPU_IN_RESET = 2;
@@ -149,6 +151,7 @@ module puffin_tb;
   real period_ns;
   bit four_state;
   longint unsigned cycles;
+  int unsigned bus_clock_edges;
 
   // program and its comparison
   logic [31:0] image [16384];
@@ -211,6 +214,7 @@ module puffin_tb;
     test_mode = 0;
     scan_en = 0;
     cycles = 0;
+    bus_clock_edges = 0;
     comparing = 0;
     store_pending = 0;
     writes_checked = 0;
@@ -254,6 +258,7 @@ module puffin_tb;
   end
 
   always @(posedge clk) cycles++;
+  always @(posedge bus_clk) bus_clock_edges++;
 
   function automatic void fail(input string text);
     failed = 1;
@@ -648,6 +653,7 @@ module puffin_tb;
     logic [31:0] data;
     realtime asleep;
     int unsigned writes;
+    int unsigned edges;
     status_wait(STATUS_SLEEPING, 1'b1, 40, "the core never went to sleep after WFI");
     asleep = $realtime;
     if (last_write_word != MARKER_WORD || last_write_data != {18'b0, marker})
@@ -656,6 +662,7 @@ module puffin_tb;
     expect_idle = 1;
     idle_reason = "the core sleeps";
     spi_expect(REG_ID, SPI_ID_VALUE, "ID while the core sleeps");
+    edges = bus_clock_edges;
 
     // the first sleep is held longer, polled over SPI, as the idle window for power
     for (int i = 0; i < (sleep_cycles == 0 ? 8 : 1); i++) begin
@@ -666,6 +673,7 @@ module puffin_tb;
       $display("FIGURE idle_start_ns %0d", longint'(asleep));
       $display("FIGURE idle_end_ns %0d", longint'($realtime));
     end
+    if (bus_clock_edges != edges) fail($sformatf("bus_clk rose %0d times while the core slept", bus_clock_edges - edges));
     wait_ns(0.9);
     expect_idle = 0;
     writes = writes_checked;
@@ -1041,6 +1049,27 @@ module puffin_tb;
     timing_figures();
   endtask
 
+  // test mode with scan_en low: the bus pins are quiet, bus_clk follows clk, and spi_cs_n no longer
+  // resets the SPI frame logic, which runs on clk and sends the response byte from its reset state
+  task automatic test_mode_checks();
+    logic [7:0] response;
+    int unsigned edges;
+    @(negedge clk);
+    test_mode = 1;
+    edges = bus_clock_edges;
+    for (int i = 0; i < 8; i++) begin
+      response[7 - i] = spi_miso;
+      if (bus_cs_n !== 1'b1 || bus_we_n !== 1'b1 || bus_oe_n !== 1'b1) fail("strobes not high in test mode");
+      if (four_state && (bus_data !== 32'bz || bus_ecc !== 7'bz)) fail("data pins driven in test mode");
+      @(negedge clk);
+    end
+    if (bus_clock_edges != edges + 8) fail($sformatf("bus_clk rose %0d times in 8 clk cycles of test mode", bus_clock_edges - edges));
+    if (spi_cs_n !== 1'b1) fail("spi_cs_n not high for the test mode check");
+    if (response !== RESPONSE_BYTE)
+      fail($sformatf("spi_miso sent %02h in test mode with spi_cs_n high, expected %02h", response, RESPONSE_BYTE));
+    test_mode = 0;
+  endtask
+
   // bus errors placed before the run, mirrored in the model
 
   localparam logic [38:0] SINGLE_DATA = 39'h00_0000_0100;
@@ -1111,6 +1140,7 @@ module puffin_tb;
       "recovery": recovery_figure();
       "wfi": wfi_checks();
       "isa": isa_checks();
+      "resets": test_mode_checks();
       default: ;
     endcase
 

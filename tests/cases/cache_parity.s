@@ -88,6 +88,13 @@ far_return:
   SIG a1
   CHECK a1, 0x60030000, 8
 
+  # the same where the refill replaces a valid line, whose old words must not be read
+  REQUEST ACT_HELD_GROUP, (0x4000 >> 4), 0
+  li s0, 0x4000
+  lw a1, 12(s0)
+  SIG a1
+  CHECK a1, 0x4000000c, 11
+
   # the same during an I-cache refill
   REQUEST ACT_HELD_GROUP, (0x3000 >> 4), 1
   jal ra, held_code
@@ -136,6 +143,8 @@ held_code:
   .word \base + 12
 .endm
 
+.org 0x4000
+  LINE 0x40000000
 .org 0x5000
   LINE 0x50000000
   LINE 0x50010000

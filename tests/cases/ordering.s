@@ -195,6 +195,29 @@ _start:
   SIG a2
   CHECK a2, 0x77, 23
   REQUEST ACT_CHECK_REFILLS, (0x3f000 >> 4), 1
+
+  # the third of three stores waits in C3 for the store buffer, which holds one load in WB and
+  # the next one in MEM; each returns its own word of the pair. The second pass runs from the
+  # I-cache, so that the stores retire back to back.
+  li s0, 0x5000
+  li s1, 0x5100
+  li t0, 2
+  li a0, 0x66666666
+1:
+  lw a1, 0(s0)
+  sw a0, 0(s1)
+  sw a0, 4(s1)
+  sw a0, 8(s1)
+  nop
+  nop
+  lw a1, 0(s0)
+  lw a2, 4(s0)
+  addi t0, t0, -1
+  bnez t0, 1b
+  SIG a1
+  SIG a2
+  CHECK a1, 0x50000000, 24
+  CHECK a2, 0x11111111, 25
   DONE
 
 unexpected_trap:

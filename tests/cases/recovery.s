@@ -49,6 +49,11 @@ _start:
   DIVIDE_UNTIL_IRQ
   CHECK a1, 0x22, 3
 
+  # the same for a divisor that is only ever the second operand
+  ASK ACT_TIMED_REGS, (21 | (2 << 8))
+  DIVIDE_UNTIL_IRQ
+  CHECK a2, 0x413ea6, 12
+
   # a checkpoint bit in the data, then in the check bits, corrected on the reload
   REQUEST ACT_INJECT_CHECKPOINT, (22 | (5 << 8))
   mv s6, s8
@@ -85,6 +90,33 @@ _start:
   SIG s6
   SIG t4
   CHECK s6, 0x0badcafe, 6
+
+  # a checkpoint bit stays armed over a reload of its word and lands with the next write
+  REQUEST ACT_INJECT_CHECKPOINT, (22 | (12 << 8))
+  ASK ACT_INJECT_REG, 22
+1:
+  add t4, s6, zero
+  csrr t6, mip
+  srli t6, t6, MIP_MEIP_SHIFT
+  andi t6, t6, 1
+  beqz t6, 1b
+  ACK
+  mv s6, s8
+  nop
+  nop
+  nop
+  nop
+  ASK ACT_INJECT_REG, 22
+1:
+  add t4, s6, zero
+  csrr t6, mip
+  srli t6, t6, MIP_MEIP_SHIFT
+  andi t6, t6, 1
+  beqz t6, 1b
+  ACK
+  SIG s6
+  SIG t4
+  CHECK t4, 0x5eed1234, 13
 
   # two upsets of one group in a row while the divider is idle
   REQUEST ACT_DOUBLE_GROUP, 0

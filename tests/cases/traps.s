@@ -189,6 +189,37 @@ work:
   csrw mie, zero
   SIG s9
   CHECK s9, 41, 10
+
+  # a trap right ahead of a load that misses: the refill goes on behind the trap, and the
+  # handler's load of another word of the line waits for it, so the line is read once. FENCE.I
+  # drains the stores first, so that the refill starts before the trap.
+  la t0, refill_handler
+  csrw mtvec, t0
+  li s1, 0x4200
+  fence.i
+  j 1f
+
+  # the handler's first word shares the I-cache line of the jump over it
+  .balign 16
+1:
+  j 2f
+refill_handler:
+  lw a5, 4(s1)
+  csrr t0, mepc
+  addi t0, t0, 4
+  csrw mepc, t0
+  mret
+  .balign 16
+2:
+  ecall
+  lw a4, 8(s1)
+  la t0, trap_handler
+  csrw mtvec, t0
+  SIG a4
+  SIG a5
+  CHECK a4, 0x42000008, 11
+  CHECK a5, 0x42000004, 12
+  REQUEST ACT_CHECK_REFILLS, (0x4200 >> 4), 1
   DONE
 
 # every trap leaves cause, pc, value and status in the signature
@@ -253,3 +284,8 @@ fetch_line:
 .org 0x4040
   .word 0x11111111
   .word 0x22222222
+.org 0x4200
+  .word 0x42000000
+  .word 0x42000004
+  .word 0x42000008
+  .word 0x4200000c
