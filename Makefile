@@ -33,7 +33,7 @@ EQUIVALENCE_SECONDS := 1200
 # results
 NETLIST := $(BUILD)/synth/$(DESIGN_TOP).v
 NETLIST_SDC := $(BUILD)/synth/$(DESIGN_TOP).sdc
-STAGES := floorplan pdn scan_swap place
+STAGES := floorplan pdn scan_swap place cts route eco final
 PLACED_NETLIST := $(BUILD)/place.v
 
 export PUFFIN_BUILD := $(BUILD_DIR)
@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci picture help synth equiv floorplan pdn scan_swap place floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci picture help synth equiv floorplan pdn scan_swap place cts route eco final gds signoff floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -54,6 +54,12 @@ help:
 	@echo "make pdn"
 	@echo "make scan_swap"
 	@echo "make place"
+	@echo "make cts        clock tree and repair after it"
+	@echo "make route      global and detailed routing, antenna repair and fill cells"
+	@echo "make eco        a repair round on the routed design (ECO_PARASITICS=FOLDER reads its SPEF)"
+	@echo "make final      the final database, DEF and netlist"
+	@echo "make gds        the final GDS with seal ring and fill"
+	@echo "make signoff    everything to the GDS, the sign-off command and the project's own checks"
 	@echo "make floorplan-check  holds the placed design to the floorplan and scan targets"
 	@echo "make ci-flow    synthesis through global placement, and the floorplan check"
 	@echo "make equiv      proves the placed netlist equal to the RTL"
@@ -99,7 +105,8 @@ $(NETLIST_SDC): $(NETLIST)
 synth: $(NETLIST)
 
 # layout stages, each read from the database that the one before saved
-FLOW_SHARED := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wildcard flow/*.tcl)) tools/tools.mk
+FLOW_SHARED := $(filter-out $(addprefix flow/,$(addsuffix .tcl,$(STAGES))),$(wildcard flow/*.tcl)) tools/tools.mk \
+  tools/layout_hooks.tcl
 
 $(STAMPS)/floorplan: $(NETLIST) $(NETLIST_SDC) FORCE
 	$(call stamp,$(NETLIST) $(NETLIST_SDC) $(BUILD)/synth/puffin_common.sdc flow/floorplan.tcl $(FLOW_SHARED))
@@ -124,6 +131,52 @@ pdn: $(BUILD)/pdn.odb
 scan_swap: $(BUILD)/scan_swap.odb
 place: $(BUILD)/place.odb
 
+# clock tree, routing, the last repair round and the final database
+ECO_PARASITICS ?=
+export PUFFIN_ECO_PARASITICS := $(ECO_PARASITICS)
+
+$(STAMPS)/cts: $(BUILD)/place.odb FORCE
+	$(call stamp,$(BUILD)/place.odb flow/cts.tcl $(FLOW_SHARED))
+
+$(STAMPS)/route: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb flow/route.tcl $(FLOW_SHARED))
+
+$(STAMPS)/eco: $(BUILD)/route.odb FORCE
+	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(FLOW_SHARED) $(wildcard $(ECO_PARASITICS)/*.spef),$(ECO_PARASITICS))
+
+$(STAMPS)/final: $(BUILD)/eco.odb FORCE
+	$(call stamp,$(BUILD)/eco.odb flow/final.tcl $(FLOW_SHARED))
+
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(BUILD)/final.odb
+
+# GDS: the cells' own layouts under the routed DEF, then the kit's seal ring, then fill
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KLAYOUT_TECH := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
+  $(foreach macro,$(DESIGN_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds) \
+  $(foreach macro,$(DESIGN_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+SEAL_MARGIN := 5
+GDS_DIR := $(BUILD_DIR)/gds
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/fill.py
+	@mkdir -p $(GDS_DIR)
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD_DIR)/final.def -rd top_name=$(DESIGN_TOP) \
+	  -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" \
+	  -rd output=$(GDS_DIR)/merged.gds > $(GDS_DIR)/merge.log 2>&1 || { tail -5 $(GDS_DIR)/merge.log; exit 1; }
+	side=$$(awk '/^UNITS DISTANCE MICRONS/ {unit = $$4} /^DIEAREA/ {print $$7 / unit; exit}' $(BUILD)/final.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_TECH) klayout -n sg13g2 -zz -r $(KLAYOUT_TECH)/tech/scripts/sealring.py \
+	  -rd width=$$side -rd height=$$side -rd input=$(GDS_DIR)/merged.gds -rd output=$(GDS_DIR)/sealed.gds \
+	  > $(GDS_DIR)/seal.log 2>&1 && test -s $(GDS_DIR)/sealed.gds || { tail -5 $(GDS_DIR)/seal.log; exit 1; }
+	klayout -zz -r flow/fill.py -rd input_file=$(GDS_DIR)/sealed.gds -rd output_file=$(GDS_DIR)/final.gds \
+	  -rd seal_margin=$(SEAL_MARGIN) > $(GDS_DIR)/fill.log 2>&1 || { tail -5 $(GDS_DIR)/fill.log; exit 1; }
+	mv $(GDS_DIR)/final.gds $@
+
+gds: $(BUILD)/final.gds
+
 include checks/floorplan.mk
 
 ci-flow: place floorplan-check floorplan-cases
@@ -146,7 +199,22 @@ early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/puffin.toml --early $(BUILD)/place.def
 
 bench:
-	$(SIGNOFF) run signoff/puffin.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/puffin.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+
+# The whole sign-off takes tens of minutes, and only one may run on the machine at a time. The
+# project's own checks run after it, and the target fails if either fails.
+signoff: $(BUILD)/final.gds
+	$(SIGNOFF) run signoff/puffin.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/puffin -j $(THREADS); \
+	status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+
+ifneq ($(wildcard checks/signoff_checks.mk),)
+include checks/signoff_checks.mk
+else
+.PHONY: signoff-checks
+signoff-checks:
+	@echo "checks/signoff_checks.mk is missing, so the project's own sign-off checks cannot run"
+	@exit 1
+endif
 
 # layout picture of the newest stage, drawn by OpenROAD
 PICTURE_STAGE ?= place

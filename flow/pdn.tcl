@@ -111,6 +111,51 @@ proc pad_rail {inst pin side} {
   return $rail
 }
 
+# the mesh stripe of the net that crosses the ring nearest to x, within the span x0 to x1
+proc crossing_stripe {net layer ring x x0 x1} {
+  set found ""
+  set best 1e12
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getWireShapeType] ne "STRIPE" || [[$sbox getTechLayer] getName] ne $layer} {
+        continue
+      }
+      if {[$sbox xMin] < $x0 || [$sbox xMax] > $x1 || [$sbox yMin] > [$ring yMin] \
+        || [$sbox yMax] < [$ring yMax]} {
+        continue
+      }
+      set distance [expr {abs(([$sbox xMin] + [$sbox xMax]) / 2 - $x)}]
+      if {$distance < $best} {
+        set best $distance
+        set found $sbox
+      }
+    }
+  }
+  return $found
+}
+
+# whether a box on the layer keeps its spacing to every supply wire of another net
+proc clear_of_others {net layer x0 y0 x1 y1} {
+  set spacing [$layer getSpacing]
+  foreach other [list $::vdd $::vss] {
+    if {$other eq $net} {
+      continue
+    }
+    foreach swire [$other getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [$sbox getTechLayer] ne $layer} {
+          continue
+        }
+        if {[$sbox xMin] < $x1 + $spacing && [$sbox xMax] > $x0 - $spacing \
+          && [$sbox yMin] < $y1 + $spacing && [$sbox yMax] > $y0 - $spacing} {
+          return 0
+        }
+      }
+    }
+  }
+  return 1
+}
+
 set vdd [$block findNet VDD]
 set vss [$block findNet VSS]
 if {[[ring_segment $vdd north] yMin] < [[ring_segment $vss north] yMax]} {
@@ -150,13 +195,30 @@ foreach inst [$block getInsts] {
       set y0 [expr {$rail_middle - $link_width / 2}]
       set y1 [$ring yMax]
     }
-    set swire [odb::dbSWire_create $net ROUTED]
     set ring_middle [expr {([$ring yMin] + [$ring yMax]) / 2}]
+    set layer [$tech findLayer [expr {$pin eq "vdd" ? "TopMetal2" : "TopMetal1"}]]
+
+    # A VSS link continues a VSS mesh stripe that crosses the ring under the pad, away from its
+    # edges, if there is one, since the grid's own via is already there and a link beside it would
+    # meet a VDD stripe.
+    set stripe ""
+    if {$pin eq "vss"} {
+      set stripe [crossing_stripe $net TopMetal1 $ring [expr {($x0 + $x1) / 2}] \
+        [expr {max([$box xMin] + $link_width, [$ring xMin])}] \
+        [expr {min([$box xMax] - $link_width, [$ring xMax])}]]
+    }
+    if {$stripe ne ""} {
+      set x0 [$stripe xMin]
+      set x1 [$stripe xMax]
+    }
+    if {![clear_of_others $net $layer $x0 $y0 $x1 $y1]} {
+      continue
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
     if {$pin eq "vdd"} {
-      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 $y0 $x1 $y1 STRIPE
       odb::dbSBox_create $swire $rail_via [expr {($x0 + $x1) / 2}] $rail_middle STRIPE
-    } else {
-      odb::dbSBox_create $swire [$tech findLayer TopMetal1] $x0 $y0 $x1 $y1 STRIPE
+    } elseif {$stripe eq ""} {
       odb::dbSBox_create $swire $ring_via [expr {($x0 + $x1) / 2}] $ring_middle STRIPE
     }
     incr links

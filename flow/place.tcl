@@ -175,8 +175,9 @@ while {[llength $sinks] > $scan_fanout} {
   set next {}
   set index 0
   foreach group [split_by_location $sinks $scan_fanout] {
+    # buffer and net take different names, since a netlist reader refuses a cell named like a wire
     set name scan_enable_${level}_$index
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     set sum_x 0
     set sum_y 0

@@ -4,6 +4,9 @@ set build_dir $::env(PUFFIN_BUILD)
 set threads [expr {[info exists ::env(PUFFIN_THREADS)] ? $::env(PUFFIN_THREADS) : 2}]
 set top puffin_top
 
+# the router's own steps
+source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
+
 # libraries
 set slow_corner slow_1p08V_125C
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -78,6 +81,31 @@ set clock_layers Metal2-Metal5
 set setup_margin 0.05
 set error_flag_register {*u_recovery?flag*}
 
+# clock tree
+# the Liberty fanout limit of 8 binds clock nets too, so leaf clusters stay at 8
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_max_skew 0.3
+set trunk_rule clock_trunk
+# the arrays need about 0.1 ns of hold margin to close at sign-off
+set hold_margin 0.1
+set port_hold_cell sg13g2_dlygate4sd3_1
+# Repairs on routed wires time both corners on the maximum RC of sign-off's slow corner, so they
+# keep a larger hold margin for the fast one, whose RC is the minimum.
+set routed_setup_margin 0.05
+set routed_hold_margin 0.15
+set port_hold_rounds 8
+
+# routing
+set route_signal_layers Metal1-Metal5
+set nominal_rcx_rules $platform_dir/rcx_patterns.rules
+set max_rc_factor 1.12
+set layer_adjustments {Metal1 0.5 Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 10
+# decap cells break the kit's Metal1 spacing rule (M1.b), so the rows get plain fill only
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
 # arrays from the kit, since the platform's Liberty copies give A_DOUT a load limit of 6.4e-14 pF
 proc sram_file {master kind} {
   global sram_dir slow_corner
@@ -106,6 +134,127 @@ proc read_libraries {} {
   foreach master $sram_masters {
     read_liberty [sram_file $master lib]
   }
+}
+
+# slow and fast corners together, for hold repair after the tree; the arrays have no fast view at
+# -40 C, so their -55 C view stands in
+set fast_corner fast_1p32V_m40C
+set fast_sram_corner fast_1p32V_m55C
+
+proc load_corners {stage} {
+  global build_dir platform_dir sram_dir sram_masters slow_corner fast_corner fast_sram_corner dont_use
+  define_corners slow fast
+  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
+  read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
+  read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  foreach master $sram_masters {
+    read_liberty -corner slow [sram_file $master lib]
+    read_liberty -corner fast $sram_dir/lib/${master}_$fast_sram_corner.lib
+  }
+  read_db $build_dir/$stage.odb
+  set ::clock_tree_built 1
+  read_sdc $::env(PUFFIN_SDC)
+  set_propagated_clock [all_clocks]
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+}
+
+# Hold repair leaves most of the bus pads' misses, which reach 2 ns: their data and enable come out
+# at the board before the forwarded clock, whose pad is slower into the same load. Each pad input
+# that misses hold at either corner gets delay cells, a round at a time. The parasitics are
+# estimated again after each round unless they were read from a file (none).
+proc pad_input_on {path} {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    if {[string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc delay_pad_inputs {parasitics} {
+  global hold_margin port_hold_cell port_hold_rounds
+  set delayed 0
+  for {set round 0} {$round < $port_hold_rounds} {incr round} {
+    set pins {}
+    foreach corner {slow fast} {
+      foreach path [find_timing_paths -path_delay min -scenes $corner -slack_max $hold_margin \
+        -group_path_count 1000 -endpoint_path_count 1] {
+        set pin [pad_input_on $path]
+        if {$pin ne "" && [get_full_name $pin] ni $pins} {
+          lappend pins [get_full_name $pin]
+        }
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $port_hold_cell -load_pins [get_pins $pin] -buffer_name port_hold \
+        -net_name port_hold
+      incr delayed
+    }
+    if {$parasitics ne "none"} {
+      estimate_parasitics -$parasitics
+    }
+  }
+  return $delayed
+}
+
+# Sign-off takes the kit's extraction rules as nominal and the capacitance of its slow corner as
+# 1.12 times theirs. This copy of the rules has every capacitance of the over, under and
+# diagonal tables scaled so, and the resistance tables as they are.
+proc max_rc_rules {} {
+  global nominal_rcx_rules max_rc_factor build_dir
+  set input [open $nominal_rcx_rules]
+  set rules $build_dir/rcx_max_rc.rules
+  set output [open $rules w]
+  set scale 0
+  foreach line [split [read $input] \n] {
+    if {[regexp {^Metal \d+ (\S+)} $line -> kind]} {
+      set scale [expr {![string match RES* $kind]}]
+    }
+    if {$scale && [regexp {^(\S+) (\S+) (\S+) (\S+)$} $line -> distance coupling fringe resistance]
+      && [string is double -strict $distance]} {
+      set line [format "%s %.6g %.6g %s" $distance [expr {$coupling * $max_rc_factor}] \
+        [expr {$fringe * $max_rc_factor}] $resistance]
+    }
+    puts $output $line
+  }
+  close $input
+  close $output
+  return $rules
+}
+
+# markers of the router's own checker, supply wires included, written to a file and counted
+proc router_violations {file} {
+  drt::check_drc -output_file $file
+  set channel [open $file]
+  set count [regexp -all -line {^violation type} [read $channel]]
+  close $channel
+  return $count
+}
+
+# setup and hold at each corner, one line each
+proc corner_slacks {} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set figures {}
+    foreach value [list [sta::worst_slack_scene $scene max] \
+      [sta::total_negative_slack_scene_cmd $scene max] [sta::worst_slack_scene $scene min] \
+      [sta::total_negative_slack_scene_cmd $scene min]] {
+      lappend figures [sta::time_sta_ui $value]
+    }
+    lappend lines [format "%s: wns %.3f ns, tns %.3f ns, hold wns %.3f ns, hold tns %.3f ns" \
+      $corner {*}$figures]
+  }
+  return $lines
 }
 
 proc load_stage {stage} {

@@ -1,10 +1,14 @@
 include = "signoff/puffin.limits.toml"
 design = "design.json"
 
+# the build folder, which make passes when it is not build/
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/puffin_top.v"
-def = "build/final.def"
-gds = "build/final.gds"
+synth = "$build/synth/puffin_top.v"
+def = "$build/final.def"
+gds = "$build/final.gds"
 
 # the kit's views with the pad ring's
 [platform]
@@ -71,6 +75,13 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizers, so that the tester drives every reset from the pin"
+
+[[crossing]]
+scheme = "other"
+from = ["bus_data"]
+to = ["u_core.u_memsys.u_bus.read_q"]
+modes = ["func"]
+reason = "bus_data is timed against bus_fwd_clk by its port budget; the only exception on it cuts the scan data pins of the four chain heads, which functional mode never selects, and that exception is why the search takes bus_data[3:0] for asynchronous"
 
 [[crossing]]
 scheme = "synchroniser"

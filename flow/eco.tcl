@@ -1,0 +1,72 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+# Sign-off's parasitics, where a folder of them is given, belong to the final database that it
+# judged, so the round then starts from that database and needs no margin for the extraction.
+# Otherwise it starts from the routed one, on this flow's own extraction.
+set parasitics [expr {[info exists ::env(PUFFIN_ECO_PARASITICS)] ? $::env(PUFFIN_ECO_PARASITICS) : ""}]
+if {$parasitics eq ""} {
+  load_corners route
+  set rcx_rules [max_rc_rules]
+  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  set eco_setup_margin $routed_setup_margin
+  set eco_hold_margin $routed_hold_margin
+} else {
+  load_corners final
+  set rcx_rules [max_rc_rules]
+  read_spef -corner slow $parasitics/$slow_corner.spef
+  read_spef -corner fast $parasitics/$fast_corner.spef
+  set eco_setup_margin 0.0
+  set eco_hold_margin $hold_margin
+}
+set block [ord::get_db_block]
+set_thread_count $threads
+set_routing_layers -signal $route_signal_layers -clock $clock_layers
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set report [open $build_dir/eco.rpt w]
+proc report_line {text} {
+  puts $text
+  puts $::report $text
+}
+
+proc report_state {step} {
+  foreach line [corner_slacks] {
+    report_line "$step $line"
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $::build_dir/eco_limits.rpt
+  set channel [open $::build_dir/eco_limits.rpt]
+  set limits [regexp -all -line {^(?!\S+/pad ).*VIOLATED} [read $channel]]
+  close $channel
+  report_line "$step limits broken off the pads: $limits"
+}
+
+report_line "parasitics [expr {$parasitics eq "" ? "extracted" : "read from $parasitics"}]"
+report_state before
+
+# repair round on the routed design, timed on those parasitics
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin
+report_line "delay cells before the bus pads: [delay_pad_inputs none]"
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $build_dir/eco_drc.rpt
+repair_antennas $antenna_diode -ratio_margin $antenna_margin
+detailed_route -output_drc $build_dir/eco_drc.rpt
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# checks
+report_line "router violations: [router_violations $build_dir/eco_drc.rpt]"
+report_line "antenna nets: [check_antennas -report_file $build_dir/eco_antennas.rpt]"
+report_line "wiring faults: [wiring_faults]"
+
+# Extraction drops the router's patches, so the database is written first.
+save_stage eco
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+report_state after
+close $report
