@@ -33,8 +33,8 @@ if {[llength $chain_heads]} {
   set_false_path -from [get_ports {bus_data[0] bus_data[1] bus_data[2] bus_data[3]}] -to $chain_heads
 }
 
-# spi register port
-set host [at_mean_arrival spi_clk]
+# spi register port, timed at the pads against the spi_sck pin's own edge
+set host [list -clock spi_clk]
 set_input_delay {*}$host -max 20.0 [get_ports {spi_cs_n spi_mosi}]
 set_input_delay {*}$host -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay {*}$host -max 20.0 [get_ports spi_miso]

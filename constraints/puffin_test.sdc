@@ -9,8 +9,8 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] puffin_common.sdc]
 
-# tester, a quarter of the scan period each way
-set tester [at_mean_arrival scan_clk]
+# tester, a quarter of the scan period each way, timed at the pads against the clk pin's own edge
+set tester [list -clock scan_clk]
 set test_inputs [get_ports {spi_cs_n spi_mosi bus_data[*] bus_ecc[*]}]
 set test_outputs [get_ports {spi_miso bus_cs_n bus_we_n bus_oe_n bus_addr[*] bus_data[*] bus_ecc[*]}]
 set_input_delay {*}$tester -max 10.0 $test_inputs
