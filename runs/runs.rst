@@ -5,12 +5,18 @@ Every layout run that decided something, newest last. Slacks are at the slow cor
 (1.08 V, 125 C) unless a column says otherwise; placement runs use ideal clocks and estimated
 wires, so hold is not judged there. Area is standard-cell area without fill, macros or pads.
 
-===== ========================== ========= ========= ========= ======== ======== ===== ============ ==========================
-Run   Netlist                    Stage     WNS (ns)  TNS (ns)  Hold     Overflow DRC   Area (um2)   Record
-===== ========================== ========= ========= ========= ======== ======== ===== ============ ==========================
-P1    early RTL, G = 12          placement -5.731    -11.387   --       --       --    --           `trial-placement.rst`
-P2    full RTL, G = 12           placement +0.357    0.000     --       --       --    600,098      `trial-placement.rst`
-P3    full RTL, G = 8            placement +0.363    0.000     --       --       --    602,876      `trial-placement.rst`
-===== ========================== ========= ========= ========= ======== ======== ===== ============ ==========================
+===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
+Run   Netlist                    Stage     WNS (ns)  TNS (ns)  Hold     Overflow DRC    Area (um2)   Record
+===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
+P1    early RTL, G = 12          placement -5.731    -11.387   --       --       --     --           `trial-placement.rst`
+P2    full RTL, G = 12           placement +0.357    0.000     --       --       --     600,098      `trial-placement.rst`
+P3    full RTL, G = 8            placement +0.363    0.000     --       --       --     602,876      `trial-placement.rst`
+R1    full RTL, G = 8            GDS       +0.201    0.000     +0.103   521      0      626,013      `first-route.rst`
+S1    full RTL, G = 8            sign-off  -0.363    -1.624    --       --       --     625,866      `first-signoff.rst`
+S2    full RTL, G = 8            sign-off  +0.118    0.000     -1.442   --       13,296 627,568      `first-signoff.rst`
+===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
-Synthesis runs are in `trial-synthesis.rst`.
+Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`.
+The slacks of R1 are the router's own, and those of S1 and S2 the sign-off's, whose hold figure
+of S2 is in the shift and capture modes (functional mode holds +0.118 ns at the fast corner). The
+DRC count of S2 is of fill shapes off the grid; the router left no marker in R1, S1 or S2.

@@ -118,3 +118,8 @@ reason = "register contents, loaded during the turnaround bits and held while th
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the layout stages swap in the scan flops and stitch the chains, and test mode reroutes the shared bus pins"
+
+# The kit's extra rules take over an hour on this die in one thread; the release leaves them out
+# for designs of over 10,000 cells as well.
+[decks]
+extra_rules = false

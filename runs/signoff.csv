@@ -1,0 +1,20 @@
+name,figure,value
+puffin,bench_idle_end_ns,28343
+puffin,bench_idle_start_ns,5618
+puffin,bench_ipc_permille,1000
+puffin,bench_recovery_cycles,42
+puffin,bench_workload_end_ns,82535
+puffin,bench_workload_start_ns,21297
+puffin,cell_area_um2,627568
+puffin,core_area_um2,2.82674e+06
+puffin,die_area_um2,6.19014e+06
+puffin,excepted_endpoints,9423
+puffin,exceptions,12
+puffin,hold_slack_ns,-1.44168
+puffin,max_delays_ns,8.547
+puffin,period_ns,8.547
+puffin,power_mw,76.8408
+puffin,setup_slack_ns,0.117985
+puffin,synth_cells,30546
+puffin,timed_endpoints,46790
+puffin,wire_length_um,4.08428e+06
