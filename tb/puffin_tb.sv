@@ -407,7 +407,7 @@ module puffin_tb;
     irq = 0;
   endfunction
 
-  // SPI helpers
+  // SPI access tasks
 
   task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
     spi.read(address, data);
