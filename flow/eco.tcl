@@ -6,15 +6,19 @@ source [file join [file dirname [info script]] settings.tcl]
 set parasitics [expr {[info exists ::env(PUFFIN_ECO_PARASITICS)] ? $::env(PUFFIN_ECO_PARASITICS) : ""}]
 if {$parasitics eq ""} {
   load_corners route
+  add_test_modes
   set rcx_rules [max_rc_rules]
   extract_parasitics -for_timing -ext_model_file $rcx_rules
   set eco_setup_margin $routed_setup_margin
   set eco_hold_margin $routed_hold_margin
 } else {
   load_corners final
+  add_test_modes
   set rcx_rules [max_rc_rules]
-  read_spef -corner slow $parasitics/$slow_corner.spef
-  read_spef -corner fast $parasitics/$fast_corner.spef
+  foreach scene [sta::scenes] {
+    set corner [expr {[string match *slow [$scene name]] ? $slow_corner : $fast_corner}]
+    read_spef -corner [$scene name] $parasitics/$corner.spef
+  }
   set eco_setup_margin 0.0
   set eco_hold_margin $hold_margin
 }
@@ -45,7 +49,7 @@ proc report_state {step} {
 report_line "parasitics [expr {$parasitics eq "" ? "extracted" : "read from $parasitics"}]"
 report_state before
 
-# repair round on the routed design, timed on those parasitics
+# repair round on the routed design, timed on those parasitics in every mode
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin

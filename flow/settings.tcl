@@ -4,6 +4,8 @@ set build_dir $::env(PUFFIN_BUILD)
 set threads [expr {[info exists ::env(PUFFIN_THREADS)] ? $::env(PUFFIN_THREADS) : 2}]
 set top puffin_top
 
+set constraints_dir [file normalize [file join [file dirname [info script]] .. constraints]]
+
 # the router's own steps
 source [file join [file dirname [info script]] .. tools layout_hooks.tcl]
 
@@ -142,22 +144,44 @@ set fast_corner fast_1p32V_m40C
 set fast_sram_corner fast_1p32V_m55C
 
 proc load_corners {stage} {
-  global build_dir platform_dir sram_dir sram_masters slow_corner fast_corner fast_sram_corner dont_use
-  define_corners slow fast
-  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
-  read_liberty -corner slow $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib
-  read_liberty -corner fast $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  global build_dir platform_dir sram_dir sram_masters slow_corner fast_corner fast_sram_corner dont_use \
+    corner_libraries
+  set corner_libraries(slow) [list $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib \
+    $platform_dir/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib]
+  set corner_libraries(fast) [list $platform_dir/lib/sg13g2_stdcell_$fast_corner.lib \
+    $platform_dir/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]
   foreach master $sram_masters {
-    read_liberty -corner slow [sram_file $master lib]
-    read_liberty -corner fast $sram_dir/lib/${master}_$fast_sram_corner.lib
+    lappend corner_libraries(slow) [sram_file $master lib]
+    lappend corner_libraries(fast) $sram_dir/lib/${master}_$fast_sram_corner.lib
+  }
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach library $corner_libraries($corner) {
+      read_liberty -corner $corner $library
+    }
   }
   read_db $build_dir/$stage.odb
+  set_mode func
   set ::clock_tree_built 1
   read_sdc $::env(PUFFIN_SDC)
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use
+}
+
+# The shift and capture modes as scenes beside the functional ones, so that hold repair also
+# sees the scan and test paths that the functional constraints hold still.
+proc add_test_modes {} {
+  global corner_libraries constraints_dir
+  foreach mode {shift capture} {
+    set_mode $mode
+    read_sdc $constraints_dir/puffin_$mode.sdc
+    set_propagated_clock [all_clocks]
+    foreach corner {slow fast} {
+      define_scene ${mode}_$corner -mode $mode -liberty $corner_libraries($corner)
+    }
+  }
+  set_mode func
 }
 
 # Hold repair leaves most of the bus pads' misses, which reach 2 ns: their data and enable come out
@@ -240,11 +264,11 @@ proc router_violations {file} {
   return $count
 }
 
-# setup and hold at each corner, one line each
+# setup and hold in each scene, one line each
 proc corner_slacks {} {
   set lines {}
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
     set figures {}
     foreach value [list [sta::worst_slack_scene $scene max] \
       [sta::total_negative_slack_scene_cmd $scene max] [sta::worst_slack_scene $scene min] \
