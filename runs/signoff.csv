@@ -10,11 +10,11 @@ puffin,core_area_um2,2.82674e+06
 puffin,die_area_um2,6.19014e+06
 puffin,excepted_endpoints,9423
 puffin,exceptions,12
-puffin,hold_slack_ns,-1.44168
+puffin,hold_slack_ns,0.059022
 puffin,max_delays_ns,8.547
 puffin,period_ns,8.547
 puffin,power_mw,76.8408
-puffin,setup_slack_ns,0.117985
+puffin,setup_slack_ns,0.117994
 puffin,synth_cells,30546
 puffin,timed_endpoints,46790
 puffin,wire_length_um,4.08428e+06
