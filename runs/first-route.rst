@@ -84,7 +84,7 @@ the maximum RC, with 1.12 times the capacitance of the kit's nominal rules, and 
 extracted nominal RC. The flow now extracts routed wires with a copy of the rules scaled the same
 way, and aims 0.05 ns above the target on them.
 
-Run R3
+Run S3
 ------
 
 Run S2 left two faults of the flow: hold of the tester's inputs in shift and capture, and fill
@@ -114,7 +114,7 @@ Cells, standard-cell area        38,580, 631,703 um2   631,700 um2
 Utilization                      52.08 %               --
 ================================ ===================== =====================
 
-The whole sign-off of R3 (``make signoff``, 44 minutes on 8 cores) gave
+The whole sign-off of S3 (``make signoff``, 44 minutes on 8 cores) gave
 
 ::
 
@@ -129,7 +129,7 @@ in S2.
 
 The fill measured 35.6 % Activ, 15.8 % GatPoly and 41.8 to 53.3 % on Metal1 to Metal5 over the
 die, and at least 26.3 % of Metal2 in every 800 um window. The kit's extra rules were not run
-on R3.
+on S3.
 
 A second repair round on sign-off's own parasitics (``make eco ECO_PARASITICS=FOLDER``) read
 +0.116 ns of setup where sign-off had read +0.118 ns, and ran in 45 s.

@@ -86,3 +86,24 @@ clean.
 
 Next steps: hold repair of the test inputs in the shift mode's constraints, fill shapes
 snapped to the grid, and the bidirectional pads' load.
+
+Run S3
+------
+
+The layout of S3 adds two flow changes to S2: the repair round on the routed design times the
+shift and capture modes as extra scenes, and the fill snaps every shape to the 5 nm grid. The
+whole sign-off ended ``SIGNOFF FAIL puffin (not signed off): 28 passed; failed: record; open:
+electrical``; the record check failed only because the hold figure moved from -1.442 to
++0.059 ns, and ``runs/signoff.csv`` was renewed with ``--only slack --record``.
+
+============================== =================== ===================
+Figure                         S2                  S3
+============================== =================== ===================
+setup slack                    +0.118 ns           +0.118 ns
+hold slack, every mode         -1.442 ns           +0.059 ns
+DRC markers                    13,296              0
+standard-cell area             627,568 um2         631,703 um2
+============================== =================== ===================
+
+The project's own checks gave the same figures as on S2, and the four-state run of the final
+netlist still fails. The kit's extra DRC rules were not run on S3.

@@ -14,11 +14,11 @@ P3    full RTL, G = 8            placement +0.363    0.000     --       --      
 R1    full RTL, G = 8            GDS       +0.201    0.000     +0.103   521      0      626,013      `first-route.rst`
 S1    full RTL, G = 8            sign-off  -0.363    -1.624    --       --       --     625,866      `first-signoff.rst`
 S2    full RTL, G = 8            sign-off  +0.118    0.000     -1.442   --       13,296 627,568      `first-signoff.rst`
-R3    full RTL, G = 8            sign-off  +0.118    0.000     +0.059   277      0      631,703      `first-route.rst`
+S3    full RTL, G = 8            sign-off  +0.118    0.000     +0.059   277      0      631,703      `first-route.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`.
-The slacks of R1 are the router's own, and those of S1, S2 and R3 the sign-off's. The hold figure
+The slacks of R1 are the router's own, and those of S1, S2 and S3 the sign-off's. The hold figure
 of S2 is in the shift and capture modes (functional mode holds +0.118 ns at the fast corner), and
-that of R3 the worst of all modes. The DRC count of S2 is of fill shapes off the grid; the router
-left no marker in R1, S1, S2 or R3.
+that of S3 the worst of all modes. The DRC count of S2 is of fill shapes off the grid; the router
+left no marker in R1, S1, S2 or S3.
