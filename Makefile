@@ -199,7 +199,7 @@ early: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/puffin.toml --early $(BUILD)/place.def
 
 bench:
-	$(SIGNOFF) run signoff/puffin.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run signoff/puffin.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
 # The whole sign-off takes tens of minutes, and only one may run on the machine at a time. The
 # project's own checks run after it, and the target fails if either fails.
