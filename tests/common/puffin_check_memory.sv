@@ -20,7 +20,6 @@ module puffin_check_memory #(
   wire [31:0] #(1.0) data_before = bus_data;
   wire [6:0] #(1.0) ecc_before = bus_ecc;
 
-  logic reading;
   logic driving;
   logic [38:0] read_value;
 
@@ -53,7 +52,6 @@ module puffin_check_memory #(
   endfunction
 
   initial begin
-    reading = 0;
     driving = 0;
     read_value = '0;
     for (int word = 0; word < WORDS; word++) load(word, 32'h0);
@@ -66,8 +64,7 @@ module puffin_check_memory #(
     if (cs_n_before === 1'b0 && we_n_before === 1'b0)
       words[addr_before % WORDS] = {ecc_before, data_before};
     #(1.0);
-    driving = reading;
-    reading = read_now;
+    driving = read_now;
     if (read_now) read_value = words[addr_before % WORDS];
   end
 

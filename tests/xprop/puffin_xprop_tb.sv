@@ -86,6 +86,34 @@ module puffin_xprop_tb;
     dut.u_pad_bus_ecc_2.c2p_en, dut.u_pad_bus_ecc_1.c2p_en, dut.u_pad_bus_ecc_0.c2p_en
   };
 
+  // bus transfers as the memory takes them, at each rising edge of bus_clk
+  wire #(1.0) cs_n_before = bus_cs_n;
+  wire #(1.0) we_n_before = bus_we_n;
+  wire [38:0] #(1.0) word_before = {bus_ecc, bus_data};
+
+  int unsigned bus_reads;
+  int unsigned bus_writes;
+  int unsigned undriven_reads;
+  realtime first_undriven;
+  bit read_taken;
+
+  function automatic bit floating(input logic [38:0] word);
+    for (int i = 0; i < 39; i++) if (word[i] === 1'bz) return 1;
+    return 0;
+  endfunction
+
+  // A read taken at one edge must have its data on the pins at the next, where the chip takes it.
+  // A floating pin there is a fault of the bench, and it reaches the chip as unknown read data.
+  always @(posedge bus_clk) begin
+    if (read_taken && floating(word_before)) begin
+      if (undriven_reads == 0) first_undriven = $realtime;
+      undriven_reads++;
+    end
+    read_taken = (cs_n_before === 1'b0) && (we_n_before === 1'b1);
+    if (read_taken) bus_reads++;
+    if ((cs_n_before === 1'b0) && (we_n_before === 1'b0)) bus_writes++;
+  end
+
   // unknown control outputs, each reported the first time
   bit checking;
   int unsigned judged_cycles;
@@ -118,6 +146,7 @@ module puffin_xprop_tb;
     logic [31:0] id;
     logic [31:0] status;
     string check;
+    string failures [$];
 
     clk = 0;
     rst_n = 1;
@@ -125,11 +154,18 @@ module puffin_xprop_tb;
     judged_cycles = 0;
     unknown_samples = 0;
     first_unknown = "";
+    bus_reads = 0;
+    bus_writes = 0;
+    undriven_reads = 0;
+    first_undriven = 0;
+    read_taken = 0;
     if (!$value$plusargs("check=%s", check)) check = "xprop";
+
+    // the memory clears its words at time 0, so the program is loaded after that
+    #(PERIOD_NS / 4.0);
     foreach (PROGRAM[word]) memory.load(word, PROGRAM[word]);
 
     // judged from a few cycles into the reset, through its release, traffic and SPI reads
-    #(PERIOD_NS / 4.0);
     rst_n = 0;
     repeat (SETTLE_CYCLES) @(posedge clk);
     checking = 1;
@@ -149,12 +185,24 @@ module puffin_xprop_tb;
     end
     if (id !== 32'h50460001) $display("ID reads %h", id);
 
-    if (unknown_samples == 0) begin
-      $display("PASS %s: every control output known in %0d cycles from reset on, through bus traffic and SPI reads",
-               check, judged_cycles);
+    // verdict
+    if (undriven_reads != 0)
+      failures.push_back($sformatf("bench memory left the read data floating in %0d of %0d reads, first at %0.1f ns",
+                                   undriven_reads, bus_reads, first_undriven));
+    if (bus_writes == 0)
+      failures.push_back($sformatf("no store reached the bus (%0d reads, 0 writes)", bus_reads));
+    if (unknown_samples != 0)
+      failures.push_back($sformatf("%0d unknown samples on %0d outputs in %0d cycles, first %s", unknown_samples,
+                                   reported.num() + (host.unknown_bits != 0), judged_cycles, first_unknown));
+
+    if (failures.size() == 0) begin
+      $display("PASS %s: every control output known in %0d cycles from reset on, through %0d bus reads, %0d writes and SPI reads",
+               check, judged_cycles, bus_reads, bus_writes);
     end else begin
-      $display("FAIL %s: %0d unknown samples on %0d outputs in %0d cycles, first %s", check, unknown_samples,
-               reported.num() + (host.unknown_bits != 0), judged_cycles, first_unknown);
+      string text;
+      text = failures[0];
+      for (int i = 1; i < failures.size(); i++) text = {text, "; ", failures[i]};
+      $display("FAIL %s: %s", check, text);
       $fatal(1);
     end
     $finish;
