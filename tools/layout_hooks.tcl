@@ -17,3 +17,14 @@ proc repair_on_routes {setup_margin hold_margin rules} {
 proc wiring_faults {} {
   return [check_wiring]
 }
+
+# extraction that the timer and the power analysis read at once; without -for_timing, laypnr
+# keeps it for write_spef only
+proc extract_for_timing {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# the same over nets whose wires do not reach every pin
+proc extract_for_timing_past_faults {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules -allow_connection_faults
+}
