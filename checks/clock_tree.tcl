@@ -30,7 +30,7 @@ apply_case
 # nominal arrivals, without the derates that the constraints set for timing
 set_propagated_clock [all_clocks]
 unset_timing_derate
-puts "parasitics [load_parasitics]"
+puts "parasitics [load_parasitics slow]"
 
 # sinks: register clock pins, not the latches inside clock gates, and the arrays' clock pins
 set sinks {}

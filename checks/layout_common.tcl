@@ -61,16 +61,20 @@ proc routed_net_count {} {
 }
 
 # extracted wires where the layout is routed, else wires estimated from the placement; the cases
-# that add cells leave nets without wires, which the extraction then has to pass over
-proc load_parasitics {} {
-  set rules $::platform_dir/rcx_patterns.rules
+# that add cells leave nets without wires, which the extraction then has to pass over. The slow
+# corner is extracted at maximum RC, as the flow and sign-off time it.
+proc load_parasitics {{corner typical}} {
+  set rules $::nominal_rcx_rules
+  if {$corner eq "slow"} {
+    set rules [max_rc_rules]
+  }
   if {[routed_net_count] > 0} {
-    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+    if {[catch {extract_for_timing $rules} message]} {
       puts "extraction: $message"
-      extract_parasitics -ext_model_file $rules -allow_connection_faults
-      return "extracted with faults"
+      extract_for_timing_past_faults $rules
+      return "extracted with faults ([file tail $rules])"
     }
-    return extracted
+    return "extracted ([file tail $rules])"
   }
   estimate_parasitics -placement
   return "estimated from the placement"

@@ -30,7 +30,8 @@ CHECK_NAMES := scan-shift xprop bist-netlist clock-tree trunk-rule idle-ratio ir
 CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_tree_slow_branch \
   trunk_rule_single_width idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps
 
-.PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES))
+.PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
+  upset-window
 
 # The checks never rebuild the layout. Their own results are kept current by hand: file $(1) is
 # fresh if it exists and no file of $(2) is newer.
@@ -181,6 +182,21 @@ trunk-rule:
 	@mkdir -p $(CHECKS_DIR)/trunk_rule
 	@$(call layout_inputs,trunk_rule) $(call layout_check,checks/trunk_rule.tcl,$(CHECKS_DIR)/trunk_rule.log); \
 	$(call verdict,trunk_rule,$(CHECKS_DIR)/trunk_rule.log)
+
+# window of late upsets on values computed in the cycle, a measurement with no limit, so it stays
+# out of the own checks
+upset-window:
+	@$(call need,upset_window,$(CHECK_DEF))
+	@mkdir -p $(CHECKS_DIR)/upset_window
+	@$(call layout_inputs,upset_window) $(call layout_check,checks/upset_window.tcl,$(CHECKS_DIR)/upset_window.log); \
+	status=$$?; line=$$(grep '^FIGURE upset_window_ns ' $(CHECKS_DIR)/upset_window.log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ -z "$$line" ]; then \
+	  grep '^FAIL upset_window:' $(CHECKS_DIR)/upset_window.log \
+	    || echo "FAIL upset_window: no figure, exit $$status (see $(CHECKS_DIR)/upset_window.log)"; \
+	  exit 1; \
+	fi; \
+	grep -E '^(unit|widest window) ' $(CHECKS_DIR)/upset_window.log; \
+	echo "$$line"
 
 # bad inputs, on which each check must fail with its own FAIL line
 own-checks-cases:

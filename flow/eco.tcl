@@ -8,7 +8,7 @@ if {$parasitics eq ""} {
   load_corners route
   add_test_modes
   set rcx_rules [max_rc_rules]
-  extract_parasitics -for_timing -ext_model_file $rcx_rules
+  extract_for_timing $rcx_rules
   set eco_setup_margin $routed_setup_margin
   set eco_hold_margin $routed_hold_margin
 } else {
@@ -71,6 +71,6 @@ report_line "wiring faults: [wiring_faults]"
 
 # Extraction drops the router's patches, so the database is written first.
 save_stage eco
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_state after
 close $report

@@ -41,7 +41,7 @@ report_line "wiring faults: [wiring_faults]"
 save_stage final
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 foreach line [corner_slacks] {
   report_line $line
 }

@@ -61,7 +61,7 @@ report_line "wiring faults: [wiring_faults]"
 
 # Extraction drops the router's patches, so the database is written first.
 save_stage route
-extract_parasitics -for_timing -ext_model_file $rcx_rules
+extract_for_timing $rcx_rules
 report_slacks extracted
 close $report
 report_checks -path_delay max -group_path_count 5 > $build_dir/route_paths.rpt
