@@ -279,7 +279,9 @@ When the commit hold flag rises, the recovery unit does the following.
 2. It takes the PC and CSRs from their voted copies and restarts fetch at the oldest unretired
    instruction.
 3. It returns the cache state machines to a clean point and invalidates any line being filled. The
-   words of the aborted refill are dropped (R2-3).
+   words of the aborted refill are dropped (R2-3). A cache also invalidates the line into which it
+   wrote a fill word in the three cycles before the flag, and drops its fault record (section
+   Refills).
 4. It reloads from the checkpoint only a register word whose parity failed, and writes a corrected
    checkpoint word back.
 5. It counts the recovery in ``RECOVERY`` and its length in ``RECOVERY_CYCLES``.
@@ -406,15 +408,39 @@ rules apply.
   beside the refill. A later read that finds all four parity bits wrong refetches the line and is
   not counted as a cache parity error. The refetch faults the access if the word is still
   uncorrectable (R2-4). All four bits are inverted because a sub-word store hit rewrites the parity
-  of its own bytes only.
+  of its own bytes only. Recovery clears the record, since an upset refill register may have
+  written it; the marked word then refetches and faults again if it is still uncorrectable.
 - Recovery abandons a refill in flight and invalidates its line. The cache does not tag bus
   responses. It drains the remaining words of the abandoned refill and discards them, and issues
   the new request only after that, so no word of the old line is taken as the new line's data
   (R2-3). Hits are served during the drain.
+- A triplicated in-flight bit beside the request toggle is set by each request and cleared by the
+  last word of its burst. A cache issues a request only with the bit clear, and a drain ends when
+  it clears, so an upset state register can neither start a refill into an old burst nor wait for
+  a word that never comes.
+- The flag of an upset in the refill control comes two cycles after it, or three for an upset late
+  in its cycle (DR-11), and by then the last fill word may have made the line valid, or a word or
+  the tag may have gone to another set or way (model counterexample 9). Each cache therefore keeps
+  the set and way of the last fill word that it wrote, with the cycles since, in a triplicated
+  record (``u_recent``). A recovery that comes within three cycles of that write first spends one
+  cycle invalidating that way of that set, through the state used for a parity invalidation, before
+  it drains or returns to lookups. That set and way are the ones the write used, even if the refill
+  register was upset, since the record is loaded from the same register. A fill that ended normally
+  is then refetched, which costs time only after such a recovery.
 - A flush takes priority over a refill. A burst that the bus unit takes in the cycle of the flush
   is drained and discarded too (model counterexample 8).
 - When the core is about to sleep, an I-cache refill in flight is received and written before the
   fetch clock stops (R2-1, section Clock gates and WFI).
+
+Triplicating the refill line, way, state and count registers would also close counterexample 9,
+but it puts a voter between those registers and the address, enable and mask pins of the tag and
+data arrays. In a trial synthesis with the large fan-outs buffered, the voters cut the slack of the
+D-cache's paths from its state register to the array pins from 2.4 to 0.8 ns, and from its refill
+register from 2.5 to 1.9 ns, where the array paths kept only 0.1 to 1 ns of slack after layout. The
+record and the in-flight bit reach only the next-state logic and the clock gate enable, and no
+array pin. With them, every single upset of the refill state (outside the tag clear, section Known
+limits), of the refill register (line, way, word, mask and bad bits) and of the handshake leaves no
+bad line valid and no refill waiting after recovery, so the caches use them.
 
 FENCE.I waits until the store buffer is empty and then invalidates the I-cache (DR-6). After a
 reset both caches clear their tag arrays, one set a cycle, before the first fetch completes.
@@ -526,8 +552,9 @@ With a rule switched off the models gave these counterexamples.
      - An upset in the refill control in the last fill cycle makes the line valid. The flag is
        seen two cycles later, when nothing is being filled, and the bad line stays valid.
      - Recovery must also invalidate the line whose fill ended in the two cycles before the flag
-       is seen, or the refill line, way and count registers must be triplicated. Not yet in the
-       RTL (section Known limits).
+       is seen, or the refill line, way and count registers must be triplicated. Both caches
+       invalidate the target of any fill word written in the three cycles before the flag (two,
+       and one more for an upset late in its cycle), section Refills.
    * - 10
      - the write buffer carries parity made from the corrected word
      - A write buffer that is only in a parity group writes a corrupted word with fresh parity.
@@ -933,11 +960,11 @@ Double error in a checkpoint word
   and counted nowhere. This lies outside the single-upset model.
 
 Upset in the cache refill control (model counterexample 9)
-  An upset in a cache control register can act for about two cycles before the recovery arrives.
-  If it hits the refill control in the last fill cycle, the line is made valid, and the flag is seen
-  when nothing is being filled any more, so recovery leaves the bad line valid. The fix (invalidate
-  the line whose fill ended in the two cycles before the flag, or triplicate the refill line, way
-  and count registers) is not yet in the RTL, and this case is open.
+  Closed: recovery invalidates the target of any fill word written in the three cycles before the
+  flag (section Refills). What remains open is the tag clear after a reset or FENCE.I, which is not
+  refill control: an upset of the state or the set counter during the clear, or one that clears the
+  I-cache's pending-clear bit, can leave sets uncleared, and recovery does not restart the clear.
+  An upset that sets the pending-clear bit only clears the I-cache once more.
 
 Devices with read side effects (DR-4)
   A replay can repeat a load, so such devices are not supported on the bus. The whole space is

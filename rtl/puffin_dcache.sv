@@ -135,7 +135,20 @@ module puffin_dcache
 
   logic        fill_seen;
   logic        toggle_d;
-  logic [1:0]  handshake_q;
+  logic        in_flight;
+  logic        in_flight_d;
+  logic [2:0]  handshake_q;
+
+  // target of the last fill word written and the cycles since, for recovery (model counterexample 9)
+  logic [1:0]  recent_age;
+  logic [7:0]  recent_set;
+  logic        recent_way;
+  logic [1:0]  recent_age_d;
+  logic [7:0]  recent_set_d;
+  logic        recent_way_d;
+  logic [10:0] recent_q;
+  logic        recent_fill;
+  logic        inval_recent;
 
   // array port
   logic        new_word;
@@ -224,7 +237,8 @@ module puffin_dcache
   assign {armed, count, state} = control_q;
   assign {bad, mask, way, word, line} = refill_q;
   assign {fault_valid, fault_addr} = fault_q;
-  assign {fill_seen, refill_toggle} = handshake_q;
+  assign {in_flight, fill_seen, refill_toggle} = handshake_q;
+  assign {recent_age, recent_set, recent_way} = recent_q;
   assign refill_line = line;
 
   for (genvar entry = 0; entry < PENDING; entry++) begin : g_pending
@@ -497,13 +511,13 @@ module puffin_dcache
         end
       end
       INVAL: begin
-        state_d = RUN;
+        state_d = in_flight ? DRAIN : RUN;
       end
       WAIT: begin
         // the refill reads the line only after every older store has reached the bus
         if (pipe_kill) begin
           state_d = RUN;
-        end else if (stores_drained && !pend_valid[0] && !wbuf_valid) begin
+        end else if (stores_drained && !pend_valid[0] && !wbuf_valid && !in_flight) begin
           state_d = START;
           toggle_d = !refill_toggle;
         end
@@ -526,7 +540,7 @@ module puffin_dcache
         end
       end
       DRAIN: begin
-        if (new_word && last_word) begin
+        if ((new_word && last_word) || !in_flight) begin
           state_d = RUN;
         end
       end
@@ -537,6 +551,19 @@ module puffin_dcache
 
     // a retired store rewrites the word, so its old bus error no longer holds
     if (store_retire.valid && (store_retire.addr[19:2] == fault_addr)) begin
+      fault_valid_d = 1'b0;
+    end
+
+    // recovery invalidates the target of a fill word written in the cycles before the flag, since an
+    // upset in the refill control may have sent it elsewhere or made the line valid
+    if (inval_recent) begin
+      state_d = INVAL;
+      line_d[7:0] = recent_set;
+      mask_d = {recent_way, !recent_way};
+    end
+
+    // the record may have been written from an upset refill register; the word refetches if still bad
+    if (recover) begin
       fault_valid_d = 1'b0;
     end
   end
@@ -582,23 +609,43 @@ module puffin_dcache
 
   assign parity_error = mem_error || wb_error || flags_error || pend_error || control_error || refill_error || fault_error;
 
-  puffin_tmr_reg #(.WIDTH(2)) u_handshake (
+  // a refill is in flight from its request to its last word, whatever the state says
+  assign in_flight_d = (toggle_d != refill_toggle) || (in_flight && !(new_word && last_word));
+
+  puffin_tmr_reg #(.WIDTH(3)) u_handshake (
     .clk    (clk),
     .rst_n  (rst_n),
     .enable (1'b1),
-    .d      ({fill_toggle, toggle_d}),
+    .d      ({in_flight_d, fill_toggle, toggle_d}),
     .q      (handshake_q)
   );
 
+  // the flag of an upset comes two cycles after it, or three for an upset late in its cycle (DR-11)
+  assign recent_fill = recent_age != 2'd0;
+  assign inval_recent = recover && recent_fill && (state != CLEAR) && (state != BOOT);
+  assign recent_age_d = write_fill ? 2'd3 : (recent_fill ? recent_age - 2'd1 : 2'd0);
+  assign recent_set_d = write_fill ? line[7:0] : recent_set;
+  assign recent_way_d = write_fill ? way : recent_way;
+
+  // used after the flush, so triplicated
+  puffin_tmr_reg #(.WIDTH(11)) u_recent (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      ({recent_age_d, recent_set_d, recent_way_d}),
+    .q      (recent_q)
+  );
+
+  // a parity error found as recovery overrides its invalidation is counted when the replay finds it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_event <= 1'b0;
     end else begin
-      parity_event <= act_parity && !(data_marked && !tag_bad);
+      parity_event <= act_parity && !(data_marked && !tag_bad) && !inval_recent;
     end
   end
 
-  assign busy = (state != RUN) || wbuf_valid;
+  assign busy = (state != RUN) || wbuf_valid || in_flight;
 
   // array ports, the EX address goes straight to the pins unless the cache owns the cycle
   always_comb begin

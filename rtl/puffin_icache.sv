@@ -87,7 +87,20 @@ module puffin_icache
   // refill handshake with the bus unit
   logic        fill_seen;
   logic        toggle_d;
-  logic [1:0]  handshake_q;
+  logic        in_flight;
+  logic        in_flight_d;
+  logic [2:0]  handshake_q;
+
+  // target of the last fill word written and the cycles since, for recovery (model counterexample 9)
+  logic [1:0]  recent_age;
+  logic [7:0]  recent_set;
+  logic        recent_way;
+  logic [1:0]  recent_age_d;
+  logic [7:0]  recent_set_d;
+  logic        recent_way_d;
+  logic [10:0] recent_q;
+  logic        recent_fill;
+  logic        inval_recent;
 
   // arrays
   logic        lookup_port;
@@ -140,7 +153,8 @@ module puffin_icache
   assign {bad, mask, way, word, line} = refill_q;
   assign {fault_valid, fault_addr} = fault_q;
   assign {id_read, if_read} = flags_q;
-  assign {fill_seen, refill_toggle} = handshake_q;
+  assign {in_flight, fill_seen, refill_toggle} = handshake_q;
+  assign {recent_age, recent_set, recent_way} = recent_q;
   assign refill_line = line;
 
   assign lookup_port = ((state == NORMAL) || (state == DRAIN)) && !clear_pending;
@@ -171,7 +185,7 @@ module puffin_icache
   assign parity_found = id_read && !fault_hit && (tag_bad || (any_hit && data_error));
   assign miss_found = id_read && !fault_hit && !tag_bad && !any_hit;
   assign act_parity = parity_found && (state == NORMAL);
-  assign act_miss = miss_found && (state == NORMAL) && !invalidate;
+  assign act_miss = miss_found && (state == NORMAL) && !invalidate && !in_flight;
 
   // reads already in flight saw the arrays before this change
   assign squash = act_parity || act_miss || invalidate;
@@ -207,7 +221,8 @@ module puffin_icache
         end
       end
       NORMAL: begin
-        if (invalidate) begin
+        // a pending clear is never set here, unless upset, so it clears then rather than stall lookups
+        if (invalidate || clear_pending) begin
           state_d = CLEAR;
         end else if (act_parity) begin
           state_d = INVAL;
@@ -223,7 +238,11 @@ module puffin_icache
         end
       end
       INVAL: begin
-        state_d = clear_pending_d ? CLEAR : NORMAL;
+        if (in_flight) begin
+          state_d = DRAIN;
+        end else begin
+          state_d = clear_pending_d ? CLEAR : NORMAL;
+        end
       end
       START: begin
         state_d = recover ? DRAIN : REFILL;
@@ -243,7 +262,7 @@ module puffin_icache
         end
       end
       DRAIN: begin
-        if (new_word && last_word) begin
+        if ((new_word && last_word) || !in_flight) begin
           state_d = clear_pending_d ? CLEAR : NORMAL;
         end
       end
@@ -251,6 +270,19 @@ module puffin_icache
         state_d = BOOT;
       end
     endcase
+
+    // recovery invalidates the target of a fill word written in the cycles before the flag, since an
+    // upset in the refill control may have sent it elsewhere or made the line valid
+    if (inval_recent) begin
+      state_d = INVAL;
+      line_d[7:0] = recent_set;
+      mask_d = {recent_way, !recent_way};
+    end
+
+    // the record may have been written from an upset refill register; the word refetches if still bad
+    if (recover) begin
+      fault_valid_d = 1'b0;
+    end
   end
 
   // group registers
@@ -334,23 +366,43 @@ module puffin_icache
 
   assign parity_error = control_error || refill_error || fault_error || if_error || id_error || flags_error;
 
-  puffin_tmr_reg #(.WIDTH(2)) u_handshake (
+  // a refill is in flight from its request to its last word, whatever the state says
+  assign in_flight_d = (toggle_d != refill_toggle) || (in_flight && !(new_word && last_word));
+
+  puffin_tmr_reg #(.WIDTH(3)) u_handshake (
     .clk    (clk),
     .rst_n  (rst_n),
     .enable (1'b1),
-    .d      ({fill_toggle, toggle_d}),
+    .d      ({in_flight_d, fill_toggle, toggle_d}),
     .q      (handshake_q)
   );
 
+  // the flag of an upset comes two cycles after it, or three for an upset late in its cycle (DR-11)
+  assign recent_fill = recent_age != 2'd0;
+  assign inval_recent = recover && recent_fill && (state != CLEAR) && (state != BOOT);
+  assign recent_age_d = (write_word && !recover) ? 2'd3 : (recent_fill ? recent_age - 2'd1 : 2'd0);
+  assign recent_set_d = (write_word && !recover) ? line[7:0] : recent_set;
+  assign recent_way_d = (write_word && !recover) ? way : recent_way;
+
+  // used after the flush, so triplicated
+  puffin_tmr_reg #(.WIDTH(11)) u_recent (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      ({recent_age_d, recent_set_d, recent_way_d}),
+    .q      (recent_q)
+  );
+
+  // a parity error found as recovery overrides its invalidation is counted when the replay finds it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       parity_event <= 1'b0;
     end else begin
-      parity_event <= act_parity && !(data_marked && !tag_bad);
+      parity_event <= act_parity && !(data_marked && !tag_bad) && !inval_recent;
     end
   end
 
-  assign busy = (state != NORMAL) || clear_pending;
+  assign busy = (state != NORMAL) || clear_pending || in_flight;
 
   // array ports, fetch addresses go straight to the pins
   assign data_index = lookup_port ? fetch_req.addr[11:3] : {line[7:0], fill_word[1]};
