@@ -434,12 +434,10 @@ rules apply.
 
 Triplicating the refill line, way, state and count registers would also close counterexample 9,
 but it puts a voter between those registers and the address, enable and mask pins of the tag and
-data arrays. In a trial synthesis with the large fan-outs buffered, the voters cut the slack of the
-D-cache's paths from its state register to the array pins from 2.4 to 0.8 ns, and from its refill
-register from 2.5 to 1.9 ns, where the array paths kept only 0.1 to 1 ns of slack after layout. The
-record and the in-flight bit reach only the next-state logic and the clock gate enable, and no
-array pin. With them, every single upset of the refill state (outside the tag clear, section Known
-limits), of the refill register (line, way, word, mask and bad bits) and of the handshake leaves no
+data arrays, whose paths are the tightest of the design (section Stage timing). The record and the
+in-flight bit reach only the next-state logic and the clock gate enable, and no array pin. With
+them, every single upset of the refill state (outside the tag clear, section Known limits), of the
+refill register (line, way, word, mask and bad bits) and of the handshake leaves no
 bad line valid and no refill waiting after recovery, so the caches use them.
 
 FENCE.I waits until the store buffer is empty and then invalidates the I-cache (DR-6). After a
@@ -807,7 +805,7 @@ fetch                                        112      837
 store buffer                                 140      730
 ============================================ ======== ========
 
-The core outline is fixed at RTL freeze from the first layout's cell area.
+The core outline was fixed at RTL freeze from the first layout's cell area (section Core).
 
 Die and pads
 ~~~~~~~~~~~~
@@ -857,9 +855,11 @@ Item                                   Area (mm2)
 SRAMs                                  0.840
 ====================================== ==============
 
-The trial placement, from the G = 12 netlist, gave a core of 1,673.76 x 1,674.54 um (2.803 mm2)
-at 51.1% utilization after placement, with worst setup slack +0.357 ns and no negative slack at the
-slow corner with ideal clocks. The G = 8 netlist is 24 cells larger.
+The outline was fixed at RTL freeze from the frozen netlist's first layout. Its standard cells,
+counted with their scan twins, take 561,637 um2, and with 1.18 times that for the clock tree and
+repair and the arrays' 0.840 mm2 a core of 53% utilization is 1,684.1 um on a side. Rounded to
+whole sites and rows, the core is 1,684.32 x 1,685.88 um (2.840 mm2) inside the 2,488 um die
+(6.190 mm2). The trial placement, from the G = 12 netlist, had a core of 1,673.76 x 1,674.54 um.
 
 Macro placement
 ~~~~~~~~~~~~~~~
@@ -883,7 +883,7 @@ Checkpoint                        centre band, by the recovery     R0 or MX     
 ================================= ================================ ============ ===========
 
 Each row is 784.48 + 40 + 784.48 = 1,608.96 um long with a double halo between the ways, which
-leaves a channel of about 65 um at its east end in the 1,673.76 um core. The north and south bus
+leaves a channel of about 75 um at its east end in the 1,684.32 um core. The north and south bus
 pins reach the bus unit on the east side through these channels. The check bits on the west side
 reach it over the south row on Metal5.
 
@@ -892,7 +892,7 @@ parity arrays on its far side facing it. Its height is at least the 80 um betwee
 of which 40 um lies outside the halos, so the I-cache control also spreads into the centre band
 beside the tag and parity arrays. The memory strip above the south row is laid out the same way
 for MEM and the D-cache. Each edge zone is 191.34 + 80 + 191.34 = 462.68 um deep, which leaves a
-centre band of 1,674.54 - 2 x 462.68 = 749.18 um between the parity arrays. Decode, execute, the
+centre band of 1,685.88 - 2 x 462.68 = 760.52 um between the parity arrays. Decode, execute, the
 register file, the commit stage and the recovery unit with its checkpoint array fill the centre
 band. Its west end holds the clock, reset, SPI and BIST control, and its east end the bus unit.
 
@@ -959,12 +959,12 @@ Double error in a checkpoint word
   A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read
   and counted nowhere. This lies outside the single-upset model.
 
-Upset in the cache refill control (model counterexample 9)
-  Closed: recovery invalidates the target of any fill word written in the three cycles before the
-  flag (section Refills). What remains open is the tag clear after a reset or FENCE.I, which is not
-  refill control: an upset of the state or the set counter during the clear, or one that clears the
-  I-cache's pending-clear bit, can leave sets uncleared, and recovery does not restart the clear.
-  An upset that sets the pending-clear bit only clears the I-cache once more.
+Upset during the tag clear
+  After a reset or FENCE.I each cache clears its tags one set a cycle. An upset of the state or the
+  set counter during the clear, or one that clears the I-cache's pending-clear bit, can leave sets
+  uncleared, and recovery does not restart the clear. An upset that sets the pending-clear bit only
+  clears the I-cache once more. Upsets in the refill control itself are covered (model
+  counterexample 9, section Refills).
 
 Devices with read side effects (DR-4)
   A replay can repeat a load, so such devices are not supported on the bus. The whole space is

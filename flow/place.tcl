@@ -7,9 +7,26 @@ set dbu [$block getDbUnitsPerMicron]
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# clock gates at the core centre, held there through the first placement
+set core [$block getCoreArea]
+set gate_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set gate_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+    $inst setLocation [expr {$gate_x + [llength $clock_gates] * round($clock_gate_pitch * $dbu)}] $gate_y
+    $inst setPlacementStatus FIRM
+    lappend clock_gates $inst
+  }
+}
+puts "clock gates: [llength $clock_gates] at the core centre"
+
 # first placement, timing driven at the slow corner; the shift enable gets its own tree below
 set_dont_touch [get_nets scan_enable]
 global_placement -timing_driven -virtual_cts -density $place_density
+foreach inst $clock_gates {
+  $inst setPlacementStatus PLACED
+}
 
 # scan chains by location
 proc pad_pin_net {port pin} {

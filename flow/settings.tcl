@@ -25,8 +25,9 @@ set sram_masters {
 set dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_sighold}
 
 # floorplan
-# the core follows the netlist until RTL freeze, when the first layout's value is entered here
-set core_side {}
+# frozen with the RTL: 561,637 um2 of cells with their scan twins, 1.18 for the tree and repair,
+# and 840,494 um2 of arrays at 53% give 1,684.1 um, which rounds to 3,509 sites and 446 rows
+set core_side 1684.32
 set core_utilization 0.53
 # the clock tree and the repairs after placement add 15 to 20% to the cell area on this kit
 set cell_growth 1.18
@@ -82,6 +83,10 @@ set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 set setup_margin 0.05
 set error_flag_register {*u_recovery?flag*}
+# the clock gates stand side by side at the core centre, so that the trunk from the clk pad ends at
+# all of them together and each gated tree spreads from there
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_pitch 10.0
 
 # clock tree
 # the Liberty fanout limit of 8 binds clock nets too, so leaf clusters stay at 8
