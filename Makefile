@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci picture help synth equiv floorplan pdn scan_swap place cts route eco final gds signoff floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench picture help synth equiv floorplan pdn scan_swap place cts route eco final gds signoff floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -201,10 +201,34 @@ early: $(BUILD)/place.def
 bench:
 	$(SIGNOFF) run signoff/puffin.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
 
+# The upset bench forces registers inside the design, which the sign-off's bench must not reach and
+# its mutants cannot, since they flatten the design. It runs on the RTL with the kit's models, each
+# run to its last line, which must be BENCH PASS.
+UPSET_BENCH = $(TOP_BENCH) tb/puffin_tb_upset.sv
+UPSET_RUNS := recovery_timing refill_upset/dcache_line refill_upset/dcache_tag refill_upset/dcache_way \
+  refill_upset/dcache_state refill_upset/icache_line refill_upset/icache_tag refill_upset/icache_way
+UPSET_DIR := $(BUILD)/upset
+
+upset-bench:
+	@mkdir -p $(UPSET_DIR); printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_BENCH) > $(UPSET_DIR)/files.f; \
+	failed=""; \
+	for run in $(UPSET_RUNS); do \
+	  test=$${run%%/*}; upset=$${run#$$test}; upset=$${upset#/}; name=$$test$${upset:+-$$upset}; \
+	  args="+test=$$test$${upset:+ +upset=$$upset} +period_ns=8.547"; \
+	  $(call simulate_check,$(UPSET_DIR)/files.f,puffin_tb,$$args,$(UPSET_DIR)/$$name.log); status=$$?; \
+	  last=$$(grep -v 'timing check' $(UPSET_DIR)/$$name.log | tail -n 1); \
+	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(UPSET_DIR)/$$name.log; then \
+	    echo "FAIL upset bench $$name: $$(grep -m1 'BENCH FAIL' $(UPSET_DIR)/$$name.log || echo "exit $$status, last line: $$last")"; \
+	    failed="$$failed $$name"; \
+	  else echo "PASS upset bench $$name"; fi; \
+	done; \
+	test -z "$$failed" || { echo "upset bench failed:$$failed"; exit 1; }
+
 # The whole sign-off takes tens of minutes, and only one may run on the machine at a time. The
 # project's own checks run after it, and the target fails if either fails.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 signoff: $(BUILD)/final.gds
-	$(SIGNOFF) run signoff/puffin.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/puffin -j $(THREADS); \
+	$(SIGNOFF) run signoff/puffin.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/puffin -j $(THREADS) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
 
 ifneq ($(wildcard checks/signoff_checks.mk),)
@@ -224,7 +248,7 @@ picture: $(BUILD)/$(PICTURE_STAGE).def
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 # continuous integration: sources, testbench, the flow through placement and its proofs
-ci: tools-present bench ci-flow equiv early
+ci: tools-present bench upset-bench ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -78,7 +78,8 @@
       "+test=wfi",
       "+test=resets",
       "+test=bist",
-      "+test=spi"
+      "+test=spi",
+      "+test=recovery_timing"
     ]
   },
   "spec": "doc/spec.rst",

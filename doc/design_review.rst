@@ -74,7 +74,8 @@ First round
      - - spi run, with a 30 ns CS-to-SCK lead and CS rising 25 ns after the last edge, passes
        - resets run, with a frame in the first core cycle after ``rst_n``, passes
        - the crossing's written reason in the functional-mode constraints
-       - timing of the frame logic release at sign-off (planned)
+       - sign-off run S4, recovery check from ``spi_cs_n`` to the frame logic met with 27.5 ns to
+         spare (functional mode, slow corner)
    * - DR-6
      - A load misses on a line that an older store, not yet on the bus, also writes. The refill
        reads memory first and installs the old word. FENCE.I followed by a jump can refill the
@@ -119,7 +120,8 @@ First round
        groups.
      - - trial placement run, array read paths +0.35 ns to +1.03 ns at the slow corner with
          ideal clocks
-       - routed timing at sign-off (planned)
+       - run S4, array read paths +0.113 ns to +0.919 ns at the slow corner on extracted wires,
+         and sign-off setup met in every mode and corner
    * - DR-11
      - An upset in a pass-through field late in the cycle misses its group's check and moves on,
        and the next stage predicts fresh parity from the corrupted value, so the error escapes.
@@ -128,8 +130,11 @@ First round
        on values computed in the cycle is estimated and accepted in the specification, section
        Known limits.
      - - listed in the specification, section Known limits
+       - recovery_timing run, with ``INJECT_GROUP`` into each register that carries its parity
+         and each register it takes the parity from, during loads and calls, passes
        - mutants on the parity carry in sign-off (planned)
-       - the window measured on a netlist (planned)
+       - ``make upset-window`` on the routed layout, which measures the window (``runs/``,
+         upset window); it is twice the estimate, and the specification gives the figure
    * - DR-12
      - A CPU reset asserted in the middle of a bus write changes strobes inside the external SRAM's
        setup window.
@@ -229,20 +234,27 @@ off.
      - serious
      - Recovery never resets the write buffer.
      - - ``store_release`` model
-       - bench case with a recovery while a store hit waits in the write buffer (planned)
+       - recovery_timing run, with the flush moved in steps over a store hit that waits in the
+         write buffer behind a stream of loads, passes
    * - M-4
      - The bus unit takes a refill burst in the cycle of the flush, and its words reach no refill
        or the next one (counterexample 8).
      - serious
      - A flush takes priority, and a burst taken at the flush edge is drained and discarded too.
      - - ``memory_pipeline`` model
-       - bench case with the flush at the start of a burst (planned)
+       - recovery_timing run, with the flush moved one cycle a step over the start of a D-cache
+         burst and of an I-cache burst, and the cycle in which the bus unit takes each burst met
+         at least once, passes
+       - the same run of the upset bench, which counts those cycles inside the design as well,
+         passes
    * - M-5
      - An upset in the refill control in the last fill cycle makes the line valid. The flag is
        seen two cycles later, when nothing is being filled, and the bad line stays valid
        (counterexample 9).
      - serious
-     - Recovery also invalidates the line whose fill ended in the two cycles before the flag is
-       seen, or the refill line, way and count registers are triplicated.
-     - Open. The ``memory_pipeline`` model fails with the rule off, and the RTL does not have the rule yet.
-       Listed in the specification, section Known limits. Bench case planned.
+     - Recovery also invalidates the way and set into which a fill word was written in the three
+       cycles before the flag, and a triplicated in-flight bit ends a drain when the burst is over.
+     - - ``memory_pipeline`` model
+       - refill_upset runs of the upset bench, which invert a set bit, a tag bit or the way bit of
+         either cache's refill register, or a D-cache state bit, in the last fill cycle, pass (they
+         failed on the RTL before the fix)

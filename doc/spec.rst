@@ -983,6 +983,12 @@ Sub-word store into an uncorrectable word
   The merged word is written uncorrectable and reported through the bus error interrupt. The other
   bytes of that word are lost.
 
+Loads after a refill
+  When a load is held in MEM during a refill, the loads that follow it can each read the arrays
+  again before the pipeline settles, so in the testbench (recovery_timing run) 40 loads after such
+  a refill took 48 cycles instead of 40. The data are correct, and the throughput figure, which is
+  measured on the workload's straight-line body, is not affected.
+
 Recovery bound
   The 48-cycle bound assumes that every access of the replay hits. A miss adds its refill time.
 

@@ -58,6 +58,10 @@ module puffin_tb;
   localparam int ACT_SATURATION = 21;
   localparam int ACT_CHECK_COUNTERS = 22;
   localparam int ACT_CHECK_REFILLS = 23;
+  localparam int ACT_BUFFERED_STORE = 24;
+  localparam int ACT_FLUSH_BURST = 25;
+  localparam int ACT_CARRIED_GROUP = 26;
+  localparam int ACT_REFILL_UPSET = 27;
 
   // pipeline register numbers for INJECT_GROUP
   localparam int GROUPS = 35;
@@ -65,6 +69,29 @@ module puffin_tb;
     10'd0, 10'd1, 10'd2, 10'd3, 10'd4, 10'd5, 10'd6, 10'd7, 10'd8, 10'd9, 10'd10, 10'd11, 10'd12, 10'd13,
     10'd14, 10'd15, 10'd16, 10'd17, 10'd600, 10'd601, 10'd602, 10'd603, 10'd640, 10'd641, 10'd642,
     10'd643, 10'd644, 10'd645, 10'd656, 10'd657, 10'd658, 10'd659, 10'd660, 10'd661, 10'd662};
+
+  // registers that carry their parity from the stage before, and the predicted ones they take it from
+  localparam int CARRIED = 12;
+  localparam logic [9:0] CARRIED_LIST [CARRIED] = '{
+    10'd1, 10'd3, 10'd6, 10'd7, 10'd13, 10'd14, 10'd16, 10'd17, 10'd643, 10'd644, 10'd656, 10'd657};
+
+  // lines of the recovery_timing program, as word addresses
+  localparam logic [17:0] STORE_WORD = 18'h02000;
+  localparam logic [17:0] STORE_SYNC_WORD = 18'h03100;
+  localparam logic [17:0] BURST_SYNC_WORD = 18'h03200;
+  localparam logic [17:0] BURST_LINE_WORD = 18'h02800;
+  localparam logic [17:0] FETCH_SYNC_WORD = 18'h03300;
+  localparam logic [17:0] FETCH_LINE_WORD = 18'h01000;
+
+  // release of the held injection after the step's sync read, in core cycles
+  localparam int STORE_FIRST = 10;
+  localparam int STORE_STRIDE = 6;
+  localparam int BURST_FIRST = 4;
+  localparam int FETCH_FIRST = 0;
+
+  // A flush after the store's write to memory finds the store retired, and the 40 loads behind it
+  // keep it in the write buffer for at least 30 cycles after that write.
+  localparam int STORE_WINDOW = 24;
 
   // result words that the programs store for the bench
   localparam logic [17:0] RESULT_BASE = 18'h01C00;
@@ -202,6 +229,31 @@ module puffin_tb;
   int unsigned sleep_cycles;
   realtime marker_time;
 
+  // flushes that met a refill burst or a buffered store, as seen on the pins
+  realtime bus_edge;
+  bit err_seen;
+  bit burst_watch;
+  bit burst_fetch;
+  logic [17:0] burst_word;
+  realtime burst_start;
+  realtime last_flush;
+  int unsigned burst_flushes;
+  int unsigned fetch_flushes;
+  bit store_watch;
+  realtime store_written;
+  int unsigned store_flushes;
+
+  // filled in by the upset probe of the upset bench, which reaches inside the design
+  bit probe_present;
+  int unsigned probe_burst_flushes;
+  int unsigned probe_fetch_flushes;
+  int unsigned probe_store_flushes;
+  string upset_field;
+  bit upset_request;
+  bit upset_icache;
+  logic [15:0] upset_line;
+  bit upset_done;
+
   // clock, pins and watchdog
 
   initial begin
@@ -250,6 +302,26 @@ module puffin_tb;
     workload_end = 0;
     sleep_cycles = 0;
     marker_time = 0;
+    bus_edge = 0;
+    err_seen = 0;
+    burst_watch = 0;
+    burst_fetch = 0;
+    burst_word = '0;
+    burst_start = 0;
+    last_flush = 0;
+    burst_flushes = 0;
+    fetch_flushes = 0;
+    store_watch = 0;
+    store_written = 0;
+    store_flushes = 0;
+    probe_present = 0;
+    probe_burst_flushes = 0;
+    probe_fetch_flushes = 0;
+    probe_store_flushes = 0;
+    upset_request = 0;
+    upset_icache = 0;
+    upset_line = '0;
+    upset_done = 0;
     result_written = '0;
     for (int i = 0; i < RESULT_WORDS; i++) begin
       results[i] = '0;
@@ -295,6 +367,7 @@ module puffin_tb;
       if (status == 1) bus_reads_single++;
       if (status == 2) bus_reads_double++;
       if (watch_armed && transfer_word == watch_word) watch_hit = 1;
+      if (burst_watch && burst_start == 0 && transfer_word == burst_word) burst_start = transfer_time - 3 * period_ns;
       if (reads_of_word.exists(transfer_word)) reads_of_word[transfer_word]++;
       else reads_of_word[transfer_word] = 1;
     end else begin
@@ -347,6 +420,7 @@ module puffin_tb;
     end
 
     if (transfer_word == MAILBOX_WORD) take_message(transfer_data);
+    if (store_watch && store_written == 0 && transfer_word == STORE_WORD) store_written = transfer_time;
   endfunction
 
   function automatic void take_message(input logic [31:0] data);
@@ -375,6 +449,33 @@ module puffin_tb;
         fail($sformatf("data pins driven while %s", idle_reason));
     end
   end
+
+  // err rises at the core edge that ends the cycle in which the commit hold flag is set, which is
+  // the edge of the flush
+  always @(posedge bus_clk) bus_edge = $realtime;
+
+  always @(negedge clk) begin
+    if (err === 1'b1 && !err_seen) flush_seen($realtime - period_ns / 2.0);
+    err_seen = (err === 1'b1);
+  end
+
+  function automatic void flush_seen(input realtime flush_edge);
+    last_flush = flush_edge;
+    // the bus unit took the watched burst at the same edge when the first read is on the pins
+    if (burst_watch && flush_edge - bus_edge < period_ns / 4.0 && bus_cs_n === 1'b0 && bus_we_n === 1'b1 &&
+        bus_addr === burst_word) begin
+      if (burst_fetch) fetch_flushes++;
+      else burst_flushes++;
+      $display("flush at %0.1f ns in the cycle in which the bus unit takes the burst of word %05h",
+               flush_edge, burst_word);
+    end
+    if (store_watch && store_written > 0 && flush_edge > store_written &&
+        flush_edge < store_written + STORE_WINDOW * period_ns) begin
+      store_flushes++;
+      $display("flush at %0.1f ns, %0.0f cycles after the buffered store reached the memory", flush_edge,
+               (flush_edge - store_written) / period_ns);
+    end
+  endfunction
 
   // program image
 
@@ -504,7 +605,8 @@ module puffin_tb;
         act(argument, posted);
         if (command == CMD_REQUEST && argument[5:0] != ACT_BIST && argument[5:0] != ACT_CPU_RESET &&
             argument[5:0] != ACT_CHIP_RESET && argument[5:0] != ACT_IRQ_LATER && argument[5:0] != ACT_SLEEP_WAKE &&
-            argument[5:0] != ACT_HELD_GROUP) begin
+            argument[5:0] != ACT_HELD_GROUP && argument[5:0] != ACT_BUFFERED_STORE &&
+            argument[5:0] != ACT_FLUSH_BURST && argument[5:0] != ACT_REFILL_UPSET) begin
           wait_ns(1.3);
           irq = 1;
         end
@@ -561,6 +663,10 @@ module puffin_tb;
       ACT_SATURATION: saturation();
       ACT_CHECK_COUNTERS: check_counters("at the program's request");
       ACT_CHECK_REFILLS: check_refills({2'b00, parameter_value, 2'b00}, delay);
+      ACT_BUFFERED_STORE: buffered_store(parameter_value);
+      ACT_FLUSH_BURST: flush_burst(parameter_value, delay[0]);
+      ACT_CARRIED_GROUP: carried_group(CARRIED_LIST[parameter_value % CARRIED]);
+      ACT_REFILL_UPSET: refill_upset(delay[0], parameter_value);
       default: fail($sformatf("program asked for unknown action %0d", action));
     endcase
   endtask
@@ -612,20 +718,17 @@ module puffin_tb;
     clear_err();
   endtask
 
-  // the frame's last bit is held until the refill of a line starts, then delay bus cycles more;
-  // irq tells the program to start the refill
-  task automatic held_group(input logic [17:0] line_word, input int unsigned delay);
+  // an injection frame whose last bit is held until the first read of a word; irq tells the
+  // program to go on to that read
+  task automatic hold_injection(input logic [9:0] group, input logic [17:0] line_word);
     logic [31:0] ignored;
-    logic [31:0] earlier;
-    logic [31:0] after;
-    spi_read(REG_RECOVERY, earlier);
     spi.acquire();
     spi.hold_last_bit = 1;
     spi.release_last_bit = 0;
     watch_word = line_word;
     watch_hit = 0;
     fork
-      spi.shift(1'b1, REG_INJECT_GROUP, {22'b0, GROUP_LIST[1]}, 48, ignored);
+      spi.shift(1'b1, REG_INJECT_GROUP, {22'b0, group}, 48, ignored);
     join_none
     wait (spi.at_last_bit);
     watch_armed = 1;
@@ -633,19 +736,126 @@ module puffin_tb;
     irq = 1;
     wait (watch_hit);
     watch_armed = 0;
-    repeat (delay) @(posedge bus_clk);
+  endtask
+
+  task automatic release_injection();
     spi.release_last_bit = 1;
     wait (!spi.at_last_bit);
     wait (spi.spi_cs_n);
     spi.hold_last_bit = 0;
     spi.release_last_bit = 0;
     spi.release_port();
+  endtask
+
+  task automatic one_recovery(input logic [31:0] earlier, input string what);
+    logic [31:0] after;
     expected_recoveries++;
-    wait_err("INJECT_GROUP during a refill");
-    note_recovery($sformatf("INJECT_GROUP during the refill of word %05h", line_word));
+    wait_err(what);
+    note_recovery(what);
     spi_read(REG_RECOVERY, after);
-    if (after != earlier + 1) fail($sformatf("RECOVERY went from %0d to %0d", earlier, after));
+    if (after != earlier + 1) fail($sformatf("RECOVERY went from %0d to %0d over %s", earlier, after, what));
     clear_err();
+  endtask
+
+  // the frame's last bit is held until the refill of a line starts, then delay bus cycles more
+  task automatic held_group(input logic [17:0] line_word, input int unsigned delay);
+    logic [31:0] earlier;
+    spi_read(REG_RECOVERY, earlier);
+    hold_injection(GROUP_LIST[1], line_word);
+    repeat (delay) @(posedge bus_clk);
+    release_injection();
+    one_recovery(earlier, $sformatf("INJECT_GROUP during the refill of word %05h", line_word));
+  endtask
+
+  // The program reads an absent sync line and then runs straight on, so its timing after the
+  // sync read is fixed against the bus clock. The frame's last bit is released a number of core
+  // cycles after that read, half a cycle off the core edges.
+  task automatic swept_group(input logic [17:0] sync_word, input int unsigned cycles, input string what);
+    logic [31:0] earlier;
+    spi_read(REG_RECOVERY, earlier);
+    hold_injection(GROUP_LIST[0], sync_word);
+    repeat (cycles) @(posedge clk);
+    wait_ns(period_ns / 2.0);
+    release_injection();
+    one_recovery(earlier, what);
+  endtask
+
+  // M-3: the store hit waits in the write buffer behind a stream of loads
+  task automatic buffered_store(input int unsigned step);
+    store_written = 0;
+    store_watch = 1;
+    swept_group(STORE_SYNC_WORD + 18'(4 * step), STORE_FIRST + STORE_STRIDE * step,
+                $sformatf("INJECT_GROUP near a buffered store, step %0d", step));
+    store_watch = 0;
+    $display("step %0d: flush %0.0f cycles from the store's write to memory", step, (last_flush - store_written) / period_ns);
+  endtask
+
+  // M-4: the flush moves over the start of a D-cache or I-cache refill burst one cycle a step
+  task automatic flush_burst(input int unsigned step, input bit fetch);
+    burst_word = fetch ? FETCH_LINE_WORD + 18'(16 * step) : BURST_LINE_WORD + 18'(8 * step);
+    burst_start = 0;
+    burst_fetch = fetch;
+    burst_watch = 1;
+    swept_group((fetch ? FETCH_SYNC_WORD : BURST_SYNC_WORD) + 18'(4 * step), (fetch ? FETCH_FIRST : BURST_FIRST) + step,
+                $sformatf("INJECT_GROUP near the burst of word %05h", burst_word));
+    burst_watch = 0;
+    $display("step %0d: flush %0.0f cycles from the edge at which the bus unit takes the burst", step,
+             (last_flush - burst_start) / period_ns);
+  endtask
+
+  // DR-11: a register that carries its parity, or its source, while the program runs loads
+  task automatic carried_group(input logic [9:0] group);
+    logic [31:0] earlier;
+    spi_read(REG_RECOVERY, earlier);
+    wait_cycles(100);
+    spi_write(REG_INJECT_GROUP, {22'b0, group});
+    one_recovery(earlier, $sformatf("INJECT_GROUP %0d during loads and calls", group));
+  endtask
+
+  // M-5: an upset of the refill control in the last fill cycle of a line, which only the upset
+  // probe can make; a run that names a field without the probe fails here
+  task automatic refill_upset(input bit icache, input logic [15:0] line);
+    logic [31:0] earlier;
+    realtime upset_time;
+    string what;
+    if (upset_field.len() < 6 || upset_field.substr(0, 5) != (icache ? "icache" : "dcache")) begin
+      wait_ns(1.3);
+      irq = 1;
+      return;
+    end
+    what = $sformatf("an upset of the %s refill control in the last fill of line %04h", upset_field, line);
+    spi_read(REG_RECOVERY, earlier);
+    upset_icache = icache;
+    upset_line = line;
+    upset_done = 0;
+    upset_request = 1;
+    wait_ns(1.3);
+    irq = 1;
+    for (int i = 0; i < 4000 && !upset_done; i++) @(posedge clk);
+    upset_request = 0;
+    upset_time = $realtime;
+    if (!upset_done) fail($sformatf("no upset made for %s; the run needs the upset probe", upset_field));
+    one_recovery(earlier, what);
+    $display("flush %0.0f cycles after the upset", (last_flush - upset_time) / period_ns);
+  endtask
+
+  // the swept cases must have met their moment at least once
+  task automatic timing_checks();
+    $display("flushes with a store in the write buffer: %0d; in the cycle of a D-cache burst: %0d, of an I-cache burst: %0d",
+             store_flushes, burst_flushes, fetch_flushes);
+    if (store_flushes == 0) fail("no flush fell while the store hit waited in the write buffer");
+    if (burst_flushes == 0) fail("no flush fell in the cycle in which the bus unit took a D-cache refill burst");
+    if (fetch_flushes == 0) fail("no flush fell in the cycle in which the bus unit took an I-cache refill burst");
+    if (probe_present) begin
+      $display("upset probe: flushes with the write buffer full %0d, in the cycle of a D-cache burst %0d, of an I-cache burst %0d",
+               probe_store_flushes, probe_burst_flushes, probe_fetch_flushes);
+      if (probe_burst_flushes != burst_flushes || probe_fetch_flushes != fetch_flushes)
+        fail($sformatf("the probe counted %0d and %0d flushes in the cycle of a burst, the pins %0d and %0d",
+                       probe_burst_flushes, probe_fetch_flushes, burst_flushes, fetch_flushes));
+      if (probe_store_flushes < store_flushes)
+        fail($sformatf("the probe saw the write buffer full at %0d flushes, the pins claim %0d", probe_store_flushes,
+                       store_flushes));
+    end
   endtask
 
   // the store before WFI reaches the bus, the core sleeps, the bus stays idle
@@ -1114,13 +1324,15 @@ module puffin_tb;
     four_state = (probe === 1'bx);
     if (!$value$plusargs("test=%s", test)) test = "isa";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.547;
+    if (!$value$plusargs("upset=%s", upset_field)) upset_field = "";
     reference = new();
     fork
       forever #(period_ns / 2.0) clk = ~clk;
     join_none
 
     case (test)
-      "isa", "traps", "ordering", "bus_ecc", "cache_parity", "bist", "wfi", "resets", "spi", "recovery", "workload": ;
+      "isa", "traps", "ordering", "bus_ecc", "cache_parity", "bist", "wfi", "resets", "spi", "recovery", "workload",
+      "recovery_timing", "refill_upset": ;
       default: fail("unknown test");
     endcase
 
@@ -1132,7 +1344,7 @@ module puffin_tb;
       spi.lead_ns = 50.0;
       spi.tail_ns = 25.0;
     end
-    start_program(test, test == "spi" ? 5000.0 : 1500.0);
+    start_program(test, test == "spi" ? 5000.0 : (test == "refill_upset" ? 300.0 : 1500.0));
     finish_program();
 
     case (test)
@@ -1141,6 +1353,7 @@ module puffin_tb;
       "wfi": wfi_checks();
       "isa": isa_checks();
       "resets": test_mode_checks();
+      "recovery_timing": timing_checks();
       default: ;
     endcase
 
