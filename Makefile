@@ -206,7 +206,8 @@ bench:
 # run to its last line, which must be BENCH PASS.
 UPSET_BENCH = $(TOP_BENCH) tb/puffin_tb_upset.sv
 UPSET_RUNS := recovery_timing refill_upset/dcache_line refill_upset/dcache_tag refill_upset/dcache_way \
-  refill_upset/dcache_state refill_upset/icache_line refill_upset/icache_tag refill_upset/icache_way
+  refill_upset/dcache_state refill_upset/icache_line refill_upset/icache_tag refill_upset/icache_way \
+  refill_upset/dcache_carried refill_upset/icache_carried
 UPSET_DIR := $(BUILD)/upset
 
 upset-bench:

@@ -127,12 +127,15 @@ First round
        and the next stage predicts fresh parity from the corrupted value, so the error escapes.
      - serious
      - Pass-through fields carry their stored parity from stage to stage. The window that remains
-       on values computed in the cycle is estimated and accepted in the specification, section
+       on values computed in the cycle is measured and accepted in the specification, section
        Known limits.
      - - listed in the specification, section Known limits
        - recovery_timing run, with ``INJECT_GROUP`` into each register that carries its parity
          and each register it takes the parity from, during loads and calls, passes
-       - mutants on the parity carry in sign-off (planned)
+       - refill_upset runs of the upset bench with ``dcache_carried`` and ``icache_carried``, which
+         invert an address bit on its way from the D-cache MEM register to WB and from the I-cache
+         IF address to ID after the source's check has settled, pass (both fail with the carry
+         replaced by prediction)
        - ``make upset-window`` on the routed layout, which measures the window (``runs/``,
          upset window); it is twice the estimate, and the specification gives the figure
    * - DR-12

@@ -637,7 +637,8 @@ domain are asynchronous and go through the toggles and hold registers of section
 Clock gates and WFI
 ~~~~~~~~~~~~~~~~~~~
 
-The clock gates stand near the root. Trunks down to the last gating level use double width and
+The clock gates stand side by side at the core centre, where the trunk from the ``clk`` pad ends,
+and each gated tree spreads from there. Trunks down to the last gating level use double width and
 spacing. Skew is at most 0.6 ns and insertion delay at most 3.5 ns from the ``clk`` pad.
 
 ============= =========================================================== ================================
@@ -953,7 +954,14 @@ Window on computed values (DR-11)
   a level. For a one-gate path that is up to about 15% of the cycle, for upsets in flops that are
   loaded in that cycle. At a destination that predicts parity from the same value, the window opens
   only where the path and the destination's prediction tree together are faster than the source
-  check. This is an estimate from library delays, and no run has measured it on a netlist yet.
+  check. That was the estimate from library delays. Measured on the routed layout of run S4 at the
+  slow corner (``make upset-window``), the check paths run from 0.27 to 4.28 ns, and the widest
+  window is 3.28 ns (38% of the cycle), in the I-cache refill register, which reloads its own value
+  every cycle and so predicts fresh parity from an upset bit. The D-cache refill register follows
+  with 2.93 ns and the execute stage with up to 1.92 ns. The commit stage entry shows no window from
+  a register that is not checked again. The figures are static upper bounds for each flop. Loading
+  the refill registers only when they change, so that a held value keeps its stored parity, and a
+  maximum delay on the check paths would narrow the windows. Neither is in this revision.
 
 Double error in a checkpoint word
   A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read

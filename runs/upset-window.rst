@@ -6,7 +6,8 @@ pass into a value computed in that cycle before the register's own error flop se
 destination makes fresh protection from that value, the error escapes (Puffin-MCU specification,
 section Known limits, DR-11). The specification estimates the check path at 1.1 to 1.5 ns and the
 window at up to about 15% of the cycle for a one-gate path. ``make upset-window`` measures the
-window by static timing on the current layout: the final stage of run S3 (``build/final.def``), at
+window by static timing on a routed layout. It ran first on the final stage of run S3 and then on
+that of run S4, the frozen RTL (``build/final.def``), each at
 the slow corner (slow_1p08V_125C Liberty of the cells, pads and arrays), with the wires extracted at
 the maximum RC as the final stage extracts them and the functional constraints with their derates.
 It prints ``FIGURE upset_window_ns`` and is not one of the own checks, since no limit is set.
@@ -50,11 +51,11 @@ of their required times, taken from the worst path into each. The arrays' addres
 have a negative setup time (about -0.6 ns on ``A_ADDR`` against about +0.4 ns on an error flop),
 which widens the windows at the arrays by 0.6 to 1.0 ns.
 
-Results
--------
+Run S3
+------
 
 The router ran the script in 43 s with two threads (OpenROAD took 12 minutes and agreed within
-0.07 ns). The ten widest windows, same flop, with the derates of the constraints:
+0.07 ns). The ten widest windows of run S3, same flop, with the derates of the constraints:
 
 ======================================= ====================== ======= ======= ======= ====== ======= ======= =========
 Register                                Destination            Check   Path    Window  Cycle  Bound   Capture Library
@@ -135,6 +136,31 @@ where a single XNOR on a long wire takes 1.77 ns. A maximum delay from the data 
 group to its error flop, in the functional constraints, would make placement and repair keep these
 paths short. It was not tried. At the commit entry the shortest path from a register that is not
 checked again takes 1.984 ns (from the D-cache WB address), so no window opens there.
+
+Run S4
+------
+
+On the layout of run S4, whose RTL adds the caches' recent-fill record, the widest window moved to
+the refill registers, which reload their own value every cycle and so predict fresh parity from an
+upset bit. The ten widest windows of S3 above are from the earlier layout. The widest of S4, same
+flop, with the derates of the constraints:
+
+======================================= ====================== ======= ======= ============== =======
+Register                                Destination            Check   Path    Window         Bound
+                                                               (ns)    (ns)    (ns, % cycle)  (ns)
+======================================= ====================== ======= ======= ============== =======
+``u_memsys.u_icache.u_refill``          own parity             4.280   1.005   3.275 (38.3)   3.724
+``u_memsys.u_dcache.u_refill``          ``u_fault`` parity     3.692   0.761   2.932 (34.3)   3.231
+``u_cpu.u_execute.u_state``             ``u_muldiv.u_operand`` 2.566   0.651   1.916 (22.4)   1.916
+                                        parity
+``u_cpu.u_execute.u_imm``               ``u_mem_data`` parity  2.805   0.972   1.832 (21.4)   2.072
+``u_cpu.u_execute.u_control``           ``u_mem_data`` parity  3.367   1.594   1.772 (20.7)   2.716
+======================================= ====================== ======= ======= ============== =======
+
+The check paths of S4 run from 0.273 ns (``u_fetch.u_if_state``) to 4.280 ns (the I-cache refill
+register), and ``make upset-window`` printed ``FIGURE upset_window_ns 3.275``. By unit the widest
+windows are 3.275 ns in the I-cache, 2.932 ns in the D-cache, 1.916 ns in execute, 1.138 ns in
+multiply and divide, 0.213 ns in fetch and none in the memory stage.
 
 Bad inputs
 ----------

@@ -16,8 +16,14 @@ module puffin_tb_upset (
   localparam logic [21:0] WAY_BIT = 22'h40000;
   localparam logic [11:0] STATE_BIT = 12'h001;
 
+  // D-cache MEM register {sign, size, store, addr}, I-cache fetch word address
+  localparam logic [23:0] WB_WORD_BIT = 24'h000004;
+  localparam logic [17:0] ID_TAG_BIT = 18'h00400;
+
   logic [21:0] refill_value;
   logic [11:0] control_value;
+  logic [23:0] info_value;
+  logic [17:0] address_value;
   bit burst_candidate;
   bit fetch_candidate;
 
@@ -52,7 +58,7 @@ module puffin_tb_upset (
   // that ends it. The register then holds the upset value until that edge and loads its next
   // value from it, as after a real upset.
   always @(negedge clk) begin
-    if (puffin_tb.upset_request && !puffin_tb.upset_done) begin
+    if (puffin_tb.upset_request && !puffin_tb.upset_done && !carried_field()) begin
       if (!puffin_tb.upset_icache && puffin_tb.dut.u_core.u_memsys.u_dcache.state == DCACHE_REFILL &&
           puffin_tb.dut.u_core.u_memsys.u_dcache.new_word && puffin_tb.dut.u_core.u_memsys.u_dcache.last_word &&
           !puffin_tb.dut.u_core.u_memsys.u_dcache.recover &&
@@ -65,6 +71,29 @@ module puffin_tb_upset (
         upset_icache();
     end
   end
+
+  // DR-11: the upset is forced on the net between a register and the carrying one behind it, late
+  // in the cycle in which both load, and held over the edge. The first register's own check never
+  // sees it, as when an upset lands after its parity tree has settled, so only the carried parity
+  // can flag it.
+  always @(negedge clk) begin
+    if (puffin_tb.upset_request && !puffin_tb.upset_done && carried_field()) begin
+      if (puffin_tb.upset_field == "dcache_carried" && !puffin_tb.upset_icache &&
+          puffin_tb.dut.u_core.u_memsys.u_dcache.mem_move && puffin_tb.dut.u_core.u_memsys.u_dcache.dmem_req.valid &&
+          !puffin_tb.dut.u_core.u_memsys.u_dcache.recover && !puffin_tb.dut.u_core.u_memsys.u_dcache.pipe_kill &&
+          puffin_tb.dut.u_core.u_memsys.u_dcache.mem_info[19:4] == puffin_tb.upset_line)
+        dcache_carried(WB_WORD_BIT);
+      if (puffin_tb.upset_field == "icache_carried" && puffin_tb.upset_icache &&
+          puffin_tb.dut.u_core.u_memsys.u_icache.if_read && !puffin_tb.dut.u_core.u_memsys.u_icache.squash &&
+          !puffin_tb.dut.u_core.u_memsys.u_icache.recover &&
+          puffin_tb.dut.u_core.u_memsys.u_icache.if_addr[17:2] == puffin_tb.upset_line)
+        icache_carried(ID_TAG_BIT);
+    end
+  end
+
+  function automatic bit carried_field();
+    return puffin_tb.upset_field inside {"dcache_carried", "icache_carried"};
+  endfunction
 
   task automatic upset_dcache();
     case (puffin_tb.upset_field)
@@ -115,6 +144,36 @@ module puffin_tb_upset (
     #0.05;
     if (puffin_tb.dut.u_core.u_memsys.u_icache.u_refill.q !== refill_value)
       puffin_tb.fail("the I-cache refill register lost the upset value on release");
+  endtask
+
+  task automatic dcache_carried(input logic [23:0] mask);
+    #(puffin_tb.period_ns / 2.0 - 0.2);
+    info_value = puffin_tb.dut.u_core.u_memsys.u_dcache.u_mem.q ^ mask;
+    force puffin_tb.dut.u_core.u_memsys.u_dcache.mem_info = info_value;
+    #0.3;
+    release puffin_tb.dut.u_core.u_memsys.u_dcache.mem_info;
+    if (puffin_tb.dut.u_core.u_memsys.u_dcache.u_wb.q !== info_value)
+      puffin_tb.fail("the D-cache WB register did not load the upset value");
+    if (puffin_tb.dut.u_core.u_memsys.u_dcache.u_mem.error !== 1'b0)
+      puffin_tb.fail("the D-cache MEM register saw the carried upset itself");
+    $display("%0.1f ns: upset of dcache_carried, the MEM address of line %04h on its way to WB", $realtime,
+             puffin_tb.upset_line);
+    puffin_tb.upset_done = 1;
+  endtask
+
+  task automatic icache_carried(input logic [17:0] mask);
+    #(puffin_tb.period_ns / 2.0 - 0.2);
+    address_value = puffin_tb.dut.u_core.u_memsys.u_icache.u_if_addr.q ^ mask;
+    force puffin_tb.dut.u_core.u_memsys.u_icache.if_addr = address_value;
+    #0.3;
+    release puffin_tb.dut.u_core.u_memsys.u_icache.if_addr;
+    if (puffin_tb.dut.u_core.u_memsys.u_icache.u_id_addr.q !== address_value)
+      puffin_tb.fail("the I-cache ID address register did not load the upset value");
+    if (puffin_tb.dut.u_core.u_memsys.u_icache.u_if_addr.error !== 1'b0)
+      puffin_tb.fail("the I-cache IF address register saw the carried upset itself");
+    $display("%0.1f ns: upset of icache_carried, the fetch address of line %04h on its way to ID", $realtime,
+             puffin_tb.upset_line);
+    puffin_tb.upset_done = 1;
   endtask
 
   function automatic void upset_made();
