@@ -74,7 +74,7 @@ First round
      - - spi run, with a 30 ns CS-to-SCK lead and CS rising 25 ns after the last edge, passes
        - resets run, with a frame in the first core cycle after ``rst_n``, passes
        - the crossing's written reason in the functional-mode constraints
-       - sign-off run S4, recovery check from ``spi_cs_n`` to the frame logic met with 27.5 ns to
+       - sign-off run S4, recovery check from ``spi_cs_n`` to the frame logic met with 27.1 ns to
          spare (functional mode, slow corner)
    * - DR-6
      - A load misses on a line that an older store, not yet on the bus, also writes. The refill

@@ -787,7 +787,8 @@ G      Cells      Registers
 
 G moves the count by only about 150 cells (DR-13). G = 8 comes nearest 32,000 and is used. The
 planned size is corrected to about 30,600 cells, and no logic is added and no function cut to
-reach the old figure. Synthesized alone, the larger units give the following counts.
+reach the old figure. The frozen RTL, with the caches' recent-fill record, synthesizes to 30,768
+cells and 4,958 registers (run S4). Synthesized alone, the larger units give the following counts.
 
 ============================================ ======== ========
 Unit                                         Flops    Cells

@@ -15,10 +15,13 @@ R1    full RTL, G = 8            GDS       +0.201    0.000     +0.103   521     
 S1    full RTL, G = 8            sign-off  -0.363    -1.624    --       --       --     625,866      `first-signoff.rst`
 S2    full RTL, G = 8            sign-off  +0.118    0.000     -1.442   --       13,296 627,568      `first-signoff.rst`
 S3    full RTL, G = 8            sign-off  +0.118    0.000     +0.059   277      0      631,703      `first-route.rst`
+S4a   frozen RTL, G = 8          sign-off  -0.301    -1.715    +0.016   --       0      646,540      `freeze-signoff.rst`
+S4    frozen RTL, G = 8          sign-off  +0.078    0.000     +0.069   483      0      645,322      `freeze-signoff.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`.
-The slacks of R1 are the router's own, and those of S1, S2 and S3 the sign-off's. The hold figure
+The slacks of R1 are the router's own, and those of S1 to S4 the sign-off's. The hold figure
 of S2 is in the shift and capture modes (functional mode holds +0.118 ns at the fast corner), and
-that of S3 the worst of all modes. The DRC count of S2 is of fill shapes off the grid; the router
-left no marker in R1, S1, S2 or S3.
+those of S3 and S4 the worst of all modes. The DRC count of S2 is of fill shapes off the grid; the
+router left no marker in R1 or S1 to S4. S4a differs from S4 only in the placement of the clock
+gates. The upset window of S3 and S4 is in `upset-window.rst`.

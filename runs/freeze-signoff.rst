@@ -1,0 +1,125 @@
+RTL freeze and sign-off run S4
+==============================
+
+Run S4 is the whole sign-off of the frozen RTL, built from a clean build folder with ``make
+signoff SIGNOFF_FLAGS=--record`` and run on all three modes at the slow, typical and fast corners.
+Its verdict is SIGNOFF OPEN: 28 checks pass, and the only open item is the bus pads' board load,
+which ``signoff/pending`` lists. The project's own checks all pass on the same layout.
+
+Changes since S3
+----------------
+
+RTL
+  Both caches keep the set and way of the last fill word they wrote in a triplicated record, and a
+  recovery within three cycles of that write invalidates that way and set first. A triplicated
+  in-flight bit ends a drain when the burst is over. This closes model counterexample 9 (review
+  finding M-5), whose bench cases failed on the RTL of S3. Synthesis grew from 30,546 to 30,768
+  cells. This is the RTL at freeze.
+
+Four-state check
+  The bus memory of the xprop bench drove read data one bus cycle late, so word 0 of every burst
+  floated when the chip sampled it, and the unknown word reached ``err`` through the I-cache's
+  parity check. That was the netlist's unknown ``err`` of S2 and S3, and the RTL run had passed on
+  its optimistic ``if`` statements. The memory now drives in the next cycle, and the check also
+  fails on floating read data or when no store reaches the bus.
+
+Own layout checks
+  The layout checks extracted the wires without handing them to the timer or the power analysis,
+  so the clock tree, idle ratio, IR drop and EM figures of S3 had no wires. On the S3 layout the
+  insertion delay then read 1.980 ns instead of 1.301 ns, and the IR drop 0.62 % instead of 0.33 %.
+
+Clock gates
+  A first whole run on the frozen RTL (S4a) failed setup by 0.301 ns at 15 endpoints, from registers
+  under the commit gate to registers under the BIST gate. The placer had put each of the seven clock
+  gates near its registers, up to 740 um from the root buffer that drives them, and the wire to the
+  commit gate added 0.9 ns of latency::
+
+     0.2053    0.5032 ^ clkbuf_leaf_0__00475_/X (sg13g2_buf_16)
+     0.9110    1.4141 ^ u_core.u_clocks.u_gate_commit.u_cell/GCLK (sg13g2_slgcp_1)
+    -0.3012   slack (VIOLATED)
+
+  The gates now stand side by side at the core centre through the first placement, as the
+  specification places them near the root. Setup then passed with +0.078 ns, and the own check's
+  skew fell from 0.453 to 0.299 ns.
+
+Outline
+  The core is frozen at 1,684.32 x 1,685.88 um, from 53 % utilization of the netlist's cell area
+  with the growth allowance and the arrays, inside the 2,488 um die.
+
+Results
+-------
+
+=========================== ================================================================
+Check                       S4
+=========================== ================================================================
+verdict                     SIGNOFF OPEN, 28 passed, electrical open
+DRC with density            0 markers (591 rules; the kit's extra rules not run)
+LVS                         clean, 139,049 instances and 39,989 nets compared
+router violations           0, and no antenna violation
+equivalence, rtl, gatesim   pass (the rtl check rests 1,846 of 16,659 compare points on random
+                            cycles, as its note says)
+coverage                    99.65 % of lines, 98.70 % of branches
+mutants                     30 of 30, and 18 of 20 in control logic
+size                        30,768 cells after synthesis, 39,477 placed
+utilization                 52.33 %
+static IR drop (sign-off)   0.23 % on VDD, 0.21 % on VSS
+power, workload             77.9 mW at the typical corner, pads included
+=========================== ================================================================
+
+The sign-off command's summary (44 minutes with eight threads, own checks included)::
+
+   PASS  slack        57 of 57 items passed, 500 s
+   OPEN  electrical   19 of 28 items passed, 497 s
+   PASS  gatesim      24 of 24 items passed, 860 s
+   PASS  mutants      2 of 2 items passed, 1520 s
+   PASS  lvs          26 of 26 items passed, 1792 s
+   PASS  drc          3 of 3 items passed, 1937 s
+   PASS  rtl          7 of 7 items passed, 2082 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN puffin (not signed off): 28 passed; open: electrical; not applicable: frozen,
+   rebuilt, levels, faults, record
+
+Worst slack in nanoseconds, by mode and corner:
+
+========= ============= ============= ============= ============= ============= =============
+Mode      Setup slow    Hold slow     Setup typ     Hold typ      Setup fast    Hold fast
+========= ============= ============= ============= ============= ============= =============
+func      +0.078        +0.476        +3.227        +0.269        +5.031        +0.069
+shift     +0.820        +0.476        +3.826        +0.269        +5.357        +0.140
+capture   +0.820        +0.476        +3.826        +0.269        +5.357        +0.140
+========= ============= ============= ============= ============= ============= =============
+
+The worst setup path runs from the I-cache tag register to the predicted parity of the execute
+stage's first operand. The array read paths have +0.113 ns (D-cache way 1) to +0.919 ns (I-cache
+tags) at the slow corner on extracted wires, by the router's timer on the final database.
+
+The project's own checks on the S4 layout:
+
+=============================== ==========================================================
+Check                           Result
+=============================== ==========================================================
+clock skew, insertion delay     0.299 ns and 2.044 ns for ``core_clk`` (limits 0.6, 3.5)
+trunk rule                      met on all 15 trunk nets
+static IR drop, 1.25 x peak     0.61 % on VDD, 0.48 % on VSS (limit 2 %), estimate
+supply EM, 1.25 x peak          5.3 % of the DC limit on VDD, 5.4 % on VSS (limit 50 %)
+idle ratio                      1.5 % (0.449 of 30.7 mW, typical corner), estimate
+scan shift                      four chains of 1,239 and 1,240 flops intact
+xprop                           RTL and netlist pass, 3,599 cycles, 291 reads, 282 writes
+BIST on the netlist             pass
+upset window                    3.275 ns widest (38 % of the cycle), a measurement
+=============================== ==========================================================
+
+Open and not checked
+--------------------
+
+- electrical: the 39 bidirectional bus pads carry 10.29 pF against their 10 pF table range, at
+  every mode and corner (``signoff/pending``).
+- The kit's extra DRC rules were not run (``decks.extra_rules = false``).
+- The stricter antenna deck for nets across the arrays' edges was not run. The arrays' inputs are
+  driven from standard cells on Metal2 to Metal5, and sign-off's antenna check passed.
+- The upset window is a static measurement; no upset was simulated for it.
+- Global routing left 483 tracks over the adjusted capacity on 476 gcell edges, each with free
+  tracks, and detailed routing cleared them. In the routing stage's incremental round the global
+  router reported that it had dropped the non-default rule of 21 clock nets to relieve congestion.
+  The trunk check found every trunk wire at twice the minimum width and the rule still on each
+  trunk net, but it reads spacing from the rule and does not measure it.
