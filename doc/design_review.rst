@@ -137,7 +137,7 @@ First round
          IF address to ID after the source's check has settled, pass (both fail with the carry
          replaced by prediction)
        - ``make upset-window`` on the routed layout, which measures the window (``runs/``,
-         upset window); it is twice the estimate, and the specification gives the figure
+         upset window); it is over twice the estimate, and the specification gives the figure
    * - DR-12
      - A CPU reset asserted in the middle of a bus write changes strobes inside the external SRAM's
        setup window.

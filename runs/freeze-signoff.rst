@@ -118,6 +118,13 @@ Open and not checked
 - The stricter antenna deck for nets across the arrays' edges was not run. The arrays' inputs are
   driven from standard cells on Metal2 to Metal5, and sign-off's antenna check passed.
 - The upset window is a static measurement; no upset was simulated for it.
+- Weaknesses of the new bench cases: the M-3 sweep cannot catch a design that resets the write
+  buffer only at the flush edge, because EX issues no D-cache request while the flag is set and
+  the buffer always writes in the flag cycle (it does catch one that clears the buffer before it
+  writes). The sweeps' offsets are tied to the present cycle timing, so a change of timing makes
+  recovery_timing fail with "no flush fell", never pass. The carried-parity cases cover the
+  D-cache and I-cache registers only, not the CPU pipeline's carried fields, and the I-cache's
+  branch from START with a recovery is not reached.
 - Global routing left 483 tracks over the adjusted capacity on 476 gcell edges, each with free
   tracks, and detailed routing cleared them. In the routing stage's incremental round the global
   router reported that it had dropped the non-default rule of 21 clock nets to relieve congestion.
