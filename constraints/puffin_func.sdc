@@ -48,3 +48,15 @@ set_false_path -hold -from [get_clocks spi_clk] -to [get_clocks {core_clk bus_cl
 # register contents read over SPI are held while the frame shifts them out, so they too are bounded to one core period
 set_max_delay 8.547 -ignore_clock_latency -from [get_clocks {core_clk bus_clk}] -to [get_clocks spi_clk]
 set_false_path -hold -from [get_clocks {core_clk bus_clk}] -to [get_clocks spi_clk]
+
+# parity group checks
+# Each group's error flop is bounded to 2.5 ns from the group's data and parity flops, clock
+# latency aside. An upset late in a cycle escapes where it reaches a value computed in that cycle
+# before its own check sees it, and a short check path narrows that window.
+foreach error_cell [get_cells -quiet -regexp {.*\.error\$_.*}] {
+  set group [regsub {\.error\$_.*$} [get_full_name $error_cell] {}]
+  set stored [get_cells -quiet "$group.q*"]
+  if {[llength $stored]} {
+    set_max_delay 2.5 -ignore_clock_latency -from $stored -to [get_pins -of_objects $error_cell -filter "direction == input && name == D"]
+  }
+}

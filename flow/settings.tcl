@@ -99,7 +99,7 @@ set hold_margin 0.1
 set port_hold_cell sg13g2_dlygate4sd3_1
 # Repairs on routed wires time both corners on the maximum RC of sign-off's slow corner, so they
 # keep a larger hold margin for the fast one, whose RC is the minimum.
-set routed_setup_margin 0.05
+set routed_setup_margin 0.2
 set routed_hold_margin 0.15
 set port_hold_rounds 8
 
