@@ -74,7 +74,7 @@ First round
      - - spi run, with a 30 ns CS-to-SCK lead and CS rising 25 ns after the last edge, passes
        - resets run, with a frame in the first core cycle after ``rst_n``, passes
        - the crossing's written reason in the functional-mode constraints
-       - sign-off run S4, recovery check from ``spi_cs_n`` to the frame logic met with 27.1 ns to
+       - sign-off run S5, recovery check from ``spi_cs_n`` to the frame logic met with 26.9 ns to
          spare (functional mode, slow corner)
    * - DR-6
      - A load misses on a line that an older store, not yet on the bus, also writes. The refill
@@ -120,15 +120,15 @@ First round
        groups.
      - - trial placement run, array read paths +0.35 ns to +1.03 ns at the slow corner with
          ideal clocks
-       - run S4, array read paths +0.113 ns to +0.919 ns at the slow corner on extracted wires,
+       - run S5, array read paths +0.268 ns to +1.363 ns at the slow corner on extracted wires,
          and sign-off setup met in every mode and corner
    * - DR-11
      - An upset in a pass-through field late in the cycle misses its group's check and moves on,
        and the next stage predicts fresh parity from the corrupted value, so the error escapes.
      - serious
      - Pass-through fields carry their stored parity from stage to stage. The window that remains
-       on values computed in the cycle is measured and accepted in the specification, section
-       Known limits.
+       on values computed in the cycle is kept short by a bound on the check paths, measured and
+       accepted in the specification, section Known limits.
      - - listed in the specification, section Known limits
        - recovery_timing run, with ``INJECT_GROUP`` into each register that carries its parity
          and each register it takes the parity from, during loads and calls, passes
@@ -137,7 +137,8 @@ First round
          IF address to ID after the source's check has settled, pass (both fail with the carry
          replaced by prediction)
        - ``make upset-window`` on the routed layout, which measures the window (``runs/``,
-         upset window); it is over twice the estimate, and the specification gives the figure
+         upset window): 38 % of the cycle in run S4, and 9.7 % in run S5 with the check paths
+         bounded by the constraints, within the estimate
    * - DR-12
      - A CPU reset asserted in the middle of a bus write changes strobes inside the external SRAM's
        setup window.

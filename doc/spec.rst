@@ -141,6 +141,11 @@ registered XOR tree compares it with the parity of the Q outputs every cycle. G 
 (``puffin_pkg::PARITY_GROUP``), chosen from the trial synthesis in section Size. The check tree
 (eight data bits and the stored parity bit) has four XOR levels.
 
+The functional constraints bound each group's check path, from its data and parity flops to its
+error flop, to 2.5 ns without clock latency. Nothing else keeps these paths short, since they have
+most of the cycle to spare, and an upset reaches the check in its own cycle only if the path is
+short (section Known limits).
+
 A field that passes unchanged from one stage to the next carries its stored parity with it instead
 of predicting it again. An upset late in the cycle that the source group misses then shows up as a
 mismatch at the destination (DR-11). A carried field is held in a pipeline register of its own, so
@@ -788,7 +793,7 @@ G      Cells      Registers
 G moves the count by only about 150 cells (DR-13). G = 8 comes nearest 32,000 and is used. The
 planned size is corrected to about 30,600 cells, and no logic is added and no function cut to
 reach the old figure. The frozen RTL, with the caches' recent-fill record, synthesizes to 30,768
-cells and 4,958 registers (run S4). Synthesized alone, the larger units give the following counts.
+cells and 4,958 registers (run S4), and to 30,674 cells with the check-path bound of run S5. Synthesized alone, the larger units give the following counts.
 
 ============================================ ======== ========
 Unit                                         Flops    Cells
@@ -955,14 +960,16 @@ Window on computed values (DR-11)
   a level. For a one-gate path that is up to about 15% of the cycle, for upsets in flops that are
   loaded in that cycle. At a destination that predicts parity from the same value, the window opens
   only where the path and the destination's prediction tree together are faster than the source
-  check. That was the estimate from library delays. Measured on the routed layout of run S4 at the
-  slow corner (``make upset-window``), the check paths run from 0.27 to 4.28 ns, and the widest
-  window is 3.28 ns (38% of the cycle), in the I-cache refill register, which reloads its own value
-  every cycle and so predicts fresh parity from an upset bit. The D-cache refill register follows
-  with 2.93 ns and the execute stage with up to 1.92 ns. The commit stage entry shows no window from
-  a register that is not checked again. The figures are static upper bounds for each flop. Loading
-  the refill registers only when they change, so that a held value keeps its stored parity, and a
-  maximum delay on the check paths would narrow the windows. Neither is in this revision.
+  check. That was the estimate from library delays. With the check paths unbounded, the routed
+  layout of run S4 had check paths of up to 4.28 ns and a widest window of 3.28 ns (38% of the
+  cycle), in the I-cache refill register, which reloads its own value every cycle and so predicts
+  fresh parity from an upset bit. With the check paths bounded to 2.5 ns (section Parity groups),
+  run S5 measures check paths of 0.29 to 1.53 ns and a widest window of 0.83 ns (9.7% of the
+  cycle), in the D-cache refill register, at the slow corner (``make upset-window``). The I-cache
+  refill register follows with 0.80 ns, and no other register exceeds 0.66 ns. The commit stage
+  entry shows no window from a register that is not checked again. The figures are static upper
+  bounds for each flop. Loading the refill registers only when they change, so that a held value
+  keeps its stored parity, would close their windows. That is not in this revision.
 
 Double error in a checkpoint word
   A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read

@@ -1,10 +1,12 @@
-RTL freeze and sign-off run S4
-==============================
+RTL freeze and sign-off runs S4 and S5
+======================================
 
-Run S4 is the whole sign-off of the frozen RTL, built from a clean build folder with ``make
-signoff SIGNOFF_FLAGS=--record`` and run on all three modes at the slow, typical and fast corners.
-Its verdict is SIGNOFF OPEN: 28 checks pass, and the only open item is the bus pads' board load,
-which ``signoff/pending`` lists. The project's own checks all pass on the same layout.
+Runs S4 and S5 are whole sign-offs of the frozen RTL, each built from a clean build folder with
+``make signoff SIGNOFF_FLAGS=--record`` and run on all three modes at the slow, typical and fast
+corners. S5 differs from S4 only in its constraints and one repair margin, which bound the parity
+groups' check paths (section Run S5). Both verdicts are SIGNOFF OPEN: 28 checks pass, and the only
+open item is the bus pads' board load, which ``signoff/pending`` lists. The project's own checks
+all pass on both layouts. S5 is the current layout.
 
 Changes since S3
 ----------------
@@ -109,12 +111,49 @@ BIST on the netlist             pass
 upset window                    3.275 ns widest (38 % of the cycle), a measurement
 =============================== ==========================================================
 
+Run S5
+------
+
+The upset window measured on S4 (``runs/``, upset window) was 3.275 ns, 38 % of the cycle, because
+nothing kept the parity groups' check trees short. The functional constraints now bound each
+group's path from its data and parity flops to its error flop to 2.5 ns, clock latency aside.
+With the routed repair's setup margin at 0.05 ns, sign-off then missed setup by 0.018 ns at one
+endpoint, and by 0.013 ns with 0.1 ns, on a path from the I-cache tag register to the predicted
+parity of the first operand, where sign-off's extraction read an ``o21ai_1`` on a 71 fF net at
+1.04 ns, about 0.14 ns slower than the router's. With a margin of 0.2 ns the repair sized that
+path up and sign-off passed.
+
+============================ ============== ==============
+Figure                       S4             S5
+============================ ============== ==============
+setup, func slow             +0.078 ns      +0.126 ns
+hold, worst (func fast)      +0.069 ns      +0.043 ns
+setup, func fast             +5.031 ns      +1.565 ns
+widest upset window          3.275 ns       0.830 ns
+longest check path           4.280 ns       1.531 ns
+cells after synthesis        30,768         30,674
+cells placed                 39,477         39,533
+utilization                  52.33 %        52.49 %
+============================ ============== ==============
+
+The fast corner's setup slack falls to +1.565 ns because the 2.5 ns bound does not scale with the
+corner. The sign-off summary of S5 (38 minutes, own checks included) matches that of S4 above,
+with LVS comparing 137,615 instances and 40,044 nets. On S5 the own checks give a skew of 0.304 ns
+and an insertion delay of 2.053 ns, the trunk rule met on 12 trunk nets, a static IR drop of
+0.50 % on VDD and 0.57 % on VSS, EM at 5.4 % of the limit and an idle ratio of 1.4 % (0.416 of
+30.6 mW), and scan shift, xprop and BIST on the netlist pass. The array read paths have +0.268 ns
+to +1.363 ns, by the router's timer on the final database.
+
 Open and not checked
 --------------------
 
 - electrical: the 39 bidirectional bus pads carry 10.29 pF against their 10 pF table range, at
   every mode and corner (``signoff/pending``).
-- The kit's extra DRC rules were not run (``decks.extra_rules = false``).
+- The kit's extra DRC rules are left out of the whole runs (``decks.extra_rules = false``). They
+  were run once on the S4 layout, with a copy of the configuration that turned them on and
+  ``--only drc``, and passed in 60 minutes; sign-off did not count 1,129 markers inside the pads'
+  black boxes, where a bond pad meets its I/O cell (``Pad.fR_M2`` to ``Pad.fR_TM2``). They were not
+  run on S5.
 - The stricter antenna deck for nets across the arrays' edges was not run. The arrays' inputs are
   driven from standard cells on Metal2 to Metal5, and sign-off's antenna check passed.
 - The upset window is a static measurement; no upset was simulated for it.
@@ -126,7 +165,8 @@ Open and not checked
   D-cache and I-cache registers only, not the CPU pipeline's carried fields, and the I-cache's
   branch from START with a recovery is not reached.
 - Global routing left 483 tracks over the adjusted capacity on 476 gcell edges, each with free
-  tracks, and detailed routing cleared them. In the routing stage's incremental round the global
-  router reported that it had dropped the non-default rule of 21 clock nets to relieve congestion.
+  tracks, and detailed routing cleared them (317 tracks on 311 edges in S5). In the routing
+  stage's incremental round of both runs the global router reported that it had dropped the
+  non-default rule of 21 clock nets to relieve congestion.
   The trunk check found every trunk wire at twice the minimum width and the rule still on each
   trunk net, but it reads spacing from the rule and does not measure it.

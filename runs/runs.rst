@@ -17,11 +17,13 @@ S2    full RTL, G = 8            sign-off  +0.118    0.000     -1.442   --      
 S3    full RTL, G = 8            sign-off  +0.118    0.000     +0.059   277      0      631,703      `first-route.rst`
 S4a   frozen RTL, G = 8          sign-off  -0.301    -1.715    +0.016   --       0      646,540      `freeze-signoff.rst`
 S4    frozen RTL, G = 8          sign-off  +0.078    0.000     +0.069   483      0      645,322      `freeze-signoff.rst`
+S5    frozen RTL, G = 8          sign-off  +0.126    0.000     +0.043   317      0      650,101      `freeze-signoff.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`.
-The slacks of R1 are the router's own, and those of S1 to S4 the sign-off's. The hold figure
+The slacks of R1 are the router's own, and those of S1 to S5 the sign-off's. The hold figure
 of S2 is in the shift and capture modes (functional mode holds +0.118 ns at the fast corner), and
-those of S3 and S4 the worst of all modes. The DRC count of S2 is of fill shapes off the grid; the
-router left no marker in R1 or S1 to S4. S4a differs from S4 only in the placement of the clock
-gates. The upset window of S3 and S4 is in `upset-window.rst`.
+those of S3 to S5 the worst of all modes. The DRC count of S2 is of fill shapes off the grid; the
+router left no marker in R1 or S1 to S5. S4a differs from S4 only in the placement of the clock
+gates, and S5 from S4 only in the bound on the parity groups' check paths and the routed repair's
+setup margin. The upset window of S3 to S5 is in `upset-window.rst`.

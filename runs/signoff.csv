@@ -5,16 +5,16 @@ puffin,bench_ipc_permille,1000
 puffin,bench_recovery_cycles,42
 puffin,bench_workload_end_ns,82535
 puffin,bench_workload_start_ns,21297
-puffin,cell_area_um2,645322
+puffin,cell_area_um2,650101
 puffin,core_area_um2,2.83956e+06
 puffin,die_area_um2,6.19014e+06
-puffin,excepted_endpoints,9535
-puffin,exceptions,12
-puffin,hold_slack_ns,0.069215
-puffin,max_delays_ns,8.547
+puffin,excepted_endpoints,9607
+puffin,exceptions,13
+puffin,hold_slack_ns,0.042598
+puffin,max_delays_ns,11.047
 puffin,period_ns,8.547
-puffin,power_mw,77.8616
-puffin,setup_slack_ns,0.078447
-puffin,synth_cells,30768
-puffin,timed_endpoints,47438
-puffin,wire_length_um,4.22322e+06
+puffin,power_mw,77.6454
+puffin,setup_slack_ns,0.125674
+puffin,synth_cells,30674
+puffin,timed_endpoints,47435
+puffin,wire_length_um,4.21057e+06

@@ -162,6 +162,29 @@ register), and ``make upset-window`` printed ``FIGURE upset_window_ns 3.275``. B
 windows are 3.275 ns in the I-cache, 2.932 ns in the D-cache, 1.916 ns in execute, 1.138 ns in
 multiply and divide, 0.213 ns in fetch and none in the memory stage.
 
+Run S5
+------
+
+Run S5 bounds every group's check path to 2.5 ns in the functional constraints (Puffin-MCU
+specification, section Parity groups). The check paths now run from 0.294 ns to 1.531 ns
+(``u_memory.u_mem_data``), and ``make upset-window`` printed ``FIGURE upset_window_ns 0.830``.
+
+======================================= ====================== ======= ======= ============== =======
+Register                                Destination            Check   Path    Window         Bound
+                                                               (ns)    (ns)    (ns, % cycle)  (ns)
+======================================= ====================== ======= ======= ============== =======
+``u_memsys.u_dcache.u_refill``          own parity             1.349   0.519   0.830 (9.7)    1.027
+``u_memsys.u_icache.u_refill``          ``u_fault`` parity     1.279   0.481   0.798 (9.3)    0.822
+``u_memsys.u_icache.u_id_addr``         ``u_refill`` parity    1.336   0.681   0.655 (7.7)    0.679
+``u_memsys.u_dcache.u_pend_index``      own parity             1.114   0.498   0.616 (7.2)    0.746
+``u_memsys.u_dcache.u_wb``              ``u_refill`` parity    1.313   0.726   0.587 (6.9)    0.892
+======================================= ====================== ======= ======= ============== =======
+
+By destination the widest windows are 0.830 ns into predicted parity, 0.346 ns at the tag write
+data, 0.260 ns at the array address pins, and none at the commit entry (-0.706 ns) or the store
+lookup (-0.056 ns). The capture-side column of the script is not meaningful on this layout, since
+the error flops' required time now comes from the maximum delay and no longer from the clock.
+
 Bad inputs
 ----------
 
