@@ -106,3 +106,8 @@ min = 1000
 [[goal]]
 figure = "bench_recovery_cycles"
 max = 48
+
+# outline at RTL freeze: the core sized for 53 % utilization, inside a 2,488 um square die
+[[goal]]
+figure = "die_area_um2"
+max = 6200000
