@@ -26,6 +26,13 @@ set_output_delay {*}$sram -min 0.0 $bus_outputs
 set_input_delay {*}$sram -max 12.0 $bus_inputs
 set_input_delay {*}$sram -min 0.0 $bus_inputs
 
+# The pin registers run on core_clk behind their own clock gate, whose enable is the bus gate's one
+# cycle late, so they launch one core period after each bus_clk edge. Each value is therefore
+# launched two core periods before the forwarded edge that samples it and one after the edge that
+# sampled the one before. The bus bench fails on any strobe or address change while bus_clk is high.
+set_multicycle_path 2 -setup -start -from [get_clocks core_clk] -to $bus_outputs
+set_multicycle_path 2 -hold -start -from [get_clocks core_clk] -to $bus_outputs
+
 # bus_data[3:0] feed the first flop of each scan chain through its scan data pin, which this mode
 # never selects since scan_en is 0. Shift mode times these paths against scan_clk.
 set chain_heads [get_pins -quiet */SCD]

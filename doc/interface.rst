@@ -198,8 +198,10 @@ The bus connects to one synchronous SRAM of 256 K words of 39 bits. ``bus_clk`` 
 divided by three, and the SRAM samples its inputs on the rising edge of ``bus_clk``. A bus cycle is
 the time between two rising edges. ``bus_clk`` is high for half a core clock period (4.27 ns) and
 low for the remaining 21.37 ns of the 25.641 ns cycle, and the SRAM on the board must accept a
-clock high time of 4.27 ns. The chip changes its outputs shortly after a rising edge of
-``bus_clk``, and they are valid at least 11 ns before the next rising edge. Read data must be valid
+clock high time of 4.27 ns. The chip changes its outputs one core clock period (8.547 ns) after a
+rising edge of ``bus_clk``, never while ``bus_clk`` is high, and they are valid at least 11 ns
+before the next rising edge. They hold for at least 8.547 ns less the difference between the pads'
+delays behind each rising edge at the pins. Read data must be valid
 on the pins 12 ns after the rising edge at which the SRAM drives it and stay valid until the next
 rising edge.
 

@@ -466,9 +466,23 @@ meets one writes the merged word with check bits 0 and 1 inverted so that it sta
 keeps its word address in ``BUS_ERROR_ADDR``, sets ``STATUS.BUS_ERROR`` and raises the bus error
 interrupt, since the store has already retired.
 
-The pin registers (address, strobes, data, check bits and one output enable per pin) are
-triplicated, with voters at the outputs. While the bus is idle the address and data registers
-follow the next possible transfer.
+The next pin values (address, strobes, data, check bits and one output enable per pin) are held
+in triplicated registers on ``bus_clk``. While the bus is idle the address and data registers
+follow the next possible transfer. The pin registers copy them one core cycle after each
+``bus_clk`` edge, on the pin gate's clock, and are triplicated too, with voters at the outputs.
+Every output therefore changes one core period (8.547 ns) after the forwarded clock edge at which
+the SRAM sampled the value before, so output hold at the SRAM does not rest on the pads' delays or
+on delay cells. The extra stage costs no bus cycle, because the SRAM samples each value at the
+edge after its launch as before.
+
+Output timing of the bus is derived as follows, for the slow corner. A value is launched 8.547 ns
+after a forwarded edge and sampled at the next, 25.641 ns after it, so it has 17.094 ns less the
+SRAM's 11 ns, or 6.094 ns, plus the forwarded clock's own latency to the pad, for the pin gate's
+latency, the register, the wire and the output pad at 10 pF (4.4 ns). For hold, the 8.547 ns
+stand against the difference between the two pads' delays and the two clock latencies. On the
+first layout with the later launch, sign-off's extraction gave the worst output setup slack as
+0.87 ns at the slow corner and the worst output hold slack as 6.92 ns, with no delay cell before
+a bus pad (run record Bus output hold).
 
 The core and bus clocks come from one tree, and requests and results pass between them as toggles.
 A cache flips its request toggle for each refill, and the bus unit answers on an acknowledge toggle
@@ -655,8 +669,10 @@ execute       ID, EX, register file, multiply and divide                  not sl
 memory        MEM, WB, D-cache control and arrays, write buffer, store    not sleeping, or the memory
               buffer                                                      system busy
 commit        C1 to C3, PC, CSRs, recovery unit, checkpoint array         not sleeping
-bus           bus unit and pin registers (bus_clk)                        bus phase, and the memory
+bus           bus unit (bus_clk)                                          bus phase, and the memory
                                                                           gate's enable
+bus pins      bus pin registers                                           the bus gate's enable, one
+                                                                          cycle late
 SPI registers core-clock side of the SPI port, counters, injection        not sleeping, or register
                                                                           activity
 BIST          BIST controller, comparators, array BIST clocks             BIST running
@@ -665,7 +681,8 @@ BIST          BIST controller, comparators, array BIST clocks             BIST r
 The memory system is busy while the D-cache is busy, the store buffer holds a store, a bus transfer
 is in flight or a toggle between the core and bus clocks has not been answered. The divider, the
 sleep state, the wake-up and ``irq`` synchronizers, the reset synchronizers and the gate enables
-run on the free-running core clock. The SPI register gate is the only one that opens while the core
+run on the free-running core clock. The divider, the pin phase and the sleep state are
+triplicated, because an upset in any of them would shorten a bus cycle or stop or wake the core. The SPI register gate is the only one that opens while the core
 sleeps, for each request from the frame logic, so a host can poll the counters.
 
 WFI retires, and then, while no interrupt is pending and enabled in ``mie``, the core sleeps and

@@ -4,6 +4,7 @@ module puffin_bus
   parameter int POINTER_BITS = 2
 ) (
   input  logic                    clk,
+  input  logic                    pin_clk,
   input  logic                    rst_n,
   input  logic                    cpu_reset_req,
 
@@ -195,7 +196,7 @@ module puffin_bus
   // the address follows the head store unless a refill reads, so the store decode steers no choice here
   always_comb begin
     if (control.refill_active) begin
-      next_addr = {bus_addr[17:2], control.refill_count};
+      next_addr = {addr_q[17:2], control.refill_count};
     end else if (dcache_pending && !control.rmw_busy) begin
       next_addr = {drefill_line, 2'b00};
     end else if (icache_pending && !control.rmw_busy) begin
@@ -270,9 +271,15 @@ module puffin_bus
     end
   end
 
-  // pins, voted right at the outputs
+  // next pin values, voted
   // address and data registers follow the next possible transfer while the bus is idle, which keeps the
   // store decode out of their enables, and they load only values that exist, so no pin is unknown after reset
+  logic [17:0] addr_q;
+  logic [31:0] data_q;
+  logic [6:0]  ecc_q;
+  logic [31:0] data_oe_q;
+  logic [6:0]  ecc_oe_q;
+
   assign addr_load = control.refill_active || (!control.rmw_busy && (dcache_pending || icache_pending)) || available;
 
   puffin_tmr_reg #(.WIDTH(3), .RESET_VALUE(3'b111)) u_strobes (
@@ -283,14 +290,12 @@ module puffin_bus
     .q      (strobes_q)
   );
 
-  assign {bus_cs_n, bus_we_n, bus_oe_n} = strobes_q;
-
   puffin_tmr_reg #(.WIDTH(18)) u_addr (
     .clk    (clk),
     .rst_n  (rst_n),
     .enable (addr_load),
     .d      (next_addr),
-    .q      (bus_addr)
+    .q      (addr_q)
   );
 
   puffin_tmr_reg #(.WIDTH(32)) u_data (
@@ -298,7 +303,7 @@ module puffin_bus
     .rst_n  (rst_n),
     .enable (available),
     .d      (merged),
-    .q      (bus_data_out)
+    .q      (data_q)
   );
 
   puffin_tmr_reg #(.WIDTH(7)) u_ecc (
@@ -306,7 +311,7 @@ module puffin_bus
     .rst_n  (rst_n),
     .enable (available),
     .d      (merged_check ^ {5'b00000, poison, poison}),
-    .q      (bus_ecc_out)
+    .q      (ecc_q)
   );
 
   puffin_tmr_reg #(.WIDTH(32)) u_data_oe (
@@ -314,7 +319,7 @@ module puffin_bus
     .rst_n  (rst_n),
     .enable (1'b1),
     .d      ({32{issue_write}}),
-    .q      (bus_data_oe)
+    .q      (data_oe_q)
   );
 
   puffin_tmr_reg #(.WIDTH(7)) u_ecc_oe (
@@ -322,7 +327,18 @@ module puffin_bus
     .rst_n  (rst_n),
     .enable (1'b1),
     .d      ({7{issue_write}}),
-    .q      (bus_ecc_oe)
+    .q      (ecc_oe_q)
+  );
+
+  // pin registers, voted right at the outputs
+  // They load one core cycle after each bus clock edge, so every pin changes a core period after
+  // the forwarded clock edge at which the SRAM samples it, whatever the pads' delays.
+  puffin_tmr_reg #(.WIDTH(99), .RESET_VALUE({3'b111, 96'd0})) u_pins (
+    .clk    (pin_clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      ({strobes_q, addr_q, data_q, ecc_q, data_oe_q, ecc_oe_q}),
+    .q      ({bus_cs_n, bus_we_n, bus_oe_n, bus_addr, bus_data_out, bus_ecc_out, bus_data_oe, bus_ecc_oe})
   );
 
   // toward the caches

@@ -16,6 +16,7 @@ module puffin_clocks (
   output logic clk_mem,
   output logic clk_commit,
   output logic clk_bus,
+  output logic clk_pins,
   output logic clk_regs,
   output logic clk_bist,
   output logic clk_spi,
@@ -23,18 +24,30 @@ module puffin_clocks (
 );
 
   // bus clock divider
-  logic [1:0] divider_q;
-  logic       phase_q;
+  // The divider and the pin phase set the bus timing, and none of them can be flushed, so each is
+  // triplicated.
+  logic [1:0] divider;
+  logic       phase;
+  logic       bus_enable;
+  logic       pins_enable;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      divider_q <= 2'd0;
-      phase_q <= 1'b0;
-    end else begin
-      divider_q <= (divider_q == 2'd2) ? 2'd0 : divider_q + 2'd1;
-      phase_q <= (divider_q == 2'd1);
-    end
-  end
+  puffin_tmr_reg #(.WIDTH(3)) u_divider (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      ({(divider == 2'd2) ? 2'd0 : divider + 2'd1, divider == 2'd1}),
+    .q      ({divider, phase})
+  );
+
+  // The pin registers of the bus unit take their value one core cycle after each bus clock edge,
+  // so the external SRAM sees a whole core period of hold behind every forwarded clock edge.
+  puffin_tmr_reg #(.WIDTH(1)) u_pins_phase (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      (bus_enable),
+    .q      (pins_enable)
+  );
 
   // sleep state
   // wake can come straight from the irq pin while every CPU clock is stopped, so it is
@@ -50,15 +63,26 @@ module puffin_clocks (
   );
 
   // a CPU reset request wakes the core, so the bus unit can reach a quiet point
-  always_ff @(posedge clk or negedge cpu_rst_n) begin
-    if (!cpu_rst_n) begin
-      sleeping_q <= 1'b0;
-    end else if (wake_sync || cpu_reset_req) begin
-      sleeping_q <= 1'b0;
+  // one upset must neither stop nor wake the core, so the state is triplicated
+  logic sleeping_d;
+
+  always_comb begin
+    if (wake_sync || cpu_reset_req) begin
+      sleeping_d = 1'b0;
     end else if (sleep_req) begin
-      sleeping_q <= 1'b1;
+      sleeping_d = 1'b1;
+    end else begin
+      sleeping_d = sleeping_q;
     end
   end
+
+  puffin_tmr_reg #(.WIDTH(1)) u_sleeping (
+    .clk    (clk),
+    .rst_n  (cpu_rst_n),
+    .enable (1'b1),
+    .d      (sleeping_d),
+    .q      (sleeping_q)
+  );
 
   assign sleeping = sleeping_q;
 
@@ -67,7 +91,6 @@ module puffin_clocks (
   logic exec_enable;
   logic mem_enable;
   logic commit_enable;
-  logic bus_enable;
   logic regs_enable;
   logic bist_enable;
 
@@ -75,7 +98,7 @@ module puffin_clocks (
   assign exec_enable = !sleeping_q;
   assign mem_enable = !sleeping_q || mem_busy;
   assign commit_enable = !sleeping_q;
-  assign bus_enable = phase_q && (!sleeping_q || mem_busy);
+  assign bus_enable = phase && (!sleeping_q || mem_busy);
   assign regs_enable = !sleeping_q || regs_request;
   assign bist_enable = bist_request;
 
@@ -113,6 +136,13 @@ module puffin_clocks (
     .enable      (bus_enable),
     .test_enable (test_mode),
     .gated_clk   (clk_bus)
+  );
+
+  puffin_clock_gate u_gate_pins (
+    .clk         (clk),
+    .enable      (pins_enable),
+    .test_enable (test_mode),
+    .gated_clk   (clk_pins)
   );
 
   puffin_clock_gate u_gate_regs (

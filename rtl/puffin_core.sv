@@ -32,6 +32,7 @@ module puffin_core
   logic clk_mem;
   logic clk_commit;
   logic clk_bus;
+  logic clk_pins;
   logic clk_regs;
   logic clk_bist;
   logic clk_spi;
@@ -119,6 +120,7 @@ module puffin_core
     .clk_mem       (clk_mem),
     .clk_commit    (clk_commit),
     .clk_bus       (clk_bus),
+    .clk_pins      (clk_pins),
     .clk_regs      (clk_regs),
     .clk_bist      (clk_bist),
     .clk_spi       (clk_spi),
@@ -189,6 +191,7 @@ module puffin_core
     .clk_fetch         (clk_fetch),
     .clk_mem           (clk_mem),
     .clk_bus           (clk_bus),
+    .clk_pins          (clk_pins),
     .rst_n             (cpu_rst_n),
     .bus_rst_n         (bus_rst_n),
     .fetch_req         (fetch_req),

@@ -4,6 +4,7 @@ module puffin_memsys
   input  logic          clk_fetch,
   input  logic          clk_mem,
   input  logic          clk_bus,
+  input  logic          clk_pins,
   input  logic          rst_n,
   input  logic          bus_rst_n,
 
@@ -158,6 +159,7 @@ module puffin_memsys
 
   puffin_bus #(.POINTER_BITS(POINTER_BITS)) u_bus (
     .clk                  (clk_bus),
+    .pin_clk              (clk_pins),
     .rst_n                (bus_rst_n),
     .cpu_reset_req        (cpu_reset_req),
     .irefill_toggle       (irefill_toggle),

@@ -97,11 +97,13 @@ module puffin_tb_sram (
     $finish;
   endfunction
 
-  // strobes change only just after a bus clock edge, the address too while the memory is selected
+  // strobes and address change a core period after a bus clock edge, never while bus_clk is high
   always @(bus_cs_n or bus_we_n or bus_oe_n or bus_addr) begin
     if (tracing) $display("%0.3f ns: cs_n %b we_n %b oe_n %b addr %05h", $realtime, bus_cs_n, bus_we_n, bus_oe_n, bus_addr);
     if (control_changed != $realtime) control_changed_before = control_changed;
     control_changed = $realtime;
+    if (checks_on && rst_n && bus_clk === 1'b1)
+      protocol_error("strobe or address changed while bus_clk is high, inside the hold time of the edge");
     if (checks_on && rst_n && $realtime - last_rise > period - SETUP_NS &&
         ({bus_we_n, bus_oe_n} != {we_n_before, oe_n_before} || bus_cs_n != cs_n_before || bus_cs_n !== 1'b1))
       protocol_error($sformatf("strobe or address changed %0.3f ns after the bus clock edge", $realtime - last_rise));
