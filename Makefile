@@ -209,7 +209,12 @@ bench:
 UPSET_BENCH = $(TOP_BENCH) tb/puffin_tb_upset.sv
 UPSET_RUNS := recovery_timing refill_upset/dcache_line refill_upset/dcache_tag refill_upset/dcache_way \
   refill_upset/dcache_state refill_upset/icache_line refill_upset/icache_tag refill_upset/icache_way \
-  refill_upset/dcache_carried refill_upset/icache_carried
+  refill_upset/dcache_carried refill_upset/icache_carried control_upset/cpu_reset control_upset/bist_start \
+  control_upset/err control_upset/bus_error control_upset/bus_error_addr control_upset/bus_error_set \
+  control_upset/cpu_hold control_upset/bist_busy control_upset/spi_write_request \
+  refill_upset/dcache_late refill_upset/icache_late \
+  pipeline_upset/cpu_pc_carried pipeline_upset/cpu_rd_carried pipeline_upset/cpu_result_carried \
+  pipeline_upset/cpu_commit_carried
 UPSET_DIR := $(BUILD)/upset
 
 upset-bench:

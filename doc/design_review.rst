@@ -4,7 +4,8 @@ Puffin-MCU design review
 The plan for Puffin-MCU was reviewed against its requirements before design work started. Every
 finding came with a concrete case that fails under the plan as it stood, and the design was changed
 for each one. The Puffin-MCU specification describes the result. Findings R2-1 to R2-4 come from a
-second reading of the corrected plan.
+second reading of the corrected plan, and R2-5 to R2-7 from a reading of the frozen design and its
+layout records.
 
 A finding is serious when its case loses or corrupts data, hangs the core or misses one of the
 specification's limits, and minor otherwise. The last column names the testbench run, protocol
@@ -136,6 +137,12 @@ First round
          invert an address bit on its way from the D-cache MEM register to WB and from the I-cache
          IF address to ID after the source's check has settled, pass (both fail with the carry
          replaced by prediction)
+       - pipeline_upset runs of the upset bench, which invert a PC bit from ID to EX, a destination
+         register bit from EX to MEM, and a result bit from MEM to WB and from WB to C1, each after
+         the source's check has settled, pass (each fails with the carry replaced by prediction)
+       - refill_upset runs with ``dcache_late`` and ``icache_late``, which invert a set bit of a
+         refill register that waits for a fill word and keep its error flop clear over that edge,
+         pass (both fail on the RTL that reloaded the register every cycle)
        - ``make upset-window`` on the routed layout, which measures the window (``runs/``,
          upset window): 38 % of the cycle in run S4, and 9.7 % in run S5 with the check paths
          bounded by the constraints, within the estimate
@@ -199,6 +206,36 @@ Second round
        access finds a parity error, refetches the line and faults. Only the requested word faults
        the access that caused the refill.
      - bus_ecc run, with a refill that has an uncorrectable word beside the requested one, passes
+   * - R2-5
+     - ``CONTROL.CPU_RESET`` is one flop. A single upset sets it, the CPU is held in reset and
+       flight software restarts. The same holds for other state that recovery cannot flush and
+       that has neither triplication nor a code (BIST start and busy, the error status bits, the
+       bus error address and pulse, the CPU reset hold, the clock divider and the sleep state).
+     - serious
+     - Each such register is triplicated with voted feedback, and an SPI write request is taken
+       only while the held command is a write. The reset synchronizers stay single flops and are
+       listed in the specification's Known limits.
+     - control_upset runs of the upset bench, one for each register group, each inverting one
+       copy, pass (each fails on the single flop of the RTL before)
+   * - R2-6
+     - The power grid checks take IR drop and EM at 1.25 times the mixed workload's power. The
+       specification defines peak load as the greater of a cache-resident loop that reads both
+       caches and writes the checkpoint every cycle, and BIST on all arrays at once, so the grid
+       was never judged at peak.
+     - serious
+     - A peak-loop program joins the power bench, and the grid checks take the greater of its
+       power and the BIST run's, at 1.25 times.
+     - ``make ir-drop`` and ``make em`` on the final layout (README, targets table)
+   * - R2-7
+     - Output hold at the external SRAM rested on the forwarded clock pad being slower than the
+       data pads, whose falling edge is 0.4 ns faster than its rising one, so the flow put 155
+       delay cells before the bus pads in run S5, and a change of pad or load could break it.
+     - serious
+     - The bus outputs launch from a pin stage one core cycle after each ``bus_clk`` edge, which
+       gives a core period of hold whatever the pads.
+     - bus runs, whose SRAM model fails on any strobe or address change while ``bus_clk`` is
+       high (it fails on the RTL before), and ``make bus-pin-timing`` on the sign-off's extraction
+       (run record Bus output hold)
 
 Protocol models
 ---------------

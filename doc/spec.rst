@@ -172,9 +172,11 @@ upset in that cycle is seen by the commit stage before the instruction can retir
 
 The flush clears the flag and resets every grouped flop together with its parity flop. A group
 that held a corrupted value, or whose flops are disabled (an idle divider, for example), therefore
-cannot keep the flag set after recovery (DR-2). A separate sticky bit, ``STATUS.ERR``, is set when
-the flag rises, drives the ``err`` pin and is cleared over SPI. The flush signal (``pipe_kill``)
-also pulses when MRET, WFI or FENCE.I retires.
+cannot keep the flag set after recovery (DR-2). The caches' refill registers are not flushed,
+because recovery still needs the line that they hold, and they clear a held error by a load of
+their own (section Refills). A separate sticky bit, ``STATUS.ERR``, is set when the flag rises,
+drives the ``err`` pin and is cleared over SPI. The flush signal (``pipe_kill``) also pulses when
+MRET, WFI or FENCE.I retires.
 
 Pipeline register numbers
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -274,6 +276,70 @@ alone (DR-3).
 - The bus pin registers are triplicated, with the voters at the pads (section Bus unit).
 - Recovery leaves the bus unit and the write buffer running, so a retired store reaches the bus
   once and the cache once, even when a recovery happens while it is queued.
+
+Control and status registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SPI registers, the reset control, BIST and the bus error report keep their state across a
+recovery, so parity cannot protect them. Each of their registers whose upset would reset the CPU,
+start BIST, raise an interrupt or change a reported error is triplicated with ``puffin_tmr_reg``,
+like the commit stage. Instances are named below ``puffin_core``.
+
+========================== ==== ===================================== ======================================
+Register                   Bits Instance                              Upset of a single flop
+========================== ==== ===================================== ======================================
+``CONTROL.CPU_RESET`` and  2    ``u_regs.u_control``                  resets the CPU, or starts BIST with the
+the BIST start pulse                                                  CPU running
+``STATUS.ERR`` and         2    ``u_regs.u_error_status``             raises ``err`` or the bus error
+``STATUS.BUS_ERROR``                                                  interrupt, or loses either
+``BUS_ERROR_ADDR``         18   ``u_regs.u_bus_error_addr``           reports a wrong address
+bus error pulse            1    ``u_memsys.u_events.u_error_set``     raises the bus error interrupt
+CPU reset hold             1    ``u_resets.u_hold``                   resets the CPU and the bus unit at once
+BIST busy                  1    ``u_bist.u_busy``                     hands every array to BIST while the CPU
+                                                                      runs
+========================== ==== ===================================== ======================================
+
+The bus unit's sequencer with the store buffer's head pointer, the store buffer's tail pointer, the
+write buffer's control and the receiver of the report toggle are triplicated in their own units,
+and the store buffer entries are codewords. A write request from the SPI frame logic is taken only
+while the held command is a write. An upset in the write toggle, its synchronizer or the flag that
+marks it taken would otherwise write the last word received into the register that was last read,
+which for ``CONTROL`` resets the CPU.
+
+The other registers of these units stay single flops, for the reasons below.
+
+======================================== ==================================================================
+Registers                                Reason
+======================================== ==================================================================
+SPI frame counter, shift register, MISO  reset by ``spi_cs_n`` before every frame
+SPI command and word hold registers      reloaded by every frame and read within three core cycles of
+                                         the request
+SPI request toggles, their               an upset repeats the last write frame, which writes the same
+synchronizers and taken flags            value again, or renews the read snapshot; a repeated clear loses
+                                         the events of the few cycles between, and a repeated injection
+                                         makes one more corrected error
+read snapshot                            reloaded by every read
+injection pulses and operands            an upset makes at most one injection, which the scheme corrects
+                                         and counts like any other upset
+error counters, ``RECOVERY_CYCLES``      an upset only miscounts
+and its measurement, count pulses
+BIST sequence, result and comparators    used only while BIST runs with the CPU held in reset, and
+                                         cleared by the next start
+armed checkpoint injection               an upset inverts one bit of one checkpoint word, which SEC-DED
+                                         corrects
+======================================== ==================================================================
+
+The upset bench covers these registers with the ``control_upset`` program, which stores a byte
+into a word with two wrong check bits and then streams 1,024 stores. Each run names one bit group
+(``cpu_reset``, ``bist_start``, ``err``, ``bus_error``, ``bus_error_addr``, ``bus_error_set``,
+``cpu_hold`` and ``bist_busy``), and the bench's probe inverts one copy of it in the middle of a
+cycle and releases it just before the edge, after the bus error for ``bus_error_addr`` and among
+the stores for the others. A run passes when every write matches the reference model, the counters
+and ``STATUS`` read clear at the end, no CPU reset, BIST start, ``err`` or bus error follows, and
+the copy agrees with the others two cycles later. The BIST busy copy is the exception and stays
+upset, because the BIST clock stops between runs. The ``spi_write_request`` run inverts the taken
+flag of the write request after a read of ``CONTROL``. Every run failed on the single flops of the
+earlier RTL.
 
 Recovery sequence
 ~~~~~~~~~~~~~~~~~
@@ -436,6 +502,13 @@ rules apply.
   is drained and discarded too (model counterexample 8).
 - When the core is about to sleep, an I-cache refill in flight is received and written before the
   fetch clock stops (R2-1, section Clock gates and WFI).
+
+Each cache's refill register (line, word, way, mask and bad bits) is loaded only in the cycles in
+which a field changes: a miss, a parity invalidation, an uncorrectable requested word and the
+invalidation that recovery starts. In every other cycle it keeps its value and its stored parity,
+so an upset is flagged at the next edge even when it comes too late for the check of its own cycle
+(DR-11). The register also loads in the cycle after its own error flop is set. This gives a held
+upset fresh parity, so that the error ends after one recovery instead of raising the flag again.
 
 Triplicating the refill line, way, state and count registers would also close counterexample 9,
 but it puts a voter between those registers and the address, enable and mask pins of the tag and
@@ -983,10 +1056,15 @@ Window on computed values (DR-11)
   fresh parity from an upset bit. With the check paths bounded to 2.5 ns (section Parity groups),
   run S5 measures check paths of 0.29 to 1.53 ns and a widest window of 0.83 ns (9.7% of the
   cycle), in the D-cache refill register, at the slow corner (``make upset-window``). The I-cache
-  refill register follows with 0.80 ns, and no other register exceeds 0.66 ns. The commit stage
-  entry shows no window from a register that is not checked again. The figures are static upper
-  bounds for each flop. Loading the refill registers only when they change, so that a held value
-  keeps its stored parity, would close their windows. That is not in this revision.
+  refill register followed with 0.80 ns. Both reloaded their own value every cycle. They are now
+  loaded only when a field changes (section Refills), and on the layout rebuilt with that change
+  the widest window is 0.66 ns (7.7% of the cycle), from the D-cache refill register into the
+  predicted parity of the fault record. The refill registers' windows into their own parity fell
+  from 0.83 and 0.69 ns to 0.46 and 0.48 ns. Those paths remain open only in the cycles in which
+  the register loads, for the fields that it keeps then, and the path into the fault record only in
+  the last fill cycle, after which the held upset is flagged and recovery drops the record. The
+  commit stage entry shows no window from a register that is not checked again. The figures are
+  static upper bounds for each flop.
 
 Double error in a checkpoint word
   A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read
@@ -1010,7 +1088,16 @@ Transients in logic
 
 Scrubbing during sleep
   The triplicated flops are scrubbed only while their clock runs. During a long WFI, a second
-  upset in another copy of the same bit can outvote the good copy.
+  upset in another copy of the same bit can outvote the good copy. The BIST clock runs only during
+  BIST, so an upset copy of the BIST busy bit stays until the next BIST start, and a second upset
+  in another copy starts BIST over the arrays while the CPU runs.
+
+Single flops in the reset and clock control
+  The reset synchronizers (``u_resets.u_sync_root``, ``u_sync_bus`` and ``u_sync_cpu``) assert a
+  reset when one of their flops is upset to 0, the chip reset for the first and the CPU reset for
+  the others. The bus unit's report flags are single flops too, between the bus edge that loads
+  them and the core edge that takes them. None of these is triplicated in this revision. The clock
+  divider, the bus pin phase and the sleep state (``u_clocks``) are triplicated.
 
 Sub-word store into an uncorrectable word
   The merged word is written uncorrectable and reported through the bus error interrupt. The other

@@ -33,14 +33,28 @@ module puffin_bist
   logic       single;
   logic       down;
   logic       element_end;
+  logic       finish;
+  logic       busy_d;
 
   assign single = (element_q == 3'd0) || (element_q == ELEMENT_LAST);
   assign down = (element_q == 3'd3) || (element_q == 3'd4);
   assign element_end = down ? (address_q == 9'd0) : (address_q == ADDRESS_LAST);
+  assign finish = (element_q == ELEMENT_DRAIN) && (drain_q == DRAIN_LAST);
+
+  // A set busy bit hands every array to BIST, so the bit is triplicated. The BIST clock stops
+  // between runs, and an upset copy is then outvoted but not scrubbed until the next start.
+  assign busy_d = busy_q ? !finish : start;
+
+  puffin_tmr_reg #(.WIDTH(1)) u_busy (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      (busy_d),
+    .q      (busy_q)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      busy_q <= 1'b0;
       done_q <= 1'b0;
       clear_q <= 1'b0;
       element_q <= 3'd0;
@@ -52,7 +66,6 @@ module puffin_bist
       clear_q <= 1'b0;
       if (!busy_q) begin
         if (start) begin
-          busy_q <= 1'b1;
           done_q <= 1'b0;
           clear_q <= 1'b1;
           element_q <= 3'd0;
@@ -62,8 +75,7 @@ module puffin_bist
         end
       end else if (element_q == ELEMENT_DRAIN) begin
         drain_q <= drain_q + 2'd1;
-        if (drain_q == DRAIN_LAST) begin
-          busy_q <= 1'b0;
+        if (finish) begin
           done_q <= 1'b1;
           result_q <= {cpu_fail, memsys_fail};
         end

@@ -123,6 +123,7 @@ module puffin_dcache
   logic        way_d;
   logic [1:0]  mask_d;
   logic        bad_d;
+  logic        refill_load;
   logic [21:0] refill_q;
   logic        refill_error;
 
@@ -484,6 +485,7 @@ module puffin_dcache
     way_d = way;
     mask_d = mask;
     bad_d = bad;
+    refill_load = 1'b0;
     fault_valid_d = fault_valid;
     fault_addr_d = fault_addr;
     toggle_d = refill_toggle;
@@ -502,12 +504,14 @@ module puffin_dcache
           state_d = INVAL;
           line_d = wb_addr[19:4];
           mask_d = tag_error | ((any_hit && data_error && !tag_bad) ? {hit_way, !hit_way} : 2'b00);
+          refill_load = 1'b1;
         end else if (act_miss) begin
           state_d = WAIT;
           line_d = wb_addr[19:4];
           word_d = wb_addr[3:2];
           way_d = victim_way;
           bad_d = 1'b0;
+          refill_load = 1'b1;
         end
       end
       INVAL: begin
@@ -531,6 +535,7 @@ module puffin_dcache
         end else if (write_fill) begin
           if ((fill_word == word) && fill_double) begin
             bad_d = 1'b1;
+            refill_load = 1'b1;
           end
           if (last_word) begin
             state_d = RUN;
@@ -560,6 +565,7 @@ module puffin_dcache
       state_d = INVAL;
       line_d[7:0] = recent_set;
       mask_d = {recent_way, !recent_way};
+      refill_load = 1'b1;
     end
 
     // the record may have been written from an upset refill register; the word refetches if still bad
@@ -581,11 +587,14 @@ module puffin_dcache
     .error    (control_error)
   );
 
+  // Loaded only when a field changes, to let an idle register keep its stored parity. Because
+  // recovery does not flush it, a flagged value is loaded once more with fresh parity to clear
+  // its error.
   puffin_preg #(.WIDTH(22), .ID(ID_BASE + 5)) u_refill (
     .clk      (clk),
     .rst_n    (rst_n),
     .flush    (1'b0),
-    .enable   (1'b1),
+    .enable   (refill_load || refill_error),
     .d        ({bad_d, mask_d, way_d, word_d, line_d}),
     .d_parity ('0),
     .inject   (inject),

@@ -62,6 +62,7 @@ module puffin_icache
   logic        way_d;
   logic [1:0]  mask_d;
   logic        bad_d;
+  logic        refill_load;
   logic [21:0] refill_q;
   logic        refill_error;
 
@@ -205,6 +206,7 @@ module puffin_icache
     way_d = way;
     mask_d = mask;
     bad_d = bad;
+    refill_load = 1'b0;
     fault_valid_d = fault_valid;
     fault_addr_d = fault_addr;
     toggle_d = refill_toggle;
@@ -228,12 +230,14 @@ module puffin_icache
           state_d = INVAL;
           line_d = id_addr[17:2];
           mask_d = tag_error | ((any_hit && data_error) ? {hit_way, !hit_way} : 2'b00);
+          refill_load = 1'b1;
         end else if (act_miss) begin
           state_d = START;
           line_d = id_addr[17:2];
           word_d = id_addr[1:0];
           way_d = victim_way;
           bad_d = 1'b0;
+          refill_load = 1'b1;
           toggle_d = !refill_toggle;
         end
       end
@@ -253,6 +257,7 @@ module puffin_icache
         end else if (write_word) begin
           if ((fill_word == word) && fill_double) begin
             bad_d = 1'b1;
+            refill_load = 1'b1;
           end
           if (last_word) begin
             state_d = clear_pending_d ? CLEAR : NORMAL;
@@ -277,6 +282,7 @@ module puffin_icache
       state_d = INVAL;
       line_d[7:0] = recent_set;
       mask_d = {recent_way, !recent_way};
+      refill_load = 1'b1;
     end
 
     // the record may have been written from an upset refill register; the word refetches if still bad
@@ -299,11 +305,14 @@ module puffin_icache
     .error    (control_error)
   );
 
+  // Loaded only when a field changes, to let an idle register keep its stored parity. Because
+  // recovery does not flush it, a flagged value is loaded once more with fresh parity to clear
+  // its error.
   puffin_preg #(.WIDTH(22), .ID(ID_BASE + 1)) u_refill (
     .clk      (clk),
     .rst_n    (rst_n),
     .flush    (1'b0),
-    .enable   (1'b1),
+    .enable   (refill_load || refill_error),
     .d        ({bad_d, mask_d, way_d, word_d, line_d}),
     .d_parity ('0),
     .inject   (inject),

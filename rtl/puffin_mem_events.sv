@@ -24,16 +24,24 @@ module puffin_mem_events (
 
   assign fresh = report_toggle != report_seen;
 
+  // an upset of a count pulse only miscounts, but one of the error pulse raises the bus error
+  // interrupt, so that pulse is triplicated
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bus_corrected <= 1'b0;
       bus_uncorrectable <= 1'b0;
-      bus_error_set <= 1'b0;
     end else begin
       bus_corrected <= fresh && report_corrected;
       bus_uncorrectable <= fresh && report_uncorrectable;
-      bus_error_set <= fresh && report_error_set;
     end
   end
+
+  puffin_tmr_reg #(.WIDTH(1)) u_error_set (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      (fresh && report_error_set),
+    .q      (bus_error_set)
+  );
 
 endmodule

@@ -79,7 +79,9 @@ module puffin_regs
   assign write_pending = write_sync ^ write_taken_q;
 
   // a write is taken before a read that is pending with it, so the read sees the write
-  assign write_strobe = write_pending;
+  // A write request is dropped while the held command is a read. Only an upset in the toggle path
+  // raises one then, and it would write the last word received into the register just read.
+  assign write_strobe = write_pending && spi_command[7];
   assign read_strobe = read_pending && !write_pending;
   assign address = spi_command[6:0];
   assign data = spi_write_data;
@@ -89,7 +91,7 @@ module puffin_regs
       read_taken_q <= 1'b0;
       write_taken_q <= 1'b0;
     end else begin
-      if (write_strobe) begin
+      if (write_pending) begin
         write_taken_q <= write_sync;
       end
       if (read_strobe) begin
@@ -115,42 +117,60 @@ module puffin_regs
   end
 
   // control and status
-  logic cpu_reset_q;
-  logic bist_start_q;
-  logic err_q;
-  logic bus_error_q;
+  // these bits outlive a recovery and drive the CPU reset, the arrays through BIST and the bus
+  // error interrupt, so they are triplicated
+  logic        cpu_reset_q;
+  logic        bist_start_q;
+  logic        err_q;
+  logic        bus_error_q;
   logic [17:0] bus_error_addr_q;
+  logic        cpu_reset_d;
+  logic        bist_start_d;
+  logic        err_d;
+  logic        bus_error_d;
 
-  always_ff @(posedge clk_regs or negedge rst_n) begin
-    if (!rst_n) begin
-      cpu_reset_q <= 1'b0;
-      bist_start_q <= 1'b0;
-      err_q <= 1'b0;
-      bus_error_q <= 1'b0;
-      bus_error_addr_q <= 18'd0;
-    end else begin
-      if (write_control) begin
-        cpu_reset_q <= data[0];
-      end
-      bist_start_q <= write_control && data[1] && cpu_in_reset && !bist_busy;
+  assign cpu_reset_d = write_control ? data[0] : cpu_reset_q;
+  assign bist_start_d = write_control && data[1] && cpu_in_reset && !bist_busy;
 
-      if (error_flag_rise) begin
-        err_q <= 1'b1;
-      end else if (write_status && data[0]) begin
-        err_q <= 1'b0;
-      end
+  always_comb begin
+    err_d = err_q;
+    if (error_flag_rise) begin
+      err_d = 1'b1;
+    end else if (write_status && data[0]) begin
+      err_d = 1'b0;
+    end
 
-      if (bus_error_set) begin
-        bus_error_q <= 1'b1;
-      end else if ((write_status && data[1]) || bus_error_clear) begin
-        bus_error_q <= 1'b0;
-      end
-
-      if (bus_error_set) begin
-        bus_error_addr_q <= bus_error_set_addr;
-      end
+    bus_error_d = bus_error_q;
+    if (bus_error_set) begin
+      bus_error_d = 1'b1;
+    end else if ((write_status && data[1]) || bus_error_clear) begin
+      bus_error_d = 1'b0;
     end
   end
+
+  puffin_tmr_reg #(.WIDTH(2)) u_control (
+    .clk    (clk_regs),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      ({cpu_reset_d, bist_start_d}),
+    .q      ({cpu_reset_q, bist_start_q})
+  );
+
+  puffin_tmr_reg #(.WIDTH(2)) u_error_status (
+    .clk    (clk_regs),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      ({bus_error_d, err_d}),
+    .q      ({bus_error_q, err_q})
+  );
+
+  puffin_tmr_reg #(.WIDTH(18)) u_bus_error_addr (
+    .clk    (clk_regs),
+    .rst_n  (rst_n),
+    .enable (bus_error_set),
+    .d      (bus_error_set_addr),
+    .q      (bus_error_addr_q)
+  );
 
   assign cpu_reset = cpu_reset_q;
   assign bist_start = bist_start_q;

@@ -36,17 +36,19 @@ module puffin_resets (
   // CPU reset hold
   // the hold is taken only once the bus unit reports a quiet cycle boundary, and is kept while
   // BIST runs so that the CPU never restarts on arrays that BIST is still writing
+  // an upset of the hold would reset the CPU at once, so it is triplicated
   logic hold_q;
+  logic hold_enable;
 
-  always_ff @(posedge clk or negedge root_rst_n) begin
-    if (!root_rst_n) begin
-      hold_q <= 1'b0;
-    end else if (cpu_reset && bus_quiet) begin
-      hold_q <= 1'b1;
-    end else if (!cpu_reset && !bist_busy) begin
-      hold_q <= 1'b0;
-    end
-  end
+  assign hold_enable = (cpu_reset && bus_quiet) || (!cpu_reset && !bist_busy);
+
+  puffin_tmr_reg #(.WIDTH(1)) u_hold (
+    .clk    (clk),
+    .rst_n  (root_rst_n),
+    .enable (hold_enable),
+    .d      (cpu_reset),
+    .q      (hold_q)
+  );
 
   assign cpu_reset_req = cpu_reset;
   assign cpu_in_reset = hold_q;

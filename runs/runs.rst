@@ -26,4 +26,5 @@ of S2 is in the shift and capture modes (functional mode holds +0.118 ns at the 
 those of S3 to S5 the worst of all modes. The DRC count of S2 is of fill shapes off the grid; the
 router left no marker in R1 or S1 to S5. S4a differs from S4 only in the placement of the clock
 gates, and S5 from S4 only in the bound on the parity groups' check paths and the routed repair's
-setup margin. The upset window of S3 to S5 is in `upset-window.rst`.
+setup margin. The upset window of S3 to S5, and of a rebuild of S5 to the final stage with the
+refill registers loaded on change, is in `upset-window.rst`.

@@ -185,6 +185,108 @@ data, 0.260 ns at the array address pins, and none at the commit entry (-0.706 n
 lookup (-0.056 ns). The capture-side column of the script is not meaningful on this layout, since
 the error flops' required time now comes from the maximum delay and no longer from the clock.
 
+Refill registers loaded on change
+---------------------------------
+
+The two widest windows of S5 came from the refill registers, which reloaded their own value every
+cycle. A late upset then passed through the hold path into fresh predicted parity before the
+register's own check saw it. The RTL now loads each refill register only in the cycles in which a
+field changes (a miss, a parity invalidation, an uncorrectable requested word and the invalidation
+that recovery starts), so an idle register keeps its stored parity and its check flags the upset at
+the next edge. Recovery does not flush these registers, so each also loads in the cycle after its
+own error flop is set. Without that load a held upset kept the flag rising after every recovery.
+
+The flow was rebuilt with the scripts and constraints of S5 up to the final stage (``make final``,
+four threads), once from the RTL of S5 and once from the changed RTL, and ``make upset-window`` ran
+on each. The first build reproduced the report of S5 line for line (``FIGURE upset_window_ns
+0.830``). The second printed ``FIGURE upset_window_ns 0.655``::
+
+   u_core.u_memsys.u_dcache.u_refill   predicted parity   1.141   0.486   0.655 ( 7.7%)   0.884
+     u_core.u_memsys.u_dcache.u_refill.q[15]$_DFFE_PN0P_ -> u_core.u_memsys.u_dcache.u_fault.q_parity[2]$_DFF_PN0_/D
+
+The window of each refill register into its own parity and into the fault record's parity was
+taken from two further runs of the script, each with a case file that narrowed the predicted-parity
+destination to those flops. The case files were not kept.
+
+================================ ================ ============ ============
+Refill register                  Destination      S5 (ns)      Load on
+                                                               change (ns)
+================================ ================ ============ ============
+``u_dcache.u_refill``            own parity       0.830        0.464
+``u_dcache.u_refill``            fault record     0.668        0.655
+``u_dcache.u_refill``            array address    0.260        0.265
+``u_dcache.u_refill``            tag write data   0.223        0.123
+``u_icache.u_refill``            own parity       0.691        0.482
+``u_icache.u_refill``            fault record     0.798        0.626
+``u_icache.u_refill``            array address    -0.026       0.020
+``u_icache.u_refill``            tag write data   0.346        0.249
+================================ ================ ============ ============
+
+================================ ============================== ==============================
+Unit                             S5, widest (ns)                Load on change, widest (ns)
+================================ ============================== ==============================
+``u_memsys.u_dcache``            0.830 (9.7%), ``u_refill``     0.655 (7.7%), ``u_refill``
+``u_memsys.u_icache``            0.798 (9.3%), ``u_refill``     0.632 (7.4%), ``u_fault``
+``u_cpu.u_execute.u_muldiv``     0.569 (6.7%), ``u_operand``    0.568 (6.6%), ``u_operand``
+``u_cpu.u_execute``              0.475 (5.6%), ``u_operand_a``  0.446 (5.2%), ``u_operand_b``
+``u_cpu.u_fetch``                0.076 (0.9%), ``u_id_state``   0.048 (0.6%), ``u_id_instr``
+``u_cpu.u_memory``               none (-0.068)                  none (-0.028)
+================================ ============================== ==============================
+
+The script counts a path whatever the enable, so the refill registers keep a static window. The
+path into their own parity is live only in a cycle in which the register loads, and only for the
+fields that it keeps then. The path into the fault record is live only in the last fill cycle, and
+the refill register then keeps the upset with its old parity, so it is flagged and recovery drops
+the record. Part of the change in the other registers and in the fault record paths comes from the
+new placement rather than from the RTL, since the two layouts differ throughout. By destination
+the widest windows are 0.655 ns into predicted parity, 0.265 ns at the array address pins, 0.249 ns
+at the tag write data, 0.095 ns at the store lookup and none at the commit entry (-0.706 ns).
+
+Two runs of the upset bench, ``refill_upset`` with ``dcache_late`` and ``icache_late``, invert a
+set bit of a refill register while it waits for a fill word and keep its error flop clear over
+that edge, as a late upset would. Both pass, with one recovery each. On the RTL of S5 both fail::
+
+   BENCH FAIL refill_upset: err pin did not rise after an upset of the dcache_late refill control
+   during the fill of line 0880 (at 10253.3 ns, cycle 1199, 16 writes checked, reference pc 00000140)
+
+A copy of the changed RTL without the load after an error failed the recovery run of the upset
+bench, whose injections reach every group register::
+
+   BENCH FAIL recovery: err pin still high after writing 1 to STATUS.ERR (at 234843.5 ns,
+   cycle 27473, 1 writes checked, reference pc 00000044)
+
+Synthesis gives 30,623 cells against 30,701 for the RTL of S5, since the hold muxes go into
+enabled flops. The flow's own report of the final stage gives +0.200 ns setup at the slow corner
+and +0.105 ns hold at the fast corner, against +0.226 ns and +0.107 ns for the RTL of S5. The
+sign-off was not run on the new layout.
+
+Carried fields of the pipeline
+------------------------------
+
+Four runs of the upset bench (``pipeline_upset``) invert one bit of a carried field of an AUIPC that
+writes x27, on the net into the register that carries the field, late in the cycle in which that
+register loads and after the source's check has settled. Each run takes about 3 s.
+
+====================== ================================= =================== ===================
+Run                    Field                             Recovery (cycles)   Carry replaced by
+                                                                             prediction
+====================== ================================= =================== ===================
+``cpu_pc_carried``     PC bit 4, ID to EX                28                  fails
+``cpu_rd_carried``     destination bit 3, EX to MEM      10                  fails
+``cpu_result_carried`` result bit 4, MEM to WB           10                  fails
+``cpu_commit_carried`` result bit 4, WB to C1            10                  fails
+====================== ================================= =================== ===================
+
+Each passes with one recovery and the reference model's results. In copies of the RTL in which the
+carrying register predicts its parity (for C1, takes parity predicted from the value that WB hands
+on), each fails at the signature store, for example::
+
+   BENCH FAIL pipeline_upset: write of 12345044 to word 03800, expected 12345054 (store at pc
+   00000070) (at 6680.3 ns, cycle 782, 2 writes checked, reference pc 00000074)
+
+The destination case fails with ``write of 11111111``, the old value of x27. The operands and the
+immediate from ID to EX are predicted, not carried, so they have no such case.
+
 Bad inputs
 ----------
 
@@ -200,7 +302,8 @@ Not checked
 
 - The figures are static. A path counts whatever the logic state, including mux inputs and enables
   that do not select the value in that cycle, so each window is an upper bound for its flop. No
-  upset was simulated.
+  upset was simulated with delays. The late refill cases of the upset bench stand in for a late
+  upset by holding the error flop clear over one edge.
 - Leaving out the nine registers that hand their parity on rests on the RTL, as above.
 - The capture side takes each end's required time from its worst path, whose edge and launching
   flop can differ from the shortest path's.

@@ -62,6 +62,8 @@ module puffin_tb;
   localparam int ACT_FLUSH_BURST = 25;
   localparam int ACT_CARRIED_GROUP = 26;
   localparam int ACT_REFILL_UPSET = 27;
+  localparam int ACT_CONTROL_UPSET = 28;
+  localparam int ACT_PIPELINE_UPSET = 29;
 
   // pipeline register numbers for INJECT_GROUP
   localparam int GROUPS = 35;
@@ -252,6 +254,7 @@ module puffin_tb;
   bit upset_request;
   bit upset_icache;
   logic [15:0] upset_line;
+  logic [4:0] upset_rd;
   bit upset_done;
 
   // clock, pins and watchdog
@@ -321,6 +324,7 @@ module puffin_tb;
     upset_request = 0;
     upset_icache = 0;
     upset_line = '0;
+    upset_rd = '0;
     upset_done = 0;
     result_written = '0;
     for (int i = 0; i < RESULT_WORDS; i++) begin
@@ -606,7 +610,8 @@ module puffin_tb;
         if (command == CMD_REQUEST && argument[5:0] != ACT_BIST && argument[5:0] != ACT_CPU_RESET &&
             argument[5:0] != ACT_CHIP_RESET && argument[5:0] != ACT_IRQ_LATER && argument[5:0] != ACT_SLEEP_WAKE &&
             argument[5:0] != ACT_HELD_GROUP && argument[5:0] != ACT_BUFFERED_STORE &&
-            argument[5:0] != ACT_FLUSH_BURST && argument[5:0] != ACT_REFILL_UPSET) begin
+            argument[5:0] != ACT_FLUSH_BURST && argument[5:0] != ACT_REFILL_UPSET &&
+            argument[5:0] != ACT_PIPELINE_UPSET) begin
           wait_ns(1.3);
           irq = 1;
         end
@@ -667,6 +672,8 @@ module puffin_tb;
       ACT_FLUSH_BURST: flush_burst(parameter_value, delay[0]);
       ACT_CARRIED_GROUP: carried_group(CARRIED_LIST[parameter_value % CARRIED]);
       ACT_REFILL_UPSET: refill_upset(delay[0], parameter_value);
+      ACT_CONTROL_UPSET: control_upset(parameter_value);
+      ACT_PIPELINE_UPSET: pipeline_upset(parameter_value[4:0]);
       default: fail($sformatf("program asked for unknown action %0d", action));
     endcase
   endtask
@@ -823,10 +830,69 @@ module puffin_tb;
       irq = 1;
       return;
     end
-    what = $sformatf("an upset of the %s refill control in the last fill of line %04h", upset_field, line);
+    what = $sformatf("an upset of the %s refill control during the fill of line %04h", upset_field, line);
     spi_read(REG_RECOVERY, earlier);
     upset_icache = icache;
     upset_line = line;
+    upset_done = 0;
+    upset_request = 1;
+    wait_ns(1.3);
+    irq = 1;
+    for (int i = 0; i < 4000 && !upset_done; i++) @(posedge clk);
+    upset_request = 0;
+    upset_time = $realtime;
+    if (!upset_done) fail($sformatf("no upset made for %s; the run needs the upset probe", upset_field));
+    one_recovery(earlier, what);
+    $display("flush %0.0f cycles after the upset", (last_flush - upset_time) / period_ns);
+  endtask
+
+  // R2-5: an upset of one copy of a triplicated control register, which only the upset probe can
+  // make. The bus error address is upset after the program's bus error (phase 1), and every other
+  // register among its stores (phase 2).
+  task automatic control_upset(input logic [13:0] phase);
+    logic [31:0] data;
+    if (test == "control_upset" && upset_field != "" && control_phase(upset_field) == 0)
+      fail($sformatf("unknown upset field %s", upset_field));
+    if (!probe_present || control_phase(upset_field) != phase) return;
+    if (phase == 1) status_wait(STATUS_BUS_ERROR, 1'b1, 4, "the bus error before the upset of its address");
+    else wait_cycles(200);
+
+    // the last word received has bit 0 set, and the last command reads CONTROL
+    if (upset_field == "spi_write_request") begin
+      spi_write(REG_STATUS, 32'h1);
+      spi_read(REG_CONTROL, data);
+    end
+
+    upset_done = 0;
+    upset_request = 1;
+    for (int i = 0; i < 100 && !upset_done; i++) @(posedge clk);
+    upset_request = 0;
+    if (!upset_done) fail($sformatf("no upset made for %s; the run needs the upset probe", upset_field));
+  endtask
+
+  function automatic int unsigned control_phase(input string field);
+    case (field)
+      "bus_error_addr": return 1;
+      "cpu_reset", "bist_start", "err", "bus_error", "bus_error_set", "cpu_hold", "bist_busy",
+      "spi_write_request": return 2;
+      default: return 0;
+    endcase
+  endfunction
+
+  // DR-11: an upset of a carried pipeline field of the instruction that writes register rd, made by
+  // the upset probe
+  task automatic pipeline_upset(input logic [4:0] rd);
+    logic [31:0] earlier;
+    realtime upset_time;
+    string what;
+    if (upset_field.len() < 4 || upset_field.substr(0, 3) != "cpu_") begin
+      wait_ns(1.3);
+      irq = 1;
+      return;
+    end
+    what = $sformatf("an upset of %s for the instruction that writes x%0d", upset_field, rd);
+    spi_read(REG_RECOVERY, earlier);
+    upset_rd = rd;
     upset_done = 0;
     upset_request = 1;
     wait_ns(1.3);
@@ -1311,6 +1377,7 @@ module puffin_tb;
         upset(18'h01014, DOUBLE_CHECK);
         upset(18'h01018, SINGLE_DATA);
       end
+      "control_upset": upset(18'h01010, DOUBLE_CHECK);
       "spi": begin
         for (int unsigned word = 18'h04000; word < 18'h08000; word++) upset(word, 39'h1 << (word % 39));
       end
@@ -1332,7 +1399,7 @@ module puffin_tb;
 
     case (test)
       "isa", "traps", "ordering", "bus_ecc", "cache_parity", "bist", "wfi", "resets", "spi", "recovery", "workload",
-      "recovery_timing", "refill_upset": ;
+      "recovery_timing", "refill_upset", "control_upset", "pipeline_upset": ;
       default: fail("unknown test");
     endcase
 
@@ -1344,7 +1411,7 @@ module puffin_tb;
       spi.lead_ns = 50.0;
       spi.tail_ns = 25.0;
     end
-    start_program(test, test == "spi" ? 5000.0 : (test == "refill_upset" ? 300.0 : 1500.0));
+    start_program(test, test == "spi" ? 5000.0 : (test inside {"refill_upset", "control_upset", "pipeline_upset"} ? 300.0 : 1500.0));
     finish_program();
 
     case (test)

@@ -20,10 +20,18 @@ module puffin_tb_upset (
   localparam logic [23:0] WB_WORD_BIT = 24'h000004;
   localparam logic [17:0] ID_TAG_BIT = 18'h00400;
 
+  // EX PC (address bits 31:2), destination register, result field of a pipeline data word
+  localparam logic [29:0] PC_BIT = 30'h00000004;
+  localparam logic [4:0] RD_BIT = 5'h08;
+  localparam logic [71:0] RESULT_BIT = 72'h10;
+
   logic [21:0] refill_value;
   logic [11:0] control_value;
   logic [23:0] info_value;
   logic [17:0] address_value;
+  logic [29:0] pc_value;
+  logic [4:0] rd_value;
+  logic [71:0] data_value;
   bit burst_candidate;
   bit fetch_candidate;
 
@@ -58,7 +66,7 @@ module puffin_tb_upset (
   // that ends it. The register then holds the upset value until that edge and loads its next
   // value from it, as after a real upset.
   always @(negedge clk) begin
-    if (puffin_tb.upset_request && !puffin_tb.upset_done && !carried_field()) begin
+    if (puffin_tb.test == "refill_upset" && puffin_tb.upset_request && !puffin_tb.upset_done && !carried_field() && !late_field()) begin
       if (!puffin_tb.upset_icache && puffin_tb.dut.u_core.u_memsys.u_dcache.state == DCACHE_REFILL &&
           puffin_tb.dut.u_core.u_memsys.u_dcache.new_word && puffin_tb.dut.u_core.u_memsys.u_dcache.last_word &&
           !puffin_tb.dut.u_core.u_memsys.u_dcache.recover &&
@@ -72,12 +80,30 @@ module puffin_tb_upset (
     end
   end
 
+  // DR-11: a late upset of a set bit while the refill waits for a fill word. The error flop is held
+  // clear over the edge, as when the upset lands after the check tree has settled, so only a
+  // register that keeps its stored parity can still flag it at the next edge.
+  always @(negedge clk) begin
+    if (puffin_tb.upset_request && !puffin_tb.upset_done && late_field()) begin
+      if (puffin_tb.upset_field == "dcache_late" && !puffin_tb.upset_icache &&
+          puffin_tb.dut.u_core.u_memsys.u_dcache.state == DCACHE_REFILL &&
+          !puffin_tb.dut.u_core.u_memsys.u_dcache.new_word && !puffin_tb.dut.u_core.u_memsys.u_dcache.recover &&
+          puffin_tb.dut.u_core.u_memsys.u_dcache.line == puffin_tb.upset_line)
+        dcache_late(SET_BIT);
+      if (puffin_tb.upset_field == "icache_late" && puffin_tb.upset_icache &&
+          puffin_tb.dut.u_core.u_memsys.u_icache.state == ICACHE_REFILL &&
+          !puffin_tb.dut.u_core.u_memsys.u_icache.new_word && !puffin_tb.dut.u_core.u_memsys.u_icache.recover &&
+          puffin_tb.dut.u_core.u_memsys.u_icache.line == puffin_tb.upset_line)
+        icache_late(SET_BIT);
+    end
+  end
+
   // DR-11: the upset is forced on the net between a register and the carrying one behind it, late
   // in the cycle in which both load, and held over the edge. The first register's own check never
   // sees it, as when an upset lands after its parity tree has settled, so only the carried parity
   // can flag it.
   always @(negedge clk) begin
-    if (puffin_tb.upset_request && !puffin_tb.upset_done && carried_field()) begin
+    if (puffin_tb.test == "refill_upset" && puffin_tb.upset_request && !puffin_tb.upset_done && carried_field()) begin
       if (puffin_tb.upset_field == "dcache_carried" && !puffin_tb.upset_icache &&
           puffin_tb.dut.u_core.u_memsys.u_dcache.mem_move && puffin_tb.dut.u_core.u_memsys.u_dcache.dmem_req.valid &&
           !puffin_tb.dut.u_core.u_memsys.u_dcache.recover && !puffin_tb.dut.u_core.u_memsys.u_dcache.pipe_kill &&
@@ -91,8 +117,127 @@ module puffin_tb_upset (
     end
   end
 
+  // R2-5: one copy of a triplicated control register is upset in the middle of a cycle and released
+  // just before the edge, as in the refill cases. The voted value must not move, a copy on a running
+  // clock must be scrubbed at that edge, and none of the effects that the plain flop had may follow.
+  logic [17:0] copy_value;
+  bit control_made;
+
+  initial control_made = 0;
+
+`define PUFFIN_CORE puffin_tb.dut.u_core
+`define PUFFIN_UPSET_COPY(target, mask) \
+    copy_value = 18'(target) ^ 18'(mask); \
+    force target = copy_value; \
+    #(puffin_tb.period_ns / 2.0 - 0.1); \
+    release target;
+
+  always @(negedge clk) begin
+    if (puffin_tb.test == "control_upset" && puffin_tb.upset_request && !puffin_tb.upset_done) begin
+      case (puffin_tb.upset_field)
+        "cpu_reset": begin
+          `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_regs.u_control.copy0_q, 2'b10)
+        end
+        "bist_start": begin
+          `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_regs.u_control.copy1_q, 2'b01)
+        end
+        "err": begin
+          `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_regs.u_error_status.copy2_q, 2'b01)
+        end
+        "bus_error": begin
+          `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_regs.u_error_status.copy0_q, 2'b10)
+        end
+        "bus_error_addr": begin
+          `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_regs.u_bus_error_addr.copy1_q, 18'h00010)
+        end
+        "bus_error_set": begin
+          `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_memsys.u_events.u_error_set.copy2_q, 1'b1)
+        end
+        "cpu_hold": begin
+          `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_resets.u_hold.copy1_q, 1'b1)
+        end
+        "bist_busy": begin
+          `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_bist.u_busy.copy0_q, 1'b1)
+        end
+        "spi_write_request": begin
+          `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_regs.write_taken_q, 1'b1)
+        end
+        default: puffin_tb.fail($sformatf("unknown upset field %s", puffin_tb.upset_field));
+      endcase
+      $display("%0.1f ns: upset of %s", $realtime, puffin_tb.upset_field);
+      control_made = 1;
+      puffin_tb.upset_done = 1;
+      repeat (2) @(posedge clk);
+      scrub_check();
+    end
+  end
+
+  // the BIST clock stops between runs, so that copy stays upset and is only outvoted
+  task automatic scrub_check();
+    case (puffin_tb.upset_field)
+      "cpu_reset", "bist_start": scrub_compare(`PUFFIN_CORE.u_regs.u_control.copy0_q === `PUFFIN_CORE.u_regs.u_control.copy1_q &&
+                                               `PUFFIN_CORE.u_regs.u_control.copy1_q === `PUFFIN_CORE.u_regs.u_control.copy2_q);
+      "err", "bus_error": scrub_compare(`PUFFIN_CORE.u_regs.u_error_status.copy0_q === `PUFFIN_CORE.u_regs.u_error_status.copy1_q &&
+                                        `PUFFIN_CORE.u_regs.u_error_status.copy1_q === `PUFFIN_CORE.u_regs.u_error_status.copy2_q);
+      "bus_error_addr": scrub_compare(`PUFFIN_CORE.u_regs.u_bus_error_addr.copy0_q === `PUFFIN_CORE.u_regs.u_bus_error_addr.copy1_q &&
+                                      `PUFFIN_CORE.u_regs.u_bus_error_addr.copy1_q === `PUFFIN_CORE.u_regs.u_bus_error_addr.copy2_q);
+      "bus_error_set": scrub_compare(`PUFFIN_CORE.u_memsys.u_events.u_error_set.copy2_q === 1'b0);
+      "cpu_hold": scrub_compare(`PUFFIN_CORE.u_resets.u_hold.copy1_q === 1'b0);
+      "bist_busy": scrub_compare(`PUFFIN_CORE.u_bist.u_busy.copy0_q === 1'b1 && `PUFFIN_CORE.u_bist.busy_q === 1'b0);
+      default: ;
+    endcase
+  endtask
+
+  function automatic void scrub_compare(input bit agree);
+    if (!agree) puffin_tb.fail($sformatf("the upset copy of %s was not scrubbed or outvoted", puffin_tb.upset_field));
+  endfunction
+
+  // what the single flops did after such an upset
+  always @(negedge `PUFFIN_CORE.cpu_rst_n) begin
+    if (control_made) puffin_tb.fail($sformatf("CPU reset after the upset of %s", puffin_tb.upset_field));
+  end
+
+  always @(posedge `PUFFIN_CORE.bist_busy) begin
+    if (control_made) puffin_tb.fail($sformatf("BIST started after the upset of %s", puffin_tb.upset_field));
+  end
+
+  always @(posedge `PUFFIN_CORE.bus_error_pending) begin
+    if (control_made) puffin_tb.fail($sformatf("bus error raised after the upset of %s", puffin_tb.upset_field));
+  end
+
+  always @(posedge `PUFFIN_CORE.err) begin
+    if (control_made) puffin_tb.fail($sformatf("err raised after the upset of %s", puffin_tb.upset_field));
+  end
+
+`undef PUFFIN_UPSET_COPY
+`undef PUFFIN_CORE
+
+  // The same for the pipeline's carried fields, on the instruction that writes the register named
+  // by the request, in the cycle in which it enters the register that carries the field.
+  always @(negedge clk) begin
+    if (puffin_tb.upset_request && !puffin_tb.upset_done && !puffin_tb.dut.u_core.u_cpu.pipe_kill) begin
+      if (puffin_tb.upset_field == "cpu_pc_carried" && puffin_tb.dut.u_core.u_cpu.u_execute.ex_load &&
+          puffin_tb.dut.u_core.u_cpu.u_execute.id_rd == puffin_tb.upset_rd)
+        pc_carried(PC_BIT);
+      if (puffin_tb.upset_field == "cpu_rd_carried" && puffin_tb.dut.u_core.u_cpu.u_memory.ex_leave &&
+          puffin_tb.dut.u_core.u_cpu.u_memory.ex_rd == puffin_tb.upset_rd)
+        rd_carried(RD_BIT);
+      if (puffin_tb.upset_field == "cpu_result_carried" && puffin_tb.dut.u_core.u_cpu.u_memory.mem_leave &&
+          puffin_tb.dut.u_core.u_cpu.u_memory.mem_rd == puffin_tb.upset_rd)
+        result_carried(RESULT_BIT);
+      if (puffin_tb.upset_field == "cpu_commit_carried" && puffin_tb.dut.u_core.u_cpu.u_memory.wb_leave &&
+          puffin_tb.dut.u_core.u_cpu.u_memory.wb_rd == puffin_tb.upset_rd)
+        commit_carried(RESULT_BIT);
+    end
+  end
+
+  function automatic bit late_field();
+    return puffin_tb.upset_field inside {"dcache_late", "icache_late"};
+  endfunction
+
   function automatic bit carried_field();
-    return puffin_tb.upset_field inside {"dcache_carried", "icache_carried"};
+    return puffin_tb.upset_field inside {"dcache_carried", "icache_carried", "cpu_pc_carried", "cpu_rd_carried",
+                                         "cpu_result_carried", "cpu_commit_carried"};
   endfunction
 
   task automatic upset_dcache();
@@ -146,6 +291,38 @@ module puffin_tb_upset (
       puffin_tb.fail("the I-cache refill register lost the upset value on release");
   endtask
 
+  task automatic dcache_late(input logic [21:0] mask);
+    #(puffin_tb.period_ns / 2.0 - 0.2);
+    refill_value = puffin_tb.dut.u_core.u_memsys.u_dcache.u_refill.q ^ mask;
+    force puffin_tb.dut.u_core.u_memsys.u_dcache.u_refill.q = refill_value;
+    force puffin_tb.dut.u_core.u_memsys.u_dcache.u_refill.error = 1'b0;
+    #0.3;
+    release puffin_tb.dut.u_core.u_memsys.u_dcache.u_refill.q;
+    release puffin_tb.dut.u_core.u_memsys.u_dcache.u_refill.error;
+    if (puffin_tb.dut.u_core.u_memsys.u_dcache.u_refill.q !== refill_value)
+      puffin_tb.fail("the D-cache refill register lost the upset value on release");
+    late_upset_made();
+  endtask
+
+  task automatic icache_late(input logic [21:0] mask);
+    #(puffin_tb.period_ns / 2.0 - 0.2);
+    refill_value = puffin_tb.dut.u_core.u_memsys.u_icache.u_refill.q ^ mask;
+    force puffin_tb.dut.u_core.u_memsys.u_icache.u_refill.q = refill_value;
+    force puffin_tb.dut.u_core.u_memsys.u_icache.u_refill.error = 1'b0;
+    #0.3;
+    release puffin_tb.dut.u_core.u_memsys.u_icache.u_refill.q;
+    release puffin_tb.dut.u_core.u_memsys.u_icache.u_refill.error;
+    if (puffin_tb.dut.u_core.u_memsys.u_icache.u_refill.q !== refill_value)
+      puffin_tb.fail("the I-cache refill register lost the upset value on release");
+    late_upset_made();
+  endtask
+
+  function automatic void late_upset_made();
+    $display("%0.1f ns: late upset of %s while the refill of line %04h waits for a word", $realtime,
+             puffin_tb.upset_field, puffin_tb.upset_line);
+    puffin_tb.upset_done = 1;
+  endfunction
+
   task automatic dcache_carried(input logic [23:0] mask);
     #(puffin_tb.period_ns / 2.0 - 0.2);
     info_value = puffin_tb.dut.u_core.u_memsys.u_dcache.u_mem.q ^ mask;
@@ -175,6 +352,63 @@ module puffin_tb_upset (
              puffin_tb.upset_line);
     puffin_tb.upset_done = 1;
   endtask
+
+  task automatic pc_carried(input logic [29:0] mask);
+    #(puffin_tb.period_ns / 2.0 - 0.2);
+    pc_value = puffin_tb.dut.u_core.u_cpu.u_fetch.u_id_pc.q ^ mask;
+    force puffin_tb.dut.u_core.u_cpu.u_execute.id_pc = pc_value;
+    #0.3;
+    release puffin_tb.dut.u_core.u_cpu.u_execute.id_pc;
+    if (puffin_tb.dut.u_core.u_cpu.u_execute.u_pc.q !== pc_value)
+      puffin_tb.fail("the EX PC register did not load the upset value");
+    if (puffin_tb.dut.u_core.u_cpu.u_fetch.u_id_pc.error !== 1'b0)
+      puffin_tb.fail("the ID PC register saw the carried upset itself");
+    pipeline_upset_made("the PC on its way from ID to EX");
+  endtask
+
+  task automatic rd_carried(input logic [4:0] mask);
+    #(puffin_tb.period_ns / 2.0 - 0.2);
+    rd_value = puffin_tb.dut.u_core.u_cpu.u_execute.u_rd.q ^ mask;
+    force puffin_tb.dut.u_core.u_cpu.u_memory.ex_rd = rd_value;
+    #0.3;
+    release puffin_tb.dut.u_core.u_cpu.u_memory.ex_rd;
+    if (puffin_tb.dut.u_core.u_cpu.u_memory.u_mem_rd.q !== rd_value)
+      puffin_tb.fail("the MEM destination register did not load the upset value");
+    if (puffin_tb.dut.u_core.u_cpu.u_execute.u_rd.error !== 1'b0)
+      puffin_tb.fail("the EX destination register saw the carried upset itself");
+    pipeline_upset_made("the destination register on its way from EX to MEM");
+  endtask
+
+  task automatic result_carried(input logic [71:0] mask);
+    #(puffin_tb.period_ns / 2.0 - 0.2);
+    data_value = puffin_tb.dut.u_core.u_cpu.u_memory.u_mem_data.q ^ mask;
+    force puffin_tb.dut.u_core.u_cpu.u_memory.mem_data = data_value;
+    #0.3;
+    release puffin_tb.dut.u_core.u_cpu.u_memory.mem_data;
+    if (puffin_tb.dut.u_core.u_cpu.u_memory.u_wb_data.q !== data_value)
+      puffin_tb.fail("the WB data register did not load the upset value");
+    if (puffin_tb.dut.u_core.u_cpu.u_memory.u_mem_data.error !== 1'b0)
+      puffin_tb.fail("the MEM data register saw the carried upset itself");
+    pipeline_upset_made("the result on its way from MEM to WB");
+  endtask
+
+  task automatic commit_carried(input logic [71:0] mask);
+    #(puffin_tb.period_ns / 2.0 - 0.2);
+    data_value = puffin_tb.dut.u_core.u_cpu.u_memory.u_wb_data.q ^ mask;
+    force puffin_tb.dut.u_core.u_cpu.u_memory.wb_data = data_value;
+    #0.3;
+    release puffin_tb.dut.u_core.u_cpu.u_memory.wb_data;
+    if (puffin_tb.dut.u_core.u_cpu.u_commit.c1.result !== data_value[31:0])
+      puffin_tb.fail("C1 did not load the upset result");
+    if (puffin_tb.dut.u_core.u_cpu.u_memory.u_wb_data.error !== 1'b0)
+      puffin_tb.fail("the WB data register saw the carried upset itself");
+    pipeline_upset_made("the result on its way from WB to C1");
+  endtask
+
+  function automatic void pipeline_upset_made(input string what);
+    $display("%0.1f ns: upset of %s, %s for x%0d", $realtime, puffin_tb.upset_field, what, puffin_tb.upset_rd);
+    puffin_tb.upset_done = 1;
+  endfunction
 
   function automatic void upset_made();
     $display("%0.1f ns: upset of %s in the last fill cycle of line %04h", $realtime, puffin_tb.upset_field,
