@@ -59,7 +59,9 @@ help:
 	@echo "make eco        a repair round on the routed design (ECO_PARASITICS=FOLDER reads its SPEF)"
 	@echo "make final      the final database, DEF and netlist"
 	@echo "make gds        the final GDS with seal ring and fill"
-	@echo "make signoff    everything to the GDS, the sign-off command and the project's own checks"
+	@echo "make signoff    everything to the GDS, the sign-off command, the project's own checks and the views"
+	@echo "make views      the hand-off views of the final layout, each read back, into $(BUILD)/views"
+	@echo "make views-cases  damaged views, on which the read-back must fail"
 	@echo "make floorplan-check  holds the placed design to the floorplan and scan targets"
 	@echo "make ci-flow    synthesis through global placement, and the floorplan check"
 	@echo "make equiv      proves the placed netlist equal to the RTL"
@@ -233,11 +235,12 @@ upset-bench:
 	test -z "$$failed" || { echo "upset bench failed:$$failed"; exit 1; }
 
 # The whole sign-off takes tens of minutes, and only one may run on the machine at a time. The
-# project's own checks run after it, and the target fails if either fails.
+# project's own checks and the views run after it, and the target fails if any of them fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
 signoff: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/puffin.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/puffin -j $(THREADS) $(SIGNOFF_FLAGS); \
-	status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; exit $$status
+	status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 ifneq ($(wildcard checks/signoff_checks.mk),)
 include checks/signoff_checks.mk
@@ -247,6 +250,8 @@ signoff-checks:
 	@echo "checks/signoff_checks.mk is missing, so the project's own sign-off checks cannot run"
 	@exit 1
 endif
+
+include views/views.mk
 
 # layout picture of the newest stage, drawn by OpenROAD
 PICTURE_STAGE ?= place
@@ -268,4 +273,4 @@ model:
 endif
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/equiv.pass $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES)))
+	rm -rf $(BUILD)/synth $(BUILD)/equiv $(BUILD)/stamps $(BUILD)/equiv.pass $(BUILD)/views $(addprefix $(BUILD)/,$(addsuffix .*,$(STAGES)))
