@@ -54,7 +54,7 @@ output_ns = [0.0, 10.0]
 # output pads
 [[timing.macro_pin]]
 name = ["*/pad"]
-reason = "the board load of 10 pF lies above the Liberty limit of the output pads, but inside their delay tables"
+reason = "the board load of 10 pF lies above the Liberty limit of the output pads; it lies inside the delay tables of the output-only pads (to 15 and 30 pF), and 0.16 to 0.37 pF beyond the 10 pF end of the bidirectional pads' tables, whose own pin capacitance comes on top, so those stay open in the electrical check"
 
 # asynchronous inputs
 [[crossing]]
