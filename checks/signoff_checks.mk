@@ -31,7 +31,7 @@ CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_t
   trunk_rule_single_width idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
-  upset-window
+  upset-window pad-tables bus-pin-timing
 
 # The checks never rebuild the layout. Their own results are kept current by hand: file $(1) is
 # fresh if it exists and no file of $(2) is newer.
@@ -197,6 +197,23 @@ upset-window:
 	fi; \
 	grep -E '^(unit|widest window) ' $(CHECKS_DIR)/upset_window.log; \
 	echo "$$line"
+
+# load range, own capacitance and delay at the board load of the kit's output and bidirectional pads
+pad-tables:
+	@python3 checks/pad_tables.py --lib-dir $(KIT)/sg13g2_io/lib
+
+# worst setup and hold at the bus pins in each corner, on the last sign-off's database and extraction
+SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/puffin
+
+bus-pin-timing:
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+	  PUFFIN_SIGNOFF_DIR=$(SIGNOFF_DIR) PUFFIN_CORNER=$$corner PUFFIN_MACROS="$(DESIGN_MACROS)" \
+	    PUFFIN_SDC=$(abspath constraints/puffin_func.sdc) \
+	    openroad -no_init -no_splash -exit checks/bus_pin_timing.tcl > $(CHECKS_DIR)/bus_pin_timing_$$corner.log 2>&1; \
+	  status=$$?; grep -h '^FIGURE' $(CHECKS_DIR)/bus_pin_timing_$$corner.log; \
+	  if [ $$status -ne 0 ] || grep -q '^FAIL' $(CHECKS_DIR)/bus_pin_timing_$$corner.log; then \
+	    echo "FAIL bus_pin_timing: $$corner (see $(CHECKS_DIR)/bus_pin_timing_$$corner.log)"; exit 1; fi; \
+	done
 
 # bad inputs, on which each check must fail with its own FAIL line
 own-checks-cases:
