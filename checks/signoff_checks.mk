@@ -28,7 +28,7 @@ BIST_SEED ?= 1
 
 CHECK_NAMES := scan-shift xprop bist-netlist clock-tree trunk-rule idle-ratio ir-drop em
 CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_tree_slow_branch \
-  trunk_rule_single_width idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps
+  trunk_rule_single_width trunk_rule_single_spacing idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
   upset-window pad-tables bus-pin-timing
@@ -254,6 +254,6 @@ case-bist_stuck_bit:
 	@$(call expect_failure,bist_stuck_bit,bist-netlist,BIST_CLEAN_FAULT=tests/cases/bist_stuck_bit.sv,bist_netlist)
 
 # the layout cases edit the design in the check's own session, and reuse the main activity files
-case-clock_tree_slow_branch case-trunk_rule_single_width case-idle_ratio_gates_open case-ir_drop_sparse_mesh case-em_thin_straps: case-%:
-	@check=$$(echo $* | sed 's/_\(slow_branch\|single_width\|gates_open\|sparse_mesh\|thin_straps\)$$//'); \
+case-clock_tree_slow_branch case-trunk_rule_single_width case-trunk_rule_single_spacing case-idle_ratio_gates_open case-ir_drop_sparse_mesh case-em_thin_straps: case-%:
+	@check=$$(echo $* | sed 's/_\(slow_branch\|single_width\|single_spacing\|gates_open\|sparse_mesh\|thin_straps\)$$//'); \
 	$(call expect_failure,$*,$$(echo $$check | tr _ -),ACTIVITY_DIR=$(ACTIVITY_DIR) CHECK_CASE=$(abspath tests/cases/$*.tcl),$$check)

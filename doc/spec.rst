@@ -730,8 +730,11 @@ Clock gates and WFI
 ~~~~~~~~~~~~~~~~~~~
 
 The clock gates stand side by side at the core centre, where the trunk from the ``clk`` pad ends,
-and each gated tree spreads from there. Trunks down to the last gating level use double width and
-spacing. Skew is at most 0.6 ns and insertion delay at most 3.5 ns from the ``clk`` pad.
+and each gated tree spreads from there. Trunks down to the last gating level, which are the nets
+from the ``clk`` pad to the gates and each gate's output net as far as the first buffers, are
+routed at twice the technology LEF's minimum width and spacing on every layer. The spacing holds
+to every shape of another net on the same layer and is measured on the routed wires. Skew is at
+most 0.6 ns and insertion delay at most 3.5 ns from the ``clk`` pad.
 
 ============= =========================================================== ================================
 Gate          Covers                                                      Enable
