@@ -2,13 +2,11 @@
 
 import argparse
 import csv
-import glob
 import math
 import re
 import sys
 from collections import defaultdict
 
-LOAD_FACTOR = 1.25
 LIMIT_SHARE = 0.5
 NETS = ("VDD", "VSS")
 BIN_UM = 20.0
@@ -96,7 +94,10 @@ def main():
     if "layout routed:" not in log or re.search(r"^FAIL ir_drop: (no |cannot |analyze_power_grid)", log, re.M):
         verdict(False, f"the power grid run gave no currents (see {arguments.grid_log})")
     routed = "layout routed: yes" in log
-    peak = re.search(r"^peak: (\S+)", log, re.M)
+    peak = re.search(r"^peak load: (\S+) run, (\S+ mW) at the (.+)$", log, re.M)
+    scales = {run: float(value) for run, value in re.findall(r"^scale (\S+) (\S+)$", log, re.M)}
+    if not peak or not scales:
+        verdict(False, f"the power grid run gave no peak power (see {arguments.grid_log})")
 
     layers = read_lef(arguments.lef)
     order = [layer["name"] for layer in layers]
@@ -115,12 +116,13 @@ def main():
             shapes = Shapes(f"{arguments.grid}/{net}.shapes.csv")
         except OSError as error:
             verdict(False, f"no shapes of {net}: {error}")
-        reports = sorted(glob.glob(f"{arguments.grid}/{net}.*.current.csv"))
-        if not reports:
-            verdict(False, f"no currents of {net} in {arguments.grid}")
-        for report in reports:
-            run = report.rsplit("/", 1)[-1].split(".")[1]
-            with open(report) as stream:
+        for run, scale in scales.items():
+            report = f"{arguments.grid}/{net}.{run}.current.csv"
+            try:
+                stream = open(report)
+            except OSError:
+                verdict(False, f"no currents of {net} under the {run} run in {arguments.grid}")
+            with stream:
                 rows = list(csv.DictReader(stream))
             for row in rows:
                 first, second = row["Node0 Layer"], row["Node1 Layer"]
@@ -140,7 +142,7 @@ def main():
                         skipped += 1
                         continue
                     capacity, size = limits[layer] * cuts, f"{cuts} cuts"
-                ratio = LOAD_FACTOR * amperes * 1e3 / capacity
+                ratio = scale * amperes * 1e3 / capacity
                 if ratio > worst.get(net, (0.0,))[0]:
                     worst[net] = (ratio, layer, size, amperes, a, run)
 
@@ -149,14 +151,16 @@ def main():
     lines = []
     for net, (ratio, layer, size, amperes, (x, y), run) in sorted(worst.items()):
         line = (f"{net}: {100 * ratio:.1f}% of the DC limit on {layer} ({size}) at ({x:g}, {y:g}), "
-                f"{1e3 * amperes:.2f} mA under the {run} run")
+                f"{1e3 * amperes:.2f} mA under the {run} run, scaled by {scales[run]:.3f}")
         print(line)
         lines.append(f"{net} {100 * ratio:.1f}%")
     print(f"{skipped} pieces inside the pins of cells, pads and arrays left out")
 
     worst_ratio = max(entry[0] for entry in worst.values())
-    figures = (f"worst {', '.join(lines)} of the limit at {LOAD_FACTOR:g} times the current of the workload and "
-               f"BIST runs (peak {peak.group(1) if peak else 'unknown'}), limit {100 * LIMIT_SHARE:.0f}%")
+    figures = (f"worst {', '.join(lines)} of the limit at {scales.get(peak.group(1), 0.0):g} times the peak current, "
+               f"the {peak.group(1)} run at "
+               f"{peak.group(2)} at the {peak.group(3)}, with the currents of every run scaled to it; "
+               f"limit {100 * LIMIT_SHARE:.0f}%; estimate, from the arrays' abstract views")
     if not routed:
         verdict(False, f"the layout is not routed, so it is not the final grid; on it {figures}")
     verdict(worst_ratio <= LIMIT_SHARE, figures)

@@ -1,13 +1,14 @@
 source [file join [file dirname [file normalize [info script]]] layout_common.tcl]
 
-# Drop and current are linear in the load, so both are judged at 1.25 times their value under each
-# run. Peak power is the greater of the workload and BIST on all arrays at once, but the two lie
-# close, so the grid is analyzed under both and the worse result is judged.
+# Peak power is the greater of the peak loop and BIST on all arrays at once. Drop and current are
+# linear in the load, so the grid is analyzed under each run and its figures are scaled to 1.25
+# times the peak power. The two runs spread their current differently, so both patterns are judged.
 set load_factor 1.25
 set drop_limit_pct 2.0
 set supplies {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss}
 set supply_volts 1.2
-set runs {workload bist}
+set corner "typical corner (1.2 V, 25 C)"
+set runs {peak bist}
 
 # The pads draw their supply from the pad ring, not from the core grid. They stay on the nets,
 # since the ring's rails run through them, but with no power of their own and no board load.
@@ -128,18 +129,16 @@ foreach {net_name master} $supplies {
   write_shapes $net $output_dir/$net_name.shapes.csv
 }
 
-# drop under each run, at the worst cell or array pin
+# power and drop under each run, at the worst cell or array pin
 set powers [dict create]
-set drop_lines [dict create]
-set worst {0.0 {} {}}
-set estimate [expr {$parasitics ne "extracted"}]
+set raw_drops [dict create]
+set estimate [expr {![regexp {^extracted \(} $parasitics]}]
 foreach run $runs {
   set read [read_activity $run]
   set estimate [expr {$estimate || $read < 0.99}]
   dict set powers $run [core_power $run]
   puts [format "%s: %.2f mW in the core, activity read for %.1f%% of the pins" $run \
     [expr {1e3 * [dict get $powers $run]}] [expr {100 * $read}]]
-  set drops {}
   foreach {net_name master} $supplies {
     set volts [expr {[[$block findNet $net_name] getSigType] eq "POWER" ? $supply_volts : 0.0}]
     set stem $output_dir/$net_name.$run
@@ -159,23 +158,39 @@ foreach run $runs {
       }
     }
     close $stream
-    set pct [expr {100.0 * $load_factor * $drop / $supply_volts}]
+    dict set raw_drops $run $net_name [list $drop $place]
+  }
+}
+
+# every run scaled to 1.25 times the peak power
+set peak [lindex [lsort -real -decreasing -stride 2 -index 1 $powers] 0]
+set peak_mw [expr {1e3 * [dict get $powers $peak]}]
+puts [format "peak load: %s run, %.2f mW at the %s" $peak $peak_mw $corner]
+set drop_lines [dict create]
+set worst {0.0 {} {}}
+foreach run $runs {
+  set scale [expr {$load_factor * [dict get $powers $peak] / [dict get $powers $run]}]
+  puts [format "scale %s %.4f" $run $scale]
+  set drops {}
+  foreach {net_name master} $supplies {
+    lassign [dict get $raw_drops $run $net_name] drop place
+    set pct [expr {100.0 * $scale * $drop / $supply_volts}]
     lappend drops [format "%s %.2f%%" $net_name $pct]
-    puts [format "%s under %s: worst drop %.2f mV at %s, %.2f%% of %.1f V at %.2f times" $net_name $run \
-      [expr {1e3 * $drop}] $place $pct $supply_volts $load_factor]
+    puts [format "%s under %s: worst drop %.2f mV at %s, %.2f%% of %.1f V scaled by %.3f" $net_name $run \
+      [expr {1e3 * $drop}] $place $pct $supply_volts $scale]
     if {$pct > [lindex $worst 0]} {
       set worst [list $pct $net_name $run]
     }
   }
   dict set drop_lines $run [join $drops {, }]
 }
-set peak [expr {[dict get $powers workload] >= [dict get $powers bist] ? "workload" : "bist"}]
-puts "peak: $peak"
 
 lassign $worst worst_pct worst_net worst_run
-set figures [format "worst %.2f%% on %s under the %s run at %.2f times its power; %s under the peak, %s at %.2f mW%s; limit %.0f%%" \
-  $worst_pct $worst_net $worst_run $load_factor [dict get $drop_lines $peak] $peak [expr {1e3 * [dict get $powers $peak]}] \
-  [expr {$estimate ? " (estimate)" : ""}] $drop_limit_pct]
+set other [lsearch -inline -not $runs $peak]
+set figures [format "%s under the %s run (peak, %.2f mW), %s under the %s run, at %.2f times the peak power at the %s; worst %.2f%% on %s; limit %.0f%%; %s" \
+  [dict get $drop_lines $peak] $peak $peak_mw [dict get $drop_lines $other] $other $load_factor $corner \
+  $worst_pct $worst_net $drop_limit_pct \
+  [expr {$estimate ? "estimate, from the arrays' abstract views, with wires or activity incomplete" : "estimate, from the arrays' abstract views"}]]
 if {$routed == 0} {
   verdict ir_drop 0 "[file tail $::env(PUFFIN_CHECK_DEF)] is not routed, so it is not the final grid; on it $figures"
 }

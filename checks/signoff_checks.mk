@@ -142,6 +142,7 @@ POWER_FILES = $(CHECK_MODELS) $(CHECK_NETLIST) $(TOP_BENCH) tests/power/puffin_p
 POWER_START = $(netlist_models) $(zero_start)
 $(eval $(call activity_run,workload,$(POWER_FILES),puffin_power_tb,$(POWER_START) +test=workload,workload_start_ns,workload_end_ns))
 $(eval $(call activity_run,wfi,$(POWER_FILES),puffin_power_tb,$(POWER_START) +test=wfi,idle_start_ns,idle_end_ns))
+$(eval $(call activity_run,peak,$(POWER_FILES),puffin_power_tb,$(POWER_START) +test=peak,peak_start_ns,peak_end_ns))
 $(eval $(call activity_run,bist,$(BIST_FILES),puffin_bist_tb,$(BIST_START),bist_start_ns,bist_end_ns))
 
 activity_files = $(addprefix $(ACTIVITY_DIR)/,$(addsuffix .vcd,$(1)))
@@ -156,14 +157,14 @@ idle-ratio:
 
 ir-drop:
 	@$(call need,ir_drop,$(CHECK_DEF))
-	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,workload bist) || { echo "FAIL ir_drop: no activity of the workload and BIST runs"; exit 1; }
+	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,peak bist) || { echo "FAIL ir_drop: no activity of the peak and BIST runs"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/ir_drop
 	@$(call layout_inputs,ir_drop) $(call layout_check,checks/power_grid.tcl,$(CHECKS_DIR)/ir_drop.log); \
 	$(call verdict,ir_drop,$(CHECKS_DIR)/ir_drop.log)
 
 em:
 	@$(call need,em,$(CHECK_DEF))
-	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,workload bist) || { echo "FAIL em: no activity of the workload and BIST runs"; exit 1; }
+	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,peak bist) || { echo "FAIL em: no activity of the peak and BIST runs"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/em
 	@$(call layout_inputs,em) $(call layout_check,checks/power_grid.tcl,$(CHECKS_DIR)/em_grid.log); \
 	grid=$$?; python3 checks/em_check.py --lef $(TECH_LEF) --grid $(CHECKS_DIR)/em --grid-log $(CHECKS_DIR)/em_grid.log --grid-status $$grid \

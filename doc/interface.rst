@@ -260,6 +260,9 @@ SPI write to CONTROL and CPU activity             the CPU reset follows the rule
 BIST start while the CPU runs                     ignored; BIST starts only while the CPU is
                                                   held in reset
 SPI write to STATUS.BUS_ERROR and a new bus error the new bus error sets the bit again
+INJECT_REG and a retirement that writes the same  the injection inverts the parity of the word
+register in the same cycle                        just written; one that lands in an earlier
+                                                  cycle is overwritten by the write
 ================================================= ===========================================
 
 SPI register port

@@ -64,6 +64,7 @@ module puffin_tb;
   localparam int ACT_REFILL_UPSET = 27;
   localparam int ACT_CONTROL_UPSET = 28;
   localparam int ACT_PIPELINE_UPSET = 29;
+  localparam int ACT_WRITE_CYCLE_REG = 30;
 
   // pipeline register numbers for INJECT_GROUP
   localparam int GROUPS = 35;
@@ -84,12 +85,16 @@ module puffin_tb;
   localparam logic [17:0] BURST_LINE_WORD = 18'h02800;
   localparam logic [17:0] FETCH_SYNC_WORD = 18'h03300;
   localparam logic [17:0] FETCH_LINE_WORD = 18'h01000;
+  localparam logic [17:0] WRITE_SYNC_WORD = 18'h03400;
 
   // release of the held injection after the step's sync read, in core cycles
   localparam int STORE_FIRST = 10;
   localparam int STORE_STRIDE = 6;
   localparam int BURST_FIRST = 4;
   localparam int FETCH_FIRST = 0;
+  localparam int WRITE_FIRST = 15;
+  localparam int WRITE_STEPS = 9;
+  localparam logic [31:0] WRITE_REGISTERS = 32'hF3FF_F53C;
 
   // A flush after the store's write to memory finds the store retired, and the 40 loads behind it
   // keep it in the write buffer for at least 30 cycles after that write.
@@ -244,6 +249,12 @@ module puffin_tb;
   bit store_watch;
   realtime store_written;
   int unsigned store_flushes;
+  logic [WRITE_STEPS-1:0] write_caught;
+  int unsigned write_steps_done;
+  int write_cycle_step;
+  logic [31:0] registers_caught;
+  logic [31:0] registers_missed;
+  logic [31:0] registers_held;
 
   // filled in by the upset probe of the upset bench, which reaches inside the design
   bit probe_present;
@@ -317,6 +328,12 @@ module puffin_tb;
     store_watch = 0;
     store_written = 0;
     store_flushes = 0;
+    write_caught = '0;
+    write_steps_done = 0;
+    write_cycle_step = -1;
+    registers_caught = '0;
+    registers_missed = '0;
+    registers_held = '0;
     probe_present = 0;
     probe_burst_flushes = 0;
     probe_fetch_flushes = 0;
@@ -611,7 +628,7 @@ module puffin_tb;
             argument[5:0] != ACT_CHIP_RESET && argument[5:0] != ACT_IRQ_LATER && argument[5:0] != ACT_SLEEP_WAKE &&
             argument[5:0] != ACT_HELD_GROUP && argument[5:0] != ACT_BUFFERED_STORE &&
             argument[5:0] != ACT_FLUSH_BURST && argument[5:0] != ACT_REFILL_UPSET &&
-            argument[5:0] != ACT_PIPELINE_UPSET) begin
+            argument[5:0] != ACT_PIPELINE_UPSET && argument[5:0] != ACT_WRITE_CYCLE_REG) begin
           wait_ns(1.3);
           irq = 1;
         end
@@ -674,6 +691,7 @@ module puffin_tb;
       ACT_REFILL_UPSET: refill_upset(delay[0], parameter_value);
       ACT_CONTROL_UPSET: control_upset(parameter_value);
       ACT_PIPELINE_UPSET: pipeline_upset(parameter_value[4:0]);
+      ACT_WRITE_CYCLE_REG: write_cycle_register(parameter_value[7:0], parameter_value[12:8], delay);
       default: fail($sformatf("program asked for unknown action %0d", action));
     endcase
   endtask
@@ -727,7 +745,7 @@ module puffin_tb;
 
   // an injection frame whose last bit is held until the first read of a word; irq tells the
   // program to go on to that read
-  task automatic hold_injection(input logic [9:0] group, input logic [17:0] line_word);
+  task automatic hold_injection(input logic [6:0] address, input logic [31:0] data, input logic [17:0] line_word);
     logic [31:0] ignored;
     spi.acquire();
     spi.hold_last_bit = 1;
@@ -735,7 +753,7 @@ module puffin_tb;
     watch_word = line_word;
     watch_hit = 0;
     fork
-      spi.shift(1'b1, REG_INJECT_GROUP, {22'b0, group}, 48, ignored);
+      spi.shift(1'b1, address, data, 48, ignored);
     join_none
     wait (spi.at_last_bit);
     watch_armed = 1;
@@ -768,7 +786,7 @@ module puffin_tb;
   task automatic held_group(input logic [17:0] line_word, input int unsigned delay);
     logic [31:0] earlier;
     spi_read(REG_RECOVERY, earlier);
-    hold_injection(GROUP_LIST[1], line_word);
+    hold_injection(REG_INJECT_GROUP, {22'b0, GROUP_LIST[1]}, line_word);
     repeat (delay) @(posedge bus_clk);
     release_injection();
     one_recovery(earlier, $sformatf("INJECT_GROUP during the refill of word %05h", line_word));
@@ -780,11 +798,69 @@ module puffin_tb;
   task automatic swept_group(input logic [17:0] sync_word, input int unsigned cycles, input string what);
     logic [31:0] earlier;
     spi_read(REG_RECOVERY, earlier);
-    hold_injection(GROUP_LIST[0], sync_word);
+    hold_injection(REG_INJECT_GROUP, {22'b0, GROUP_LIST[0]}, sync_word);
     repeat (cycles) @(posedge clk);
     wait_ns(period_ns / 2.0);
     release_injection();
     one_recovery(earlier, what);
+  endtask
+
+  // INJECT_REG landing a cycle later at each step of a sweep over the retirement that writes x19
+  // (mode 0), then into each register in the write cycle found (mode 1), a cycle before it (mode 2)
+  // or 8 cycles before it (mode 3), ahead of a read of the held word. Of the cycles around the write
+  // only the write cycle itself is read back as a parity error, because the next reader sits right
+  // behind the forwarding window and a second write follows it.
+  task automatic write_cycle_register(input int unsigned line, input logic [4:0] index, input int unsigned mode);
+    logic [31:0] parity_before;
+    logic [31:0] parity_after;
+    logic [31:0] recoveries_before;
+    bit caught;
+    int unsigned release_cycles;
+    string what;
+    if (mode == 0) begin
+      if (line >= WRITE_STEPS) fail($sformatf("sweep step %0d beyond the %0d steps", line, WRITE_STEPS));
+      release_cycles = WRITE_FIRST + line;
+      what = $sformatf("INJECT_REG x%0d, step %0d of the sweep over its write", index, line);
+    end else begin
+      if (write_cycle_step < 0)
+        fail("no step of the sweep over the write of x19 read its injection back, so the write cycle is unknown");
+      release_cycles = WRITE_FIRST + write_cycle_step - (mode == 3 ? 8 : (mode == 2 ? 1 : 0));
+      what = $sformatf("INJECT_REG x%0d %s", index, mode == 3 ? "while it is held, before a read" :
+                       (mode == 2 ? "a cycle before its write" : "in its write cycle"));
+    end
+    spi_read(REG_REGFILE_PARITY, parity_before);
+    spi_read(REG_RECOVERY, recoveries_before);
+    hold_injection(REG_INJECT_REG, {27'b0, index}, WRITE_SYNC_WORD + 18'(4 * line));
+    repeat (release_cycles) @(posedge clk);
+    wait_ns(period_ns / 2.0);
+    release_injection();
+    wait_cycles(200);
+    spi_read(REG_REGFILE_PARITY, parity_after);
+    caught = (parity_after == parity_before + 1);
+    if (caught) begin
+      expected_regfile++;
+      if (err !== 1'b1) fail($sformatf("err not set after the parity error of %s", what));
+      one_recovery(recoveries_before, what);
+    end else if (parity_after == parity_before) begin
+      if (err !== 1'b0) fail($sformatf("err set with no parity error after %s", what));
+      spi_expect(REG_RECOVERY, recoveries_before, {"RECOVERY after ", what});
+    end else begin
+      fail($sformatf("REGFILE_PARITY went from %0d to %0d over %s", parity_before, parity_after, what));
+    end
+
+    case (mode)
+      0: begin
+        write_caught[line] = caught;
+        write_steps_done++;
+        if (caught) write_cycle_step = line;
+      end
+      1: if (caught) registers_caught[index] = 1;
+         else fail($sformatf("%s was lost: REGFILE_PARITY stayed at %0d", what, parity_before));
+      3: if (caught) registers_held[index] = 1;
+         else fail($sformatf("%s was lost: REGFILE_PARITY stayed at %0d", what, parity_before));
+      default: if (caught) fail($sformatf("%s was read back, though the write replaces the word", what));
+               else registers_missed[index] = 1;
+    endcase
   endtask
 
   // M-3: the store hit waits in the write buffer behind a stream of loads
@@ -912,6 +988,17 @@ module puffin_tb;
     if (store_flushes == 0) fail("no flush fell while the store hit waited in the write buffer");
     if (burst_flushes == 0) fail("no flush fell in the cycle in which the bus unit took a D-cache refill burst");
     if (fetch_flushes == 0) fail("no flush fell in the cycle in which the bus unit took an I-cache refill burst");
+    $display("INJECT_REG of x19 caught at sweep steps %b (step 0 on the right)", write_caught);
+    if (write_steps_done != WRITE_STEPS) fail($sformatf("%0d of %0d steps of the write sweep ran", write_steps_done, WRITE_STEPS));
+    if ($countones(write_caught) != 1)
+      fail($sformatf("%0d steps of the sweep over the write of x19 found the injection, expected exactly the write cycle",
+                     $countones(write_caught)));
+    if (write_caught[0] || write_caught[WRITE_STEPS-1]) fail("the write cycle of x19 lies at the edge of the sweep");
+    $display("INJECT_REG caught for registers %08h while held and %08h in the write cycle, overwritten for %08h",
+             registers_held, registers_caught, registers_missed);
+    if (registers_held != WRITE_REGISTERS || registers_caught != WRITE_REGISTERS || registers_missed != WRITE_REGISTERS)
+      fail($sformatf("injections into held registers, in and before the write cycle ran for %08h, %08h and %08h, expected %08h",
+                     registers_held, registers_caught, registers_missed, WRITE_REGISTERS));
     if (probe_present) begin
       $display("upset probe: flushes with the write buffer full %0d, in the cycle of a D-cache burst %0d, of an I-cache burst %0d",
                probe_store_flushes, probe_burst_flushes, probe_fetch_flushes);
@@ -1264,6 +1351,30 @@ module puffin_tb;
       fail($sformatf("ipc_permille %0d below the required %0d", ipc_a < ipc_b ? ipc_a : ipc_b, IPC_REQUIRED));
   endtask
 
+  // the peak loop of tests/cases/peak.s: its window runs from the start note to the store of its counts
+  localparam int PEAK_LOADS = 8 * 1016;
+  localparam int PEAK_PERMILLE_REQUIRED = 990;
+
+  task automatic peak_figures();
+    int peak_cycles;
+    int peak_instructions;
+    int permille;
+    if (result_written[1:0] != 2'b11) fail("the peak program did not store its counts");
+    peak_cycles = int'(results[0]);
+    peak_instructions = int'(results[1]);
+    if (peak_instructions < PEAK_LOADS || peak_instructions > PEAK_LOADS + 40)
+      fail($sformatf("minstret counted %0d instructions over %0d loads", peak_instructions, PEAK_LOADS));
+    if (peak_cycles <= 0) fail("mcycle did not advance over the peak loop");
+    permille = 1000 * PEAK_LOADS / peak_cycles;
+    $display("peak loop: %0d loads, %0d instructions in %0d cycles", PEAK_LOADS, peak_instructions, peak_cycles);
+    $display("FIGURE peak_start_ns %0d", longint'(workload_start));
+    $display("FIGURE peak_end_ns %0d", longint'(result_time[0]));
+    $display("FIGURE peak_load_permille %0d", permille);
+    if (result_time[0] <= workload_start) fail("peak window not marked");
+    if (permille < PEAK_PERMILLE_REQUIRED)
+      fail($sformatf("a load in %0d cycles per mille of the peak loop, expected %0d", permille, PEAK_PERMILLE_REQUIRED));
+  endtask
+
   // body cycles against the timing rules: multiply 4, divide 33, a load's user waits until the
   // load is three instructions ahead, a taken jump or branch 3. The CSR read that closes a body
   // waits for everything ahead to retire, and a redirect at the body's end can overlap that wait by
@@ -1399,7 +1510,7 @@ module puffin_tb;
 
     case (test)
       "isa", "traps", "ordering", "bus_ecc", "cache_parity", "bist", "wfi", "resets", "spi", "recovery", "workload",
-      "recovery_timing", "refill_upset", "control_upset", "pipeline_upset": ;
+      "recovery_timing", "refill_upset", "control_upset", "pipeline_upset", "peak": ;
       default: fail("unknown test");
     endcase
 
@@ -1411,7 +1522,8 @@ module puffin_tb;
       spi.lead_ns = 50.0;
       spi.tail_ns = 25.0;
     end
-    start_program(test, test == "spi" ? 5000.0 : (test inside {"refill_upset", "control_upset", "pipeline_upset"} ? 300.0 : 1500.0));
+    start_program(test, test == "spi" ? 5000.0 : (test inside {"refill_upset", "control_upset", "pipeline_upset"} ? 300.0 :
+                (test == "recovery_timing" ? 3000.0 : 1500.0)));
     finish_program();
 
     case (test)
@@ -1421,6 +1533,7 @@ module puffin_tb;
       "isa": isa_checks();
       "resets": test_mode_checks();
       "recovery_timing": timing_checks();
+      "peak": peak_figures();
       default: ;
     endcase
 

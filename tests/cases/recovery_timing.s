@@ -16,6 +16,13 @@
 .equ FETCH_STEPS, 20
 .equ CARRIED_STEPS, 12
 .equ STREAM_LOADS, 40
+.equ WRITE_SYNC, 0xD000
+.equ WRITE_STEPS, 9
+.equ WRITE_VALUE, 0x5a3
+.equ BODY_BYTES, 128
+
+# every register but the link, the body's own (t1, t2, a1) and the loop's (s1, s10, s11)
+.equ CHECKED_REGISTERS, 0xf3fff53c
 
 .macro WORDS first, count
   .set address, \first
@@ -30,6 +37,28 @@
   addi a1, a1, %lo(CODE + \address)
   ret
   nop
+.endm
+
+# The body's address goes through ra, so that no register under test changes between calls.
+# One injection into register s11, in the write cycle found by the sweep (delay 1), a cycle before
+# it (delay 2) or before the read ahead of the write (delay 3), with the next sync line from s1
+.macro WRITE_CYCLE_STEP delay
+  slli t2, s11, 8
+  add t2, t2, s1
+  ASK_WITH ACT_WRITE_CYCLE_REG | (\delay << 6), t2
+  WAIT_IRQ_HIGH
+  ACK
+  li t1, WRITE_SYNC
+  slli t2, s1, 4
+  add t1, t1, t2
+  addi s1, s1, 1
+  la ra, write_bodies
+  slli t2, s11, 7
+  add ra, ra, t2
+  jalr ra, 0(ra)
+  SIG a1
+  SIG t2
+  CHECK a1, WRITE_VALUE, 17
 .endm
 
 .text
@@ -183,6 +212,56 @@ carried_step:
   li t0, CARRIED_STEPS
   blt s1, t0, carried_step
 
+  # an injection into x19 swept over the cycle in which a retirement writes it
+  li t1, WRITE_SYNC + 16 * WRITE_STEPS
+  la t0, write_bodies + 19 * BODY_BYTES
+  jalr ra, 0(t0)
+  SIG a1
+  CHECK a1, WRITE_VALUE, 14
+  li s1, 0
+write_step:
+  li t0, 19 << 8
+  add t0, t0, s1
+  ASK_WITH ACT_WRITE_CYCLE_REG, t0
+  WAIT_IRQ_HIGH
+  ACK
+  slli t1, s1, 4
+  li t0, WRITE_SYNC
+  add t1, t1, t0
+  la t0, write_bodies + 19 * BODY_BYTES
+  jalr ra, 0(t0)
+  SIG a1
+  CHECK a1, WRITE_VALUE, 15
+  addi s1, s1, 1
+  li t0, WRITE_STEPS
+  blt s1, t0, write_step
+
+  # then every other register at the cycle found: before the read ahead of the write, a cycle
+  # before the write, which overwrites the injection, and in the write cycle
+  li s1, WRITE_STEPS + 1
+  li s11, 1
+register_step:
+  li t0, CHECKED_REGISTERS
+  srl t0, t0, s11
+  andi t0, t0, 1
+  beqz t0, register_next
+  li t1, WRITE_SYNC
+  slli t2, s1, 4
+  add t1, t1, t2
+  addi s1, s1, 1
+  la ra, write_bodies
+  slli t2, s11, 7
+  add ra, ra, t2
+  jalr ra, 0(ra)
+  CHECK a1, WRITE_VALUE, 16
+  WRITE_CYCLE_STEP 3
+  WRITE_CYCLE_STEP 2
+  WRITE_CYCLE_STEP 1
+register_next:
+  addi s11, s11, 1
+  li t0, 32
+  blt s11, t0, register_step
+
   # the bench answers once it has finished with the steps before
   REQUEST ACT_NONE
   REQUEST ACT_CHECK_COUNTERS
@@ -224,6 +303,42 @@ fetch_body:
   jalr ra, 16(t0)
   mv ra, s5
   ret
+
+# t1 as above. The first add reads the register while it is held, right before the first write.
+# The second add is the first reader past the forwarding window, so it reads the register file in
+# the cycle after that write, and the second write clears any later injection. Every body has the
+# same timing and alignment.
+.macro WRITE_BODY number
+  .balign BODY_BYTES
+  lw t2, 0(t1)
+  nop
+  nop
+  nop
+  add t2, x\number, zero
+  li x\number, WRITE_VALUE
+  nop
+  nop
+  nop
+  nop
+  nop
+  nop
+  add a1, x\number, zero
+  .rept 12
+  nop
+  .endr
+  li x\number, 0
+  ret
+.endm
+
+  .balign BODY_BYTES
+write_bodies:
+  .altmacro
+  .set number, 0
+  .rept 32
+  WRITE_BODY %number
+  .set number, number + 1
+  .endr
+  .noaltmacro
 
 traffic_call:
   lw a3, 8(s4)
