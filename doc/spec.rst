@@ -782,8 +782,8 @@ driven by ``test_mode``, so every gate is open and bus_clk follows clk. A clock 
 frame logic on clk. Every asynchronous reset then comes straight from ``rst_n`` through the kit's
 mux cells, so neither ``spi_cs_n`` nor a reset synchronizer can reset a flop during shift. The scan
 enable of the flops is ``scan_en`` AND ``test_mode``, so a stray ``scan_en`` cannot disturb
-functional mode. The four chains shift at 25 MHz. In the trial placement they hold 1,211 or 1,212
-flops each, which takes about 48.5 us a load.
+functional mode. The four chains shift at 25 MHz. In run S5 they held 1,239 or 1,240 flops each,
+which takes about 49.6 us a load, and the registers added since then lengthen them.
 
 
 Resets
@@ -849,9 +849,10 @@ Each figure on the right is the period less the external delay and 0.25 ns of un
 bus, 25.641 - 12 - 0.25 = 13.39 ns from the pin to the input register and 25.641 - 11 - 0.25 =
 14.39 ns from the output register to the pin. The SRAM launches and samples on bus_fwd_clk, which
 reaches its pin later than bus_clk reaches the pin registers by the path through the ``bus_clk``
-pad. That delay is taken from the input budget and added to the output budget. Output hold at the
-SRAM (minimum delay 0) is met by the pin registers' clock-to-output and voter delay, because the
-outputs and the forwarded clock leave from the same edge through pads of the same kind.
+pad. That delay is taken from the input budget and added to the output budget. The outputs launch
+one core period after the forwarded edge, so their budget to the pin is 2 x 8.547 - 11 - 0.25 =
+5.84 ns plus that delay, and output hold at the SRAM (minimum delay 0) has the core period less
+the difference of the two pads' delays and latencies (section Bus unit).
 
 The SPI output is launched by the rising SCK edge that takes the previous MOSI bit, so MISO has a
 whole SCK period less 20 ns (50 - 20 - 0.25 = 29.75 ns, including SCK's own way in), since half a
@@ -923,8 +924,8 @@ The 89 pads are 71 signal pads, five VDD and five VSS for the core and four IOVD
 Each side has one VDD, one VSS, one IOVDD and one IOVSS. The clock, reset, SPI and test pins and
 ``irq`` and ``err`` are on the west side. The 61 bus pins run clockwise from the north-west corner
 in the order ``bus_clk``, strobes, address, data, check bits. With 18 bus pins on each of the
-north, east and south sides, the last 7 bus pins and the fifth VDD and VSS fill the west side to 23,
-at its south end.
+north, east and south sides, the last 7 bus pins (the check bits) take the south end of the west
+side, and the fifth VDD and VSS stand among the west side's other pins, which fills it to 23.
 
 ========= ======================================================================== ======
 Side      Pads                                                                     Count
@@ -1021,7 +1022,7 @@ TopMetal1, and Metal5 stripes cross the arrays' Metal4 supply pins. The grid is 
 pads. Stripe widths and pitches are set from the drop and current-density reports.
 
 Peak load is the greater of two cases, a cache-resident loop that reads both caches and writes the
-checkpoint every cycle (the workload run) and BIST on all arrays at once (the bist run).
+checkpoint every cycle (the peak run) and BIST on all arrays at once (the bist run).
 
 ================================ ==========================================================
 Target                           Limit
