@@ -45,9 +45,9 @@ report_line "antenna nets after global route: [check_antennas]"
 detailed_route -output_drc $build_dir/route_drc.rpt
 report_line "router violations: [router_violations $build_dir/route_drc.rpt]"
 
-# repair on extracted wires
-repair_on_routes $routed_setup_margin $routed_hold_margin $rcx_rules
-report_slacks routed
+# The repair on extracted wires is the next stage's round. The router's own repair here reran
+# global routes over congestion, which gave up the trunks' double spacing on 21 clock nets, and
+# a round of plain repairs with incremental routing keeps it.
 
 # fill
 filler_placement $fill_cells

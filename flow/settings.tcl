@@ -81,7 +81,9 @@ set scan_twins {
 set place_density 0.62
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
-set setup_margin 0.05
+# The repairs before detailed routing keep 0.3 ns of setup margin, because the worst paths read
+# 0.5 to 1.3 ns slower on extracted wires than on the global routes they were repaired on.
+set setup_margin 0.3
 set error_flag_register {*u_recovery?flag*}
 # the clock gates stand side by side at the core centre, so that the trunk from the clk pad ends at
 # all of them together and each gated tree spreads from there
