@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench picture help synth equiv floorplan pdn scan_swap place cts route eco final gds signoff floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco final gds signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -62,6 +62,9 @@ help:
 	@echo "make signoff    everything to the GDS, the sign-off command, the project's own checks and the views"
 	@echo "make views      the hand-off views of the final layout, each read back, into $(BUILD)/views"
 	@echo "make views-cases  damaged views, on which the read-back must fail"
+	@echo "make drc-extra  the kit's extra DRC rules on the final GDS, which the whole sign-off leaves out"
+	@echo "make antenna-strict  the stricter antenna deck on the final GDS, for nets across the arrays' edges"
+	@echo "make antenna-strict-case  the antenna check on small layouts within and past its allowance"
 	@echo "make floorplan-check  holds the placed design to the floorplan and scan targets"
 	@echo "make ci-flow    synthesis through global placement, and the floorplan check"
 	@echo "make equiv      proves the placed netlist equal to the RTL"
@@ -69,8 +72,12 @@ help:
 	@echo "make bench      sign-off of the design description, the testbench, its coverage and mutants"
 	@echo "make upset-bench  the testbench runs that force upsets inside the design"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
+	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
+	@echo "make pad-tables  load range, own capacitance and delay of the kit's output pads"
 	@echo "make ci         bench, upset-bench, ci-flow, equiv and early, as continuous integration runs them"
 	@echo "make model      the protocol models, where model/model.mk exists"
+	@echo "make picture   the picture of the final layout, $(PICTURE)"
+	@echo "make stage-picture  a picture of any stage (PICTURE_STAGE=place), drawn by OpenROAD"
 	@echo "make versions   the versions of the tools"
 	@echo "make clean      removes the results below $(BUILD)"
 	@echo "make           ci-flow, equiv and early"
@@ -253,10 +260,83 @@ endif
 
 include views/views.mk
 
-# layout picture of the newest stage, drawn by OpenROAD
+# The kit's extra DRC rules, which the whole sign-off leaves out for their time (about an hour on
+# this die), run on the final GDS through a run-time copy of the configuration that turns them on.
+# The copy's include and design paths count from the project's root, as the original's do, so it
+# may sit in the build folder unchanged. It keeps the name puffin, which the locked limits need.
+EXTRA_RULES_DIR := $(BUILD_DIR)/signoff/extra_rules
+EXTRA_RULES_OUT := $(BUILD_DIR)/signoff/drc_extra
+
+drc-extra:
+	@test -f $(BUILD)/final.gds || { echo "FAIL drc-extra: $(BUILD)/final.gds is missing (make gds)"; exit 1; }
+	@mkdir -p $(EXTRA_RULES_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/puffin.toml > $(EXTRA_RULES_DIR)/puffin.toml
+	@grep -qx 'extra_rules = true' $(EXTRA_RULES_DIR)/puffin.toml \
+	  || { echo "FAIL drc-extra: no line 'extra_rules = false' in signoff/puffin.toml to turn on"; exit 1; }
+	$(SIGNOFF) run $(EXTRA_RULES_DIR)/puffin.toml --only drc --out $(EXTRA_RULES_OUT) -D build=$(BUILD_DIR) -j $(THREADS) \
+	  > $(EXTRA_RULES_DIR)/run.log 2>&1; status=$$?; grep -E '^(PASS|FAIL|OPEN|N/A) +drc|^ +note:|^SIGNOFF' $(EXTRA_RULES_DIR)/run.log; \
+	drc=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["checks"]["drc"]["status"])' $(EXTRA_RULES_OUT)/report.json 2> /dev/null); \
+	test $$status -eq 0 && test "$$drc" = pass \
+	  || { echo "FAIL drc-extra: drc status '$$drc', exit $$status (see $(EXTRA_RULES_DIR)/run.log)"; exit 1; }
+
+# The stricter antenna deck of the sign-off command's closing notes (section ihp-sg13g2), for the
+# nets that cross the arrays' edges, where the router sees only the arrays' LEF figures. The copy of
+# the kit's deck counts a driver's diffusion only from the layer that joins it. It is made at run
+# time and never kept. KLayout exits with 0 when the deck stops, so its log is read for errors too.
+KIT_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_GDS ?= $(BUILD)/final.gds
+ANTENNA_TOP ?= $(DESIGN_TOP)
+ANTENNA_DIR ?= $(BUILD_DIR)/antenna_strict
+PYTHON_EXE ?= python3
+
+antenna-strict:
+	@test -f $(ANTENNA_GDS) || { echo "FAIL antenna_strict: $(ANTENNA_GDS) is missing (make gds)"; exit 1; }
+	@mkdir -p $(ANTENNA_DIR) && rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_DECKS)'|" $(KIT_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	@test "$$(grep -cF -e "put('has_diode', 0)" -e '{ "d" => diode, var =>' -e 'area(d) > 0.16 ? 0 : area(#{var})' \
+	  -e "script_dir = '$(KIT_DECKS)'" $(ANTENNA_DIR)/strict.drc)" = 4 \
+	  || { echo "FAIL antenna_strict: the kit's antenna deck has changed, and the stricter copy lacks an edit"; exit 1; }
+	klayout -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(ANTENNA_TOP) \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb -rd threads=$(THREADS) > $(ANTENNA_DIR)/antenna.log 2>&1; \
+	status=$$?; if [ $$status -ne 0 ] || grep -q '^ERROR' $(ANTENNA_DIR)/antenna.log; then \
+	  echo "FAIL antenna_strict: the deck stopped, exit $$status (see $(ANTENNA_DIR)/antenna.log)"; exit 1; fi
+	python3 checks/antenna_strict.py $(ANTENNA_DIR)/antenna.lyrdb
+
+# Two small layouts for the stricter antenna check. Ratios of 150 and 210 must pass, since 210 is
+# within the allowance. A gate at 250 beside them must fail, although it has a diffusion, because
+# only Metal2 joins it. The kit's own deck passes that gate.
+ANTENNA_CASE_DIR := $(BUILD_DIR)/antenna_case
+
+antenna-strict-case:
+	@mkdir -p $(ANTENNA_CASE_DIR)/pass $(ANTENNA_CASE_DIR)/fail
+	$(PYTHON_EXE) tests/cases/antenna_long_plate.py $(ANTENNA_CASE_DIR)/pass/case.gds 150 210
+	$(PYTHON_EXE) tests/cases/antenna_long_plate.py $(ANTENNA_CASE_DIR)/fail/case.gds 150 210 250d
+	@$(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_CASE_DIR)/pass/case.gds ANTENNA_TOP=antenna_case \
+	  ANTENNA_DIR=$(ANTENNA_CASE_DIR)/pass THREADS=1 > $(ANTENNA_CASE_DIR)/pass.log 2>&1 \
+	  || { tail -5 $(ANTENNA_CASE_DIR)/pass.log; echo "antenna case: ratios of 150 and 210 failed"; exit 1; }
+	@if $(MAKE) --no-print-directory antenna-strict ANTENNA_GDS=$(ANTENNA_CASE_DIR)/fail/case.gds ANTENNA_TOP=antenna_case \
+	  ANTENNA_DIR=$(ANTENNA_CASE_DIR)/fail THREADS=1 > $(ANTENNA_CASE_DIR)/fail.log 2>&1; then \
+	  echo "antenna case: a ratio of 250 joined on Metal2 passed"; exit 1; fi
+	@grep -q '^FAIL antenna_strict: past the allowance at 1 of' $(ANTENNA_CASE_DIR)/fail.log \
+	  || { tail -5 $(ANTENNA_CASE_DIR)/fail.log; echo "antenna case: no failure of the gate at 250"; exit 1; }
+	@echo "antenna case: ratios of 150 and 210 pass, a ratio of 250 joined on Metal2 fails"
+
+# The README's picture of the final layout, with the standard cells coloured by unit. The PNG is
+# generated, and committed with its script.
+PICTURE := doc/images/puffin_layout.png
+PICTURE_WIDTH := 800
+
+picture:
+	@test -f $(BUILD)/final.def || { echo "picture: $(BUILD)/final.def is missing (make final)"; exit 1; }
+	klayout -zz -r flow/layout_picture.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(GDS_LEFS)" \
+	  -rd width=$(PICTURE_WIDTH) -rd output=$(PICTURE) > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
+	@tail -1 $(BUILD)/picture.log
+
+# picture of any saved stage, drawn by OpenROAD
 PICTURE_STAGE ?= place
 
-picture: $(BUILD)/$(PICTURE_STAGE).def
+stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 	QT_QPA_PLATFORM=offscreen PUFFIN_PICTURE_STAGE=$(PICTURE_STAGE) PUFFIN_PICTURE=doc/images/puffin_$(PICTURE_STAGE).png \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
