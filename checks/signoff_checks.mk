@@ -207,6 +207,7 @@ pad-tables:
 SIGNOFF_DIR ?= $(BUILD_DIR)/signoff/puffin
 
 bus-pin-timing:
+	@mkdir -p $(CHECKS_DIR)
 	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
 	  PUFFIN_SIGNOFF_DIR=$(SIGNOFF_DIR) PUFFIN_CORNER=$$corner PUFFIN_MACROS="$(DESIGN_MACROS)" \
 	    PUFFIN_SDC=$(abspath constraints/puffin_func.sdc) \
