@@ -729,8 +729,11 @@ domain are asynchronous and go through the toggles and hold registers of section
 Clock gates and WFI
 ~~~~~~~~~~~~~~~~~~~
 
-The clock gates stand side by side at the core centre, where the trunk from the ``clk`` pad ends,
-and each gated tree spreads from there. Trunks down to the last gating level, which are the nets
+The clock gates are placed side by side at the core centre, where the trunk from the ``clk`` pad
+ends, and held there through the first global placement, so that the placer builds each unit
+around its gate. The tree builder then moves each gate toward the centre of its registers and
+buffers the trunk to it. In run S6 the gates stood between 150 and 690 um from the die's centre
+(a straight line from the DEF placement), each at the head of its gated tree. Trunks down to the last gating level, which are the nets
 from the ``clk`` pad to the gates and each gate's output net as far as the first buffers, are
 routed at twice the technology LEF's minimum width and spacing on every layer. The spacing holds
 to every shape of another net on the same layer and is measured on the routed wires. Skew is at
@@ -770,8 +773,8 @@ condition passes through a synchronizer, and when it is seen all gates open toge
 request also clears the sleep state, so that the bus unit can reach a quiet point before the reset
 takes effect.
 
-With the gates near the root, a sleeping core leaves running only the root trunk, the ungated logic
-and the SPI port. That is how standard-cell power in WFI, with a host polling over SPI, stays at or
+With the gates at the first level of the tree, a sleeping core leaves running only the root
+trunk, the ungated logic and the SPI port. That is how standard-cell power in WFI, with a host polling over SPI, stays at or
 below 15% of full load.
 
 Test mode

@@ -85,8 +85,8 @@ set clock_layers Metal2-Metal5
 # 0.5 to 1.3 ns slower on extracted wires than on the global routes they were repaired on.
 set setup_margin 0.3
 set error_flag_register {*u_recovery?flag*}
-# the clock gates stand side by side at the core centre, so that the trunk from the clk pad ends at
-# all of them together and each gated tree spreads from there
+# the clock gates start side by side at the core centre for the first placement, so that each unit
+# is placed around its gate; the tree builder moves them later
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_pitch 10.0
 
