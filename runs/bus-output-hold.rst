@@ -27,25 +27,26 @@ Run B1 is a layout of the change alone (commit 7b01523, ``make final``), timed b
 ``make bus-pin-timing`` on that run's database and extraction, and on S5's for the column before.
 No delay cell went before a bus pad, and the slack check passed all 57 items.
 
-Slack at the bus pins (ns), worst of each group:
+Slack at the bus pins (ns), worst of each group, in S5, B1 and the whole sign-off run S6:
 
-==================== ============== ============== ============== ==============
-Corner, group        S5 setup       S5 hold        B1 setup       B1 hold
-==================== ============== ============== ============== ==============
-slow, strobes        10.744         1.729          3.378          9.368
-slow, address        9.287          1.699          3.415          8.736
-slow, data and check 8.016          0.789          0.872          6.921
-slow, read data      1.998          7.949          2.531          6.765
-typical, strobes     12.238         0.828          4.413          8.757
-typical, address     11.363         0.756          4.428          8.388
-typical, data        10.654         0.339          3.262          7.371
-typical, read data   6.048          4.907          6.363          4.110
-fast, strobes        13.058         0.372          4.986          8.477
-fast, address        12.537         0.298          4.981          8.239
-fast, data           12.130         0.043          4.387          7.606
-fast, read data      8.152          3.395          8.345          2.796
-==================== ============== ============== ============== ==============
+==================== ========= ========= ========= ========= ========= =========
+Corner, group        S5 setup  S5 hold   B1 setup  B1 hold   S6 setup  S6 hold
+==================== ========= ========= ========= ========= ========= =========
+slow, strobes        10.744    1.729     3.378     9.368     3.283     9.412
+slow, address        9.287     1.699     3.415     8.736     2.890     8.727
+slow, data and check 8.016     0.789     0.872     6.921     0.923     6.968
+slow, read data      1.998     7.949     2.531     6.765     2.777     7.081
+typical, strobes     12.238    0.828     4.413     8.757     4.334     8.789
+typical, address     11.363    0.756     4.428     8.388     4.141     8.379
+typical, data        10.654    0.339     3.262     7.371     3.252     7.395
+typical, read data   6.048     4.907     6.363     4.110     6.493     4.349
+fast, strobes        13.058    0.372     4.986     8.477     4.891     8.494
+fast, address        12.537    0.298     4.981     8.239     4.823     8.230
+fast, data           12.130    0.043     4.387     7.606     4.398     7.615
+fast, read data      8.152     3.395     8.345     2.796     8.420     2.983
+==================== ========= ========= ========= ========= ========= =========
 
 The outputs trade setup for hold, as derived in the specification. The tightest is now the setup
-of the data and check bits at the slow corner, 0.87 ns, which the whole sign-off runs watch.
+of the data and check bits at the slow corner, 0.92 ns in S6. The flow of S6 put no delay cell
+before a bus pad, against 155 in S5.
 Read data is taken as before and keeps its margins.

@@ -287,6 +287,27 @@ on), each fails at the signature store, for example::
 The destination case fails with ``write of 11111111``, the old value of x27. The operands and the
 immediate from ID to EX are predicted, not carried, so they have no such case.
 
+Run S6
+------
+
+``make upset-window`` on the final layout of run S6, with the refill registers loaded on change,
+the protected control state and the later bus pin launch, printed ``FIGURE upset_window_ns
+0.775``, 9.1 % of the cycle, from the I-cache's refill register into predicted parity (0.668 ns
+with library delays alone). The placement of S6 differs from the rebuild above throughout, and its
+widest windows are again the refill registers' static paths, which the script counts whatever the
+enable.
+
+================================ ==============================
+Unit                             S6, widest (ns)
+================================ ==============================
+``u_memsys.u_icache``            0.775 (9.1%), ``u_refill``
+``u_memsys.u_dcache``            0.632 (7.4%), ``u_refill``
+``u_cpu.u_execute.u_muldiv``     0.507 (5.9%), ``u_accum``
+``u_cpu.u_execute``              0.357 (4.2%), ``u_control``
+``u_cpu.u_fetch``                none (-0.047)
+``u_cpu.u_memory``               none (-0.124)
+================================ ==============================
+
 Bad inputs
 ----------
 

@@ -1,0 +1,160 @@
+Closure sign-off, run S6
+========================
+
+Run S6 is the whole sign-off of the design after the closure changes, built from a clean checkout
+of commit 546a9d5 with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in an empty build
+folder. The RTL changed after freeze for three review findings (R2-5, R2-7 and the refill window
+of M-4), each named in its commit, so the whole flow and sign-off ran again.
+
+Changes since S5
+----------------
+
+RTL
+  The bus pin registers launch one core cycle after each ``bus_clk`` edge (R2-7, run record Bus
+  output hold). The control state that no recovery flushes is triplicated (R2-5): the CPU reset,
+  BIST start and busy bits, the error status, the bus error address and pulse, the CPU reset hold,
+  the clock divider, the pin phase and the sleep state. The caches' refill registers load only
+  when a field changes (run record Upset window). Synthesis grew from 30,674 to 31,530 cells.
+
+Flow
+  The route stage no longer runs the router's own repair on extracted wires. Its incremental
+  global routes gave up the clock trunks' non-default rule on 21 nets in S4 and S5 (GRT-0273), and
+  on this RTL it also left setup at -1.2 ns, which the eco stage then repaired. The eco stage's
+  plain round is now the only repair after detailed routing, and no stage reports a dropped rule.
+  The repairs before detailed routing keep 0.3 ns of setup margin instead of 0.05 ns.
+
+Checks
+  The trunk check measures width and spacing on the routed wires. The IR-drop and EM checks take
+  the peak-load loop or BIST, whichever draws more, at 1.25 times (R2-6). The bench gained the
+  register-injection sweep that catches control mutant 107, and the upset bench the control,
+  late-refill and pipeline cases.
+
+Timing closure runs
+-------------------
+
+Run B2 was the first layout of the protected RTL, with the route stage's repair removed. Its
+final stage missed setup by 0.04 ns, and the sign-off's slack check (``--only slack``) failed one
+endpoint of 11,983::
+
+   fail setup/func/slow_1p08V_125C: -0.021622 ns (at least 0), u_core.u_cpu.u_memory.u_wb_data.q[42]$_DFFE_PN0P_/Q to u_core.u_cpu.u_memory.u_wb_data.error$_DFF_PN0_/D
+
+The path is the WB data group's parity check, bounded to 2.5 ns. A second eco round on the
+first one's extracted wires moved it by 1 ps, so it was not kept. The global routes had read the
+worst paths 0.5 to 1.3 ns faster than the extracted wires (B2: +0.109 ns after the global-route
+repair, -1.206 ns extracted), so the repairs before detailed routing were given 0.3 ns of setup
+margin. Run B3 then met setup in the flow (+0.058 ns) with 0.6 % less standard-cell area, and
+the slack check passed at +0.061 ns setup and +0.114 ns hold. S6 is B3's flow without the second
+eco round.
+
+============ ============== ============== ============= =========== ==============
+Run          setup margin   flow setup     sign-off      sign-off    cells, area
+             before route   (slow, ns)     setup (ns)    hold (ns)   (um2)
+============ ============== ============== ============= =========== ==============
+B2           0.05 ns        -0.042         -0.022        +0.125      42,665, 695,832
+B3           0.3 ns         +0.058         +0.061        +0.114      42,930, 692,682
+============ ============== ============== ============= =========== ==============
+
+Verdict
+-------
+
+The sign-off command gave SIGNOFF OPEN with 27 checks passed and one open item, the bus pads'
+board load (run record Bus pads and the board load), which ``signoff/pending`` lists. Lock,
+frozen, rebuilt, levels, faults and record were not applicable: the clean checkout has no locked
+copy beside it to compare, nothing is frozen or rebuilt, the chip is one level, no fault is
+listed, and ``--record`` wrote the figures rather than comparing them. The make target failed,
+because one of the project's own checks failed (trunk rule, below)::
+
+   SIGNOFF OPEN puffin (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   own checks failed: trunk-rule
+
+Worst slack of the sign-off's extraction (ns):
+
+======== ============ ============ ============ ============ ============ ============
+Mode     slow setup   slow hold    typ setup    typ hold     fast setup   fast hold
+======== ============ ============ ============ ============ ============ ============
+func     +0.062       +0.447       +0.979       +0.253       +1.510       +0.110
+shift    +0.978       +0.447       +3.853       +0.253       +5.306       +0.110
+capture  +0.978       +0.447       +3.852       +0.253       +5.306       +0.110
+======== ============ ============ ============ ============ ============ ============
+
+The worst setup path at the slow corner is the WB data group's parity check, bounded to 2.5 ns
+(``u_wb_data.q[*]`` to ``u_wb_data.error``). DRC ran 591 rules with density and found no marker,
+LVS compared 139,924 instances, 43,374 nets and 75 ports and matched, no net breaks an antenna
+rule, and the router left no violation, open or short. Equivalence, the RTL check (3,579 of 5,321
+registers proved, the rest with no difference in 64 random runs of 20,000 cycles), the gate-level
+runs and crossings passed. Coverage was 99.64 % of lines and 98.67 % of branches, and the mutants
+30 of 30 overall and 19 of 20 in control logic. The one survivor (102) leaves the fetch clock gate
+open in WFI, which changes no port (specification, section Known limits). Synthesis gave 31,503
+cells, the layout 42,860 at 53.97 % utilization on the frozen outline (die 6.190 mm2 against the
+goal of 6.2 mm2).
+
+Project checks
+--------------
+
+============================ ==================================================== ============
+Check                        Figure                                               Result
+============================ ==================================================== ============
+scan shift                   4 chains of 1,329 flops shift intact                 pass
+four-state control outputs   none unknown after reset, RTL and netlist            pass
+BIST on the netlist          result 0 on clean arrays, 20 with a stuck bit        pass
+clock tree                   skew 0.262 ns, insertion 1.957 ns (core_clk)         pass
+trunk rule                   1 of 14 trunk nets with a 10.28 um narrow wire       fail
+idle ratio                   0.716 mW in WFI, 2.3 % of 31.44 mW                   pass
+static IR drop, peak         0.75 % (VSS, BIST scaled to the peak)                pass
+supply EM, peak              6.7 % of the DC limit (VDD)                          pass
+============================ ==================================================== ============
+
+The trunk check now measures the routed wires. Every trunk wire on Metal3 to Metal5 is at double
+width and spacing, but on ``clknet_leaf_2__00485_``, the trunk to the BIST gate, the router
+reached the input pin of ``clkbuf_leaf_3__00485_`` with 10.28 um of single-width Metal2, which it
+marks as taper (DRT-9919: 38.3 um of wire of 8 nets could not keep their non-default rule away
+from pins). The check allows tapers of up to 4 um, so it fails::
+
+   FAIL trunk_rule: 1 of 14 trunk nets below double width and spacing: clknet_leaf_2__00485_ (1 narrow wire, such as 0.200 x 10.280 um on Metal2)
+
+The item stands open in ``signoff/pending``. No run tried to shorten the taper.
+
+Peak load. The grid checks took the peak-load loop (``+test=peak``: 8,128 loads hitting the
+D-cache in 8,175 cycles from the I-cache, each writing a register and so the checkpoint) and
+BIST on all nine arrays, each from a simulation of the final netlist with its activity read onto
+every pin, at the typical corner (1.2 V, 25 C). The loop drew 83.74 mW in the core and BIST
+66.12 mW, so 1.25 times 83.74 mW is the peak, and the BIST run is scaled to it as well. The
+figures rest on the arrays' abstract views and are estimates::
+
+   peak: 83.74 mW in the core, activity read for 100.0% of the pins
+   bist: 66.12 mW in the core, activity read for 100.0% of the pins
+   VDD under peak: worst drop 5.31 mV at clkbuf_0__00476_ (1498.3200, 1123.1670), 0.55% of 1.2 V scaled by 1.250
+   VSS under peak: worst drop 6.13 mV at FILLER_176_893 (830.8800, 1065.9600), 0.64% of 1.2 V scaled by 1.250
+   VDD under bist: worst drop 5.14 mV at clkbuf_0__00477_ (1375.9200, 1297.0470), 0.68% of 1.2 V scaled by 1.583
+   VSS under bist: worst drop 5.66 mV at FILLER_176_893 (830.8800, 1065.9600), 0.75% of 1.2 V scaled by 1.583
+   VDD: 6.7% of the DC limit on Metal5 (2 um wide) at (1588.44, 1043.31), 0.17 mA under the bist run, scaled by 1.583
+   VSS: 6.4% of the DC limit on Metal5 (2 um wide) at (1258.44, 404.68), 0.16 mA under the bist run, scaled by 1.583
+
+The sign-off's own drop, at the workload's power as it measures it, was 0.25 % on VDD and 0.23 %
+on VSS against its bar of 1.6 %.
+
+Other measurements on S6: the upset window is 0.775 ns, 9.1 % of the cycle (run record Upset
+window), and the bus pins' slacks are in the run record Bus output hold.
+
+Hand-off views
+--------------
+
+``make signoff`` then built the views from the final database and read each one back, all
+passing::
+
+   PASS views_gds: puffin_top spans 2488.000 by 2488.000 um, 24 seal ring and 1004135 fill shapes
+   PASS views_abstract: macro puffin_top 2488 um square with 71 signal and 4 supply pins on 89 pads, models at slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C link with latest outputs at 9.560 / 7.276 / 6.196 ns
+   PASS views_netlist: puffin_top.v links with 139924 instances (139700 timed), 43372 nets and 71 ports
+   PASS views_supplies: puffin_top_supplies.v links with 139924 instances and 75 ports, all 280127 supply pins on IOVDD, IOVSS, VDD, VSS
+   PASS views_spef: slow_1p08V_125C: puffin_top_slow_1p08V_125C.spef annotates every driver, 43370 nets
+   PASS views_sdc: func: puffin_top_func.sdc reads with no warning, clocks bus_clk, bus_fwd_clk, core_clk, spi_clk
+
+(the typical and fast SPEF and the shift and capture SDC gave the same lines). The timing models
+leave out the exceptions that are given with ``-through`` or ``-to`` (the bound on ``err``, the
+parity-check bounds and the cut from ``bus_data[3:0]`` to the scan data pins), and the fast SPEF
+takes the nominal capacitance divided by 1.12, as the flow's own minimum, not the kit's minimum
+rules. No top level has placed the abstract.
+
+The whole target took 60 min 32 s on 8 threads, of which the flow to the final database took
+about 4 min, the GDS about 7, the sign-off command 36, the own checks about 10 and the views about
+3.
