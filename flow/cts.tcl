@@ -41,6 +41,24 @@ foreach net [$block getNets] {
 }
 puts "cts: $trunks trunk nets on $trunk_rule"
 
+# Room beside the buffers on trunks, so that the router reaches their pins at the trunks' width
+# rather than with single-width taper.
+set trunk_buffers {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [$inst getName] ni $trunk_buffers} {
+      lappend trunk_buffers [$inst getName]
+    }
+  }
+}
+set_placement_padding -instances [get_cells $trunk_buffers] -left $trunk_padding -right $trunk_padding
+puts "cts: [llength $trunk_buffers] trunk buffers padded by $trunk_padding sites"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(PUFFIN_SDC)

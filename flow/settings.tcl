@@ -96,6 +96,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_size 8
 set clock_max_skew 0.3
 set trunk_rule clock_trunk
+set trunk_padding 4
 # the arrays need about 0.1 ns of hold margin to close at sign-off
 set hold_margin 0.1
 set port_hold_cell sg13g2_dlygate4sd3_1
