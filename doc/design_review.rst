@@ -225,9 +225,9 @@ Second round
      - serious
      - A peak-loop program joins the power bench, and the grid checks take the greater of its
        power and the BIST run's, at 1.25 times.
-     - ``make ir-drop`` and ``make em`` on the final layout of run S6: the loop drew 83.74 mW and
-       BIST 66.12 mW, and at 1.25 times the loop's power the drop was 0.75 % and the worst wire
-       6.7 % of the DC limit (estimates)
+     - ``make ir-drop`` and ``make em`` on the final layout of run S7: the loop drew 83.84 mW and
+       BIST 66.12 mW, and at 1.25 times the loop's power the drop was 1.61 % and the worst wire
+       8.6 % of the DC limit (estimates)
    * - R2-7
      - Output hold at the external SRAM rested on the forwarded clock pad being slower than the
        data pads, whose falling edge is 0.4 ns faster than its rising one, so the flow put 155

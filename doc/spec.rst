@@ -730,14 +730,17 @@ Clock gates and WFI
 ~~~~~~~~~~~~~~~~~~~
 
 The clock gates are placed side by side at the core centre, where the trunk from the ``clk`` pad
-ends, and held there through the first global placement, so that the placer builds each unit
-around its gate. The tree builder then moves each gate toward the centre of its registers and
-buffers the trunk to it. In run S6 the gates stood between 150 and 690 um from the die's centre
-(a straight line from the DEF placement), each at the head of its gated tree. Trunks down to the last gating level, which are the nets
-from the ``clk`` pad to the gates and each gate's output net as far as the first buffers, are
-routed at twice the technology LEF's minimum width and spacing on every layer. The spacing holds
-to every shape of another net on the same layer and is measured on the routed wires. Skew is at
-most 0.6 ns and insertion delay at most 3.5 ns from the ``clk`` pad.
+ends, and held there through the first global placement, so that the placer builds each unit around
+its gate. The tree builder then moves each gate toward the centre of its registers and buffers the
+trunk to it. In runs S6 and S7 the gates stood between 145 and 690 um from the die's centre (a
+straight line from the DEF placement), each at the head of its gated tree. Trunks down to the last
+gating level, which are the nets from the ``clk`` pad to the gates and each gate's output net as
+far as the first buffers, are routed at twice the technology LEF's minimum width and spacing on
+every layer. The spacing holds to every shape of another net on the same layer and is measured on
+the routed wires. Every buffer on a clock net of the rule keeps four sites (1.92 um) free on either
+side, so that the router can reach its pins at that width. The trunk check allows a single-width
+taper of at most 4 um at a pin. Skew is at most 0.6 ns and insertion delay at most 3.5 ns from the
+``clk`` pad.
 
 ============= =========================================================== ================================
 Gate          Covers                                                      Enable

@@ -27,26 +27,27 @@ Run B1 is a layout of the change alone (commit 7b01523, ``make final``), timed b
 ``make bus-pin-timing`` on that run's database and extraction, and on S5's for the column before.
 No delay cell went before a bus pad, and the slack check passed all 57 items.
 
-Slack at the bus pins (ns), worst of each group, in S5, B1 and the whole sign-off run S6:
+Slack at the bus pins (ns), worst of each group, in S5, B1 and the whole sign-off run S7, whose
+database is that of release 1.0:
 
 ==================== ========= ========= ========= ========= ========= =========
-Corner, group        S5 setup  S5 hold   B1 setup  B1 hold   S6 setup  S6 hold
+Corner, group        S5 setup  S5 hold   B1 setup  B1 hold   S7 setup  S7 hold
 ==================== ========= ========= ========= ========= ========= =========
-slow, strobes        10.744    1.729     3.378     9.368     3.283     9.412
-slow, address        9.287     1.699     3.415     8.736     2.890     8.727
-slow, data and check 8.016     0.789     0.872     6.921     0.923     6.968
-slow, read data      1.998     7.949     2.531     6.765     2.777     7.081
-typical, strobes     12.238    0.828     4.413     8.757     4.334     8.789
-typical, address     11.363    0.756     4.428     8.388     4.141     8.379
-typical, data        10.654    0.339     3.262     7.371     3.252     7.395
-typical, read data   6.048     4.907     6.363     4.110     6.493     4.349
-fast, strobes        13.058    0.372     4.986     8.477     4.891     8.494
-fast, address        12.537    0.298     4.981     8.239     4.823     8.230
-fast, data           12.130    0.043     4.387     7.606     4.398     7.615
-fast, read data      8.152     3.395     8.345     2.796     8.420     2.983
+slow, strobes        10.744    1.729     3.378     9.368     3.175     9.265
+slow, address        9.287     1.699     3.415     8.736     2.883     8.739
+slow, data and check 8.016     0.789     0.872     6.921     1.280     6.990
+slow, read data      1.998     7.949     2.531     6.765     2.718     7.036
+typical, strobes     12.238    0.828     4.413     8.757     4.216     8.720
+typical, address     11.363    0.756     4.428     8.388     4.076     8.396
+typical, data        10.654    0.339     3.262     7.371     3.481     7.415
+typical, read data   6.048     4.907     6.363     4.110     6.461     4.356
+fast, strobes        13.058    0.372     4.986     8.477     4.794     8.470
+fast, address        12.537    0.298     4.981     8.239     4.737     8.246
+fast, data           12.130    0.043     4.387     7.606     4.361     7.631
+fast, read data      8.152     3.395     8.345     2.796     8.403     3.034
 ==================== ========= ========= ========= ========= ========= =========
 
 The outputs trade setup for hold, as derived in the specification. The tightest is now the setup
-of the data and check bits at the slow corner, 0.92 ns in S6. The flow of S6 put no delay cell
-before a bus pad, against 155 in S5.
+of the data and check bits at the slow corner, 1.28 ns in S7 (0.92 ns in S6). The flows of S6
+and S7 put no delay cell before a bus pad, against 155 in S5.
 Read data is taken as before and keeps its margins.

@@ -1,7 +1,8 @@
-Closure sign-off, run S6
-========================
+Closure sign-off, runs S6 and S7
+================================
 
-Run S6 is the whole sign-off of the design after the closure changes, built from a clean checkout
+Run S7 is the layout of release 1.0. It differs from S6 only in the clock tree's placement
+padding, which S6's trunk check called for (section Run S7). Run S6 is the whole sign-off of the design after the closure changes, built from a clean checkout
 of commit 546a9d5 with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in an empty build
 folder. The RTL changed after freeze for three review findings (R2-5, R2-7 and the refill window
 of M-4), each named in its commit, so the whole flow and sign-off ran again.
@@ -158,3 +159,74 @@ rules. No top level has placed the abstract.
 The whole target took 60 min 32 s on 8 threads, of which the flow to the final database took
 about 4 min, the GDS about 7, the sign-off command 36, the own checks about 10 and the views about
 3.
+
+Run S7
+------
+
+S6 failed the trunk check on one taper of 10.28 um at a trunk buffer's input pin. The router had
+written 38.3 um of wire on 8 clock nets as taper because it could not keep the rule's width and
+spacing up to their pins, where the neighbouring cells' pins and wires left no room. Every buffer
+on a net of the trunk rule (900 of them) now keeps four sites free on either side from the tree's
+detailed placement on (commit f032a5c). Run B4, the flow alone at 8 threads, cut the taper at
+pins to 17.0 um on 6 nets, passed the trunk check on all 14 trunk nets and met setup in the flow
+at +0.174 ns. Run S7 is ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` from a clean checkout
+of that commit in an empty build folder, and its final stage equals B4's.
+
+The sign-off command again gave SIGNOFF OPEN with 27 checks passed and the bus pads' board load
+open, and this time every own check and every view passed, so ``make signoff`` ended with exit 0
+after 64 min 48 s (flow 7, GDS 9, sign-off command 36, own checks 10, views 3, on a machine
+shared with other runs)::
+
+   SIGNOFF OPEN puffin (not signed off): 27 passed; open: electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+   own checks passed
+
+======== ============ ============ ============ ============ ============ ============
+Mode     slow setup   slow hold    typ setup    typ hold     fast setup   fast hold
+======== ============ ============ ============ ============ ============ ============
+func     +0.195       +0.455       +1.058       +0.259       +1.556       +0.130
+shift    +0.628       +0.455       +3.657       +0.259       +5.198       +0.130
+capture  +0.628       +0.455       +3.657       +0.259       +5.198       +0.130
+======== ============ ============ ============ ============ ============ ============
+
+DRC found no marker in 591 rules with density, LVS matched 140,090 instances, 43,987 nets and 75
+ports, no net breaks an antenna rule and the router left no violation, open or short. Coverage,
+mutants (30 of 30, 19 of 20 in control), equivalence, the RTL check, gate-level runs and crossings
+passed as in S6. The layout has 43,474 cells at 54.15 % utilization, 697,178 um2 of standard
+cells, 614 more cells than S6 for the padding's legalization. The sign-off's own power figure is
+79.1 mW at the workload, 13.5 mW of it in the pads.
+
+============================ ==================================================== ============
+Check, run S7                Figure                                               Result
+============================ ==================================================== ============
+scan shift                   4 chains of 1,329 flops shift intact                 pass
+four-state control outputs   none unknown after reset, RTL and netlist            pass
+BIST on the netlist          result 0 on clean arrays, 20 with a stuck bit        pass
+clock tree                   skew 0.291 ns, insertion 1.981 ns (core_clk)         pass
+trunk rule                   14 trunk nets at double width and spacing            pass
+idle ratio                   0.727 mW in WFI, 2.3 % of 31.47 mW                   pass
+static IR drop, peak         1.61 % (VSS, BIST scaled to the peak)                pass
+supply EM, peak              8.6 % of the DC limit (VSS)                          pass
+============================ ==================================================== ============
+
+Peak load, S7. The loop drew 83.84 mW and BIST 66.12 mW, at the typical corner, with the
+activity of the final netlist's simulations read onto every pin, and the figures are estimates
+that rest on the arrays' abstract views::
+
+   VDD under peak: worst drop 5.59 mV at clkbuf_0__00476_ (1498.3200, 1123.1670), 0.58% of 1.2 V scaled by 1.250
+   VSS under peak: worst drop 13.29 mV at clkbuf_5_7__f__00475_ (828.4370, 1065.6570), 1.38% of 1.2 V scaled by 1.250
+   VDD under bist: worst drop 4.81 mV at clkbuf_0__00477_ (1377.8400, 1303.5920), 0.64% of 1.2 V scaled by 1.585
+   VSS under bist: worst drop 12.21 mV at clkbuf_5_7__f__00475_ (828.4370, 1065.6570), 1.61% of 1.2 V scaled by 1.585
+   VDD: 6.7% of the DC limit on Metal5 (2 um wide) at (1588.44, 1043.31), 0.17 mA under the bist run, scaled by 1.585
+   VSS: 8.6% of the DC limit on Metal1 (0.44 um wide) at (776.965, 1065.96), 0.02 mA under the bist run, scaled by 1.585
+
+The worst VSS drop doubled from S6 (6.1 mV) at the same place, a Metal1 rail at y = 1066 um just
+west of the checkpoint array, beside the clock buffer ``clkbuf_5_7__f__00475_`` (``sg13g2_buf_8``),
+which stands at the same spot in both layouts. The worst EM piece lies on the same rail. The cause
+of the rise was not analysed. The figure stays within the 2 % limit, and the grid was not changed
+for it. The sign-off's own drop at the
+workload's power was 0.25 % (VDD) and 0.22 % (VSS).
+
+The views were built and read back as in S6, every read-back passing (``views_netlist``: 140,090
+instances, 43,985 nets and 71 ports; every SPEF annotates 43,983 nets). On S7 the upset window
+was 0.793 ns, 9.3 % of the cycle (run record Upset window), and the bus pins' slacks are in the
+run record Bus output hold.

@@ -22,17 +22,19 @@ B1    later bus pin launch       slack     +0.185    0.000     +0.108   --      
 B2    protected control state    slack     -0.022    -0.022    +0.125   --       0      695,832      `closure-signoff.rst`
 B3    B2, setup margin 0.3 ns    slack     +0.061    0.000     +0.114   --       0      692,682      `closure-signoff.rst`
 S6    B3 in one repair round     sign-off  +0.062    0.000     +0.110   454      0      692,146      `closure-signoff.rst`
+B4    S6, trunk buffers padded   final     +0.174    0.000     +0.154   --       0      697,178      `closure-signoff.rst`
+S7    S6, trunk buffers padded   sign-off  +0.195    0.000     +0.130   496      0      697,178      `closure-signoff.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
-Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`.
-The slacks of R1 are the router's own, and those of S1 to S5 the sign-off's. The hold figure
-of S2 is in the shift and capture modes (functional mode holds +0.118 ns at the fast corner), and
-those of S3 to S5 the worst of all modes. The DRC count of S2 is of fill shapes off the grid; the
-router left no marker in R1 or S1 to S6. S4a differs from S4 only in the placement of the clock
-gates, and S5 from S4 only in the bound on the parity groups' check paths and the routed repair's
-setup margin. The upset window of S3 to S6, and of a rebuild of S5 to the final stage with the
-refill registers loaded on change, is in `upset-window.rst`. B1 to B3 are layouts timed by the
-sign-off's slack check alone (``--only slack``, B1 with the constraint checks too), and their
-overflow is not recorded. The overflow of S5 and S6 is the first global route's count of tracks over
-their adjusted capacity, all with free tracks. S6 was run from a clean checkout with
-``make signoff``.
+Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`. The
+slacks of R1 and B4 are the router's own, and those of the other runs the sign-off's. The hold
+figure of S2 is in the shift and capture modes (functional mode holds +0.118 ns at the fast
+corner), and those of S3 to S7 the worst of all modes. The DRC count of S2 is of fill shapes off
+the grid; the router left no marker in R1 or S1 to S7. S4a differs from S4 only in the placement of
+the clock gates, and S5 from S4 only in the bound on the parity groups' check paths and the routed
+repair's setup margin. The upset window of S3 to S7, and of a rebuild of S5 to the final stage with
+the refill registers loaded on change, is in `upset-window.rst`. B1 to B3 are layouts timed by the
+sign-off's slack check alone (``--only slack``, B1 with the constraint checks too), and B4 by the
+flow's own final report, and their overflow is not recorded. The overflow of S5 to S7 is the first
+global route's count of tracks over their adjusted capacity, all with free tracks. S6 and S7 were
+run from clean checkouts with ``make signoff``, and S7 is the layout of release 1.0.

@@ -308,6 +308,25 @@ Unit                             S6, widest (ns)
 ``u_cpu.u_memory``               none (-0.124)
 ================================ ==============================
 
+Run S7
+------
+
+Run S7 differs from S6 only in the clock tree's padding around the trunk buffers, which moved the
+placement throughout. ``make upset-window`` on its final layout printed ``FIGURE upset_window_ns
+0.793``, 9.3 % of the cycle, again from the I-cache's refill register into predicted parity
+(0.697 ns with library delays alone). S7 is the layout of release 1.0.
+
+================================ ==============================
+Unit                             S7, widest (ns)
+================================ ==============================
+``u_memsys.u_icache``            0.793 (9.3%), ``u_refill``
+``u_memsys.u_dcache``            0.668 (7.8%), ``u_refill``
+``u_cpu.u_execute.u_muldiv``     0.445 (5.2%), ``u_accum``
+``u_cpu.u_execute``              0.381 (4.5%), ``u_control``
+``u_cpu.u_fetch``                0.022 (0.3%), ``u_id_instr``
+``u_cpu.u_memory``               none (-0.109)
+================================ ==============================
+
 Bad inputs
 ----------
 
