@@ -1,11 +1,12 @@
 Closure sign-off, runs S6 and S7
 ================================
 
-Run S7 is the layout of release 1.0. It differs from S6 only in the clock tree's placement
-padding, which S6's trunk check called for (section Run S7). Run S6 is the whole sign-off of the design after the closure changes, built from a clean checkout
-of commit 546a9d5 with ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in an empty build
-folder. The RTL changed after freeze for three review findings (R2-5, R2-7 and the refill window
-of M-4), each named in its commit, so the whole flow and sign-off ran again.
+Run S7 is the layout of release 1.0. It differs from S6 only in the clock tree's placement padding,
+which S6's trunk check called for (section Run S7). Run S6 is the whole sign-off of the design
+after the closure changes, built from a clean checkout of commit 546a9d5 with ``make signoff
+THREADS=8 SIGNOFF_FLAGS=--record`` in an empty build folder. The RTL changed after freeze for three
+review findings (R2-5, R2-7 and the refill window of M-4), each named in its commit, so the whole
+flow and sign-off ran again.
 
 Changes since S5
 ----------------
@@ -19,7 +20,7 @@ RTL
 
 Flow
   The route stage no longer runs the router's own repair on extracted wires. Its incremental
-  global routes gave up the clock trunks' non-default rule on 21 nets in S4 and S5 (GRT-0273), and
+  global routes gave up the clock trunks' non-default rule on 21 nets in S4 and S5, and
   on this RTL it also left setup at -1.2 ns, which the eco stage then repaired. The eco stage's
   plain round is now the only repair after detailed routing, and no stage reports a dropped rule.
   The repairs before detailed routing keep 0.3 ns of setup margin instead of 0.05 ns.
@@ -108,12 +109,12 @@ supply EM, peak              6.7 % of the DC limit (VDD)                        
 The trunk check now measures the routed wires. Every trunk wire on Metal3 to Metal5 is at double
 width and spacing, but on ``clknet_leaf_2__00485_``, the trunk to the BIST gate, the router
 reached the input pin of ``clkbuf_leaf_3__00485_`` with 10.28 um of single-width Metal2, which it
-marks as taper (DRT-9919: 38.3 um of wire of 8 nets could not keep their non-default rule away
-from pins). The check allows tapers of up to 4 um, so it fails::
+marks as taper (the router reported 38.3 um of wire on 8 nets that could not keep the rule up to
+their pins). The check allows tapers of up to 4 um, so it fails::
 
    FAIL trunk_rule: 1 of 14 trunk nets below double width and spacing: clknet_leaf_2__00485_ (1 narrow wire, such as 0.200 x 10.280 um on Metal2)
 
-The item stands open in ``signoff/pending``. No run tried to shorten the taper.
+The item stood open in ``signoff/pending`` until run S7 (below) closed it.
 
 Peak load. The grid checks took the peak-load loop (``+test=peak``: 8,128 loads hitting the
 D-cache in 8,175 cycles from the I-cache, each writing a register and so the checkpoint) and
