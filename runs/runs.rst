@@ -37,4 +37,5 @@ the refill registers loaded on change, is in `upset-window.rst`. B1 to B3 are la
 sign-off's slack check alone (``--only slack``, B1 with the constraint checks too), and B4 by the
 flow's own final report, and their overflow is not recorded. The overflow of S5 to S7 is the first
 global route's count of tracks over their adjusted capacity, all with free tracks. S6 and S7 were
-run from clean checkouts with ``make signoff``, and S7 is the layout of release 1.0.
+run from clean checkouts with ``make signoff``, and S7 is the layout of release 1.0. The release
+run on S7's database is recorded in `release-1.0.rst`.
