@@ -86,9 +86,29 @@ rule, and the router left no violation, open or short. Equivalence, the RTL chec
 registers proved, the rest with no difference in 64 random runs of 20,000 cycles), the gate-level
 runs and crossings passed. Coverage was 99.64 % of lines and 98.67 % of branches, and the mutants
 30 of 30 overall and 19 of 20 in control logic. The one survivor (102) leaves the fetch clock gate
-open in WFI, which changes no port (specification, section Known limits). Synthesis gave 31,503
+open in WFI, which changes no port (section Control mutants). Synthesis gave 31,503
 cells, the layout 42,860 at 53.97 % utilization on the frozen outline (die 6.190 mm2 against the
 goal of 6.2 mm2).
+
+Control mutants
+---------------
+
+The control survivor drawn as ``inject[19] stuck at 0`` in the register file (107 in S6 and S7,
+106 in S5) did not drop the injection in a write cycle, as the earlier records read it. In the
+mutated netlist it drops the parity injection into x15 in a cycle in which x15 is not written, and
+no run injected into x15. ``recovery_timing`` now injects into 24 registers while each is held,
+in its write cycle and one cycle before it, after a sweep that finds the write cycle of x19 over
+SPI, and the mutant is caught. Hand-made mutants of the x19 and x5 write paths and of the x15
+toggle on a copy of the RTL each failed the run.
+
+The other survivor (102) holds ``fetch_busy`` at 1 in the fetch gate's enable, so the fetch clock
+runs during WFI. The fetch unit and the I-cache then reload their own values, and no port can
+change, since the core sleeps only with no refill or bus transfer in flight. No port-visible test
+can catch it, and the sign-off's proof of equivalence did not finish within its time. The idle
+ratio check is the one that sees it: an exploratory case on the S5 layout, with every clock pin
+below the fetch gate toggling in WFI and not kept in the project, raised idle standard-cell power
+from 0.416 to 1.861 mW, 6.1 % of the workload, which still passes the 15 % limit. So the check
+would show the mutant only against the recorded figure, not as a failure.
 
 Project checks
 --------------
