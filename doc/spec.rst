@@ -788,8 +788,8 @@ driven by ``test_mode``, so every gate is open and bus_clk follows clk. A clock 
 frame logic on clk. Every asynchronous reset then comes straight from ``rst_n`` through the kit's
 mux cells, so neither ``spi_cs_n`` nor a reset synchronizer can reset a flop during shift. The scan
 enable of the flops is ``scan_en`` AND ``test_mode``, so a stray ``scan_en`` cannot disturb
-functional mode. The four chains shift at 25 MHz. In run S5 they held 1,239 or 1,240 flops each,
-which takes about 49.6 us a load, and the registers added since then lengthen them.
+functional mode. The four chains shift at 25 MHz. In run S7 they hold 1,329 flops each, which
+takes about 53.2 us a load.
 
 
 Resets
@@ -893,7 +893,10 @@ G      Cells      Registers
 G moves the count by only about 150 cells (DR-13). G = 8 comes nearest 32,000 and is used. The
 planned size is corrected to about 30,600 cells, and no logic is added and no function cut to
 reach the old figure. The frozen RTL, with the caches' recent-fill record, synthesizes to 30,768
-cells and 4,958 registers (run S4), and to 30,674 cells with the check-path bound of run S5. Synthesized alone, the larger units give the following counts.
+cells and 4,958 registers (run S4), and to 30,674 cells with the check-path bound of run S5. With
+the protected control state, the bus pin stage and the refill registers loaded on change it
+synthesizes to 31,503 cells and 5,316 registers (run S7, as the sign-off counts them).
+Synthesized alone, the larger units give the following counts.
 
 ============================================ ======== ========
 Unit                                         Flops    Cells
@@ -1073,8 +1076,9 @@ Window on computed values (DR-11)
   from 0.83 and 0.69 ns to 0.46 and 0.48 ns. Those paths remain open only in the cycles in which
   the register loads, for the fields that it keeps then, and the path into the fault record only in
   the last fill cycle, after which the held upset is flagged and recovery drops the record. The
-  commit stage entry shows no window from a register that is not checked again. The figures are
-  static upper bounds for each flop.
+  commit stage entry shows no window from a register that is not checked again. On the layout of
+  release 1.0 (run S7) the widest window is 0.79 ns (9.3% of the cycle), from the I-cache refill
+  register into predicted parity. The figures are static upper bounds for each flop.
 
 Double error in a checkpoint word
   A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read

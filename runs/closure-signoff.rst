@@ -229,6 +229,13 @@ static IR drop, peak         1.61 % (VSS, BIST scaled to the peak)              
 supply EM, peak              8.6 % of the DC limit (VSS)                          pass
 ============================ ==================================================== ============
 
+The scan shift and BIST simulations ran on S7's final netlist with the kit's cell models::
+
+   PASS scan_shift: 4 chains of 1329, 1329, 1329, 1329 flops shift intact
+   PASS bist_fault: BIST_RESULT 00000020 as expected, done within 5624 cycles of the start
+   PASS bist_clean: BIST_RESULT 00000000 as expected, done within 5624 cycles of the start
+   PASS bist_netlist: BIST_RESULT 0 on clean arrays, 20 (hexadecimal) with the fault of tests/cases/bist_stuck_bit.sv
+
 Peak load, S7. The loop drew 83.84 mW and BIST 66.12 mW, at the typical corner, with the
 activity of the final netlist's simulations read onto every pin, and the figures are estimates
 that rest on the arrays' abstract views::
