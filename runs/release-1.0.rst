@@ -48,6 +48,20 @@ The stricter antenna deck (``make antenna-strict``) found no marker on the S7 GD
    antenna_strict: 0 markers on 0 gates
    PASS antenna_strict: every marker is a metal ratio of at most 220 against the limit of 200, which the closing notes let stand
 
+Hand-off views
+--------------
+
+S7's ``make signoff`` built the views into ``build/views`` and read each back, all passing: the GDS
+with seal ring and fill (one top cell 2,488 um square, 24 seal-ring shapes), the LEF abstract (71
+signal and 4 supply pins on 89 pads), Liberty at the slow, typical and fast corners (each linked
+in a wrapper), the netlist (140,090 instances, 43,985 nets, 71 ports) and the netlist with
+supplies (every supply pin on VDD, VSS, IOVDD or IOVSS), SPEF at the three corners (every driver
+of 43,983 nets annotated) and the SDC of the func, shift and capture modes (no warning).
+``make views-cases`` on the same build then failed both damaged views, as it must::
+
+   truncated_spef: FAIL views_spef: read_spef truncated.spef: [ERROR STA-1670] .../views/cases/truncated.spef line 1613483, syntax error
+   missing_port: FAIL views_sdc: func: 1 warnings reading missing_port.sdc, first: [WARNING STA-0366] port 'bus_parity' not found.
+
 Notes of the release run
 ------------------------
 
