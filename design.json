@@ -30,6 +30,7 @@
     "rtl/puffin_preg.sv",
     "rtl/puffin_regs.sv",
     "rtl/puffin_reset_mux.sv",
+    "rtl/puffin_reset_sync.sv",
     "rtl/puffin_resets.sv",
     "rtl/puffin_secded_dec.sv",
     "rtl/puffin_secded_enc.sv",

@@ -255,21 +255,24 @@ module puffin_bus
   assign report_fire = control.cap_valid || (issue_write && store_double) || drop;
   assign error_set_d = (control.cap_valid && (control.cap_dest == TO_MERGE) && read_double) || (issue_write && store_double) || drop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      report_corrected <= 1'b0;
-      report_uncorrectable <= 1'b0;
-      report_error_set <= 1'b0;
-      report_addr <= '0;
-    end else if (report_fire) begin
-      report_corrected <= control.cap_valid && read_single;
-      report_uncorrectable <= control.cap_valid && read_double;
-      report_error_set <= error_set_d;
-      if (error_set_d) begin
-        report_addr <= drop ? store_address[17:0] : word_addr;
-      end
-    end
-  end
+  // The reports wait between the bus edge that loads them and the core edge that takes them, and
+  // an upset in between would report an error that did not happen or lose one, so they are
+  // triplicated like the sequencer.
+  puffin_tmr_reg #(.WIDTH(3)) u_report (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (report_fire),
+    .d      ({control.cap_valid && read_single, control.cap_valid && read_double, error_set_d}),
+    .q      ({report_corrected, report_uncorrectable, report_error_set})
+  );
+
+  puffin_tmr_reg #(.WIDTH(18)) u_report_addr (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (report_fire && error_set_d),
+    .d      (drop ? store_address[17:0] : word_addr),
+    .q      (report_addr)
+  );
 
   // next pin values, voted
   // address and data registers follow the next possible transfer while the bus is idle, which keeps the

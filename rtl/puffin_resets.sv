@@ -17,9 +17,11 @@ module puffin_resets (
 );
 
   // chip reset into the core clock domain
+  // Each reset synchronizer is three chains with a vote, since one upset of a single chain to 0
+  // would reset the chip or the CPU (specification, section Control and status registers).
   logic root_sync;
 
-  puffin_sync u_sync_root (
+  puffin_reset_sync u_sync_root (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (1'b1),
@@ -71,14 +73,14 @@ module puffin_resets (
     .rst_n            (hold_rst_n)
   );
 
-  puffin_sync u_sync_bus (
+  puffin_reset_sync u_sync_bus (
     .clk   (clk_bus),
     .rst_n (hold_rst_n),
     .d     (1'b1),
     .q     (bus_sync)
   );
 
-  puffin_sync u_sync_cpu (
+  puffin_reset_sync u_sync_cpu (
     .clk   (clk),
     .rst_n (hold_rst_n),
     .d     (bus_sync),
