@@ -223,7 +223,15 @@ UPSET_RUNS := recovery_timing refill_upset/dcache_line refill_upset/dcache_tag r
   control_upset/cpu_hold control_upset/bist_busy control_upset/spi_write_request \
   refill_upset/dcache_late refill_upset/icache_late \
   pipeline_upset/cpu_pc_carried pipeline_upset/cpu_rd_carried pipeline_upset/cpu_result_carried \
-  pipeline_upset/cpu_commit_carried
+  pipeline_upset/cpu_commit_carried \
+  control_upset/root_sync_copy0_first control_upset/root_sync_copy0_second control_upset/root_sync_copy1_first \
+  control_upset/root_sync_copy1_second control_upset/root_sync_copy2_first control_upset/root_sync_copy2_second \
+  control_upset/bus_sync_copy0_first control_upset/bus_sync_copy0_second control_upset/bus_sync_copy1_first \
+  control_upset/bus_sync_copy1_second control_upset/bus_sync_copy2_first control_upset/bus_sync_copy2_second \
+  control_upset/cpu_sync_copy0_first control_upset/cpu_sync_copy0_second control_upset/cpu_sync_copy1_first \
+  control_upset/cpu_sync_copy1_second control_upset/cpu_sync_copy2_first control_upset/cpu_sync_copy2_second \
+  control_upset/report_corrected control_upset/report_uncorrectable control_upset/report_error_set \
+  control_upset/report_addr
 UPSET_DIR := $(BUILD)/upset
 
 upset-bench:

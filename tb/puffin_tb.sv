@@ -924,12 +924,24 @@ module puffin_tb;
 
   // R2-5: an upset of one copy of a triplicated control register, which only the upset probe can
   // make. The bus error address is upset after the program's bus error (phase 1), and every other
-  // register among its stores (phase 2).
+  // register among its stores (phase 2). A report of the bus unit is upset on its way to the core,
+  // so its upset is armed ahead of the accesses that make the report, before the program's bus error
+  // (phase 3) or before a line with a corrected and an uncorrectable word (phase 4). The probe
+  // makes it on the first report that fits, and the next phase finds it made.
   task automatic control_upset(input logic [13:0] phase);
     logic [31:0] data;
     if (test == "control_upset" && upset_field != "" && control_phase(upset_field) == 0)
       fail($sformatf("unknown upset field %s", upset_field));
+    if (upset_request && phase != control_phase(upset_field)) begin
+      upset_request = 0;
+      if (!upset_done) fail($sformatf("no upset made for %s; no report fitted it", upset_field));
+    end
     if (!probe_present || control_phase(upset_field) != phase) return;
+    if (phase >= 3) begin
+      upset_done = 0;
+      upset_request = 1;
+      return;
+    end
     if (phase == 1) status_wait(STATUS_BUS_ERROR, 1'b1, 4, "the bus error before the upset of its address");
     else wait_cycles(200);
 
@@ -950,7 +962,15 @@ module puffin_tb;
     case (field)
       "bus_error_addr": return 1;
       "cpu_reset", "bist_start", "err", "bus_error", "bus_error_set", "cpu_hold", "bist_busy",
-      "spi_write_request": return 2;
+      "spi_write_request",
+      "root_sync_copy0_first", "root_sync_copy0_second", "root_sync_copy1_first", "root_sync_copy1_second",
+      "root_sync_copy2_first", "root_sync_copy2_second",
+      "bus_sync_copy0_first", "bus_sync_copy0_second", "bus_sync_copy1_first", "bus_sync_copy1_second",
+      "bus_sync_copy2_first", "bus_sync_copy2_second",
+      "cpu_sync_copy0_first", "cpu_sync_copy0_second", "cpu_sync_copy1_first", "cpu_sync_copy1_second",
+      "cpu_sync_copy2_first", "cpu_sync_copy2_second": return 2;
+      "report_addr": return 3;
+      "report_corrected", "report_uncorrectable", "report_error_set": return 4;
       default: return 0;
     endcase
   endfunction
@@ -1488,7 +1508,11 @@ module puffin_tb;
         upset(18'h01014, DOUBLE_CHECK);
         upset(18'h01018, SINGLE_DATA);
       end
-      "control_upset": upset(18'h01010, DOUBLE_CHECK);
+      "control_upset": begin
+        upset(18'h01010, DOUBLE_CHECK);
+        upset(18'h01021, SINGLE_DATA);
+        upset(18'h01022, DOUBLE_DATA);
+      end
       "spi": begin
         for (int unsigned word = 18'h04000; word < 18'h08000; word++) upset(word, 39'h1 << (word % 39));
       end

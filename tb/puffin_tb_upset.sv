@@ -120,20 +120,52 @@ module puffin_tb_upset (
   // R2-5: one copy of a triplicated control register is upset in the middle of a cycle and released
   // just before the edge, as in the refill cases. The voted value must not move, a copy on a running
   // clock must be scrubbed at that edge, and none of the effects that the plain flop had may follow.
+  // A reset synchronizer flop is upset to 0 while the chip runs, and its chain must agree with the
+  // others again two edges of its own clock later. A copy of the bus unit's report is upset in the
+  // first core cycle after the bus edge that loads it. It keeps the upset value until the next bus
+  // edge, past the core edges that take the flags and then the address.
   logic [17:0] copy_value;
   bit control_made;
+  bit own_bus_error;
 
-  initial control_made = 0;
+  initial begin
+    control_made = 0;
+    own_bus_error = 0;
+  end
 
 `define PUFFIN_CORE puffin_tb.dut.u_core
+`define PUFFIN_BUS puffin_tb.dut.u_core.u_memsys.u_bus
 `define PUFFIN_UPSET_COPY(target, mask) \
     copy_value = 18'(target) ^ 18'(mask); \
     force target = copy_value; \
     #(puffin_tb.period_ns / 2.0 - 0.1); \
     release target;
+`define PUFFIN_UPSET_TO_ZERO(target, mask) \
+    if ((18'(target) & 18'(mask)) != 18'(mask)) \
+      puffin_tb.fail($sformatf("the flop of %s was not 1 before its upset", puffin_tb.upset_field)); \
+    `PUFFIN_UPSET_COPY(target, mask)
+
+  // PUFFIN_SINGLE_FLOPS maps every synchronizer and report target to the single flop that release 1.0
+  // had in its place. It exists only to show that these runs fail on the earlier RTL.
+`ifdef PUFFIN_SINGLE_FLOPS
+`define PUFFIN_SYNC_FIRST(sync, copy) `PUFFIN_UPSET_TO_ZERO(`PUFFIN_CORE.u_resets.sync.stage1_q, 1'b1)
+`define PUFFIN_SYNC_SECOND(sync, copy) `PUFFIN_UPSET_TO_ZERO(`PUFFIN_CORE.u_resets.sync.stage2_q, 1'b1)
+`define PUFFIN_REPORT(copy, flag, mask) `PUFFIN_UPSET_COPY(`PUFFIN_BUS.flag, 1'b1)
+`define PUFFIN_REPORT_ADDR(copy, mask) `PUFFIN_UPSET_COPY(`PUFFIN_BUS.report_addr, mask)
+`define PUFFIN_AGREE(instance) 1'b1
+`else
+`define PUFFIN_SYNC_FIRST(sync, copy) `PUFFIN_UPSET_TO_ZERO(`PUFFIN_CORE.u_resets.sync.copy, 2'b01)
+`define PUFFIN_SYNC_SECOND(sync, copy) `PUFFIN_UPSET_TO_ZERO(`PUFFIN_CORE.u_resets.sync.copy, 2'b10)
+`define PUFFIN_REPORT(copy, flag, mask) `PUFFIN_UPSET_COPY(`PUFFIN_BUS.u_report.copy, mask)
+`define PUFFIN_REPORT_ADDR(copy, mask) `PUFFIN_UPSET_COPY(`PUFFIN_BUS.u_report_addr.copy, mask)
+`define PUFFIN_AGREE(instance) (instance.copy0_q === instance.copy1_q && instance.copy1_q === instance.copy2_q)
+`endif
 
   always @(negedge clk) begin
-    if (puffin_tb.test == "control_upset" && puffin_tb.upset_request && !puffin_tb.upset_done) begin
+    if (puffin_tb.test == "control_upset" && puffin_tb.upset_request && !puffin_tb.upset_done && report_fits()) begin
+      // a reset from a single synchronizer flop follows at once, so the hooks watch from here
+      control_made = 1;
+      own_bus_error = report_field() && `PUFFIN_BUS.report_error_set === 1'b1;
       case (puffin_tb.upset_field)
         "cpu_reset": begin
           `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_regs.u_control.copy0_q, 2'b10)
@@ -162,15 +194,117 @@ module puffin_tb_upset (
         "spi_write_request": begin
           `PUFFIN_UPSET_COPY(`PUFFIN_CORE.u_regs.write_taken_q, 1'b1)
         end
+
+        // reset synchronizers
+        "root_sync_copy0_first": begin
+          `PUFFIN_SYNC_FIRST(u_sync_root, copy0_q)
+        end
+        "root_sync_copy0_second": begin
+          `PUFFIN_SYNC_SECOND(u_sync_root, copy0_q)
+        end
+        "root_sync_copy1_first": begin
+          `PUFFIN_SYNC_FIRST(u_sync_root, copy1_q)
+        end
+        "root_sync_copy1_second": begin
+          `PUFFIN_SYNC_SECOND(u_sync_root, copy1_q)
+        end
+        "root_sync_copy2_first": begin
+          `PUFFIN_SYNC_FIRST(u_sync_root, copy2_q)
+        end
+        "root_sync_copy2_second": begin
+          `PUFFIN_SYNC_SECOND(u_sync_root, copy2_q)
+        end
+        "bus_sync_copy0_first": begin
+          `PUFFIN_SYNC_FIRST(u_sync_bus, copy0_q)
+        end
+        "bus_sync_copy0_second": begin
+          `PUFFIN_SYNC_SECOND(u_sync_bus, copy0_q)
+        end
+        "bus_sync_copy1_first": begin
+          `PUFFIN_SYNC_FIRST(u_sync_bus, copy1_q)
+        end
+        "bus_sync_copy1_second": begin
+          `PUFFIN_SYNC_SECOND(u_sync_bus, copy1_q)
+        end
+        "bus_sync_copy2_first": begin
+          `PUFFIN_SYNC_FIRST(u_sync_bus, copy2_q)
+        end
+        "bus_sync_copy2_second": begin
+          `PUFFIN_SYNC_SECOND(u_sync_bus, copy2_q)
+        end
+        "cpu_sync_copy0_first": begin
+          `PUFFIN_SYNC_FIRST(u_sync_cpu, copy0_q)
+        end
+        "cpu_sync_copy0_second": begin
+          `PUFFIN_SYNC_SECOND(u_sync_cpu, copy0_q)
+        end
+        "cpu_sync_copy1_first": begin
+          `PUFFIN_SYNC_FIRST(u_sync_cpu, copy1_q)
+        end
+        "cpu_sync_copy1_second": begin
+          `PUFFIN_SYNC_SECOND(u_sync_cpu, copy1_q)
+        end
+        "cpu_sync_copy2_first": begin
+          `PUFFIN_SYNC_FIRST(u_sync_cpu, copy2_q)
+        end
+        "cpu_sync_copy2_second": begin
+          `PUFFIN_SYNC_SECOND(u_sync_cpu, copy2_q)
+        end
+
+        // bus unit report, {corrected, uncorrectable, error_set} and the address
+        "report_corrected": begin
+          `PUFFIN_REPORT(copy0_q, report_corrected, 3'b100)
+        end
+        "report_uncorrectable": begin
+          `PUFFIN_REPORT(copy1_q, report_uncorrectable, 3'b010)
+        end
+        "report_error_set": begin
+          `PUFFIN_REPORT(copy2_q, report_error_set, 3'b001)
+        end
+        "report_addr": begin
+          `PUFFIN_REPORT_ADDR(copy1_q, 18'h00010)
+        end
         default: puffin_tb.fail($sformatf("unknown upset field %s", puffin_tb.upset_field));
       endcase
       $display("%0.1f ns: upset of %s", $realtime, puffin_tb.upset_field);
-      control_made = 1;
       puffin_tb.upset_done = 1;
-      repeat (2) @(posedge clk);
+      settle();
       scrub_check();
     end
   end
+
+  function automatic bit report_field();
+    return puffin_tb.upset_field inside {"report_corrected", "report_uncorrectable", "report_error_set", "report_addr"};
+  endfunction
+
+  function automatic bit sync_field(input string name);
+    return puffin_tb.upset_field.len() > name.len() + 5 && puffin_tb.upset_field.substr(0, name.len() + 4) == {name, "_sync"};
+  endfunction
+
+  // A report is fresh from the bus edge that loads it to the core edge that takes it. The corrected
+  // and uncorrectable flags are upset to 0 on a report of that error, the error flag to 1 on a clean
+  // read, and the address on the report of the program's bus error.
+  function automatic bit report_fits();
+    if (!report_field()) return 1;
+    if (`PUFFIN_BUS.report_toggle === `PUFFIN_CORE.u_memsys.report_seen) return 0;
+    case (puffin_tb.upset_field)
+      "report_corrected": return `PUFFIN_BUS.report_corrected === 1'b1;
+      "report_uncorrectable": return `PUFFIN_BUS.report_uncorrectable === 1'b1;
+      "report_addr": return `PUFFIN_BUS.report_error_set === 1'b1;
+      default: return {`PUFFIN_BUS.report_corrected, `PUFFIN_BUS.report_uncorrectable, `PUFFIN_BUS.report_error_set} === 3'b000;
+    endcase
+  endfunction
+
+  task automatic settle();
+    if (sync_field("bus")) repeat (2) @(posedge `PUFFIN_CORE.clk_bus);
+    else if (sync_field("root") || sync_field("cpu")) repeat (2) @(posedge clk);
+    else if (report_field()) @(posedge `PUFFIN_CORE.clk_bus);
+    else begin
+      repeat (2) @(posedge clk);
+      return;
+    end
+    #0.1;
+  endtask
 
   // the BIST clock stops between runs, so that copy stays upset and is only outvoted
   task automatic scrub_check();
@@ -184,7 +318,13 @@ module puffin_tb_upset (
       "bus_error_set": scrub_compare(`PUFFIN_CORE.u_memsys.u_events.u_error_set.copy2_q === 1'b0);
       "cpu_hold": scrub_compare(`PUFFIN_CORE.u_resets.u_hold.copy1_q === 1'b0);
       "bist_busy": scrub_compare(`PUFFIN_CORE.u_bist.u_busy.copy0_q === 1'b1 && `PUFFIN_CORE.u_bist.busy_q === 1'b0);
-      default: ;
+      "report_corrected", "report_uncorrectable", "report_error_set": scrub_compare(`PUFFIN_AGREE(`PUFFIN_BUS.u_report));
+      "report_addr": scrub_compare(`PUFFIN_AGREE(`PUFFIN_BUS.u_report_addr));
+      default: begin
+        if (sync_field("root")) scrub_compare(`PUFFIN_AGREE(`PUFFIN_CORE.u_resets.u_sync_root));
+        if (sync_field("bus")) scrub_compare(`PUFFIN_AGREE(`PUFFIN_CORE.u_resets.u_sync_bus));
+        if (sync_field("cpu")) scrub_compare(`PUFFIN_AGREE(`PUFFIN_CORE.u_resets.u_sync_cpu));
+      end
     endcase
   endtask
 
@@ -193,6 +333,14 @@ module puffin_tb_upset (
   endfunction
 
   // what the single flops did after such an upset
+  always @(negedge `PUFFIN_CORE.root_rst_n) begin
+    if (control_made) puffin_tb.fail($sformatf("chip reset after the upset of %s", puffin_tb.upset_field));
+  end
+
+  always @(negedge `PUFFIN_CORE.bus_rst_n) begin
+    if (control_made) puffin_tb.fail($sformatf("bus unit reset after the upset of %s", puffin_tb.upset_field));
+  end
+
   always @(negedge `PUFFIN_CORE.cpu_rst_n) begin
     if (control_made) puffin_tb.fail($sformatf("CPU reset after the upset of %s", puffin_tb.upset_field));
   end
@@ -201,15 +349,24 @@ module puffin_tb_upset (
     if (control_made) puffin_tb.fail($sformatf("BIST started after the upset of %s", puffin_tb.upset_field));
   end
 
+  // a bus error that the upset report carries itself is the program's own
   always @(posedge `PUFFIN_CORE.bus_error_pending) begin
-    if (control_made) puffin_tb.fail($sformatf("bus error raised after the upset of %s", puffin_tb.upset_field));
+    if (own_bus_error) own_bus_error = 0;
+    else if (control_made) puffin_tb.fail($sformatf("bus error raised after the upset of %s", puffin_tb.upset_field));
   end
 
   always @(posedge `PUFFIN_CORE.err) begin
     if (control_made) puffin_tb.fail($sformatf("err raised after the upset of %s", puffin_tb.upset_field));
   end
 
+`undef PUFFIN_AGREE
+`undef PUFFIN_REPORT_ADDR
+`undef PUFFIN_REPORT
+`undef PUFFIN_SYNC_SECOND
+`undef PUFFIN_SYNC_FIRST
+`undef PUFFIN_UPSET_TO_ZERO
 `undef PUFFIN_UPSET_COPY
+`undef PUFFIN_BUS
 `undef PUFFIN_CORE
 
   // The same for the pipeline's carried fields, on the instruction that writes the register named

@@ -1,7 +1,8 @@
 .include "puffin.inc"
 
-# word with two wrong check bits, placed by the bench
+# words with wrong bits, placed by the bench
 .equ MERGE_DOUBLE, 0x4040
+.equ LINE_WITH_ERRORS, 0x4080
 .equ STORE_AREA, 0x5000
 
 .text
@@ -10,6 +11,9 @@ _start:
   la t0, unexpected_trap
   csrw mtvec, t0
   li s10, 0x9000
+
+  # the report of the next bus error is upset on its way to the core
+  REQUEST ACT_CONTROL_UPSET, 3
 
   # a byte store into the bad word sets the bus error; the first upset follows it
   li s0, MERGE_DOUBLE
@@ -29,6 +33,16 @@ _start:
   csrr a1, mip
   SIG a1
   CHECK a1, 0, 1
+
+  # the refill of this line reports a corrected word and an uncorrectable one, which is not loaded;
+  # the other report upsets fall on its reports
+  REQUEST ACT_CONTROL_UPSET, 4
+  li s0, LINE_WITH_ERRORS
+  lw a1, 0(s0)
+  lw a2, 4(s0)
+  SIG a1
+  SIG a2
+  CHECK a2, 0x84848484, 3
 
   # the other upsets fall among these stores
   NOTE ACT_CONTROL_UPSET, 2
@@ -52,3 +66,8 @@ unexpected_trap:
 
 .org 0x4040
   .word 0x40404040
+.org 0x4080
+  .word 0x80808080
+  .word 0x84848484
+  .word 0x88888888
+  .word 0x8c8c8c8c
