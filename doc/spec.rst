@@ -283,7 +283,8 @@ Control and status registers
 The SPI registers, the reset control, BIST and the bus error report keep their state across a
 recovery, so parity cannot protect them. Each of their registers whose upset would reset the CPU,
 start BIST, raise an interrupt or change a reported error is triplicated with ``puffin_tmr_reg``,
-like the commit stage. Instances are named below ``puffin_core``.
+like the commit stage, and the reset synchronizers are three chains with a vote
+(``puffin_reset_sync``). Instances are named below ``puffin_core``.
 
 ========================== ==== ===================================== ======================================
 Register                   Bits Instance                              Upset of a single flop
@@ -295,6 +296,10 @@ the BIST start pulse                                                  CPU runnin
 ``BUS_ERROR_ADDR``         18   ``u_regs.u_bus_error_addr``           reports a wrong address
 bus error pulse            1    ``u_memsys.u_events.u_error_set``     raises the bus error interrupt
 CPU reset hold             1    ``u_resets.u_hold``                   resets the CPU and the bus unit at once
+reset synchronizers        6    ``u_resets.u_sync_root``,             resets the chip, or the CPU and the bus
+                                ``u_sync_bus`` and ``u_sync_cpu``     unit
+bus report flags and       21   ``u_memsys.u_bus.u_report`` and       reports an error that did not happen,
+address                         ``u_report_addr``                     loses one, or reports a wrong address
 BIST busy                  1    ``u_bist.u_busy``                     hands every array to BIST while the CPU
                                                                       runs
 ========================== ==== ===================================== ======================================
@@ -330,16 +335,31 @@ armed checkpoint injection               an upset inverts one bit of one checkpo
 ======================================== ==================================================================
 
 The upset bench covers these registers with the ``control_upset`` program, which stores a byte
-into a word with two wrong check bits and then streams 1,024 stores. Each run names one bit group
-(``cpu_reset``, ``bist_start``, ``err``, ``bus_error``, ``bus_error_addr``, ``bus_error_set``,
-``cpu_hold`` and ``bist_busy``), and the bench's probe inverts one copy of it in the middle of a
-cycle and releases it just before the edge, after the bus error for ``bus_error_addr`` and among
-the stores for the others. A run passes when every write matches the reference model, the counters
-and ``STATUS`` read clear at the end, no CPU reset, BIST start, ``err`` or bus error follows, and
-the copy agrees with the others two cycles later. The BIST busy copy is the exception and stays
-upset, because the BIST clock stops between runs. The ``spi_write_request`` run inverts the taken
-flag of the write request after a read of ``CONTROL``. Every run failed on the single flops of the
-earlier RTL.
+into a word with two wrong check bits, loads from a line whose word 1 has one wrong bit and word 2
+two, and then streams 1,024 stores. Each run names one bit group (``cpu_reset``, ``bist_start``,
+``err``, ``bus_error``, ``bus_error_addr``, ``bus_error_set``, ``cpu_hold`` and ``bist_busy``),
+and the bench's probe inverts one copy of it in the middle of a cycle and releases it just before
+the edge, after the bus error for ``bus_error_addr`` and among the stores for the others. A run
+passes when every write matches the reference model, the bus counters at the end equal the
+corrected and uncorrectable reads seen on the bus while the other counters and ``STATUS`` read
+clear, no chip, bus unit or CPU reset, BIST start, ``err`` or bus error follows, and the copy
+agrees with the others two cycles later. The BIST busy copy is the exception and stays upset,
+because the BIST clock stops between runs. The ``spi_write_request`` run inverts the taken flag of
+the write request after a read of ``CONTROL``. Every run failed on the single flops of the earlier
+RTL.
+
+The same program covers the reset synchronizers and the bus unit's report. A synchronizer run
+upsets one of the 18 synchronizer flops to 0 among the stores. It is named after the synchronizer,
+the chain and the stage (``bus_sync_copy1_first`` is the first stage of chain 1 in ``u_sync_bus``),
+and passes when no reset follows and the chain agrees with the other two again two edges of its own
+clock later. A report run upsets one copy of the report in the first core cycle after the bus edge
+that loads it, so the copy holds the upset value over the core edges that take the flags and the
+address. ``report_corrected`` and ``report_uncorrectable`` clear their flag on the line's corrected
+and uncorrectable reads, ``report_error_set`` sets its flag on a clean read, and ``report_addr``
+inverts bit 4 of the address that comes with the program's bus error. A report run passes when
+the counters, ``STATUS``, ``BUS_ERROR_ADDR`` and the bus error interrupt are as without the upset,
+and the copy agrees with the others after the next bus edge. Each of these runs failed on release
+1.0, whose synchronizers and report flags were single flops.
 
 Recovery sequence
 ~~~~~~~~~~~~~~~~~
@@ -809,9 +829,15 @@ CPU reset bit         pipeline, caches, recovery unit, bus unit    SPI port and 
 ===================== ============================================ ==========================================
 
 ``rst_n`` is released through synchronizers for the core and register domain, for the bus clock
-and for the CPU. The CPU reset is released on the bus side first and then on the core side. The SPI
-frame logic has no synchronizer and is released by ``spi_cs_n`` falling. After release both caches
-clear their tags, the checkpoint is cleared and the CPU fetches from address 0.
+and for the CPU. The CPU reset is released on the bus side first and then on the core side. The
+SPI frame logic has no synchronizer and is released by ``spi_cs_n`` falling. After release both
+caches clear their tags, the checkpoint is cleared and the CPU fetches from address 0.
+
+Each reset synchronizer (``puffin_reset_sync``) is three two-stage chains with a majority vote
+ahead of its reset mux, because one upset to 0 in a single chain would reset the chip or the CPU.
+All chains clear at once and release on the same edge, so assertion stays asynchronous and release
+still takes two edges of the domain's clock. An upset chain refills from its input within two
+edges.
 
 The CPU reset bit (``CONTROL.CPU_RESET``) is a request. It is taken only when the bus unit reports a
 quiet bus cycle boundary, after the transfer in flight (DR-12), and it is held while BIST runs. A
@@ -1106,12 +1132,10 @@ Scrubbing during sleep
   BIST, so an upset copy of the BIST busy bit stays until the next BIST start, and a second upset
   in another copy starts BIST over the arrays while the CPU runs.
 
-Single flops in the reset and clock control
-  The reset synchronizers (``u_resets.u_sync_root``, ``u_sync_bus`` and ``u_sync_cpu``) assert a
-  reset when one of their flops is upset to 0, the chip reset for the first and the CPU reset for
-  the others. The bus unit's report flags are single flops too, between the bus edge that loads
-  them and the core edge that takes them. None of these is triplicated in this revision. The clock
-  divider, the bus pin phase and the sleep state (``u_clocks``) are triplicated.
+Transients on the reset nets
+  The vote protects the synchronizer flops, not the reset distribution behind it. A transient on
+  the voter's output, the reset mux or the buffer tree of a reset net resets the flops below that
+  point. The upset bench upsets flops only, and places no upset within the two edges of a release.
 
 Sub-word store into an uncorrectable word
   The merged word is written uncorrectable and reported through the bus error interrupt. The other
