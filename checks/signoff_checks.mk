@@ -31,7 +31,7 @@ CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_t
   trunk_rule_single_width trunk_rule_single_spacing idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
-  upset-window pad-tables bus-pin-timing
+  upset-window pad-tables bus-pin-timing ir-picture
 
 # The checks never rebuild the layout. Their own results are kept current by hand: file $(1) is
 # fresh if it exists and no file of $(2) is newer.
@@ -183,6 +183,20 @@ trunk-rule:
 	@mkdir -p $(CHECKS_DIR)/trunk_rule
 	@$(call layout_inputs,trunk_rule) $(call layout_check,checks/trunk_rule.tcl,$(CHECKS_DIR)/trunk_rule.log); \
 	$(call verdict,trunk_rule,$(CHECKS_DIR)/trunk_rule.log)
+
+# drop map of one supply net around a point, from the outputs of the ir-drop check
+IR_PICTURE ?= doc/images/ir_hotspot.png
+IR_PICTURE_NET ?= VSS
+IR_PICTURE_RUN ?= peak
+IR_PICTURE_AT ?= 812,1063
+IR_PICTURE_TITLE ?= $(IR_PICTURE_NET), $(IR_PICTURE_RUN) run, unscaled
+
+ir-picture:
+	@$(call need,ir_picture,$(CHECK_DEF) $(CHECKS_DIR)/ir_drop/$(IR_PICTURE_NET).$(IR_PICTURE_RUN).voltage.csv)
+	@klayout -zz -r flow/ir_picture.py -rd def_file=$(abspath $(CHECK_DEF)) -rd lefs="$(GDS_LEFS)" \
+	  -rd grid=$(abspath $(CHECKS_DIR)/ir_drop) -rd net=$(IR_PICTURE_NET) -rd run=$(IR_PICTURE_RUN) \
+	  -rd at=$(IR_PICTURE_AT) -rd halo=$(shell sed -n 's/^set macro_halo //p' flow/settings.tcl) -rd width=900 \
+	  -rd title="$(IR_PICTURE_TITLE)" -rd output=$(IR_PICTURE)
 
 # window of late upsets on values computed in the cycle, a measurement with no limit, so it stays
 # out of the own checks
