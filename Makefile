@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco final gds signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 functional_eco frozen-except final gds signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -57,7 +57,10 @@ help:
 	@echo "make cts        clock tree and repair after it"
 	@echo "make route      global and detailed routing, antenna repair and fill cells"
 	@echo "make eco        a repair round on the routed design (ECO_PARASITICS=FOLDER reads its SPEF)"
-	@echo "make final      the final database, DEF and netlist"
+	@echo "make release-1.0  the final database of release 1.0, rebuilt from its commit into $(BUILD)/release-1.0"
+	@echo "make functional_eco  the new netlist's changes patched into the release 1.0 database"
+	@echo "make frozen-except  the cells that the ECO added and removed, for the sign-off, into $(FROZEN_EXCEPT)"
+	@echo "make final      the final database, DEF and netlist (FINAL_FROM=eco: from this flow's own layout)"
 	@echo "make gds        the final GDS with seal ring and fill"
 	@echo "make signoff    everything to the GDS, the sign-off command, the project's own checks and the views"
 	@echo "make views      the hand-off views of the final layout, each read back, into $(BUILD)/views"
@@ -155,8 +158,50 @@ $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(FLOW_SHARED) $(wildcard $(ECO_PARASITICS)/*.spef),$(ECO_PARASITICS))
 
-$(STAMPS)/final: $(BUILD)/eco.odb FORCE
-	$(call stamp,$(BUILD)/eco.odb flow/final.tcl $(FLOW_SHARED))
+# Release 1.1 is a functional ECO on the routed database of release 1.0, which is rebuilt from
+# its own commit with its own flow, at the thread count that made it. FINAL_FROM=eco takes the
+# final database from this flow's own layout of the current RTL instead.
+RELEASE_1_0 := 28f365c4ee21b135154ca4e334236376c96b07b8
+RELEASE_1_0_THREADS := 8
+START_DIR := $(BUILD_DIR)/release-1.0
+START_DB := $(START_DIR)/build/final.odb
+FINAL_FROM ?= functional_eco
+ECO_NETLIST := $(BUILD)/eco_netlist.txt
+export PUFFIN_ECO_NETLIST := $(abspath $(ECO_NETLIST))
+export PUFFIN_ECO_CHAINS := $(START_DIR)/build/scan_chains.txt
+export PUFFIN_FINAL_FROM := $(FINAL_FROM)
+
+$(START_DB):
+	rm -rf $(START_DIR) && mkdir -p $(START_DIR)/source
+	git archive $(RELEASE_1_0) | tar -x -C $(START_DIR)/source
+	MAKEFLAGS= $(MAKE) -C $(START_DIR)/source BUILD=$(START_DIR)/build THREADS=$(RELEASE_1_0_THREADS) final \
+	  > $(START_DIR)/make.log 2>&1 || { tail -20 $(START_DIR)/make.log; exit 1; }
+
+release-1.0: $(START_DB)
+
+$(BUILD)/eco_start.odb: $(START_DB)
+	cp $< $@
+
+$(STAMPS)/eco_netlist: $(NETLIST) FORCE
+	$(call stamp,$(NETLIST) flow/eco_netlist.tcl $(FLOW_SHARED))
+
+$(ECO_NETLIST): $(STAMPS)/eco_netlist
+	$(call route,flow/eco_netlist.tcl,$(BUILD)/eco_netlist)
+
+$(STAMPS)/functional_eco: $(BUILD)/eco_start.odb $(ECO_NETLIST) FORCE
+	$(call stamp,$(BUILD)/eco_start.odb $(ECO_NETLIST) $(PUFFIN_ECO_CHAINS) flow/functional_eco.tcl $(FLOW_SHARED))
+
+functional_eco: $(BUILD)/functional_eco.odb
+
+# The frozen check's list of the cells that the ECO added and removed, written from the start and
+# final DEF. The list is committed, so that the sign-off compares the layout with it.
+FROZEN_EXCEPT := signoff/puffin.eco.toml
+
+frozen-except: $(BUILD)/final.def $(START_DB)
+	python3 flow/frozen_except.py $(START_DIR)/build/final.def $(BUILD)/final.def $(FROZEN_EXCEPT)
+
+$(STAMPS)/final: $(BUILD)/$(FINAL_FROM).odb FORCE
+	$(call stamp,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_SHARED),$(FINAL_FROM))
 
 cts: $(BUILD)/cts.odb
 route: $(BUILD)/route.odb

@@ -10,7 +10,8 @@ CHECK_STAGES := final eco route cts place
 CHECK_STAGE ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD_DIR)/$(stage).def),$(stage))))
 CHECK_NETLIST ?= $(if $(CHECK_STAGE),$(BUILD_DIR)/$(CHECK_STAGE).v)
 CHECK_DEF ?= $(if $(CHECK_STAGE),$(BUILD_DIR)/$(CHECK_STAGE).def)
-CHAIN_FILE ?= $(BUILD_DIR)/scan_chains.txt
+# the functional ECO keeps the chain list of its start apart from this flow's own
+CHAIN_FILE ?= $(BUILD_DIR)/$(if $(filter final-functional_eco,$(CHECK_STAGE)-$(FINAL_FROM)),functional_eco_chains.txt,scan_chains.txt)
 CHECK_CASE ?=
 
 # simulation models of the kit, and the parts that the benches share

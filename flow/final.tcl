@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-load_corners eco
+load_corners $::env(PUFFIN_FINAL_FROM)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_thread_count $threads

@@ -304,3 +304,18 @@ proc save_stage {stage} {
   write_def $build_dir/$stage.def
   write_verilog -remove_cells [concat $io_fillers $corner_master $bond_pad_master] $build_dir/$stage.v
 }
+
+# functional ECO on a released database
+# a new register joins a leaf of its tree whose buffer stands within this reach, or gets a leaf
+set eco_tree_reach 100.0
+set eco_spread_fanout 24
+set eco_spread 40.0
+set eco_antenna_rounds 3
+# margins of the ECO's repair round, below the release's own worst setup (0.174 ns at the slow
+# corner) and hold (0.154 ns at the fast corner) in this flow's final report
+set eco_setup_margin 0.15
+set eco_hold_margin 0.1
+# nets matched by simulation need between margin and bits less margin ones in their word
+set eco_simulation_bits 512
+set eco_simulation_margin 24
+set eco_simulation_seed 1
