@@ -14,3 +14,6 @@ random_start = --two-state=random:$(1) --two-state-scope $(2) --two-state-fast
 
 # a check script on the layout, with its log in $(2)
 layout_check = $(ROUTER) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+# a preprocessor macro $(1) defined for a simulation
+define_macro = -D $(1)
