@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 functional_eco frozen-except final gds signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 functional_eco frozen-except final gds signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -74,6 +74,7 @@ help:
 	@echo "make early      sign-off of constraints and taps on the placed design"
 	@echo "make bench      sign-off of the design description, the testbench, its coverage and mutants"
 	@echo "make upset-bench  the testbench runs that force upsets inside the design"
+	@echo "make upset-bench-release-1.0  the runs of the new synchronizer and report copies, which must fail on release 1.0"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
 	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
 	@echo "make pad-tables  load range, own capacitance and delay of the kit's output pads"
@@ -294,6 +295,29 @@ upset-bench:
 	done; \
 	test -z "$$failed" || { echo "upset bench failed:$$failed"; exit 1; }
 
+# The runs of release 1.1 on the RTL of release 1.0, taken from its commit. With
+# PUFFIN_SINGLE_FLOPS the bench addresses the single synchronizer and report flops of that RTL,
+# and every run must fail there.
+UPSET_RUNS_1_1 := $(foreach run,$(UPSET_RUNS),$(if $(or $(findstring _sync_copy,$(run)),$(findstring control_upset/report_,$(run))),$(run)))
+UPSET_1_0_DIR := $(BUILD_DIR)/upset-release-1.0
+
+upset-bench-release-1.0:
+	@rm -rf $(UPSET_1_0_DIR) && mkdir -p $(UPSET_1_0_DIR)/source
+	@git archive $(RELEASE_1_0) rtl design.json | tar -x -C $(UPSET_1_0_DIR)/source
+	@cd $(UPSET_1_0_DIR)/source && printf '%s\n' $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  | sed 's|^|$(UPSET_1_0_DIR)/source/|' > $(UPSET_1_0_DIR)/files.f
+	@printf '%s\n' $(CHECK_MODELS) $(abspath $(UPSET_BENCH)) >> $(UPSET_1_0_DIR)/files.f
+	@passed=""; \
+	for run in $(UPSET_RUNS_1_1); do \
+	  upset=$${run#control_upset/}; name=$$upset; \
+	  args="+test=control_upset +upset=$$upset +period_ns=8.547 $(call define_macro,PUFFIN_SINGLE_FLOPS)"; \
+	  $(call simulate_check,$(UPSET_1_0_DIR)/files.f,puffin_tb,$$args,$(UPSET_1_0_DIR)/$$name.log); status=$$?; \
+	  line=$$(grep -m1 'BENCH FAIL' $(UPSET_1_0_DIR)/$$name.log); \
+	  if [ -n "$$line" ]; then echo "fails on 1.0 as it must: $$name: $${line#*BENCH FAIL }"; \
+	  else echo "FAIL upset bench on 1.0: $$name did not fail (exit $$status)"; passed="$$passed $$name"; fi; \
+	done; \
+	test -z "$$passed" || { echo "runs that pass on the single flops of release 1.0:$$passed"; exit 1; }
+
 # The whole sign-off takes tens of minutes, and only one may run on the machine at a time. The
 # project's own checks and the views run after it, and the target fails if any of them fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
@@ -394,7 +418,7 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 # continuous integration: sources, testbench, the flow through placement and its proofs
-ci: tools-present bench upset-bench ci-flow equiv early
+ci: tools-present bench upset-bench upset-bench-release-1.0 ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
