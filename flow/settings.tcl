@@ -313,8 +313,8 @@ set eco_spread 40.0
 set eco_antenna_rounds 3
 # margins of the ECO's repair round, below the release's own worst setup (0.174 ns at the slow
 # corner) and hold (0.154 ns at the fast corner) in this flow's final report
-set eco_setup_margin 0.15
-set eco_hold_margin 0.1
+set eco_setup_margin 0.05
+set eco_hold_margin 0.08
 # nets matched by simulation need between margin and bits less margin ones in their word
 set eco_simulation_bits 512
 set eco_simulation_margin 24

@@ -1,4 +1,4 @@
-include = "signoff/puffin.limits.toml"
+include = ["signoff/puffin.limits.toml", "signoff/puffin.eco.toml"]
 design = "design.json"
 
 # the build folder, which make passes when it is not build/
@@ -118,6 +118,13 @@ reason = "register contents, loaded during the turnaround bits and held while th
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the layout stages swap in the scan flops and stitch the chains, and test mode reroutes the shared bus pins"
+
+# Release 1.1 is a functional ECO on the routed layout of release 1.0, which make rebuilds from its
+# own commit into the build folder. The cells that the ECO adds and removes are listed, with their
+# reason, in signoff/puffin.eco.toml.
+[frozen]
+start = "$build/release-1.0/build/final.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
 
 # The kit's extra rules take over an hour on this die in one thread; the release leaves them out
 # for designs of over 10,000 cells as well.
