@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 functional_eco frozen-except final gds signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 functional_eco frozen-except final gds signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -81,6 +81,7 @@ help:
 	@echo "make ci         bench, upset-bench, ci-flow, equiv and early, as continuous integration runs them"
 	@echo "make model      the protocol models, where model/model.mk exists"
 	@echo "make picture   the picture of the final layout, $(PICTURE)"
+	@echo "make eco-picture  the final layout with the cells of the functional ECO standing out, $(ECO_PICTURE)"
 	@echo "make stage-picture  a picture of any stage (PICTURE_STAGE=place), drawn by OpenROAD"
 	@echo "make versions   the versions of the tools"
 	@echo "make clean      removes the results below $(BUILD)"
@@ -409,6 +410,19 @@ picture:
 	klayout -zz -r flow/layout_picture.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(GDS_LEFS)" \
 	  -rd width=$(PICTURE_WIDTH) -rd output=$(PICTURE) > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 	@tail -1 $(BUILD)/picture.log
+
+# The same picture with the cells of the functional ECO of release 1.1 standing out: its own cells
+# and the registers that it added.
+ECO_PICTURE := doc/images/puffin_eco.png
+ECO_CELLS := eco* u_core.u_resets.u_sync_*.copy* u_core.u_memsys.u_bus.u_report*
+
+eco-picture:
+	@test -f $(BUILD)/final.def || { echo "eco-picture: $(BUILD)/final.def is missing (make final)"; exit 1; }
+	klayout -zz -r flow/layout_picture.py -rd def_file=$(BUILD_DIR)/final.def -rd lefs="$(GDS_LEFS)" \
+	  -rd width=$(PICTURE_WIDTH) -rd output=$(ECO_PICTURE) -rd highlight="$(ECO_CELLS)" \
+	  -rd highlight_label="cells of the ECO" -rd other_label="cells of release 1.0" \
+	  > $(BUILD)/eco_picture.log 2>&1 || { tail -5 $(BUILD)/eco_picture.log; exit 1; }
+	@tail -1 $(BUILD)/eco_picture.log
 
 # picture of any saved stage, drawn by OpenROAD
 PICTURE_STAGE ?= place

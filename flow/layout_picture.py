@@ -1,3 +1,4 @@
+import fnmatch
 import re
 import sys
 from collections import Counter, defaultdict
@@ -7,6 +8,10 @@ import pya
 # inputs, from klayout -rd NAME=VALUE
 lef_files = lefs.split()
 picture_width = int(width)
+# optional: cells to stand out by name pattern, with their legend, the rest drawn plain
+highlight_patterns = globals().get("highlight", "").split()
+highlight_label = globals().get("highlight_label", "highlighted cells")
+other_label = globals().get("other_label", "other cells")
 
 # units by instance name, the first match counting
 UNITS = [
@@ -181,17 +186,34 @@ for name in pads:
 for name in bond_pads:
     top.shapes(bond_layer).insert(outline(name))
 
+highlight_layer = layout.layer(32, 0)
+other_layer = layout.layer(33, 0)
+HIGHLIGHT = 0xD62728
+OTHER = 0xD0D0D0
+
+
+def highlighted(name):
+    plain = name.replace("\\", "")
+    return any(fnmatch.fnmatchcase(plain, pattern) for pattern in highlight_patterns)
+
+
+# A highlighted cell is drawn 10 um larger all round, so that a single cell shows at this scale.
 counts = Counter()
-for name in cells:
+for name in sorted(cells, key=lambda name: bool(highlight_patterns) and highlighted(name)):
     label = labels.get(name)
-    if label == CLOCK:
+    box = outline(name)
+    if highlight_patterns:
+        layer = highlight_layer if highlighted(name) else other_layer
+        if layer == highlight_layer:
+            box = box.enlarged(10.0, 10.0)
+    elif label == CLOCK:
         layer = clock_layer
     elif label is None:
         layer = unknown_layer
     else:
         layer = unit_layers[label]
     counts[layer] += 1
-    top.shapes(layer).insert(outline(name))
+    top.shapes(layer).insert(box)
 
 
 # Text is drawn as polygons of the default glyph font, whose capitals are 0.7 um high at a
@@ -235,10 +257,13 @@ text_height = 38.0
 step = 95.0
 left = die.right + 90.0
 row = die.top - 60.0
-entries = [(unit_layers[index], label) for index, (prefix, label, colour) in enumerate(UNITS)]
-entries += [(clock_layer, CLOCK_TREE[0])]
-if counts[unknown_layer]:
-    entries += [(unknown_layer, UNKNOWN_UNIT[0])]
+if highlight_patterns:
+    entries = [(other_layer, other_label), (highlight_layer, highlight_label)]
+else:
+    entries = [(unit_layers[index], label) for index, (prefix, label, colour) in enumerate(UNITS)]
+    entries += [(clock_layer, CLOCK_TREE[0])]
+    if counts[unknown_layer]:
+        entries += [(unknown_layer, UNKNOWN_UNIT[0])]
 entries += [(array_layer, "SRAM array"), (pad_layer, "I/O cell"), (bond_layer, "bond pad")]
 
 place_text("standard cells", left, row, text_height, False)
@@ -253,6 +278,8 @@ for layer, label in entries:
 row -= 0.5 * step
 place_text(f"die {die.width():,.0f} x {die.height():,.0f} um", left, row, text_height, False)
 place_text(f"{len(cells):,} cells", left, row - step, text_height, False)
+if highlight_patterns:
+    place_text(f"{counts[highlight_layer]:,} highlighted", left, row - 2 * step, text_height, False)
 
 # drawing
 view = pya.LayoutView()
@@ -271,6 +298,8 @@ styles = {
     text_layer: (0x000000, 0x000000),
     clock_layer: (CLOCK_TREE[1], CLOCK_TREE[1]),
     unknown_layer: (UNKNOWN_UNIT[1], UNKNOWN_UNIT[1]),
+    highlight_layer: (HIGHLIGHT, HIGHLIGHT),
+    other_layer: (OTHER, OTHER),
 }
 for index, (prefix, label, colour) in enumerate(UNITS):
     styles[unit_layers[index]] = (colour, colour)
@@ -294,4 +323,5 @@ view.zoom_box(frame)
 view.save_image_with_options(output, picture_width, picture_height, 0, 3, 0, frame, False)
 
 print(f"picture: {len(cells)} cells, {len(arrays)} arrays, {len(pads) + len(bond_pads)} pad cells, "
-      f"{counts[unknown_layer]} without a unit, {picture_width} x {picture_height} pixels in {output}")
+      f"{counts[unknown_layer]} without a unit, {counts[highlight_layer]} highlighted, "
+      f"{picture_width} x {picture_height} pixels in {output}")
