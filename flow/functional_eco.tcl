@@ -686,12 +686,25 @@ foreach inst $created {
   set is_new([$inst getName]) 1
 }
 
-# the copies' regions, the arrays and their halos keep other cells out, so a first place inside
-# one moves to its nearest edge
+# The copies' regions, the arrays and their halos keep other cells out, so a first place inside
+# one moves to its nearest edge. A unit's three regions count as one block with the gaps between
+# them, where the clock trunks' buffers and gates stand: new cells crowded there in run S8, and
+# the router reached two trunk pins with single-width taper.
 set keepouts {}
-foreach group [$block getGroups] {
-  foreach box [[$group getRegion] getBoundaries] {
-    lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+foreach {unit pattern area} $tmr_units {
+  set boxes {}
+  foreach group [$block getGroups] {
+    if {[string match tmr_${unit}_copy* [$group getName]]} {
+      foreach box [[$group getRegion] getBoundaries] {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  if {[llength $boxes]} {
+    lappend keepouts [list [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] \
+      [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] \
+      [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]]
   }
 }
 set halo [expr {round($macro_halo * $dbu)}]
@@ -789,6 +802,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Room beside the buffers and clock gates on the clock trunks, as the tree stage leaves beside
+# its buffers, so that no new cell takes the space that the router needs to reach their pins at
+# the trunks' width. Without it, run S8 left two trunks with 13 and 14 um of single-width wire.
+set trunk_cells {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$rule getName] ne $trunk_rule} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf_|slgcp)} [[$inst getMaster] getName]] && [$inst getName] ni $trunk_cells} {
+      lappend trunk_cells [$inst getName]
+    }
+  }
+}
+set padded $trunk_cells
+set_placement_padding -instances [get_cells $padded] -left $trunk_padding -right $trunk_padding
+report_line "buffers and clock gates on trunks padded: [llength $trunk_cells]"
+
 proc place_new_cells {} {
   detailed_placement
 }
@@ -877,7 +910,7 @@ proc join_tree {inst pin root limit {buffer_master ""}} {
     if {$reach > $eco_tree_reach * $dbu} {
       break
     }
-    if {[llength [$leaf getITerms]] - 1 < $limit} {
+    if {[llength [$leaf getITerms]] - 1 < $limit && [$leaf getNonDefaultRule] eq "NULL"} {
       reconnect [$inst findITerm $pin] $leaf
       return
     }
@@ -896,6 +929,11 @@ proc join_tree {inst pin root limit {buffer_master ""}} {
       lassign [middle $inst] x y
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
+      if {[$parent getNonDefaultRule] ne "NULL"} {
+        set_placement_padding -instances [get_cells [$buffer getName]] -left $::trunk_padding \
+          -right $::trunk_padding
+        lappend ::padded [$buffer getName]
+      }
       lappend created $buffer
       set is_new([$buffer getName]) 1
       lappend tree_leaf_cache($key) $net
@@ -957,7 +995,8 @@ puts $removed_file [join $emptied \n]
 close $removed_file
 
 # Scan: each added register follows the nearest register of the chains, never the last one of a
-# chain, so that no chain comes to end on a synchronizer.
+# chain, so that no chain comes to end on a synchronizer. It takes the scan input net of the
+# register that came next, behind any hold buffers that the release put there.
 set members {}
 dict for {chain names} $chains {
   set last [lindex $names end]
@@ -979,8 +1018,9 @@ foreach name $added {
   }
   lassign $best reach previous chain
   set previous_inst [$block findInst $previous]
-  reconnect [scan_successor $previous_inst] [[$inst findITerm Q] getNet]
-  reconnect [$inst findITerm SCD] [[$previous_inst findITerm Q] getNet]
+  set successor [scan_successor $previous_inst]
+  reconnect [$inst findITerm SCD] [$successor getNet]
+  reconnect $successor [[$inst findITerm Q] getNet]
   set names [dict get $chains $chain]
   dict set chains $chain [linsert $names [expr {[lsearch -exact $names $previous] + 1}] $name]
   lappend members [list $name $chain]
@@ -1015,7 +1055,9 @@ report_line "router violations after the patch: [router_violations $build_dir/fu
 
 # A repair round on the extracted wires, as in the release's own flow. The released cells are held,
 # so that only new cells are sized and only buffers are added, and the margins lie below the
-# release's worst slacks, so that its own paths are left as they were.
+# release's worst slacks, so that its own paths are left as they were. The design repair splits the
+# nets on which the new registers' inputs joined a released driver directly (run S8: 66 loads on
+# the bus unit's reset mux), and mends the slew of the copied cones' long wires.
 extract_for_timing $rcx_rules
 report_slacks patched
 global_route -start_incremental
@@ -1026,6 +1068,7 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+repair_design
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 foreach inst $held {
@@ -1039,6 +1082,47 @@ for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round
   detailed_route -output_drc $build_dir/functional_eco_drc.rpt
 }
 
+# The routing around the new cells rips up clock nets with the trunk rule too, and the router can
+# lay them again with single-width wire longer than a pin's taper (runs S8 and E10). Such nets lose
+# their wires and are routed again on their own, up to three times. In run E12 this widened two of
+# four, and the four left in E13 are tree nets below the trunks that the trunk check judges.
+proc narrow_trunks {} {
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set found {}
+  foreach net [$::block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule eq "NULL" || [$rule getName] ne $::trunk_rule || [$net getWire] eq "NULL"} {
+      continue
+    }
+    $iterator begin [$net getWire]
+    while {[$iterator next $shape]} {
+      if {[$shape isVia] || [$iterator isPatch]} {
+        continue
+      }
+      set width [expr {min([$shape getDX], [$shape getDY])}]
+      set length [expr {max([$shape getDX], [$shape getDY])}]
+      if {$width < 2 * [[$shape getTechLayer] getWidth] && $length > $::trunk_taper * $::dbu} {
+        lappend found [$net getName]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+for {set round 0} {$round < $eco_trunk_rounds} {incr round} {
+  set narrow [narrow_trunks]
+  report_line "trunks with single-width wire beyond a taper: [llength $narrow] [join $narrow {, }]"
+  if {![llength $narrow]} {
+    break
+  }
+  foreach name $narrow {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  detailed_route -output_drc $build_dir/functional_eco_drc.rpt
+}
+
 # the repairs' buffers and diodes take the ECO's prefix, so that no added cell bears a released
 # cell's kind of name
 foreach inst [$block getInsts] {
@@ -1047,6 +1131,9 @@ foreach inst [$block getInsts] {
     $inst rename eco_$name
   }
 }
+# the padding holds only while new cells are placed, since the release's own cells keep no such
+# room everywhere
+set_placement_padding -instances [get_cells $padded] -left 0 -right 0
 filler_placement $fill_cells
 global_connect
 check_placement

@@ -50,6 +50,7 @@ proc strap_beyond {straps end side y} {
 }
 
 set patch_boxes {}
+set patch_shapes {}
 set stacks 0
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -116,19 +117,20 @@ foreach net_name {VDD VSS} {
       } else {
         set box [list $x0 [$rail yMin] $end [$rail yMax]]
       }
-      odb::dbSBox_create $swire $metal1 {*}$box FOLLOWPIN
+      set added [list [odb::dbSBox_create $swire $metal1 {*}$box FOLLOWPIN]]
       foreach shape [dict get $stack_shapes "$last $y"] {
         if {[$shape isVia]} {
           lassign [$shape getViaXY] via_x via_y
           set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
-          odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y [$shape getWireShapeType]
+          lappend added [odb::dbSBox_create $swire $via [expr {$via_x + $shift}] $via_y [$shape getWireShapeType]]
         } else {
-          odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $shift}] [$shape yMin] \
-            [expr {[$shape xMax] + $shift}] [$shape yMax] [$shape getWireShapeType]
+          lappend added [odb::dbSBox_create $swire [$shape getTechLayer] [expr {[$shape xMin] + $shift}] \
+            [$shape yMin] [expr {[$shape xMax] + $shift}] [$shape yMax] [$shape getWireShapeType]]
         }
       }
       lappend patch_boxes [list [expr {min([lindex $box 0], $x0) - 2 * $dbu}] [expr {$y - 2 * $dbu}] \
         [expr {max([lindex $box 2], $x1) + 2 * $dbu}] [expr {$y + 2 * $dbu}]]
+      lappend patch_shapes $added
       incr stacks
     }
   }
@@ -141,13 +143,32 @@ puts "grid patch: $stacks rail ends fed through a new via stack"
 # (a pin, an obstruction, the other supply net) cannot be mended so and stops the step. Cut
 # spacing among the cuts of one supply net is counted only because a signal via stands near, and
 # clears with it.
+# A stack in the way of a clock trunk is taken out again, since a trunk that the router lays anew
+# can come out with single-width wire (runs S8 to E12), and that rail end stays as it was.
 set rerouted [dict create]
 set fixed_faults {}
-foreach box $patch_boxes {
+set kept_out 0
+foreach box $patch_boxes added $patch_shapes {
   drt::check_drc -box $box -output_file $build_dir/grid_patch_drc.rpt -marker_name grid_patch
   set channel [open $build_dir/grid_patch_drc.rpt]
   set text [read $channel]
   close $channel
+  set trunk 0
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name] && [$block findNet $name] ne "NULL"
+        && [[$block findNet $name] getNonDefaultRule] ne "NULL"} {
+        set trunk 1
+      }
+    }
+  }
+  if {$trunk} {
+    foreach shape $added {
+      odb::dbSBox_destroy $shape
+    }
+    incr kept_out
+    continue
+  }
   foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
     set signal 0
     foreach source $sources {
@@ -177,4 +198,4 @@ foreach name [dict keys $rerouted] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-puts "grid patch: [dict size $rerouted] signal nets to route again"
+puts "grid patch: [dict size $rerouted] signal nets to route again, $kept_out stacks taken out again for a clock trunk"

@@ -311,6 +311,9 @@ set eco_tree_reach 100.0
 set eco_spread_fanout 24
 set eco_spread 40.0
 set eco_antenna_rounds 3
+# the single-width taper that a trunk may have at a pin, as the trunk check allows it, in um
+set trunk_taper 4.0
+set eco_trunk_rounds 3
 # margins of the ECO's repair round, below the release's own worst setup (0.174 ns at the slow
 # corner) and hold (0.154 ns at the fast corner) in this flow's final report
 set eco_setup_margin 0.05
