@@ -121,11 +121,41 @@ The pictures are drawn from the check's own outputs by ``make ir-picture`` (``fl
 at the same drop scale, for example ``make ir-picture CHECK_DEF=... CHECKS_DIR=...
 IR_PICTURE=doc/images/ir_hotspot_s7.png``.
 
+In release 1.1
+--------------
+
+The ECO of release 1.1 runs the patch on the released database, among its other edits (run record
+Functional ECO of release 1.1). In run S8 the patch's rerouting left a clock trunk with
+single-width wire, so the patch now takes out again any stack whose checker faults name a net
+with the trunk rule, and that rail end keeps its gap. In run S9 that held 34 of the 88 stacks,
+13 of the 14 rails west of the checkpoint array kept theirs, and 134 signal nets were routed
+again. The project's own checks on the final layout of S9::
+
+   VSS under peak: worst drop 5.54 mV at clkbuf_3_0_0__00485_ (1226.8370, 1428.5370), 0.58% of 1.2 V scaled by 1.250
+   VSS under bist: worst drop 5.08 mV at clkbuf_3_0_0__00485_ (1226.8370, 1428.5370), 0.67% of 1.2 V scaled by 1.588
+   PASS ir_drop: VDD 0.59%, VSS 0.58% under the peak run (peak, 84.24 mW), VDD 0.64%, VSS 0.67% under the bist run, ...
+   PASS em: worst VDD 6.7%, VSS 6.4% of the limit at 1.25 times the peak current, ...
+
+============================================ ============ ============ =====
+Figure                                       S7           S9           limit
+============================================ ============ ============ =====
+worst drop, judged                           1.61 % (VSS) 0.67 % (VSS) 2 %
+worst drop at the checkpoint array, peak run 13.29 mV     3.77 mV
+worst current, share of the DC limit         8.6 %        6.7 %        50 %
+============================================ ============ ============ =====
+
+The worst VSS drop of S9 is at a clock buffer away from the arrays' halos, as in the patched copy
+of S7. Beside the checkpoint array the worst cell of the peak run drops 3.77 mV, and the picture
+below is drawn by ``make ir-picture`` from S9's own check outputs.
+
+.. figure:: ../doc/images/ir_hotspot_s9.png
+
+   The same area in run S9, the layout of release 1.1. The rails beside the array reach the strap
+   in the halo, with a via stack under it.
+
 Not checked
 -----------
 
-The patched layout was not taken through the sign-off command, so the kit's DRC and LVS decks,
-antenna deck and sign-off timing were not run on it, and no GDS was written. Only the router's
-checker judged the new shapes. The patch adds an antenna diode, so the netlist of the layout
-changes, and the function checks on the netlist were not run again. The flow that builds a layout
-from the start still makes the gap, since ``flow/pdn.tcl`` was not changed.
+The copy of S7 with all 88 stacks was not taken through the sign-off command. The layout of
+release 1.1 was, in run S9, with the 54 stacks that it keeps. The flow that builds a layout from
+the start still makes the gap, since ``flow/pdn.tcl`` was not changed.

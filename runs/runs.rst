@@ -24,6 +24,19 @@ B3    B2, setup margin 0.3 ns    slack     +0.061    0.000     +0.114   --      
 S6    B3 in one repair round     sign-off  +0.062    0.000     +0.110   454      0      692,146      `closure-signoff.rst`
 B4    S6, trunk buffers padded   final     +0.174    0.000     +0.154   --       0      697,178      `closure-signoff.rst`
 S7    S6, trunk buffers padded   sign-off  +0.195    0.000     +0.130   496      0      697,178      `closure-signoff.rst`
+E1    1.1 RTL, ECO on S7         final     -6.501    -435.236  -0.716   --       0      --           `functional-eco.rst`
+E2    1.1 RTL, ECO on S7         final     -0.034    -0.034    +0.149   --       0      --           `functional-eco.rst`
+E3    1.1 RTL, ECO on S7         final     -0.085    -0.085    +0.153   --       0      --           `functional-eco.rst`
+E4    1.1 RTL, ECO on S7         final     +0.182    0.000     +0.153   --       0      --           `functional-eco.rst`
+E6    1.1 RTL, ECO on S7         slack     +0.004    0.000     +0.074   --       0      --           `functional-eco.rst`
+E7    1.1 RTL, ECO on S7         slack     +0.170    0.000     +0.075   --       0      703,826      `functional-eco.rst`
+E8    1.1 RTL, ECO on S7         final     -0.034    -0.034    +0.127   --       0      --           `functional-eco.rst`
+S8    E7 from a clean checkout   sign-off  +0.170    0.000     +0.075   --       0      703,826      `release-1.1.rst`
+E10   1.1 RTL, ECO on S7         slack     +0.004    0.000     +0.074   --       0      --           `functional-eco.rst`
+E11   1.1 RTL, ECO on S7         slack     +0.061    0.000     +0.049   --       0      --           `functional-eco.rst`
+E12   1.1 RTL, ECO on S7         final     +0.189    0.000     +0.127   --       0      --           `functional-eco.rst`
+E13   1.1 RTL, ECO on S7         slack     +0.102    0.000     +0.117   --       0      --           `functional-eco.rst`
+S9    E13 from a clean checkout  sign-off  +0.102    0.000     +0.117   --       0      703,031      `release-1.1.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`. The
@@ -39,3 +52,12 @@ flow's own final report, and their overflow is not recorded. The overflow of S5 
 global route's count of tracks over their adjusted capacity, all with free tracks. S6 and S7 were
 run from clean checkouts with ``make signoff``, and S7 is the layout of release 1.0. The release
 run on S7's database is recorded in `release-1.0.rst`.
+
+E1 to E13 are development runs of the functional ECO of release 1.1 on S7's database, each taken to
+routed wires. Their slacks are the flow's own, on its extraction at maximum RC, except those of E6,
+E7, E10, E11 and E13, which are the sign-off's (``--only`` with slack among the checks). The hold
+figure of E1 is at the slow corner and that of the others at the fast corner. E5 and E9 were
+stopped. S8 ran E7's settings from a clean checkout with ``make signoff`` and built the same final
+DEF, and failed on the electrical check, the trunk rule and the SPEF view. S9 ran E13's settings
+so and built the same final DEF. It is the layout of release 1.1, and its release run is in
+`release-1.1.rst`.

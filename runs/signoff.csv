@@ -5,17 +5,17 @@ puffin,bench_ipc_permille,1000
 puffin,bench_recovery_cycles,42
 puffin,bench_workload_end_ns,82535
 puffin,bench_workload_start_ns,21297
-puffin,cell_area_um2,697178
+puffin,cell_area_um2,703031
 puffin,core_area_um2,2.83956e+06
 puffin,die_area_um2,6.19014e+06
-puffin,excepted_endpoints,10406
+puffin,excepted_endpoints,10526
 puffin,exceptions,15
-puffin,hold_slack_ns,0.12952
+puffin,hold_slack_ns,0.117012
 puffin,max_delays_ns,11.047
 puffin,multicycles,4
 puffin,period_ns,8.547
-puffin,power_mw,79.1288
-puffin,setup_slack_ns,0.194731
-puffin,synth_cells,31503
-puffin,timed_endpoints,50663
-puffin,wire_length_um,4.34235e+06
+puffin,power_mw,79.4585
+puffin,setup_slack_ns,0.101535
+puffin,synth_cells,31587
+puffin,timed_endpoints,51137
+puffin,wire_length_um,4.4483e+06
