@@ -4,8 +4,8 @@ Puffin-MCU design review
 The plan for Puffin-MCU was reviewed against its requirements before design work started. Every
 finding came with a concrete case that fails under the plan as it stood, and the design was changed
 for each one. The Puffin-MCU specification describes the result. Findings R2-1 to R2-4 come from a
-second reading of the corrected plan, and R2-5 to R2-7 from a reading of the frozen design and its
-layout records.
+second reading of the corrected plan, R2-5 to R2-7 from a reading of the frozen design and its
+layout records, and R3-1 to R3-3 from a reading of release 1.0.
 
 A finding is serious when its case loses or corrupts data, hangs the core or misses one of the
 specification's limits, and minor otherwise. The last column names the testbench run, protocol
@@ -213,8 +213,9 @@ Second round
        bus error address and pulse, the CPU reset hold, the clock divider and the sleep state).
      - serious
      - Each such register is triplicated with voted feedback, and an SPI write request is taken
-       only while the held command is a write. The reset synchronizers stay single flops and are
-       listed in the specification's Known limits.
+       only while the held command is a write. The reset synchronizers and the bus report flags
+       stayed single flops in release 1.0. Release 1.1 makes each synchronizer three chains with
+       a vote and triplicates the report, by an ECO on the release 1.0 layout.
      - control_upset runs of the upset bench, one for each register group, each inverting one
        copy, pass (each fails on the single flop of the RTL before)
    * - R2-6
@@ -301,3 +302,42 @@ off.
        - refill_upset runs of the upset bench, which invert a set bit, a tag bit or the way bit of
          either cache's refill register, or a D-cache state bit, in the last fill cycle, pass (they
          failed on the RTL before the fix)
+
+Third round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The worst VSS drop of release 1.0 (run S7) doubled from run S6 to 13.3 mV, 1.61 % of the
+       2 % budget, on Metal1 rails just west of the checkpoint array, and no record gave the
+       cause. Rows stop at the arrays' halos, and where a TopMetal1 strap of the rail's net runs
+       inside a halo just past the rail ends, the grid has no via stack there. 88 rail ends at
+       four array edges hang up to 55 um from their last via, and S7's clock root buffer moved
+       onto one of them.
+     - minor
+     - The ECO of release 1.1 runs each such rail on under the strap and copies the via stack of
+       its nearest crossing there (``flow/grid_patch.tcl``), and the signal nets in the way are
+       routed again.
+     - run record Supply drop beside the checkpoint array, with the drop maps before and after,
+       and ``make ir-drop`` on the final layout of release 1.1 (run S8)
+   * - R3-2
+     - The README and the release notes named a tag ``v1.0`` that the repository does not hold.
+     - minor
+     - They name the release commits instead, 28f365c for release 1.0 and the commit of run S8
+       for release 1.1.
+     - README, section Releases, and both release notes
+   * - R3-3
+     - The README said that OpenROAD draws the layout picture, while ``make picture`` runs
+       ``flow/layout_picture.py`` in KLayout.
+     - minor
+     - The README names KLayout for the layout picture and OpenROAD for the pictures of single
+       stages (``make stage-picture``).
+     - README, section Building and testing

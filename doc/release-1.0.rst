@@ -9,10 +9,12 @@ stays open (below).
 Contents
 --------
 
-The release is the repository at the commit tagged ``v1.0``, from which ``make signoff`` rebuilds
-every result in an empty build folder, the views included. Nothing built is committed. The
-release's database is that of run S7, built from commit f032a5c. The later commits change only
-records, documents and scripts that build no part of the layout.
+The release is the repository at commit 28f365c, from which ``make signoff`` rebuilds every result
+in an empty build folder, the views included. Nothing built is committed. The release's database
+is that of run S7, built from commit f032a5c. The later commits up to 28f365c change only records,
+documents and scripts that build no part of the layout. Release 1.1 and later commits rebuild this
+database with ``make release-1.0``, which takes the files and flow of commit 28f365c. The final
+DEF that it builds equals that of run S7.
 
 ============================= ================================================================
 Part                          Where

@@ -808,8 +808,9 @@ driven by ``test_mode``, so every gate is open and bus_clk follows clk. A clock 
 frame logic on clk. Every asynchronous reset then comes straight from ``rst_n`` through the kit's
 mux cells, so neither ``spi_cs_n`` nor a reset synchronizer can reset a flop during shift. The scan
 enable of the flops is ``scan_en`` AND ``test_mode``, so a stray ``scan_en`` cannot disturb
-functional mode. The four chains shift at 25 MHz. In run S7 they hold 1,329 flops each, which
-takes about 53.2 us a load.
+functional mode. The four chains shift at 25 MHz. In run S7 (release 1.0) they hold 1,329 flops
+each, which takes about 53.2 us a load. The ECO of release 1.1 (run S9) puts each new flop behind
+the nearest flop of a chain, and the longest chain holds 1,392 flops, 55.7 us a load.
 
 
 Resets
