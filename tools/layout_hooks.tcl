@@ -20,3 +20,21 @@ proc extract_for_timing {rules} {
 proc extract_for_timing_past_faults {rules} {
   extract_parasitics -for_timing -ext_model_file $rules -allow_connection_faults
 }
+
+# detailed routing options for a metal-only change: antennas are cured by metal bridges alone
+proc metal_only_route_options {} {
+  return [list -bridge_antennas]
+}
+
+# nets that the wiring check finds with a ring of wire
+proc wiring_loop_nets {} {
+  set text ""
+  sta::with_output_to_variable text {
+    check_wiring -verbose
+  }
+  set nets {}
+  foreach {line name} [regexp -all -inline -line {^Loop (\S+) } $text] {
+    lappend nets $name
+  }
+  return [lsort -unique $nets]
+}
