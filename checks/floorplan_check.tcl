@@ -1,5 +1,6 @@
 set flow_dir [file join [file dirname [file dirname [file normalize [info script]]]] flow]
 source $flow_dir/settings.tcl
+source [file join [file dirname [file normalize [info script]]] rail_ends.tcl]
 
 # targets of the floorplan and scan plan
 # The planned 53% holds for the routed chip. This check runs before the clock tree and the routing
@@ -368,6 +369,9 @@ proc check_all {} {
   }
   verdict layers [lmap item $bad {string cat $item " above $::top_signal_layer"}] \
     "signals on $::top_signal_layer and below"
+
+  # every rail end within half the mesh pitch of a via stack of its net
+  result rail_ends {*}[rail_end_summary $block]
 
   # scan chains from the bus_data scan inputs to the scan output muxes
   set registers {}

@@ -226,6 +226,174 @@ foreach inst [$block getInsts] {
 }
 puts "pdn: $links links from the ring to north and south pads"
 
+# The rows stop at the arrays' halos. Where the next strap of a rail's own net lies in the halo or
+# over the array, the rail crosses no strap there and hangs up to 55 um from its last via stack.
+# Each rail end beyond half the pitch is run on into the halo under a strap of its net and gets a
+# copy of its last stack there. Where no strap of the net runs in the halo clear of the array, a
+# short one is added in the middle of the halo and tied to the TopMetal2 straps of its net above.
+set half_pitch [expr {round($mesh_pitch * $dbu / 2)}]
+set halo [expr {round($macro_halo * $dbu)}]
+set metal1 [$tech findLayer Metal1]
+set top_metal1 [$tech findLayer TopMetal1]
+set arrays {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend arrays [$inst getBBox]
+  }
+}
+
+proc clear_of_arrays {x0 y0 x1 y1} {
+  foreach box $::arrays {
+    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set rail_stacks 0
+set halo_straps 0
+foreach net [list $vdd $vss] {
+
+  # rails, feeds, stacks by their centre, and the net's straps on both top layers
+  set pieces [dict create]
+  set feeds [dict create]
+  set stacks [dict create]
+  set straps {}
+  set crossing_straps {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      set x [expr {([$sbox xMin] + [$sbox xMax]) / 2}]
+      set y [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      if {[$sbox isVia]} {
+        set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+        if {[[$via getBottomLayer] getName] eq "Metal1"} {
+          dict lappend feeds $y $x
+        }
+        dict lappend stacks "$x $y" $sbox
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      if {$layer eq "Metal1" && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+        dict lappend pieces $y $box
+      } elseif {$layer eq "TopMetal1" && [$sbox getWireShapeType] eq "STRIPE" && [$sbox getDY] > [$sbox getDX]} {
+        lappend straps $box
+      } elseif {$layer eq "TopMetal2" && [$sbox getWireShapeType] eq "STRIPE" && [$sbox getDX] > [$sbox getDY]} {
+        lappend crossing_straps $box
+      }
+    }
+  }
+
+  # rail ends beyond half the pitch from their last stack, grouped by side and end
+  set hanging [dict create]
+  dict for {y boxes} $pieces {
+    set rails {}
+    foreach piece [lsort -integer -index 0 $boxes] {
+      if {[llength $rails] && [lindex $piece 0] <= [lindex $rails end 2]} {
+        lset rails end 2 [expr {max([lindex $rails end 2], [lindex $piece 2])}]
+      } else {
+        lappend rails $piece
+      }
+    }
+    set xs {}
+    if {[dict exists $feeds $y]} {
+      set xs [lsort -integer [dict get $feeds $y]]
+    }
+    foreach rail $rails {
+      lassign $rail x0 y0 x1 y1
+      set fed {}
+      foreach x $xs {
+        if {$x >= $x0 && $x <= $x1} {
+          lappend fed $x
+        }
+      }
+      if {![llength $fed]} {
+        error "the [$net getName] rail at y [expr {double($y) / $dbu}] has no via stack"
+      }
+      foreach side {west east} end [list $x0 $x1] last [list [lindex $fed 0] [lindex $fed end]] {
+        if {abs($end - $last) > $half_pitch} {
+          dict lappend hanging "$side $end" [list $y0 $y1 $last]
+        }
+      }
+    }
+  }
+
+  # rails side by side along one array edge share a strap
+  set swire [odb::dbSWire_create $net ROUTED]
+  dict for {key ends} $hanging {
+    lassign $key side end
+    set groups {}
+    foreach rail [lsort -integer -index 0 $ends] {
+      if {[llength $groups] && [lindex $rail 0] - [lindex $groups end end 1] <= $half_pitch} {
+        lset groups end end+1 $rail
+      } else {
+        lappend groups [list $rail]
+      }
+    }
+    foreach group $groups {
+      set low [lindex $group 0 0]
+      set high [lindex $group end 1]
+
+      # a strap of the mesh inside the halo, else a new one in its middle
+      set line ""
+      foreach strap $straps {
+        lassign $strap x0 y0 x1 y1
+        set gap [expr {$side eq "east" ? $x0 - $end : $end - $x1}]
+        if {$gap >= 0 && $gap + $x1 - $x0 <= $halo && $y0 <= $low && $y1 >= $high \
+          && [clear_of_arrays $x0 $low $x1 $high]} {
+          set line [list $x0 $x1]
+        }
+      }
+      if {$line eq ""} {
+        set middle [expr {$side eq "east" ? $end + $halo / 2 : $end - $halo / 2}]
+        set x0 [expr {$middle - $link_width / 2}]
+        set x1 [expr {$x0 + $link_width}]
+        if {![clear_of_arrays $x0 $low $x1 $high] || ![clear_of_others $net $top_metal1 $x0 $low $x1 $high]} {
+          error "no room for a [$net getName] strap in the halo at x [expr {double($middle) / $dbu}]"
+        }
+        set ties 0
+        foreach crossing $crossing_straps {
+          lassign $crossing cx0 cy0 cx1 cy1
+          if {$cx0 <= $x0 && $cx1 >= $x1 && $cy0 >= $low && $cy1 <= $high} {
+            odb::dbSBox_create $swire $rail_via $middle [expr {($cy0 + $cy1) / 2}] STRIPE
+            incr ties
+          }
+        }
+        if {!$ties} {
+          error "no TopMetal2 strap of [$net getName] crosses the halo at x [expr {double($middle) / $dbu}]"
+        }
+        odb::dbSBox_create $swire $top_metal1 $x0 $low $x1 $high STRIPE
+        set line [list $x0 $x1]
+        incr halo_straps
+      }
+
+      # each rail on under the strap, with the stack of its last crossing moved there
+      lassign $line x0 x1
+      set middle [expr {($x0 + $x1) / 2}]
+      foreach rail $group {
+        lassign $rail y0 y1 last
+        set y [expr {($y0 + $y1) / 2}]
+        if {$side eq "east"} {
+          odb::dbSBox_create $swire $metal1 $end $y0 $x1 $y1 FOLLOWPIN
+        } else {
+          odb::dbSBox_create $swire $metal1 $x0 $y0 $end $y1 FOLLOWPIN
+        }
+        foreach shape [dict get $stacks "$last $y"] {
+          lassign [$shape getViaXY] via_x via_y
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getBlockVia]}]
+          if {[[$via getBottomLayer] getName] eq "TopMetal1"} {
+            continue
+          }
+          odb::dbSBox_create $swire $via [expr {$via_x + $middle - $last}] $via_y [$shape getWireShapeType]
+        }
+        incr rail_stacks
+      }
+    }
+  }
+}
+puts "pdn: $rail_stacks rail ends fed in the arrays' halos, $halo_straps straps added there"
+
 global_connect
 foreach net {VDD VSS} {
   check_power_grid -net $net
