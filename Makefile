@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 functional_eco frozen-except final gds signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 metal_eco functional_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -58,10 +58,13 @@ help:
 	@echo "make route      global and detailed routing, antenna repair and fill cells"
 	@echo "make eco        a repair round on the routed design (ECO_PARASITICS=FOLDER reads its SPEF)"
 	@echo "make release-1.0  the final database of release 1.0, rebuilt from its commit into $(BUILD)/release-1.0"
+	@echo "make release-1.1  the final database and GDS of release 1.1, rebuilt from its commit into $(BUILD)/release-1.1"
+	@echo "make metal_eco   the metal-only ECO of release 1.2 on the release 1.1 database"
 	@echo "make functional_eco  the new netlist's changes patched into the release 1.0 database"
-	@echo "make frozen-except  the cells that the ECO added and removed, for the sign-off, into $(FROZEN_EXCEPT)"
 	@echo "make final      the final database, DEF and netlist (FINAL_FROM=eco: from this flow's own layout)"
 	@echo "make gds        the final GDS with seal ring and fill"
+	@echo "make gds-compare  layers of GDS_LAYOUT against GDS_BASE: equal below Metal1, fill changed only beside wire changes"
+	@echo "make gds-compare-cases  the comparison on bad inputs made from GDS_CASE, each of which must fail"
 	@echo "make signoff    everything to the GDS, the sign-off command, the project's own checks and the views"
 	@echo "make views      the hand-off views of the final layout, each read back, into $(BUILD)/views"
 	@echo "make views-cases  damaged views, on which the read-back must fail"
@@ -78,6 +81,7 @@ help:
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
 	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
 	@echo "make pad-tables  load range, own capacitance and delay of the kit's output pads"
+	@echo "make rail-ends  distance of each supply rail end from a via stack of its net (CHECK_DEF=any DEF)"
 	@echo "make ci         bench, upset-bench, ci-flow, equiv and early, as continuous integration runs them"
 	@echo "make model      the protocol models, where model/model.mk exists"
 	@echo "make picture   the picture of the final layout, $(PICTURE)"
@@ -160,14 +164,41 @@ $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(FLOW_SHARED) $(wildcard $(ECO_PARASITICS)/*.spef),$(ECO_PARASITICS))
 
-# Release 1.1 is a functional ECO on the routed database of release 1.0, which is rebuilt from
-# its own commit with its own flow, at the thread count that made it. FINAL_FROM=eco takes the
-# final database from this flow's own layout of the current RTL instead.
+# Release 1.2 is a metal-only ECO on the final database of release 1.1, which is rebuilt from its
+# own commit with its own flow (which in turn rebuilds release 1.0 from its commit and patches it),
+# at the thread count that made it. FINAL_FROM=functional_eco takes the final database from this
+# flow's own functional ECO on release 1.0, and FINAL_FROM=eco from this flow's own layout of the
+# current RTL.
+RELEASE_1_1 := 51ab1f92d4108747409a1a2e0e50c2038d164615
+RELEASE_1_1_DIR := $(BUILD_DIR)/release-1.1
+RELEASE_1_1_DB := $(RELEASE_1_1_DIR)/build/final.odb
+RELEASE_1_1_GDS := $(RELEASE_1_1_DIR)/build/final.gds
 RELEASE_1_0 := 28f365c4ee21b135154ca4e334236376c96b07b8
 RELEASE_1_0_THREADS := 8
 START_DIR := $(BUILD_DIR)/release-1.0
 START_DB := $(START_DIR)/build/final.odb
-FINAL_FROM ?= functional_eco
+FINAL_FROM ?= metal_eco
+
+# The nested build of release 1.1 takes release 1.0 from this repository's history, through GIT_DIR.
+$(RELEASE_1_1_DB):
+	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)/source
+	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)/source
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) MAKEFLAGS= $(MAKE) -C $(RELEASE_1_1_DIR)/source \
+	  BUILD=$(RELEASE_1_1_DIR)/build THREADS=$(RELEASE_1_0_THREADS) final gds \
+	  > $(RELEASE_1_1_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/make.log; exit 1; }
+
+$(RELEASE_1_1_GDS): $(RELEASE_1_1_DB)
+	@test -f $@ || { echo "the build of release 1.1 wrote no $@"; exit 1; }
+
+release-1.1: $(RELEASE_1_1_DB) $(RELEASE_1_1_GDS)
+
+$(BUILD)/metal_eco_start.odb: $(RELEASE_1_1_DB)
+	cp $< $@
+
+$(STAMPS)/metal_eco: $(BUILD)/metal_eco_start.odb $(NETLIST_SDC) FORCE
+	$(call stamp,$(BUILD)/metal_eco_start.odb $(NETLIST_SDC) flow/metal_eco.tcl $(FLOW_SHARED))
+
+metal_eco: $(BUILD)/metal_eco.odb
 ECO_NETLIST := $(BUILD)/eco_netlist.txt
 export PUFFIN_ECO_NETLIST := $(abspath $(ECO_NETLIST))
 export PUFFIN_ECO_CHAINS := $(START_DIR)/build/scan_chains.txt
@@ -194,13 +225,6 @@ $(STAMPS)/functional_eco: $(BUILD)/eco_start.odb $(ECO_NETLIST) FORCE
 	$(call stamp,$(BUILD)/eco_start.odb $(ECO_NETLIST) $(PUFFIN_ECO_CHAINS) flow/functional_eco.tcl $(FLOW_SHARED))
 
 functional_eco: $(BUILD)/functional_eco.odb
-
-# The frozen check's list of the cells that the ECO added and removed, written from the start and
-# final DEF. The list is committed, so that the sign-off compares the layout with it.
-FROZEN_EXCEPT := signoff/puffin.eco.toml
-
-frozen-except: $(BUILD)/final.def $(START_DB)
-	python3 flow/frozen_except.py $(START_DIR)/build/final.def $(BUILD)/final.def $(FROZEN_EXCEPT)
 
 $(STAMPS)/final: $(BUILD)/$(FINAL_FROM).odb FORCE
 	$(call stamp,$(BUILD)/$(FINAL_FROM).odb flow/final.tcl $(FLOW_SHARED),$(FINAL_FROM))
@@ -234,6 +258,54 @@ $(BUILD)/final.gds: $(BUILD)/final.def flow/gds.py flow/fill.py
 	mv $(GDS_DIR)/final.gds $@
 
 gds: $(BUILD)/final.gds
+
+# Layer comparison of a final GDS with the base release's, for a metal-only ECO. Every layer
+# below Metal1 must be equal, and metal fill may differ only in tiles whose wires changed.
+GDS_BASE ?= $(RELEASE_1_1_GDS)
+GDS_LAYOUT ?= $(BUILD)/final.gds
+GDS_LAYERS := $(KLAYOUT_TECH)/tech/sg13g2.lyp
+GDS_COMPARE_THREADS ?= 4
+
+gds-compare:
+	klayout -zz -r checks/gds_compare.py -rd base=$(abspath $(GDS_BASE)) -rd layout=$(abspath $(GDS_LAYOUT)) \
+	  -rd layers=$(GDS_LAYERS) -rd seal_margin=$(SEAL_MARGIN) -rd threads=$(GDS_COMPARE_THREADS)
+
+# Bad inputs for the comparison, made from GDS_CASE: a standard cell moved by one site, the
+# device fill shifted and one Metal3 fill square taken out. Each must fail. The good case adds
+# one Metal3 wire to GDS_CASE_SEALED, the sealed GDS that GDS_CASE was filled from, and fills it
+# again. It must pass with fill changed in that wire's tile only.
+GDS_CASE ?= $(GDS_LAYOUT)
+GDS_CASE_SEALED ?= $(GDS_DIR)/sealed.gds
+GDS_CASE_DIR := $(BUILD_DIR)/gds_compare_case
+GDS_BAD_CASES := moved_cell device_fill metal_fill
+
+gds-compare-cases:
+	@mkdir -p $(GDS_CASE_DIR)
+	@for case in $(GDS_BAD_CASES); do \
+	  klayout -zz -r tests/cases/gds_compare_case.py -rd input_file=$(abspath $(GDS_CASE)) -rd case=$$case \
+	    -rd output_file=$(GDS_CASE_DIR)/$$case.gds -rd seal_margin=$(SEAL_MARGIN) || exit 1; done
+	klayout -zz -r tests/cases/gds_compare_case.py -rd input_file=$(abspath $(GDS_CASE_SEALED)) -rd case=wire \
+	  -rd output_file=$(GDS_CASE_DIR)/wire_sealed.gds -rd seal_margin=$(SEAL_MARGIN) -rd fill_from=$(abspath $(GDS_CASE))
+	klayout -zz -r flow/fill.py -rd input_file=$(GDS_CASE_DIR)/wire_sealed.gds -rd output_file=$(GDS_CASE_DIR)/wire.gds \
+	  -rd seal_margin=$(SEAL_MARGIN) > $(GDS_CASE_DIR)/wire_fill.log 2>&1 || { tail -5 $(GDS_CASE_DIR)/wire_fill.log; exit 1; }
+	@status=0; \
+	for case in self wire $(GDS_BAD_CASES); do \
+	  layout=$(GDS_CASE_DIR)/$$case.gds; test $$case = self && layout=$(abspath $(GDS_CASE)); \
+	  $(MAKE) --no-print-directory gds-compare GDS_BASE=$(GDS_CASE) GDS_LAYOUT=$$layout > $(GDS_CASE_DIR)/$$case.log 2>&1; \
+	  result=$$?; grep -E '^(PASS|FAIL) gds_compare' $(GDS_CASE_DIR)/$$case.log | sed "s/^/$$case: /"; \
+	  case $$case in \
+	    self) test $$result -eq 0 || status=1 ;; \
+	    wire) test $$result -eq 0 && grep -q '^PASS gds_compare: .*fill changed on Metal3 (1 tile),' \
+	      $(GDS_CASE_DIR)/$$case.log || status=1 ;; \
+	    *) test $$result -ne 0 || status=1 ;; \
+	  esac; \
+	done; \
+	grep -q '^FAIL gds_compare: [1-9][0-9]* of [0-9]* device layers differ.*Activ.drawing' $(GDS_CASE_DIR)/moved_cell.log || status=1; \
+	grep -q '^FAIL gds_compare: [1-9][0-9]* of [0-9]* device layers differ.*Activ.filler' $(GDS_CASE_DIR)/device_fill.log || status=1; \
+	grep -q '^FAIL gds_compare: 0 of .* 1 fill change without a wire change (Metal3 tile' \
+	  $(GDS_CASE_DIR)/metal_fill.log || status=1; \
+	test $$status -eq 0 && echo "gds compare cases: the file itself and the added wire pass, every bad input fails" \
+	  || { echo "gds compare cases: a case gave the wrong verdict (logs in $(GDS_CASE_DIR))"; exit 1; }
 
 include checks/floorplan.mk
 
@@ -325,6 +397,7 @@ upset-bench-release-1.0:
 signoff: $(BUILD)/final.gds
 	$(SIGNOFF) run signoff/puffin.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/puffin -j $(THREADS) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(if $(filter metal_eco,$(FINAL_FROM)),$(MAKE) --no-print-directory eco-checks || status=1;) \
 	$(MAKE) --no-print-directory views || status=1; exit $$status
 
 ifneq ($(wildcard checks/signoff_checks.mk),)

@@ -10,8 +10,8 @@ CHECK_STAGES := final eco route cts place
 CHECK_STAGE ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUILD_DIR)/$(stage).def),$(stage))))
 CHECK_NETLIST ?= $(if $(CHECK_STAGE),$(BUILD_DIR)/$(CHECK_STAGE).v)
 CHECK_DEF ?= $(if $(CHECK_STAGE),$(BUILD_DIR)/$(CHECK_STAGE).def)
-# the functional ECO keeps the chain list of its start apart from this flow's own
-CHAIN_FILE ?= $(BUILD_DIR)/$(if $(filter final-functional_eco,$(CHECK_STAGE)-$(FINAL_FROM)),functional_eco_chains.txt,scan_chains.txt)
+# the ECOs keep the chain lists of their starts apart from this flow's own
+CHAIN_FILE ?= $(BUILD_DIR)/$(if $(filter final-functional_eco final-metal_eco,$(CHECK_STAGE)-$(FINAL_FROM)),$(FINAL_FROM)_chains.txt,scan_chains.txt)
 CHECK_CASE ?=
 
 # simulation models of the kit, and the parts that the benches share
@@ -27,12 +27,13 @@ BIST_FAULT_RESULT ?= 20
 BIST_CLEAN_FAULT ?=
 BIST_SEED ?= 1
 
-CHECK_NAMES := scan-shift xprop bist-netlist clock-tree trunk-rule idle-ratio ir-drop em
+CHECK_NAMES := scan-shift xprop bist-netlist clock-tree trunk-rule rail-ends idle-ratio ir-drop em
 CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_tree_slow_branch \
-  trunk_rule_single_width trunk_rule_single_spacing idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps
+  trunk_rule_single_width trunk_rule_single_spacing rail_ends_unfed idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps \
+  netlist_changes_moved_data
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
-  upset-window pad-tables bus-pin-timing ir-picture
+  upset-window pad-tables bus-pin-timing ir-picture rail-ends netlist-changes eco-checks
 
 # The checks never rebuild the layout. Their own results are kept current by hand: file $(1) is
 # fresh if it exists and no file of $(2) is newer.
@@ -214,6 +215,35 @@ upset-window:
 	grep -E '^(unit|widest window) ' $(CHECKS_DIR)/upset_window.log; \
 	echo "$$line"
 
+# distance of every supply rail end from the nearest via stack of its net, on any layout
+rail-ends:
+	@$(call need,rail_ends,$(CHECK_DEF))
+	@mkdir -p $(CHECKS_DIR)/rail_ends
+	@$(call layout_inputs,rail_ends) $(call layout_check,checks/rail_end_check.tcl,$(CHECKS_DIR)/rail_ends.log); \
+	$(call verdict,rail_ends,$(CHECKS_DIR)/rail_ends.log)
+
+# Release 1.2 against the layout of release 1.1 that it starts from: the same cells on the same nets,
+# scan inputs of registers aside, and the GDS's device layers unchanged
+ECO_BASE_DIR ?= $(BUILD_DIR)/release-1.1/build
+ECO_BASE_NETLIST ?= $(ECO_BASE_DIR)/final.v
+ECO_CHECK_NAMES := netlist-changes gds-compare
+
+netlist-changes:
+	@$(call need,netlist_changes,$(ECO_BASE_NETLIST) $(CHECK_NETLIST))
+	@python3 checks/netlist_changes.py $(ECO_BASE_NETLIST) $(CHECK_NETLIST)
+
+eco-checks:
+	@failed=""; \
+	for check in $(ECO_CHECK_NAMES); do \
+	  $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks of the ECO against its start failed:$$failed"; exit 1; fi; \
+	echo "checks of the ECO against its start passed"
+
+case-netlist_changes_moved_data:
+	@$(call edited_netlist,tests/cases/netlist_changes_moved_data.sed)
+	@$(call expect_failure,netlist_changes_moved_data,netlist-changes,CHECK_NETLIST=$(CASES_DIR)/netlist_changes_moved_data.v,netlist_changes)
+
 # load range, own capacitance and delay at the board load of the kit's output and bidirectional pads
 pad-tables:
 	@python3 checks/pad_tables.py --lib-dir $(KIT)/sg13g2_io/lib
@@ -266,6 +296,9 @@ case-scan_shift_open_chain:
 case-xprop_floating_strobe:
 	@$(call edited_netlist,tests/cases/xprop_floating_strobe.sed)
 	@$(call expect_failure,xprop_floating_strobe,xprop-netlist,CHECK_NETLIST=$(CASES_DIR)/xprop_floating_strobe.v,xprop_netlist)
+
+case-rail_ends_unfed:
+	@$(call expect_failure,rail_ends_unfed,rail-ends,CHECK_CASE=$(abspath tests/cases/floorplan_rail_end_unfed.tcl),rail_ends)
 
 case-bist_stuck_bit:
 	@$(call expect_failure,bist_stuck_bit,bist-netlist,BIST_CLEAN_FAULT=tests/cases/bist_stuck_bit.sv,bist_netlist)

@@ -1086,30 +1086,7 @@ for {set round 0} {$round < $eco_antenna_rounds && [check_antennas]} {incr round
 # lay them again with single-width wire longer than a pin's taper (runs S8 and E10). Such nets lose
 # their wires and are routed again on their own, up to three times. In run E12 this widened two of
 # four, and the four left in E13 are tree nets below the trunks that the trunk check judges.
-proc narrow_trunks {} {
-  set shape [odb::dbShape]
-  set iterator [odb::dbWireShapeItr]
-  set found {}
-  foreach net [$::block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne $::trunk_rule || [$net getWire] eq "NULL"} {
-      continue
-    }
-    $iterator begin [$net getWire]
-    while {[$iterator next $shape]} {
-      if {[$shape isVia] || [$iterator isPatch]} {
-        continue
-      }
-      set width [expr {min([$shape getDX], [$shape getDY])}]
-      set length [expr {max([$shape getDX], [$shape getDY])}]
-      if {$width < 2 * [[$shape getTechLayer] getWidth] && $length > $::trunk_taper * $::dbu} {
-        lappend found [$net getName]
-        break
-      }
-    }
-  }
-  return $found
-}
+source [file join [file dirname [info script]] trunk_wires.tcl]
 
 for {set round 0} {$round < $eco_trunk_rounds} {incr round} {
   set narrow [narrow_trunks]

@@ -64,6 +64,11 @@ set ring_core_offset 4.5
 set mesh_width 6.0
 set mesh_pitch 60.0
 set sram_strap_width 2.0
+# a stack of the grid patch that a clock trunk crosses is laid narrower, at least this wide, at the
+# trunk rule's spacing and a little more, and raised off its rail by one of these steps if need be
+set stack_least_width 1.6
+set trunk_clearance 0.47
+set stack_rises {0 1.26 -1.26 1.68 -1.68}
 
 # scan
 set scan_chains 4
@@ -322,3 +327,11 @@ set eco_hold_margin 0.08
 set eco_simulation_bits 512
 set eco_simulation_margin 24
 set eco_simulation_seed 1
+
+# metal-only ECO on a released database
+# runs of registers move between neighbouring chains along wires of at most this reach, in um, and a
+# move stands if its new scan paths keep this hold slack, in ns, on estimated wires
+set scan_move_reach 60.0
+set scan_move_hold_margin 0.15
+set scan_move_tries 20
+set eco_loop_rounds 3

@@ -1,4 +1,4 @@
-include = ["signoff/puffin.limits.toml", "signoff/puffin.eco.toml"]
+include = ["signoff/puffin.limits.toml"]
 design = "design.json"
 
 # the build folder, which make passes when it is not build/
@@ -119,12 +119,13 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the layout stages swap in the scan flops and stitch the chains, and test mode reroutes the shared bus pins"
 
-# Release 1.1 is a functional ECO on the routed layout of release 1.0, which make rebuilds from its
-# own commit into the build folder. The cells that the ECO adds and removes are listed, with their
-# reason, in signoff/puffin.eco.toml.
+# Release 1.2 is a metal-only ECO on the final layout of release 1.1, which make rebuilds from its
+# own commit into the build folder. No cell is added, removed, moved or resized, so the frozen check
+# keeps the base layers and the logic. The ECO draws on every metal and via layer (new via stacks
+# from Metal1 to TopMetal1, and TopVia2 ties whose enclosures lie on TopMetal2), so no layer is held.
 [frozen]
-start = "$build/release-1.0/build/final.def"
-keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+start = "$build/release-1.1/build/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
 # The kit's extra rules take over an hour on this die in one thread; the release leaves them out
 # for designs of over 10,000 cells as well.
