@@ -180,12 +180,16 @@ START_DB := $(START_DIR)/build/final.odb
 FINAL_FROM ?= metal_eco
 
 # The nested build of release 1.1 takes release 1.0 from this repository's history, through GIT_DIR.
+# The GDS is made in a second call without it, since the kit's seal ring script labels the layout
+# with the commit of whatever repository git finds, and GIT_DIR would make that this one's.
 $(RELEASE_1_1_DB):
 	rm -rf $(RELEASE_1_1_DIR) && mkdir -p $(RELEASE_1_1_DIR)/source
 	git archive $(RELEASE_1_1) | tar -x -C $(RELEASE_1_1_DIR)/source
 	GIT_DIR=$$(git rev-parse --absolute-git-dir) MAKEFLAGS= $(MAKE) -C $(RELEASE_1_1_DIR)/source \
-	  BUILD=$(RELEASE_1_1_DIR)/build THREADS=$(RELEASE_1_0_THREADS) final gds \
+	  BUILD=$(RELEASE_1_1_DIR)/build THREADS=$(RELEASE_1_0_THREADS) final \
 	  > $(RELEASE_1_1_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/make.log; exit 1; }
+	MAKEFLAGS= $(MAKE) -C $(RELEASE_1_1_DIR)/source BUILD=$(RELEASE_1_1_DIR)/build THREADS=$(RELEASE_1_0_THREADS) gds \
+	  >> $(RELEASE_1_1_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_1_DIR)/make.log; exit 1; }
 
 $(RELEASE_1_1_GDS): $(RELEASE_1_1_DB)
 	@test -f $@ || { echo "the build of release 1.1 wrote no $@"; exit 1; }
