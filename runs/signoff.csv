@@ -10,12 +10,12 @@ puffin,core_area_um2,2.83956e+06
 puffin,die_area_um2,6.19014e+06
 puffin,excepted_endpoints,10526
 puffin,exceptions,15
-puffin,hold_slack_ns,0.117012
+puffin,hold_slack_ns,0.118189
 puffin,max_delays_ns,11.047
 puffin,multicycles,4
 puffin,period_ns,8.547
-puffin,power_mw,79.4585
-puffin,setup_slack_ns,0.101535
+puffin,power_mw,79.4652
+puffin,setup_slack_ns,0.099374
 puffin,synth_cells,31587
 puffin,timed_endpoints,51137
-puffin,wire_length_um,4.4483e+06
+puffin,wire_length_um,4.44138e+06
