@@ -110,6 +110,10 @@ E13   +0.102          +0.117          frozen, structure pass, electrical open on
 
 The worst setup path of E6, E10 and E11 runs from the register file into the checkpoint array's
 data pins, whose nets cross the array's halo where the grid patch adds via stacks. In E13 the
-worst is the WB data group's parity check at the slow corner (+0.175 ns in functional mode), as in
-release 1.0, and the figure of +0.102 ns is that of the test modes. The ECO of release 1.1 is E13's
+figure of +0.102 ns is the functional mode's recovery check at the slow corner, the release of the
+CPU reset from ``u_sync_cpu.copy0_q[1]`` through the new vote into the commit stage's RESET_B pins,
+as the sign-off report of run S9 (the same layout) gives it. The worst setup check proper is the WB
+data group's parity check (+0.175 ns, as in release 1.0), and the shift and capture modes reach
++0.622 ns at worst. An earlier version of this record gave +0.102 ns as the test modes' figure,
+which was wrong. The ECO of release 1.1 is E13's
 settings, and run S9 repeated it from a clean checkout (run record Release 1.1 sign-off).
