@@ -82,6 +82,8 @@ help:
 	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
 	@echo "make pad-tables  load range, own capacitance and delay of the kit's output pads"
 	@echo "make rail-ends  distance of each supply rail end from a via stack of its net (CHECK_DEF=any DEF)"
+	@echo "make netlist-changes  the final netlist against release 1.1's: the same cells on the same nets, scan inputs aside"
+	@echo "make eco-checks  netlist-changes and gds-compare, which make signoff runs for the metal-only ECO"
 	@echo "make ci         bench, upset-bench, ci-flow, equiv and early, as continuous integration runs them"
 	@echo "make model      the protocol models, where model/model.mk exists"
 	@echo "make picture   the picture of the final layout, $(PICTURE)"

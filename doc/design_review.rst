@@ -341,3 +341,69 @@ Third round
      - The README names KLayout for the layout picture and OpenROAD for the pictures of single
        stages (``make stage-picture``).
      - README, section Building and testing
+
+Fourth round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The grid script leaves rail ends unfed wherever the next strap of the rail's net lies in an
+       array's halo, so every new layout repeats the gap that the ECO of release 1.1 patched. A
+       measure of every rail end found 204 of 1,194 ends beyond half the mesh pitch in a fresh
+       layout, not 88: 116 more end where the next strap of their net lies over an array.
+     - minor
+     - ``flow/pdn.tcl`` runs each such rail on into the halo under a strap of its net, with a
+       copy of its last via stack, and adds a short strap in the middle of the halo, tied to the
+       TopMetal2 mesh, where none runs there. The floorplan check's item ``rail_ends`` and the own
+       check ``make rail-ends`` measure the farthest rail end from its stack.
+     - ``make ci-flow`` in continuous integration (24.60 um farthest, 0 ends beyond 30 um on a
+       fresh layout) and its bad input ``tests/cases/floorplan_rail_end_unfed.tcl``; ``make
+       rail-ends`` on the final layout of run S10 and its case ``rail_ends_unfed``; 204 ends
+       beyond on release 1.0, 150 on release 1.1
+   * - R4-2
+     - The kit's extra DRC rules, the stricter antenna deck and the upset window were not run on
+       release 1.1.
+     - minor
+     - All three were run on release 1.2.
+     - run record Release 1.2 sign-off, section Checks not in the sign-off run
+   * - R4-3
+     - The worst setup path of release 1.1 is the reset release from the CPU synchronizer's vote
+       into the commit stage (+0.102 ns, recovery, slow corner), lengthened by the vote.
+     - minor
+     - None in release 1.2, whose ECO routes no wire of that path again; it reads +0.099 ns
+       there. An all-layer layout would rebuild the CPU reset net below the vote as a placed
+       buffer tree.
+     - run record Release 1.2 sign-off, section Reset recovery into the commit stage
+   * - R4-4
+     - Scan chain 1 holds 1,392 flops against 1,320 to 1,329, which sets the load time.
+     - minor
+     - The metal-only ECO moves runs of 23, 26 and 13 flops between neighbouring chains by
+       rewiring nine scan inputs, with hold met in shift and capture at every corner and no new
+       cell: 1,343, 1,343, 1,342 and 1,342 flops.
+     - scan shift check on the final netlist of run S10, ``make netlist-changes``, and the
+       sign-off's shift and capture modes
+   * - R4-5
+     - The flow's wiring check finds a loop on Metal1 of ``eco_tree_net_22``, and the trunk rule's
+       coverage is not stated.
+     - minor
+     - A net with a loop is routed again alone with its vias kept in the pins on Metal1. The
+       trunk rule covers the nets from the ``clk`` pad down to the clock gates' outputs, the last
+       gating level, as the specification's clock tree target states; the four tree nets below
+       the gates that keep single-width wire are not trunks.
+     - the final report of run S10 (no wiring fault), and the trunk rule check (14 trunks, all
+       wide); run record Release 1.2 sign-off, section Trunk rule
+   * - R4-6
+     - The run record of the functional ECO gave E13's +0.102 ns as the test modes' figure, while
+       the record of release 1.1 gave it as the functional reset release.
+     - minor
+     - The run record of the functional ECO now gives the figure from S9's report: the
+       functional mode's recovery check at the slow corner, with +0.622 ns in shift and capture.
+     - run record Functional ECO of release 1.1

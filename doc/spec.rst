@@ -810,7 +810,9 @@ mux cells, so neither ``spi_cs_n`` nor a reset synchronizer can reset a flop dur
 enable of the flops is ``scan_en`` AND ``test_mode``, so a stray ``scan_en`` cannot disturb
 functional mode. The four chains shift at 25 MHz. In run S7 (release 1.0) they hold 1,329 flops
 each, which takes about 53.2 us a load. The ECO of release 1.1 (run S9) puts each new flop behind
-the nearest flop of a chain, and the longest chain holds 1,392 flops, 55.7 us a load.
+the nearest flop of a chain, and the longest chain holds 1,392 flops, 55.7 us a load. Release 1.2
+(run S10) balances them to 1,343, 1,343, 1,342 and 1,342 flops by rewiring scan inputs only, 53.7 us
+a load.
 
 
 Resets
@@ -1105,7 +1107,8 @@ Window on computed values (DR-11)
   the last fill cycle, after which the held upset is flagged and recovery drops the record. The
   commit stage entry shows no window from a register that is not checked again. On the layout of
   release 1.0 (run S7) the widest window is 0.79 ns (9.3% of the cycle), from the I-cache refill
-  register into predicted parity. The figures are static upper bounds for each flop.
+  register into predicted parity, and on that of release 1.2 (run S10) 0.78 ns (9.2%), between the
+  same registers. The figures are static upper bounds for each flop.
 
 Double error in a checkpoint word
   A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read
@@ -1137,6 +1140,13 @@ Transients on the reset nets
   The vote protects the synchronizer flops, not the reset distribution behind it. A transient on
   the voter's output, the reset mux or the buffer tree of a reset net resets the flops below that
   point. The upset bench upsets flops only, and places no upset within the two edges of a release.
+
+Reset release into the commit stage
+  The CPU reset is released into the commit stage with +0.099 ns of recovery slack at the slow
+  corner (release 1.2, run S10). The reset mux lies 410 um from the synchronizer and its vote, and
+  the net below it is a chain of 36 repair buffers. The layouts of releases 1.1 and 1.2 keep the
+  cells of release 1.0, so only an all-layer layout can place these together and build the net as
+  a tree (run record Release 1.2 sign-off).
 
 Sub-word store into an uncorrectable word
   The merged word is written uncorrectable and reported through the bus error interrupt. The other

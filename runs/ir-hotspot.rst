@@ -159,3 +159,63 @@ Not checked
 The copy of S7 with all 88 stacks was not taken through the sign-off command. The layout of
 release 1.1 was, in run S9, with the 54 stacks that it keeps. The flow that builds a layout from
 the start still makes the gap, since ``flow/pdn.tcl`` was not changed.
+
+In release 1.2
+--------------
+
+The metal-only ECO of release 1.2 (run record Metal-only ECO of release 1.2) feeds the 34 rail ends
+that release 1.1 left beside clock trunks, with stacks laid narrower beside the trunks' wires, and
+the 116 ends whose next strap of their net lies over an array, from four short straps in the
+halos. No rail end lies more than 24.60 um from a stack (``make rail-ends``). The project's own
+checks on the final layout of run S10::
+
+   VDD under peak: worst drop 5.63 mV at clkbuf_0__00476_ (1498.3200, 1123.1670), 0.59% of 1.2 V scaled by 1.250
+   VSS under peak: worst drop 5.54 mV at clkbuf_3_0_0__00485_ (1226.8370, 1428.5370), 0.58% of 1.2 V scaled by 1.250
+   PASS ir_drop: VDD 0.59%, VSS 0.58% under the peak run (peak, 84.24 mW), VDD 0.64%, VSS 0.67% under the bist run, ...
+   PASS em: worst VDD 6.7%, VSS 6.4% of the limit at 1.25 times the peak current, ...
+
+The worst drop on each group of rail ends beside the arrays, from ``checks/rail_end_drops.py`` on
+the check's outputs of S9 and S10 (peak run, unscaled, the worst cell within 60 um of the ends):
+
+==================================== ===== ================ ================ ==================
+Rail ends                            Net   Fed in S9        S9               S10
+==================================== ===== ================ ================ ==================
+east of the tag arrays (x 1,663.20)  VDD   23 of 42         1.91 mV          1.94 mV
+east of the checkpoint array         VDD   none of 14       3.81 mV          3.16 mV
+east of the parity arrays            VSS   18 of 18         5.54 mV          5.54 mV
+west of the checkpoint array         VSS   13 of 14         3.77 mV          3.79 mV
+west of the way 1 arrays (over)      VDD   none of 56       2.11 mV          2.11 mV
+east of the parity arrays (over)     VSS   none of 60       3.69 mV          3.25 mV
+==================================== ===== ================ ================ ==================
+
+============================================ ============ ============ =====
+Figure                                       S9           S10          limit
+============================================ ============ ============ =====
+worst drop, judged                           0.67 % (VSS) 0.67 % (VSS) 2 %
+worst drop, peak run, VDD and VSS            5.63, 5.54   5.63, 5.54
+                                             mV           mV
+worst drop at the checkpoint array, peak run 3.77 mV      3.79 mV
+worst current, share of the DC limit         6.7 %        6.7 %        50 %
+============================================ ============ ============ =====
+
+The judged worst is unchanged, because it lies at a clock buffer away from the arrays
+(``clkbuf_3_0_0__00485_``), on rails that were fed before. Of the three groups that S9 left
+wholly unfed, the worst drop near the ends fell by 0.65 and 0.44 mV east of the checkpoint and
+parity arrays, and not at all west of the way 1 arrays, where the worst cell is the same clock
+buffer in both (``clkbuf_leaf_53__00474_``). The groups that release 1.1 had mostly fed keep
+their worst cells, which lie away from the newly fed ends, within 0.03 mV. The single rail west
+of the checkpoint array that S9 left unfed has its stack raised 1.68 um off the rail, because a
+clock wire runs along the rail under the strap.
+
+.. figure:: ../doc/images/ir_hotspot_s10.png
+
+   VSS west of the checkpoint array in S10, the area of the pictures above.
+
+.. figure:: ../doc/images/ir_rail_ends_vdd_s9.png
+
+   VDD east of the checkpoint array in S9. The 14 rails end at the halo, short of the strap.
+
+.. figure:: ../doc/images/ir_rail_ends_vdd_s10.png
+
+   The same area in S10. Each rail reaches the strap, with a stack narrowed beside the two clock
+   wires that run under it.

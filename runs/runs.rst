@@ -37,6 +37,12 @@ E11   1.1 RTL, ECO on S7         slack     +0.061    0.000     +0.049   --      
 E12   1.1 RTL, ECO on S7         final     +0.189    0.000     +0.127   --       0      --           `functional-eco.rst`
 E13   1.1 RTL, ECO on S7         slack     +0.102    0.000     +0.117   --       0      --           `functional-eco.rst`
 S9    E13 from a clean checkout  sign-off  +0.102    0.000     +0.117   --       0      703,031      `release-1.1.rst`
+M1    1.1, metal ECO on S9       metal_eco +0.053    0.000     +0.119   --       0      703,031      `metal-eco.rst`
+M4    1.1, metal ECO on S9       metal_eco +0.060    0.000     +0.117   --       497    703,031      `metal-eco.rst`
+M5    1.1, metal ECO on S9       metal_eco +0.060    0.000     +0.117   --       0      703,031      `metal-eco.rst`
+M6    1.1, metal ECO on S9       metal_eco +0.063    0.000     +0.118   --       0      703,031      `metal-eco.rst`
+M7    1.1, metal ECO on S9       slack     +0.099    0.000     +0.118   --       0      703,031      `metal-eco.rst`
+S10   M7 from a clean checkout   sign-off  +0.099    0.000     +0.118   --       0      703,031      `release-1.2.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`. The
@@ -61,3 +67,10 @@ stopped. S8 ran E7's settings from a clean checkout with ``make signoff`` and bu
 DEF, and failed on the electrical check, the trunk rule and the SPEF view. S9 ran E13's settings
 so and built the same final DEF. It is the layout of release 1.1, and its release run is in
 `release-1.1.rst`.
+
+M1 to M7 are development runs of the metal-only ECO of release 1.2 on the rebuilt database of S9,
+each taken to routed wires without adding, removing or moving a cell. Their slacks are the stage's
+own, on its extraction at maximum RC, except those of M7, which are the sign-off's (``--only`` with
+slack among the checks). M2 and M3 stopped when the global router's antenna repair added a diode.
+S10 ran M7's settings from a clean checkout with ``make signoff`` and built the same final DEF. It
+is the layout of release 1.2, and its release run is in `release-1.2.rst`.
