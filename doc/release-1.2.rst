@@ -14,7 +14,8 @@ Contents
 --------
 
 The layout of release 1.2 is that of run S10, ``make signoff`` from a clean checkout of commit
-75ee8f6. Nothing built is committed. A build takes these steps, each run by ``make``:
+75ee8f6. Later commits change no input of a layout stage, and of the sign-off only
+``runs/signoff.csv``, which S10 wrote. Nothing built is committed. A build takes these steps, each run by ``make``:
 
 1. ``make release-1.1`` rebuilds the final database and GDS of release 1.1 in
    ``build/release-1.1``, from the files and flow of commit 51ab1f9 at 8 threads, which in turn
