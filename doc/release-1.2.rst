@@ -84,8 +84,8 @@ project's own checks passed, both checks of the ECO against release 1.1 passed, 
 built and read back. The release run on the same build gave SIGNOFF FAIL, 29 passed, with frozen
 and electrical failed on those items alone, as a release allows no open item. The stricter antenna
 deck found no marker, the late-upset window is 0.782 ns (9.2 % of the cycle, release 1.0: 0.79 ns),
-and the run of the kit's extra DRC rules had not finished when these notes were written (run
-record Release 1.2 sign-off).
+and the kit's extra DRC rules (863 rules with density) found no marker outside the pads, as on
+release 1.0.
 
 =========================== ===================================== ======================
 Figure                      Release 1.2 (run S10)                 Release 1.1 (run S9)

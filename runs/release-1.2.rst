@@ -39,7 +39,8 @@ The rebuilt final DEF of release 1.1 equals that of run S9 byte for byte, and so
 DEF that of M7. The rebuilt GDS of release 1.1 first differed from S9's in one label: the kit's seal
 ring script writes the commit of the repository that git finds, and the nested build had exported
 ``GIT_DIR`` for the archive of release 1.0, so the label named this repository's commit. The GDS of
-the nested build is now made without it, and its labels equal S9's.
+the nested build is now made without it, and ``make gds-compare`` finds no difference from S9's
+GDS on any layer, labels included.
 
 The frozen check compared S10's final DEF with the rebuilt DEF of release 1.1::
 
@@ -135,7 +136,7 @@ it. Behind the mux the reset net is a chain of 36 repair buffers, from the place
 routed repairs' design repair, down to the commit stage's copy at (1,178.9, 1,213.4) um. Of its
 9.78 ns of arrival, 2.09 ns are the clock's insertion, 0.62 ns the flop, 0.78 ns the vote and the
 mux and 6.28 ns the buffer chain. No net of the path was routed again in release 1.2, and its
-cells cannot move in a metal-only ECO, so the figure stays as release 1.1 left it.
+cells cannot move in a metal-only ECO, so the figure stays within 2.2 ps of release 1.1's.
 
 An all-layer layout would place the synchronizer's three copies, the vote and the reset mux
 together, near the commit stage, and rebuild the reset net below the mux as a placed buffer tree,
@@ -200,8 +201,12 @@ stamps.
 The kit's extra DRC rules (``make drc-extra``, the sign-off's DRC with ``extra_rules = true`` in a
 run-time copy of the configuration)::
 
-   (not finished: the run started at 06:26 and was still in the kit's extra deck, one thread,
-   when this record was written)
+   PASS  drc          3 of 3 items passed, 8496 s
+           note: not counted: 1129 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The deck ran 863 rules with density and found no marker outside the kit's black boxes, with the
+same 1,129 markers inside the pads as on release 1.0. It took 2 h 22 min, most of it in the extra
+deck on one thread.
 
 The stricter antenna deck (``make antenna-strict``), the same result as on release 1.0::
 
