@@ -7,8 +7,8 @@ once the base masks are made, and only metal and via layers change. The ECO feed
 rail end in the core that lay beyond half a mesh pitch from a via stack, balances the four scan
 chains and removes the loop of wire that the flow's wiring check found. The release also closes
 the review findings on release 1.1 (R4-1 to R4-6). It is **not signed off**, for the same reason as
-releases 1.0 and 1.1, the board load of the bus data pads, and the sign-off command's frozen check
-counts the rewired scan inputs as changed logic (Open items below).
+releases 1.0 and 1.1, the board load of the bus data pads (Open items below). The frozen check's
+logic item, first held open, is corrected by run R5-1.
 
 Contents
 --------
@@ -114,12 +114,14 @@ Open items
 Board load on the bus data pads
   Unchanged from release 1.0 (run record Bus pads and the board load).
 
-Frozen logic
-  The frozen check's logic item counts the 9 scan inputs that the chain balance rewired as changed
-  logic, since that check holds no port at a value, as the equivalence checks do with
-  ``scan_en`` at 0. It stays open with a ``tool:`` reason in ``signoff/pending``. ``make
-  netlist-changes`` stands in: every cell of release 1.2 is on the same nets as in release 1.1
-  but those 9 scan inputs, and the equivalence checks prove the functional logic.
+Frozen logic (corrected)
+  S10's frozen check failed its logic item on the 9 scan inputs that the chain balance rewired,
+  and was right to: a rewired scan input is none of the changes that the item allows. The first
+  record held it open with a ``tool:`` reason, which was wrong. The nine registers are now listed
+  under the check's ``except`` with their reason, and run R5-1, the frozen check alone on S10's
+  build, passes (``runs/release-1.2.rst``, section Correction of the frozen result). ``make
+  netlist-changes`` shows every cell of release 1.2 on the same nets as in release 1.1 but those
+  9 scan inputs.
 
 Reset recovery into the commit stage (R4-3)
   The worst setup figure is the reset release from the CPU synchronizer's vote into the commit

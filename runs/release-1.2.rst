@@ -8,6 +8,27 @@ release 1.2), and then the sign-off, the own checks, the checks of the ECO again
 the views. The release run on S10's build follows. The kit's extra DRC rules, the stricter antenna
 deck and the upset window ran on M7's build, whose final DEF equals S10's byte for byte.
 
+Correction of the frozen result
+-------------------------------
+
+S10's frozen check was right to fail its logic item, and the ``tool:`` row that held it open was
+wrong. The logic item allows only sizes, buffers, inverter pairs, cloned gates and swaps of like
+pins, and a register whose scan input moves to another register is none of these. The check's
+``except`` takes such a listed change with its reason, so ``[frozen]`` now lists the nine registers
+as the failure prints them, with the reason that the chain boundaries were rewired in metal to
+balance the chains and that ``make netlist-changes`` shows no other connection changed. The row
+``puffin:frozen:logic`` is gone from ``signoff/pending``.
+
+Run R5-1 is ``signoff run signoff/puffin.toml --only frozen`` with its own output folder, on the
+build of S10 and the rebuilt release 1.1 that S10 compared with::
+
+   PASS  frozen       8 of 8 items passed, 132 s
+           note: logic: frozen.except allows 9 changes
+
+With this correction release 1.2's only open item is the bus pads' board load: S10's verdict stands
+as SIGNOFF OPEN with that item alone, from S10 for every check but frozen and from R5-1 for frozen.
+The release run on S10 still failed frozen, since it ran before the correction.
+
 Run S10
 -------
 

@@ -126,6 +126,16 @@ reason = "the layout stages swap in the scan flops and stitch the chains, and te
 [frozen]
 start = "$build/release-1.1/build/final.def"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
+except = ["u_core.u_cpu.u_commit.u_c2.copy0_q[21]",
+          "u_core.u_cpu.u_commit.u_c3.copy0_q[24]",
+          "u_core.u_cpu.u_commit.u_c3.copy0_q[40]",
+          "u_core.u_cpu.u_commit.u_c3.copy0_q[62]",
+          "u_core.u_cpu.u_csr.u_mcycle.copy0_q[25]",
+          "u_core.u_cpu.u_csr.u_mscratch.copy0_q[25]",
+          "u_core.u_cpu.u_regfile.words[12][13]",
+          "u_core.u_cpu.u_regfile.words[14][14]",
+          "u_core.u_cpu.u_regfile.words[15][14]"]
+reason = "chain boundaries rewired in metal to balance the scan chains: each of these nine registers takes its scan input from a register of the neighbouring chain; make netlist-changes shows no other connection changed"
 
 # The kit's extra rules take over an hour on this die in one thread; the release leaves them out
 # for designs of over 10,000 cells as well.
