@@ -111,3 +111,15 @@ max = 48
 [[goal]]
 figure = "die_area_um2"
 max = 6200000
+
+# power at the sustained workload: the whole run, functional mode, typical corner, kit power for the arrays
+[power]
+workload = "test=workload"
+from_ns = 0
+mode = "func"
+corner = "typ_1p20V_25C"
+
+# power recovery: at least 8 % below the 79.47 mW of release 1.2
+[[goal]]
+figure = "power_mw"
+max = 73.0
