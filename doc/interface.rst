@@ -324,6 +324,7 @@ Address Name                 Access Contents
 0x11    INJECT_FILL          W      bit 0 instruction cache, bit 1 data cache
 0x12    INJECT_REG           W      bits 4:0, register x1 to x31
 0x13    INJECT_CHECKPOINT    W      bits 4:0 register, bits 13:8 codeword bit 0 to 38
+0x15    FETCH_CONTROL        RW     bit 0 HOLD_OFF
 ======= ==================== ====== ==========================================================
 
 STATUS holds ERR (bit 0), BUS_ERROR (bit 1), CPU_IN_RESET (bit 2), SLEEPING (bit 3), BIST_BUSY
@@ -340,6 +341,16 @@ The seven counters are 16 bits wide and stop at 0xFFFF. Any write to a counter c
 
 BIST_RESULT bits are, from bit 0: instruction cache way 0, way 1, parity array and tag array, data
 cache way 0, way 1, parity array and tag array, and the checkpoint array.
+
+Fetch control
+~~~~~~~~~~~~~
+
+FETCH_CONTROL.HOLD_OFF turns the I-cache's fetch hold off (Puffin-MCU specification, section Fetch
+hold). With it at 0 a fetch from the 64-bit entry that the I-cache read last takes the instruction
+from the arrays' held outputs, and with it at 1 every fetch reads the arrays. Programs see no
+difference in results or cycles, only in power. The bit resets to 0 with ``rst_n`` and keeps its
+value through a CPU reset and a recovery. Setting it takes effect within two core clock cycles of
+the register update.
 
 Error injection
 ~~~~~~~~~~~~~~~

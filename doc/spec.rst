@@ -26,7 +26,8 @@ hit.
 ========== ===================================================================================
 Stage      Work
 ========== ===================================================================================
-IF         I-cache read of both ways, the parity array and the tag array
+IF         I-cache read of both ways, the parity array and the tag array, unless the arrays
+           still hold the word (section Fetch hold)
 ID         way select, tag and byte parity check, decode, register read, forwarding
 EX         ALU, shifter, branch resolution, multiply and divide, D-cache address
 MEM        D-cache read
@@ -226,6 +227,7 @@ Number Register                                Bits   Parity
 660    ``u_memsys.u_dcache.u_control``         12     predicted
 661    ``u_memsys.u_dcache.u_refill``          22     predicted
 662    ``u_memsys.u_dcache.u_fault``           19     predicted
+663    ``u_memsys.u_icache.u_hold``            10     predicted
 ====== ======================================= ====== ============================================
 
 Commit stage, PC and CSRs
@@ -245,6 +247,11 @@ recovery unit finds a failing word in one cycle. A failed check on a read in ID 
 joins the group results into the commit hold flag, but only when the operand really comes from the
 register file and not from forwarding. Each word that recovery reloads is counted once in
 ``REGFILE_PARITY``.
+
+Each word's 32 data flops are clocked through a clock gate of their own, which opens only in a
+cycle that writes the word, so the 992 data flops of the register file take a clock edge about
+once a write rather than every cycle. The 31 parity flops stay on the commit clock, since an
+injection inverts a parity bit in any cycle. Test mode opens every gate.
 
 Checkpoint
 ~~~~~~~~~~
@@ -468,6 +475,41 @@ and WB. The parity check covers all four bytes of the addressed word, whatever t
 
 When WB's copy of the array outputs was lost or has gone stale during a stall, WB reads the arrays
 again. This replay takes 2 cycles and happens only after a stall.
+
+Fetch hold
+~~~~~~~~~~
+
+The kit's arrays keep their outputs from one read to the next: the model changes ``A_DOUT`` only on
+a read or a write. Each read of the I-cache returns one 64-bit entry, two instructions, so in
+straight-line code every second fetch would read the same entry again. When the next fetch has the
+same data array index (A[11:3]) as the last read, and the arrays have not been written or tested
+since, the I-cache leaves all four arrays disabled. The ID-stage registers reload as usual through
+their word mux from the held outputs, so A[2] picks the other instruction of the entry, and ID
+selects the way, compares the tag with the full address and checks the byte parity exactly as after
+a read. Equal indexes are enough, because the arrays return the same entry for any address with
+that index. No clock gate is put on the ID-stage registers, since each holds only the addressed
+word of its way and not the pair (R2P-1). The hold costs no cycle, and the instruction stream is
+the same with or without it.
+
+The held index and its valid flag are pipeline register 663 (``u_icache.u_hold``), which loads
+only on a read or a clear. The match is computed from registered values alone: the held index and
+valid flag against the fetch PC, the fetch PC plus 4 and the ID PC, and the next-PC mux's existing
+selects pick one of the three match bits (R2P-2). A restart after reset or recovery and a redirect
+from EX (branches, jumps, traps and MRET) always read. The valid flag is cleared in every cycle in
+which the I-cache is not in lookup (a fill word, an invalidation, the clear after reset or FENCE.I,
+a refill with injected parity all happen there), by an invalidation request, by BIST, by a parity
+error of any I-cache register, by recovery, which flushes the register, and by reset. A parity
+error found in a held entry invalidates the line as after a read, and the refetch reads again.
+
+The hold is turned off by ``FETCH_CONTROL.HOLD_OFF`` (Puffin-MCU interface, section Fetch
+control), after which every fetch reads the arrays as in release 1.2. The bit resets to 0 with
+``rst_n``, so boot code runs with the hold on, and it is triplicated with a vote, since one upset
+would otherwise turn a hold that was switched off in flight back on without a sign (R2P-5).
+
+The enable pins of the I-cache arrays (``A_MEN``, ``A_REN`` and ``A_WEN``) have a budget of their
+own. Their paths start at the fetch and ID registers and the hold register, pass the next-PC
+selects and the match, and must arrive 1.0 ns before the clock edge at the slow corner, after the
+arrays' own setup of up to 0.46 ns on ``A_MEN``. The address pins, by contrast, need no setup.
 
 Write policy
 ~~~~~~~~~~~~
@@ -767,10 +809,12 @@ Gate          Covers                                                      Enable
 ============= =========================================================== ================================
 fetch         IF, I-cache control and arrays                              not sleeping, or an I-cache
                                                                           refill busy
-execute       ID, EX, register file, multiply and divide                  not sleeping
+execute       ID, EX, multiply and divide                                 not sleeping
 memory        MEM, WB, D-cache control and arrays, write buffer, store    not sleeping, or the memory
               buffer                                                      system busy
-commit        C1 to C3, PC, CSRs, recovery unit, checkpoint array         not sleeping
+commit        C1 to C3, PC, CSRs, recovery unit, checkpoint array,        not sleeping
+              register file
+register file one gate for each word, below the commit gate                   a write of the word
 bus           bus unit (bus_clk)                                          bus phase, and the memory
                                                                           gate's enable
 bus pins      bus pin registers                                           the bus gate's enable, one

@@ -7,13 +7,14 @@ set dbu [$block getDbUnitsPerMicron]
 set_thread_count $threads
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# clock gates at the core centre, held there through the first placement
+# unit clock gates at the core centre, held there through the first placement; the register
+# file's word gates are placed with their registers
 set core [$block getCoreArea]
 set gate_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set gate_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set clock_gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+  if {[[$inst getMaster] getName] eq $clock_gate_master && [string match $unit_clock_gates [$inst getName]]} {
     $inst setLocation [expr {$gate_x + [llength $clock_gates] * round($clock_gate_pitch * $dbu)}] $gate_y
     $inst setPlacementStatus FIRM
     lappend clock_gates $inst

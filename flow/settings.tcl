@@ -93,6 +93,7 @@ set error_flag_register {*u_recovery?flag*}
 # the clock gates start side by side at the core centre for the first placement, so that each unit
 # is placed around its gate; the tree builder moves them later
 set clock_gate_master sg13g2_slgcp_1
+set unit_clock_gates {u_core?u_clocks?*}
 set clock_gate_pitch 10.0
 
 # clock tree

@@ -86,6 +86,7 @@ module puffin_core
   logic [31:0] spi_write_data;
   logic [31:0] spi_read_data;
   logic        regs_request;
+  logic        fetch_hold_off;
   logic        bist_start;
   logic        bist_busy;
   logic        bist_done;
@@ -159,6 +160,7 @@ module puffin_core
     .clk_mem             (clk_mem),
     .clk_commit          (clk_commit),
     .rst_n               (cpu_rst_n),
+    .test_mode           (test_mode),
     .fetch_req           (fetch_req),
     .fetch_rsp           (fetch_rsp),
     .icache_invalidate   (icache_invalidate),
@@ -197,6 +199,7 @@ module puffin_core
     .fetch_req         (fetch_req),
     .fetch_rsp         (fetch_rsp),
     .icache_invalidate (icache_invalidate),
+    .fetch_hold_off    (fetch_hold_off),
     .dmem_req          (dmem_req),
     .dmem_hold         (dmem_hold),
     .dmem_rsp          (dmem_rsp),
@@ -271,7 +274,8 @@ module puffin_core
     .cpu_reset          (cpu_reset),
     .bist_start         (bist_start),
     .err                (err),
-    .clock_request      (regs_request)
+    .clock_request      (regs_request),
+    .fetch_hold_off     (fetch_hold_off)
   );
 
   puffin_bist u_bist (

@@ -6,6 +6,7 @@ module puffin_cpu
   input  logic          clk_mem,
   input  logic          clk_commit,
   input  logic          rst_n,
+  input  logic          test_mode,
 
   output fetch_req_t    fetch_req,
   input  fetch_rsp_t    fetch_rsp,
@@ -187,6 +188,7 @@ module puffin_cpu
   puffin_cpu_regfile u_regfile (
     .clk          (clk_commit),
     .rst_n        (rst_n),
+    .test_mode    (test_mode),
     .inject       (inject.reg_valid),
     .inject_index (inject.reg_index),
     .write        (regfile_write),

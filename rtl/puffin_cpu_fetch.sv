@@ -35,6 +35,11 @@ module puffin_cpu_fetch
   logic        if_pc_from_id;
   logic        if_load;
   logic        request_valid;
+  logic [31:2] if_pc_plus;
+  logic        held_if_pc;
+  logic        held_if_pc_plus;
+  logic        held_id_pc;
+  logic        request_held;
 
   logic        id_valid;
   logic        id_held;
@@ -63,11 +68,19 @@ module puffin_cpu_fetch
   assign id_instr = id_held ? held_instr[31:0] : fetch_rsp.instr;
   assign id_fault = id_held ? held_instr[32] : fetch_rsp.fault;
 
+  // held word of the arrays against each registered candidate of the next fetch address
+  assign if_pc_plus = if_pc + 30'd1;
+  assign held_if_pc = fetch_rsp.held_valid && (fetch_rsp.held_index == if_pc[11:3]);
+  assign held_if_pc_plus = fetch_rsp.held_valid && (fetch_rsp.held_index == if_pc_plus[11:3]);
+  assign held_id_pc = fetch_rsp.held_valid && (fetch_rsp.held_index == id_pc[11:3]);
+
   // next request
+  // a restart and a redirect always read the arrays
   always_comb begin
     request_valid = 1'b1;
+    request_held = held_if_pc_plus;
     if_load = 1'b1;
-    if_pc_next = if_pc + 30'd1;
+    if_pc_next = if_pc_plus;
     if_pc_from_id = 1'b0;
     running_next = running;
     id_take = 1'b0;
@@ -76,21 +89,25 @@ module puffin_cpu_fetch
     id_held_next = id_held;
     if (!running) begin
       request_valid = restart_enable;
+      request_held = 1'b0;
       if_pc_next = pc_arch;
       running_next = restart_enable;
       id_valid_next = 1'b0;
       id_held_next = 1'b0;
     end else if (redirect) begin
+      request_held = 1'b0;
       if_pc_next = redirect_target;
       id_valid_next = 1'b0;
       id_held_next = 1'b0;
     end else if (id_miss) begin
+      request_held = held_id_pc;
       if_pc_next = id_pc;
       if_pc_from_id = 1'b1;
       id_valid_next = 1'b0;
       id_held_next = 1'b0;
     end else if (id_stall) begin
       // the cache output registers move on, so the word is kept and IF asks again
+      request_held = held_if_pc;
       if_load = 1'b0;
       id_capture = !id_held;
       id_held_next = 1'b1;
@@ -102,6 +119,7 @@ module puffin_cpu_fetch
   end
 
   assign fetch_req.valid = request_valid && !kill;
+  assign fetch_req.hold = request_held;
   assign fetch_req.addr = {if_load ? if_pc_next[ADDR_BITS-1:2] : if_pc[ADDR_BITS-1:2], 2'b00};
 
   puffin_cpu_parity #(

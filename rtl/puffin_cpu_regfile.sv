@@ -1,6 +1,7 @@
 module puffin_cpu_regfile (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_mode,
   input  logic        inject,
   input  logic [4:0]  inject_index,
 
@@ -21,20 +22,39 @@ module puffin_cpu_regfile (
   logic [31:0] words [1:31];
   logic [31:1] parity;
   logic        write_parity;
+  logic [31:1] word_write;
+  logic [31:1] word_clk;
 
   assign write_parity = ^write_data;
 
+  // words, each clocked only in a cycle that writes it
+  for (genvar index = 1; index < 32; index++) begin : g_word
+    assign word_write[index] = write && (write_index == 5'(index));
+
+    puffin_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_write[index]),
+      .test_enable (test_mode),
+      .gated_clk   (word_clk[index])
+    );
+
+    always_ff @(posedge word_clk[index] or negedge rst_n) begin
+      if (!rst_n) begin
+        words[index] <= '0;
+      end else begin
+        words[index] <= write_data;
+      end
+    end
+  end
+
+  // parity bits, clocked every cycle for injection
   // an injection inverts the parity after any write of the same cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 1; index < 32; index++) begin
-        words[index] <= '0;
-      end
       parity <= '0;
     end else begin
       for (int index = 1; index < 32; index++) begin
-        if (write && (write_index == 5'(index))) begin
-          words[index] <= write_data;
+        if (word_write[index]) begin
           parity[index] <= write_parity ^ (inject && (inject_index == 5'(index)));
         end else if (inject && (inject_index == 5'(index))) begin
           parity[index] <= !parity[index];

@@ -9,6 +9,7 @@ module puffin_icache
   input  fetch_req_t  fetch_req,
   output fetch_rsp_t  fetch_rsp,
   input  logic        invalidate,
+  input  logic        hold_off,
   input  logic        recover,
   input  inject_t     inject,
   output logic        parity_error,
@@ -102,6 +103,14 @@ module puffin_icache
   logic [10:0] recent_q;
   logic        recent_fill;
   logic        inval_recent;
+
+  // word held at the array outputs since the last read
+  logic        array_read;
+  logic        held_clear;
+  logic        held_load;
+  logic        held_valid;
+  logic [8:0]  held_index;
+  logic        held_error;
 
   // arrays
   logic        lookup_port;
@@ -373,7 +382,31 @@ module puffin_icache
     .error    (flags_error)
   );
 
-  assign parity_error = control_error || refill_error || fault_error || if_error || id_error || flags_error;
+  // held word
+  // Any state but lookup may write an array, and BIST drives them from its own port, so both
+  // clear the flag, as do the hold control, recovery and any parity error of this unit.
+  assign array_read = lookup_port && fetch_req.valid && !fetch_req.hold;
+  assign held_clear = !lookup_port || invalidate || hold_off || bist_cmd.enable || parity_error;
+  assign held_load = array_read || held_clear;
+
+  puffin_preg #(.WIDTH(10), .ID(ID_BASE + 23)) u_hold (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .flush    (recover),
+    .enable   (held_load),
+    .d        ({!held_clear, fetch_req.addr[11:3]}),
+    .d_parity ('0),
+    .inject   (inject),
+    .q        ({held_valid, held_index}),
+    .q_parity (),
+    .error    (held_error)
+  );
+
+  assign fetch_rsp.held_valid = held_valid;
+  assign fetch_rsp.held_index = held_index;
+
+  assign parity_error = control_error || refill_error || fault_error || if_error || id_error || flags_error ||
+                        held_error;
 
   // a refill is in flight from its request to its last word, whatever the state says
   assign in_flight_d = (toggle_d != refill_toggle) || (in_flight && !(new_word && last_word));
@@ -418,10 +451,10 @@ module puffin_icache
   assign tag_index = lookup_port ? fetch_req.addr[11:4] : ((state == CLEAR) ? count : line[7:0]);
 
   // a recover in the cycle of a fill word discards it
-  assign way_enable[0] = lookup_port ? fetch_req.valid : (write_word && !recover && !way);
-  assign way_enable[1] = lookup_port ? fetch_req.valid : (write_word && !recover && way);
-  assign parity_enable = lookup_port ? fetch_req.valid : (write_word && !recover);
-  assign tag_enable = lookup_port ? fetch_req.valid : ((state == CLEAR) || (state == INVAL) || (state == START) || (write_word && !recover && last_word));
+  assign way_enable[0] = lookup_port ? array_read : (write_word && !recover && !way);
+  assign way_enable[1] = lookup_port ? array_read : (write_word && !recover && way);
+  assign parity_enable = lookup_port ? array_read : (write_word && !recover);
+  assign tag_enable = lookup_port ? array_read : ((state == CLEAR) || (state == INVAL) || (state == START) || (write_word && !recover && last_word));
 
   assign way_wmask = fill_word[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
 

@@ -11,6 +11,7 @@ module puffin_memsys
   input  fetch_req_t    fetch_req,
   output fetch_rsp_t    fetch_rsp,
   input  logic          icache_invalidate,
+  input  logic          fetch_hold_off,
 
   input  dmem_req_t     dmem_req,
   input  logic          dmem_hold,
@@ -98,6 +99,7 @@ module puffin_memsys
     .fetch_req     (fetch_req),
     .fetch_rsp     (fetch_rsp),
     .invalidate    (icache_invalidate),
+    .hold_off      (fetch_hold_off),
     .recover       (recover),
     .inject        (inject),
     .parity_error  (icache_error),

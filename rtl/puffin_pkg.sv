@@ -27,16 +27,21 @@ package puffin_pkg;
   endfunction
 
   // fetch request, core to I-cache, sampled by the array clock edge
+  // hold: the address lies in the word that the arrays still hold, so they are not enabled
   typedef struct packed {
     logic                 valid;
+    logic                 hold;
     logic [ADDR_BITS-1:0] addr;
   } fetch_req_t;
 
-  // fetch response, I-cache to core, for the request of the previous cycle
+  // fetch response, I-cache to core, for the request of the previous cycle, with the array index of
+  // the word that the I-cache arrays hold from their last read
   typedef struct packed {
     logic        ready;
     logic        fault;
     logic [31:0] instr;
+    logic        held_valid;
+    logic [8:0]  held_index;
   } fetch_rsp_t;
 
   // load or store lookup, core to D-cache, at the edge that moves EX into MEM

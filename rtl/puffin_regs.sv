@@ -31,7 +31,8 @@ module puffin_regs
   output logic        cpu_reset,
   output logic        bist_start,
   output logic        err,
-  output logic        clock_request
+  output logic        clock_request,
+  output logic        fetch_hold_off
 );
 
   localparam logic [6:0] ADDR_ID = 7'h00;
@@ -45,6 +46,7 @@ module puffin_regs
   localparam logic [6:0] ADDR_INJECT_FILL = 7'h11;
   localparam logic [6:0] ADDR_INJECT_REG = 7'h12;
   localparam logic [6:0] ADDR_INJECT_CHECKPOINT = 7'h13;
+  localparam logic [6:0] ADDR_FETCH_CONTROL = 7'h15;
   localparam int COUNTERS = 7;
 
   // requests from the SPI frame logic
@@ -172,6 +174,22 @@ module puffin_regs
     .q      (bus_error_addr_q)
   );
 
+  // fetch hold control
+  // an upset of one flop would turn the hold on again unseen, so the bit is triplicated
+  logic fetch_hold_off_q;
+  logic fetch_hold_off_d;
+
+  assign fetch_hold_off_d = (write_strobe && (address == ADDR_FETCH_CONTROL)) ? data[0] : fetch_hold_off_q;
+
+  puffin_tmr_reg #(.WIDTH(1)) u_fetch_control (
+    .clk    (clk_regs),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      (fetch_hold_off_d),
+    .q      (fetch_hold_off_q)
+  );
+
+  assign fetch_hold_off = fetch_hold_off_q;
   assign cpu_reset = cpu_reset_q;
   assign bist_start = bist_start_q;
   assign err = err_q;
@@ -294,6 +312,7 @@ module puffin_regs
       7'h0C: read_value = {16'd0, counter_q[4]};
       7'h0D: read_value = {16'd0, counter_q[5]};
       7'h0E: read_value = {16'd0, counter_q[6]};
+      ADDR_FETCH_CONTROL: read_value = {31'd0, fetch_hold_off_q};
       default: read_value = 32'd0;
     endcase
   end
