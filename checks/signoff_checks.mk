@@ -33,7 +33,8 @@ CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_t
   netlist_changes_moved_data
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
-  upset-window pad-tables bus-pin-timing ir-picture rail-ends netlist-changes eco-checks
+  upset-window pad-tables bus-pin-timing ir-picture rail-ends netlist-changes eco-checks \
+  power-breakdown power-breakdown-case
 
 # The checks never rebuild the layout. Their own results are kept current by hand: file $(1) is
 # fresh if it exists and no file of $(2) is newer.
@@ -261,6 +262,28 @@ bus-pin-timing:
 	  if [ $$status -ne 0 ] || grep -q '^FAIL' $(CHECKS_DIR)/bus_pin_timing_$$corner.log; then \
 	    echo "FAIL bus_pin_timing: $$corner (see $(CHECKS_DIR)/bus_pin_timing_$$corner.log)"; exit 1; fi; \
 	done
+
+# power of the last sign-off by unit, by kind of cell and by array access, against the instances of
+# another run when POWER_BASE names them (with POWER_BASE_NETLIST, the netlist of that run)
+POWER_DIR ?= $(SIGNOFF_DIR)/power
+POWER_NETLIST ?= $(BUILD_DIR)/final.v
+POWER_BASE ?=
+POWER_BASE_NETLIST ?=
+
+power-breakdown:
+	@$(call need,power_breakdown,$(POWER_DIR)/instances.tsv $(POWER_NETLIST) $(SIGNOFF_DIR)/activity/activity.tcl $(POWER_BASE) $(POWER_BASE_NETLIST))
+	@test -z "$(POWER_BASE)" -o -n "$(POWER_BASE_NETLIST)" || { echo "FAIL power_breakdown: POWER_BASE needs POWER_BASE_NETLIST"; exit 1; }
+	@python3 checks/power_breakdown.py --netlist $(POWER_NETLIST) --activity $(SIGNOFF_DIR)/activity/activity.tcl \
+	  --array-libs $(KIT)/sg13g2_sram/lib $(if $(POWER_BASE),--base $(POWER_BASE) --base-netlist $(POWER_BASE_NETLIST)) \
+	  $(POWER_DIR)/instances.tsv
+
+# the breakdown on a copy of the instances whose line 1000 lost its last field
+power-breakdown-case:
+	@$(call need,power_breakdown,$(SIGNOFF_DIR)/power/instances.tsv $(SIGNOFF_DIR)/report.json)
+	@mkdir -p $(CASES_DIR)/power_breakdown_damaged_row
+	@sed '1000s/\t[^\t]*$$//' $(SIGNOFF_DIR)/power/instances.tsv > $(CASES_DIR)/power_breakdown_damaged_row/instances.tsv
+	@cp $(SIGNOFF_DIR)/report.json $(CASES_DIR)/power_breakdown_damaged_row/
+	@$(call expect_failure,power_breakdown_damaged_row,power-breakdown,POWER_DIR=$(CASES_DIR)/power_breakdown_damaged_row,power_breakdown)
 
 # bad inputs, on which each check must fail with its own FAIL line
 own-checks-cases:
