@@ -119,23 +119,12 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the layout stages swap in the scan flops and stitch the chains, and test mode reroutes the shared bus pins"
 
-# Release 1.2 is a metal-only ECO on the final layout of release 1.1, which make rebuilds from its
-# own commit into the build folder. No cell is added, removed, moved or resized, so the frozen check
-# keeps the base layers and the logic. The ECO draws on every metal and via layer (new via stacks
-# from Metal1 to TopMetal1, and TopVia2 ties whose enclosures lie on TopMetal2), so no layer is held.
+# Release 2.0 is laid out afresh on every layer from its RTL. The frozen check holds the pins, their
+# order and the outline to release 1.2's final layout, which make rebuilds from its commit, so that
+# the package and the board stay as they are.
 [frozen]
-start = "$build/release-1.1/build/final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree", "logic"]
-except = ["u_core.u_cpu.u_commit.u_c2.copy0_q[21]",
-          "u_core.u_cpu.u_commit.u_c3.copy0_q[24]",
-          "u_core.u_cpu.u_commit.u_c3.copy0_q[40]",
-          "u_core.u_cpu.u_commit.u_c3.copy0_q[62]",
-          "u_core.u_cpu.u_csr.u_mcycle.copy0_q[25]",
-          "u_core.u_cpu.u_csr.u_mscratch.copy0_q[25]",
-          "u_core.u_cpu.u_regfile.words[12][13]",
-          "u_core.u_cpu.u_regfile.words[14][14]",
-          "u_core.u_cpu.u_regfile.words[15][14]"]
-reason = "chain boundaries rewired in metal to balance the scan chains: each of these nine registers takes its scan input from a register of the neighbouring chain; make netlist-changes shows no other connection changed"
+start = "$build/release-1.2/build/final.def"
+keep = ["pins", "pin_order", "outline"]
 
 # The kit's extra rules take over an hour on this die in one thread; the release leaves them out
 # for designs of over 10,000 cells as well.
