@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -79,6 +79,7 @@ help:
 	@echo "make bench      sign-off of the design description, the testbench, its coverage and mutants"
 	@echo "make upset-bench  the testbench runs that force upsets inside the design"
 	@echo "make upset-bench-release-1.0  the runs of the new synchronizer and report copies, which must fail on release 1.0"
+	@echo "make upset-bench-hold-unguarded  the runs of the fetch hold with nothing guarding the upset, which must fail"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
 	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
 	@echo "make pad-tables  load range, own capacitance and delay of the kit's output pads"
@@ -378,13 +379,25 @@ UPSET_RUNS := recovery_timing refill_upset/dcache_line refill_upset/dcache_tag r
   control_upset/report_addr
 UPSET_DIR := $(BUILD)/upset
 
+# The runs of the fetch hold have a program of their own, which the main bench does not know. They
+# start as the host test, and the hold probe loads their program in its place during reset.
+UPSET_HOLD_BENCH = $(UPSET_BENCH) tb/puffin_tb_upset_hold.sv
+UPSET_HOLD_HOST := pipeline_upset
+UPSET_HOLD_RUNS := hold_upset/fetch_control_copy0_off hold_upset/fetch_control_copy1_off \
+  hold_upset/fetch_control_copy2_off hold_upset/fetch_control_copy0_on hold_upset/fetch_control_copy1_on \
+  hold_upset/fetch_control_copy2_on hold_upset/hold_valid hold_upset/hold_index0 hold_upset/hold_index0_alias \
+  hold_upset/hold_index8 hold_upset/hold_parity0 hold_upset/hold_parity1
+
 upset-bench:
 	@mkdir -p $(UPSET_DIR); printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_BENCH) > $(UPSET_DIR)/files.f; \
+	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_HOLD_BENCH) > $(UPSET_DIR)/hold_files.f; \
 	failed=""; \
-	for run in $(UPSET_RUNS); do \
+	for run in $(UPSET_RUNS) $(UPSET_HOLD_RUNS); do \
 	  test=$${run%%/*}; upset=$${run#$$test}; upset=$${upset#/}; name=$$test$${upset:+-$$upset}; \
-	  args="+test=$$test$${upset:+ +upset=$$upset} +period_ns=8.547"; \
-	  $(call simulate_check,$(UPSET_DIR)/files.f,puffin_tb,$$args,$(UPSET_DIR)/$$name.log); status=$$?; \
+	  args="+test=$$test$${upset:+ +upset=$$upset} +period_ns=8.547"; files=files.f; \
+	  case " $(UPSET_HOLD_RUNS) " in *" $$run "*) \
+	    args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547"; files=hold_files.f ;; esac; \
+	  $(call simulate_check,$(UPSET_DIR)/$$files,puffin_tb,$$args,$(UPSET_DIR)/$$name.log); status=$$?; \
 	  last=$$(grep -v 'timing check' $(UPSET_DIR)/$$name.log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(UPSET_DIR)/$$name.log; then \
 	    echo "FAIL upset bench $$name: $$(grep -m1 'BENCH FAIL' $(UPSET_DIR)/$$name.log || echo "exit $$status, last line: $$last")"; \
@@ -392,6 +405,21 @@ upset-bench:
 	  else echo "PASS upset bench $$name"; fi; \
 	done; \
 	test -z "$$failed" || { echo "upset bench failed:$$failed"; exit 1; }
+
+# The runs of the fetch hold with nothing to guard the upset: every copy of FETCH_CONTROL is upset
+# at once, and the check of the hold register is held quiet. Every run must fail.
+upset-bench-hold-unguarded:
+	@mkdir -p $(UPSET_DIR); printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_HOLD_BENCH) > $(UPSET_DIR)/hold_files.f; \
+	passed=""; \
+	for run in $(UPSET_HOLD_RUNS); do \
+	  test=$${run%%/*}; upset=$${run#*/}; name=unguarded-$$test-$$upset; \
+	  args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547 $(call define_macro,PUFFIN_UPSET_UNGUARDED)"; \
+	  $(call simulate_check,$(UPSET_DIR)/hold_files.f,puffin_tb,$$args,$(UPSET_DIR)/$$name.log); status=$$?; \
+	  line=$$(grep -m1 'BENCH FAIL' $(UPSET_DIR)/$$name.log); \
+	  if [ -n "$$line" ]; then echo "fails unguarded as it must: $$upset: $${line#*BENCH FAIL }"; \
+	  else echo "FAIL upset bench unguarded: $$upset did not fail (exit $$status)"; passed="$$passed $$upset"; fi; \
+	done; \
+	test -z "$$passed" || { echo "runs that pass with nothing guarding the upset:$$passed"; exit 1; }
 
 # The runs of release 1.1 on the RTL of release 1.0, taken from its commit. With
 # PUFFIN_SINGLE_FLOPS the bench addresses the single synchronizer and report flops of that RTL,
@@ -530,7 +558,7 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 # continuous integration: sources, testbench, the flow through placement and its proofs
-ci: tools-present bench upset-bench upset-bench-release-1.0 ci-flow equiv early
+ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
