@@ -34,7 +34,7 @@ CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_t
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
   upset-window pad-tables bus-pin-timing ir-picture rail-ends netlist-changes eco-checks \
-  power-breakdown power-breakdown-case
+  power-breakdown power-breakdown-case enable-pin-timing
 
 # The checks never rebuild the layout. Their own results are kept current by hand: file $(1) is
 # fresh if it exists and no file of $(2) is newer.
@@ -71,7 +71,10 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-signoff-checks: own-checks
+# the checks that read the sign-off's own database and extraction come after the others
+signoff-checks:
+	@status=0; $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory own-checks || status=1; \
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory enable-pin-timing || status=1; exit $$status
 
 # scan shift
 scan-shift:
@@ -262,6 +265,19 @@ bus-pin-timing:
 	  if [ $$status -ne 0 ] || grep -q '^FAIL' $(CHECKS_DIR)/bus_pin_timing_$$corner.log; then \
 	    echo "FAIL bus_pin_timing: $$corner (see $(CHECKS_DIR)/bus_pin_timing_$$corner.log)"; exit 1; fi; \
 	done
+
+# worst setup into the I-cache arrays' enable pins at the slow corner, against the budget of the
+# specification (section Fetch hold); ENABLE_BUDGET=9 makes it fail on a good layout
+ENABLE_BUDGET ?= 1.0
+
+enable-pin-timing:
+	@mkdir -p $(CHECKS_DIR)
+	@PUFFIN_SIGNOFF_DIR=$(SIGNOFF_DIR) PUFFIN_MACROS="$(DESIGN_MACROS)" PUFFIN_ENABLE_BUDGET=$(ENABLE_BUDGET) \
+	  PUFFIN_SDC=$(abspath constraints/puffin_func.sdc) \
+	  openroad -no_init -no_splash -exit checks/enable_pin_timing.tcl > $(CHECKS_DIR)/enable_pin_timing.log 2>&1; \
+	status=$$?; grep -h '^FIGURE\|^PASS\|^FAIL' $(CHECKS_DIR)/enable_pin_timing.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(CHECKS_DIR)/enable_pin_timing.log; then \
+	  echo "FAIL enable_pin_timing: see $(CHECKS_DIR)/enable_pin_timing.log"; exit 1; fi
 
 # power of the last sign-off by unit, by kind of cell and by array access, against the instances of
 # another run when POWER_BASE names them (with POWER_BASE_NETLIST, the netlist of that run)
