@@ -97,7 +97,9 @@ def main():
     peak = re.search(r"^peak load: (\S+) run, (\S+ mW) at the (.+)$", log, re.M)
     scales = {run: float(value) for run, value in re.findall(r"^scale (\S+) (\S+)$", log, re.M)}
     if not peak or not scales:
-        verdict(False, f"the power grid run gave no peak power (see {arguments.grid_log})")
+        failure = re.search(r"^FAIL ir_drop: (.+)$", log, re.M)
+        reason = f", because {failure.group(1)}" if failure else ""
+        verdict(False, f"the power grid run gave no peak power{reason} (see {arguments.grid_log})")
 
     layers = read_lef(arguments.lef)
     order = [layer["name"] for layer in layers]

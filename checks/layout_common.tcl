@@ -95,7 +95,7 @@ proc apply_case {} {
 # where each activity file holds the chip
 proc activity_scope {run} {
   return [dict get {workload puffin_power_tb/bench/dut wfi puffin_power_tb/bench/dut peak puffin_power_tb/bench/dut \
-    bist puffin_bist_tb/dut} $run]
+    peak_hold_off puffin_power_tb/bench/dut bist puffin_bist_tb/dut} $run]
 }
 
 # share of the pins whose activity a file gave, the rest being propagated

@@ -1,14 +1,21 @@
 source [file join [file dirname [file normalize [info script]]] layout_common.tcl]
 
-# Peak power is the greater of the peak loop and BIST on all arrays at once. Drop and current are
-# linear in the load, so the grid is analyzed under each run and its figures are scaled to 1.25
-# times the peak power. The two runs spread their current differently, so both patterns are judged.
+# Peak power is the greatest of the peak loop with the fetch hold off, the same loop with the hold
+# on, and BIST on all arrays at once. Drop and current are linear in the load, so the grid is
+# analyzed under each run and its figures are scaled to 1.25 times the peak power. The runs spread
+# their current differently, so every pattern is judged.
 set load_factor 1.25
 set drop_limit_pct 2.0
 set supplies {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss}
 set supply_volts 1.2
 set corner "typical corner (1.2 V, 25 C)"
-set runs {peak bist}
+set runs {peak_hold_off peak bist}
+
+# The hold-off run must read the I-cache arrays in nearly every cycle of its window. With the hold
+# on, the peak loop reads them in about half, so a lower share means that the write of
+# FETCH_CONTROL did not take effect.
+set hold_off_run peak_hold_off
+set hold_off_min_share 0.9
 
 # The pads draw their supply from the pad ring, not from the core grid. They stay on the nets,
 # since the ring's rails run through them, but with no power of their own and no board load.
@@ -32,6 +39,23 @@ proc read_activity {run} {
     verdict ir_drop 0 "cannot read the activity of the $run run: $message"
   }
   return [activity_read_share]
+}
+
+# lowest share of the window in which an I-cache array is enabled, over the four arrays
+proc icache_enable_share {run} {
+  set arrays [get_cells u_core.u_memsys.u_icache.*.u_macro]
+  if {[llength $arrays] != 4} {
+    verdict ir_drop 0 "[llength $arrays] I-cache arrays found in the layout, not 4"
+  }
+  set lowest 1.0
+  foreach array $arrays {
+    lassign [get_property [get_pins [get_full_name $array]/A_MEN] activity] density duty origin
+    if {$origin ne "vcd"} {
+      verdict ir_drop 0 "no activity of [get_full_name $array]/A_MEN in the $run run"
+    }
+    set lowest [expr {min($lowest, $duty)}]
+  }
+  return $lowest
 }
 
 proc core_power {run} {
@@ -139,6 +163,14 @@ foreach run $runs {
   dict set powers $run [core_power $run]
   puts [format "%s: %.2f mW in the core, activity read for %.1f%% of the pins" $run \
     [expr {1e3 * [dict get $powers $run]}] [expr {100 * $read}]]
+  if {$run in {peak_hold_off peak}} {
+    set share [icache_enable_share $run]
+    puts [format "%s: I-cache arrays enabled in %.1f%% of the window" $run [expr {100 * $share}]]
+    if {$run eq $hold_off_run && $share < $hold_off_min_share} {
+      verdict ir_drop 0 [format "the %s run enables the I-cache arrays in %.1f%% of its window, under %.0f%%, so the fetch hold was not off" \
+        $run [expr {100 * $share}] [expr {100 * $hold_off_min_share}]]
+    }
+  }
   foreach {net_name master} $supplies {
     set volts [expr {[[$block findNet $net_name] getSigType] eq "POWER" ? $supply_volts : 0.0}]
     set stem $output_dir/$net_name.$run
@@ -186,10 +218,14 @@ foreach run $runs {
 }
 
 lassign $worst worst_pct worst_net worst_run
-set other [lsearch -inline -not $runs $peak]
-set figures [format "%s under the %s run (peak, %.2f mW), %s under the %s run, at %.2f times the peak power at the %s; worst %.2f%% on %s; limit %.0f%%; %s" \
-  [dict get $drop_lines $peak] $peak $peak_mw [dict get $drop_lines $other] $other $load_factor $corner \
-  $worst_pct $worst_net $drop_limit_pct \
+set run_lines {}
+foreach run [concat $peak [lsearch -all -inline -not $runs $peak]] {
+  set power [format "%.2f mW" [expr {1e3 * [dict get $powers $run]}]]
+  lappend run_lines [format "%s under the %s run (%s)" [dict get $drop_lines $run] $run \
+    [expr {$run eq $peak ? "peak, $power" : $power}]]
+}
+set figures [format "%s, at %.2f times the peak power at the %s; worst %.2f%% on %s under the %s run; limit %.0f%%; %s" \
+  [join $run_lines {, }] $load_factor $corner $worst_pct $worst_net $worst_run $drop_limit_pct \
   [expr {$estimate ? "estimate, from the arrays' abstract views, with wires or activity incomplete" : "estimate, from the arrays' abstract views"}]]
 if {$routed == 0} {
   verdict ir_drop 0 "[file tail $::env(PUFFIN_CHECK_DEF)] is not routed, so it is not the final grid; on it $figures"

@@ -30,7 +30,7 @@ BIST_SEED ?= 1
 CHECK_NAMES := scan-shift xprop bist-netlist clock-tree trunk-rule rail-ends idle-ratio ir-drop em
 CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_tree_slow_branch \
   trunk_rule_single_width trunk_rule_single_spacing rail_ends_unfed idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps \
-  netlist_changes_moved_data
+  ir_drop_hold_not_off em_hold_not_off netlist_changes_moved_data
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
   upset-window pad-tables bus-pin-timing ir-picture rail-ends netlist-changes eco-checks \
@@ -133,7 +133,9 @@ define activity_run
 $(ACTIVITY_DIR)/$(1).window.log: FORCE
 	@$$(call need,activity_$(1),$(CHECK_NETLIST))
 	@$$(call fresh,$$@,$(2)) || { $$(call file_list,$(ACTIVITY_DIR)/$(1).f,$(2)); \
-	  $$(call simulate_check,$(ACTIVITY_DIR)/$(1).f,$(3),$(4),$$@.new); mv $$@.new $$@; }
+	  $$(call simulate_check,$(ACTIVITY_DIR)/$(1).f,$(3),$(4),$$@.new) && ! grep -qE '^(BENCH )?FAIL' $$@.new \
+	    || { echo "FAIL activity_$(1): the run failed (see $$@.new)"; exit 1; }; \
+	  mv $$@.new $$@; }
 
 $(ACTIVITY_DIR)/$(1).vcd: $(ACTIVITY_DIR)/$(1).window.log
 	@$$(call fresh,$$@,$$<) || { \
@@ -146,9 +148,12 @@ endef
 
 POWER_FILES = $(CHECK_MODELS) $(CHECK_NETLIST) $(TOP_BENCH) tests/power/puffin_power_tb.sv
 POWER_START = $(netlist_models) $(zero_start)
+# the peak loop once more, with the fetch hold turned off over SPI before its window
+HOLD_OFF_WRITE ?= +fetch_hold_off
 $(eval $(call activity_run,workload,$(POWER_FILES),puffin_power_tb,$(POWER_START) +test=workload,workload_start_ns,workload_end_ns))
 $(eval $(call activity_run,wfi,$(POWER_FILES),puffin_power_tb,$(POWER_START) +test=wfi,idle_start_ns,idle_end_ns))
 $(eval $(call activity_run,peak,$(POWER_FILES),puffin_power_tb,$(POWER_START) +test=peak,peak_start_ns,peak_end_ns))
+$(eval $(call activity_run,peak_hold_off,$(POWER_FILES),puffin_power_tb,$(POWER_START) +test=peak $(HOLD_OFF_WRITE),peak_start_ns,peak_end_ns))
 $(eval $(call activity_run,bist,$(BIST_FILES),puffin_bist_tb,$(BIST_START),bist_start_ns,bist_end_ns))
 
 activity_files = $(addprefix $(ACTIVITY_DIR)/,$(addsuffix .vcd,$(1)))
@@ -163,14 +168,14 @@ idle-ratio:
 
 ir-drop:
 	@$(call need,ir_drop,$(CHECK_DEF))
-	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,peak bist) || { echo "FAIL ir_drop: no activity of the peak and BIST runs"; exit 1; }
+	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,peak_hold_off peak bist) || { echo "FAIL ir_drop: no activity of the peak runs and the BIST run"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/ir_drop
 	@$(call layout_inputs,ir_drop) $(call layout_check,checks/power_grid.tcl,$(CHECKS_DIR)/ir_drop.log); \
 	$(call verdict,ir_drop,$(CHECKS_DIR)/ir_drop.log)
 
 em:
 	@$(call need,em,$(CHECK_DEF))
-	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,peak bist) || { echo "FAIL em: no activity of the peak and BIST runs"; exit 1; }
+	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,peak_hold_off peak bist) || { echo "FAIL em: no activity of the peak runs and the BIST run"; exit 1; }
 	@mkdir -p $(CHECKS_DIR)/em
 	@$(call layout_inputs,em) $(call layout_check,checks/power_grid.tcl,$(CHECKS_DIR)/em_grid.log); \
 	grid=$$?; python3 checks/em_check.py --lef $(TECH_LEF) --grid $(CHECKS_DIR)/em --grid-log $(CHECKS_DIR)/em_grid.log --grid-status $$grid \
@@ -190,17 +195,19 @@ trunk-rule:
 	@$(call layout_inputs,trunk_rule) $(call layout_check,checks/trunk_rule.tcl,$(CHECKS_DIR)/trunk_rule.log); \
 	$(call verdict,trunk_rule,$(CHECKS_DIR)/trunk_rule.log)
 
-# drop map of one supply net around a point, from the outputs of the ir-drop check
+# drop map of one supply net around a point, from the outputs of the ir-drop check, under the run
+# that set the peak load unless IR_PICTURE_RUN names another
 IR_PICTURE ?= doc/images/ir_hotspot.png
 IR_PICTURE_NET ?= VSS
-IR_PICTURE_RUN ?= peak
+IR_PICTURE_RUN ?=
 IR_PICTURE_AT ?= 812,1063
-IR_PICTURE_TITLE ?= $(IR_PICTURE_NET), $(IR_PICTURE_RUN) run, unscaled
+IR_PICTURE_TITLE ?= $(IR_PICTURE_NET), unscaled
 
 ir-picture:
-	@$(call need,ir_picture,$(CHECK_DEF) $(CHECKS_DIR)/ir_drop/$(IR_PICTURE_NET).$(IR_PICTURE_RUN).voltage.csv)
+	@$(call need,ir_picture,$(CHECK_DEF) $(CHECKS_DIR)/ir_drop.log)
 	@klayout -zz -r flow/ir_picture.py -rd def_file=$(abspath $(CHECK_DEF)) -rd lefs="$(GDS_LEFS)" \
-	  -rd grid=$(abspath $(CHECKS_DIR)/ir_drop) -rd net=$(IR_PICTURE_NET) -rd run=$(IR_PICTURE_RUN) \
+	  -rd grid=$(abspath $(CHECKS_DIR)/ir_drop) -rd grid_log=$(abspath $(CHECKS_DIR)/ir_drop.log) \
+	  -rd net=$(IR_PICTURE_NET) -rd run="$(IR_PICTURE_RUN)" \
 	  -rd at=$(IR_PICTURE_AT) -rd halo=$(shell sed -n 's/^set macro_halo //p' flow/settings.tcl) -rd width=900 \
 	  -rd title="$(IR_PICTURE_TITLE)" -rd output=$(IR_PICTURE)
 
@@ -341,6 +348,20 @@ case-rail_ends_unfed:
 
 case-bist_stuck_bit:
 	@$(call expect_failure,bist_stuck_bit,bist-netlist,BIST_CLEAN_FAULT=tests/cases/bist_stuck_bit.sv,bist_netlist)
+
+# The hold-off run made without the write of FETCH_CONTROL, so that the hold stays on in it. The
+# other runs are linked from the main activity files, and their links are touched in order, window
+# log first, so that they count as current.
+HOLD_CASE_ACTIVITY = $(CASES_DIR)/hold_not_off_activity
+
+case-ir_drop_hold_not_off case-em_hold_not_off: case-%:
+	@$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory $(call activity_files,peak bist) || { echo "$*: no activity of the peak and BIST runs"; exit 1; }
+	@mkdir -p $(HOLD_CASE_ACTIVITY); \
+	for file in peak.window.log bist.window.log peak.vcd bist.vcd; do ln -sfn $(ACTIVITY_DIR)/$$file $(HOLD_CASE_ACTIVITY)/$$file; done; \
+	touch -h $(HOLD_CASE_ACTIVITY)/peak.window.log $(HOLD_CASE_ACTIVITY)/bist.window.log; \
+	touch -h $(HOLD_CASE_ACTIVITY)/peak.vcd $(HOLD_CASE_ACTIVITY)/bist.vcd
+	@check=$$(echo $* | sed 's/_hold_not_off$$//'); \
+	$(call expect_failure,$*,$$(echo $$check | tr _ -),ACTIVITY_DIR=$(HOLD_CASE_ACTIVITY) HOLD_OFF_WRITE=,$$check)
 
 # the layout cases edit the design in the check's own session, and reuse the main activity files
 case-clock_tree_slow_branch case-trunk_rule_single_width case-trunk_rule_single_spacing case-idle_ratio_gates_open case-ir_drop_sparse_mesh case-em_thin_straps: case-%:

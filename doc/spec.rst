@@ -1103,8 +1103,12 @@ Metal5. The ring lies in the band between the pads and the core. The Metal1 rail
 TopMetal1, and Metal5 stripes cross the arrays' Metal4 supply pins. The grid is fed only from the
 pads. Stripe widths and pitches are set from the drop and current-density reports.
 
-Peak load is the greater of two cases, a cache-resident loop that reads both caches and writes the
-checkpoint every cycle (the peak run) and BIST on all arrays at once (the bist run).
+Peak load is the greatest of three cases. The first is a cache-resident loop that reads both caches
+and writes the checkpoint every cycle, with ``FETCH_CONTROL.HOLD_OFF`` set over SPI before it starts
+(the peak_hold_off run, R2P-3). The second is the same loop with the fetch hold on, which reads the
+I-cache arrays in about half of its cycles (the peak run). The third is BIST on all arrays at once
+(the bist run). A hold-off run whose write was lost would look like the peak run, so the grid
+checks fail unless every I-cache array is enabled in at least 90% of the hold-off run's window.
 
 ================================ ==========================================================
 Target                           Limit

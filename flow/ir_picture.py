@@ -1,5 +1,6 @@
 import csv
 import os
+import re
 import struct
 import sys
 import zlib
@@ -10,7 +11,6 @@ import pya
 lef_files = lefs.split()
 grid_dir = grid
 net_name = net
-run_name = run
 centre_x, centre_y = (float(value) for value in at.split(","))
 span_x = float(globals().get("span", "170"))
 span_y = 0.75 * span_x
@@ -22,6 +22,24 @@ heading = title
 STEPS = [2.0, 4.0, 6.0, 8.0, 10.0, 12.0]
 STEP_COLOURS = [0xFFF7BC, 0xFEE391, 0xFEC44F, 0xFE9929, 0xEC7014, 0xCC4C02, 0x8C2D04]
 NO_FIGURE = 0xE0E0E0
+
+# the run that set the peak load, and each run's core power, from the check's log
+with open(grid_log) as stream:
+    log = stream.read()
+peak = re.search(r"^peak load: (\S+) run, (\S+) mW", log, re.M)
+powers = dict(re.findall(r"^(\S+): (\S+) mW in the core", log, re.M))
+if not peak:
+    print(f"ir picture: no peak load in {grid_log}")
+    sys.exit(1)
+run_name = globals().get("run") or peak.group(1)
+if run_name not in powers:
+    print(f"ir picture: no power of the {run_name} run in {grid_log}")
+    sys.exit(1)
+heading += f"|{run_name} run, {powers[run_name]} mW in the core"
+if run_name == peak.group(1):
+    heading += "|the run that sets the peak load"
+else:
+    heading += f"|peak load: {peak.group(1)} run, {peak.group(2)} mW"
 
 window = pya.DBox(centre_x - span_x / 2, centre_y - span_y / 2, centre_x + span_x / 2, centre_y + span_y / 2)
 
