@@ -856,7 +856,9 @@ functional mode. The four chains shift at 25 MHz. In run S7 (release 1.0) they h
 each, which takes about 53.2 us a load. The ECO of release 1.1 (run S9) puts each new flop behind
 the nearest flop of a chain, and the longest chain holds 1,392 flops, 55.7 us a load. Release 1.2
 (run S10) balances them to 1,343, 1,343, 1,342 and 1,342 flops by rewiring scan inputs only, 53.7 us
-a load.
+a load. Every layout balances the chains at insertion: the longest chain holds at most 1 % more
+flops than the shortest. The chain order of each layout is a hand-off view (Puffin-MCU integration
+notes, section Scan chains), since test patterns depend on it.
 
 
 Resets

@@ -39,11 +39,17 @@ parasitics     ``make views`` ``puffin_top_slow_1p08V_125C.spef``,  OpenROAD, on
 constraints    ``make views`` ``puffin_top_func.sdc``,              OpenROAD, on the netlist: read with no
                               ``puffin_top_shift.sdc``,             warning, so every name matches an
                               ``puffin_top_capture.sdc``            object, and at least one clock
+scan chains    ``make views`` ``puffin_top_scan.txt``               OpenROAD, on the netlist: every link
+                                                                    traced back from its scan data pin,
+                                                                    every scan flop in exactly one chain,
+                                                                    the stated lengths, and the longest
+                                                                    chain at most 1 % longer than the
+                                                                    shortest
 ============== ============== ===================================== =========================================
 
 Each read-back prints one line that starts with ``PASS`` or ``FAIL`` and names its check
-(``views_gds``, ``views_abstract``, ``views_netlist``, ``views_supplies``, ``views_spef`` and
-``views_sdc``). Logs are written to ``build/views/logs``.
+(``views_gds``, ``views_abstract``, ``views_netlist``, ``views_supplies``, ``views_spef``,
+``views_sdc`` and ``views_scan``). Logs are written to ``build/views/logs``.
 
 Corners
 -------
@@ -90,19 +96,70 @@ The constraints of each mode are written from the final database after the mode'
 with the clock tree marked as built and clocks propagated, so each file is flat and needs none of
 the files that the committed constraints source.
 
+Scan chains
+-----------
+
+The chain view gives the shift order that ATPG needs for the layout at hand. It is traced on the
+final database, not copied from placement, because repair can buffer a scan link and a metal ECO
+can rewire scan inputs. Each chain starts at the core pin (``p2c``) of the pad of its scan input,
+goes from each register's scan data pin (``SCD``) through its ``Q`` to the next register's scan data
+pin, and ends at input ``A1`` of its scan output mux. Buffers, delay cells and inverters may lie on
+a link, and each link states whether it inverts. The file holds one block per chain.
+
+============================================================================== ==========================================
+Line                                                                           Meaning
+============================================================================== ==========================================
+``chain N scan_in PORT scan_out PORT length L inversions I``                   chain ``N`` from ``bus_data[N]`` to
+                                                                               ``bus_addr[N]``, ``L`` registers, ``I``
+                                                                               inverting links in all
+``register K INSTANCE scan_input NET inverted 0|1``                            the ``K``-th register in shift order, the
+                                                                               net on its scan data pin, and whether
+                                                                               the link into it inverts
+``mux INSTANCE input NET inverted 0|1 output_inverted 0|1``                    the scan output mux, the net on its
+                                                                               ``A1`` pin, and the inversions on either
+                                                                               side of it
+``end``                                                                        end of the chain
+============================================================================== ==========================================
+
+The read-back parses every line and links the netlist view. From each scan data pin it walks
+back through buffers and inverters and must reach the ``Q`` of the register listed before it, or
+the scan input pad for the first register, with the stated inversion. The mux must drive its scan
+output pad in the same way. Every scan flop of the netlist must be listed exactly once, and each
+chain must hold as many registers as its length states. The longest chain may hold at most 1 % more
+registers than the shortest.
+
+======= =========================================== ========================== ====================
+Release Layout                                      Chain lengths              Balance
+======= =========================================== ========================== ====================
+1.0     run S7                                      1,329, 1,329, 1,329, 1,329 passes
+1.1     rebuilt from its commit as the start of     1,320, 1,392, 1,329, 1,329 fails, 5.45 % apart
+        run S10
+1.2     run S10                                     1,343, 1,343, 1,342, 1,342 passes, 0.07 % apart
+======= =========================================== ========================== ====================
+
+On each of these layouts the traced order equals the chain list that the flow wrote when it
+stitched or last rewired the chains, and no link inverts.
+
 Damaged views
 -------------
 
-``make views-cases`` reads two damaged views, and fails unless each read-back fails with its own
+``make views-cases`` reads four damaged views, and fails unless each read-back fails with its own
 ``FAIL`` line. Both are made from the views of the last ``make views``.
 
-=============== =========================================================== ==============
-Case            Damage                                                      Check
-=============== =========================================================== ==============
-truncated_spef  the slow corner's SPEF cut off half way                     ``views_spef``
-missing_port    the functional constraints with a line that names the port  ``views_sdc``
-                ``bus_parity``, which the chip lacks
-=============== =========================================================== ==============
+================= =========================================================== ==============
+Case              Damage                                                      Check
+================= =========================================================== ==============
+truncated_spef    the slow corner's SPEF cut off half way                     ``views_spef``
+missing_port      the functional constraints with a line that names the port  ``views_sdc``
+                  ``bus_parity``, which the chip lacks
+swapped_registers registers 100 and 101 of chain 1 trade places, each with    ``views_scan``
+                  its own scan input net
+missing_register  register 500 of chain 2 left out, and the chain's length    ``views_scan``
+                  lowered to match
+================= =========================================================== ==============
+
+The scan cases must fail on a link (``does not reach``), not on the balance rule, which fails on
+its own where the chains are unbalanced.
 
 What is not checked
 -------------------

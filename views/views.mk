@@ -23,16 +23,18 @@ view_rc_typ_1p20V_25C := nominal
 view_rc_fast_1p32V_m40C := min
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/$(DESIGN_TOP),.gds .lef .v _supplies.v \
-  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc))
+  $(foreach corner,$(VIEW_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(VIEW_MODES),_$(mode).sdc) _scan.txt)
 VIEW_SPEFS ?= $(foreach corner,$(VIEW_CORNERS),$(corner)=$(VIEWS_DIR)/$(DESIGN_TOP)_$(corner).spef)
 VIEW_SDCS ?= $(foreach mode,$(VIEW_MODES),$(mode)=$(VIEWS_DIR)/$(DESIGN_TOP)_$(mode).sdc)
+VIEW_SCAN ?= $(VIEWS_DIR)/$(DESIGN_TOP)_scan.txt
 VIEW_CONSTRAINTS := $(wildcard constraints/*.sdc)
 PYTHON_EXE ?= python3
 
 view_inputs = PUFFIN_VIEWS=$(VIEWS_DIR) PUFFIN_VIEW_LOGS=$(VIEW_LOGS)
 
 .PHONY: views views-read views-cases views-read-gds views-read-abstract views-read-netlist views-read-supplies \
-  views-read-spef views-read-sdc views-case-truncated_spef views-case-missing_port
+  views-read-spef views-read-sdc views-read-scan views-case-truncated_spef views-case-missing_port \
+  views-case-swapped_registers views-case-missing_register
 
 # views
 
@@ -53,6 +55,10 @@ $(VIEWS_DIR)/$(DESIGN_TOP)_%.sdc: $(BUILD)/final.odb views/mode.tcl $(VIEW_CONST
 	@mkdir -p $(VIEW_LOGS)
 	$(view_inputs) PUFFIN_VIEW_MODE=$* $(call write_views,views/mode.tcl,$(VIEW_LOGS)/mode_$*.log)
 
+$(VIEWS_DIR)/$(DESIGN_TOP)_scan.txt: $(BUILD)/final.odb views/scan.tcl
+	@mkdir -p $(VIEW_LOGS)
+	$(view_inputs) $(call write_views,views/scan.tcl,$(VIEW_LOGS)/scan.log)
+
 views: $(VIEW_FILES)
 	@$(MAKE) -f $(VIEWS_MAKEFILE) --no-print-directory views-read
 
@@ -69,7 +75,8 @@ echo "$$line"; \
 case "$$line" in PASS*) test $$status -eq 0 || { echo "FAIL $(1): exit $$status (see $(2))"; exit 1; } ;; *) exit 1 ;; esac
 endef
 
-VIEW_READS := views-read-gds views-read-abstract views-read-netlist views-read-supplies views-read-spef views-read-sdc
+VIEW_READS := views-read-gds views-read-abstract views-read-netlist views-read-supplies views-read-spef views-read-sdc \
+  views-read-scan
 
 views-read:
 	@failed=""; \
@@ -122,19 +129,26 @@ views-read-sdc:
 	  $(call view_pair,$(pair),SDC,views/read_constraints.tcl,views_sdc)) \
 	test -z "$$failed"
 
+views-read-scan:
+	@mkdir -p $(VIEW_LOGS)
+	@$(view_inputs) PUFFIN_VIEW_SCAN=$(VIEW_SCAN) PUFFIN_VIEW_LIBS="$(view_libs_slow_1p08V_125C)" \
+	  $(call read_view,views/read_scan.tcl,$(VIEW_LOGS)/read_scan.log); \
+	$(call view_verdict,views_scan,$(VIEW_LOGS)/read_scan.log)
+
 # bad views, on which the read-back must fail with its own FAIL line
 
-# runs make target $(2) with settings $(3), and passes only if check $(4) fails
+# runs make target $(2) with settings $(3), and passes only if check $(4) fails, with a line that
+# matches $(5) where given
 define view_expect_failure
 mkdir -p $(VIEW_CASES)/$(1); \
 if $(MAKE) -f $(VIEWS_MAKEFILE) --no-print-directory $(2) VIEW_LOGS=$(VIEW_CASES)/$(1) $(3) > $(VIEW_CASES)/$(1).log 2>&1; then \
   echo "$(1): the read-back passed a bad view (see $(VIEW_CASES)/$(1).log)"; exit 1; fi; \
-line=$$(grep -E "^FAIL $(4):" $(VIEW_CASES)/$(1).log | grep -v ': no verdict' | tail -n 1); \
-test -n "$$line" || { echo "$(1): no failure of $(4) (see $(VIEW_CASES)/$(1).log)"; exit 1; }; \
+line=$$(grep -E "^FAIL $(4):" $(VIEW_CASES)/$(1).log | grep -v ': no verdict' | grep -E -e '$(or $(5),.)' | tail -n 1); \
+test -n "$$line" || { echo "$(1): no failure of $(4)$(if $(5), for '$(5)') (see $(VIEW_CASES)/$(1).log)"; exit 1; }; \
 echo "$(1): $$line"
 endef
 
-VIEW_CASE_NAMES := truncated_spef missing_port
+VIEW_CASE_NAMES := truncated_spef missing_port swapped_registers missing_register
 
 views-cases:
 	@failed=""; \
@@ -157,3 +171,12 @@ views-case-missing_port:
 	test -s $$sdc || { echo "FAIL views_sdc: $$sdc is missing; run make views first"; exit 1; }; \
 	mkdir -p $(VIEW_CASES); cat $$sdc tests/cases/views_missing_port.sdc > $(VIEW_CASES)/missing_port.sdc
 	@$(call view_expect_failure,missing_port,views-read-sdc,VIEW_SDCS=func=$(VIEW_CASES)/missing_port.sdc,views_sdc)
+
+# Two neighbouring registers of chain 1 trade places in the chain view, and a register of chain 2
+# is left out with the chain's length lowered to match. Each must fail on a link, not on the
+# balance of the chains.
+views-case-swapped_registers views-case-missing_register: views-case-%:
+	@scan=$(VIEWS_DIR)/$(DESIGN_TOP)_scan.txt; \
+	test -s $$scan || { echo "FAIL views_scan: $$scan is missing; run make views first"; exit 1; }; \
+	mkdir -p $(VIEW_CASES); awk -f tests/cases/views_$*.awk $$scan > $(VIEW_CASES)/$*.txt
+	@$(call view_expect_failure,$*,views-read-scan,VIEW_SCAN=$(VIEW_CASES)/$*.txt,views_scan,does not reach)
