@@ -30,7 +30,7 @@ BIST_SEED ?= 1
 CHECK_NAMES := scan-shift xprop bist-netlist clock-tree trunk-rule rail-ends idle-ratio ir-drop em
 CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_tree_slow_branch \
   trunk_rule_single_width trunk_rule_single_spacing rail_ends_unfed idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps \
-  ir_drop_hold_not_off em_hold_not_off netlist_changes_moved_data
+  ir_drop_hold_not_off em_hold_not_off netlist_changes_moved_data enable_pin_timing_over_budget
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
   upset-window pad-tables bus-pin-timing ir-picture rail-ends netlist-changes eco-checks \
@@ -285,6 +285,10 @@ enable-pin-timing:
 	status=$$?; grep -h '^FIGURE\|^PASS\|^FAIL' $(CHECKS_DIR)/enable_pin_timing.log; \
 	if [ $$status -ne 0 ] || ! grep -q '^PASS' $(CHECKS_DIR)/enable_pin_timing.log; then \
 	  echo "FAIL enable_pin_timing: see $(CHECKS_DIR)/enable_pin_timing.log"; exit 1; fi
+
+# the same layout against a budget that no path meets
+case-enable_pin_timing_over_budget:
+	@$(call expect_failure,enable_pin_timing_over_budget,enable-pin-timing,ENABLE_BUDGET=9,enable_pin_timing)
 
 # power of the last sign-off by unit, by kind of cell and by array access, against the instances of
 # another run when POWER_BASE names them (with POWER_BASE_NETLIST, the netlist of that run)
