@@ -12,6 +12,9 @@ set halo_target 20.0
 set facing_pins_target 80.0
 set region_separation_target 20.0
 set chain_target 4
+# the longest chain at most this many percent longer than the shortest, or one register where that
+# allows less
+set chain_spread_target 1.0
 set top_signal_layer Metal5
 
 set failures 0
@@ -439,19 +442,22 @@ proc check_all {} {
       incr unstitched
     }
   }
-  # chains may differ by 1% of their length
-  set spread 0
-  if {[llength $lengths]} {
-    set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
-  }
-  set allowed [expr {max(1, [llength $registers] / 100 / $::chain_target)}]
-  if {$spread > $allowed} {
-    lappend bad "chain lengths $lengths differ by more than $allowed"
-  }
   if {$unstitched} {
     lappend bad "$unstitched registers in no chain"
   }
   verdict scan $bad "$::chain_target chains of $lengths registers, each ending on its mux"
+
+  # chain balance
+  if {[llength $lengths] == $::chain_target} {
+    set shortest [tcl::mathfunc::min {*}$lengths]
+    set longest [tcl::mathfunc::max {*}$lengths]
+    set allowed [expr {max(1, int($shortest * $::chain_spread_target / 100))}]
+    result chain_lengths [expr {$longest - $shortest <= $allowed}] [format \
+      "chains of %s registers, the longest %d longer than the shortest, at most %d (%.1f %%)" \
+      [join $lengths {, }] [expr {$longest - $shortest}] $allowed $::chain_spread_target]
+  } else {
+    result chain_lengths 0 "[llength $lengths] chains traced, planned $::chain_target"
+  }
 
   # shift enable: scan_en qualified by test_mode, then a buffer tree that feeds scan enable pins only
   set scan_en_net [[[pad_of_port scan_en] findITerm p2c] getNet]

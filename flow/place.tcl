@@ -29,6 +29,213 @@ foreach inst $clock_gates {
   $inst setPlacementStatus PLACED
 }
 
+# trees of buffers clustered by location
+proc is_flop {inst} {
+  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc split_by_location {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_by_location [lrange $sorted $half end] $limit]]
+}
+
+proc pin_capacitance {iterm} {
+  set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+  if {![info exists ::pin_capacitances($key)]} {
+    set ::pin_capacitances($key) [get_property [lindex [get_lib_pins */$key] 0] capacitance]
+  }
+  return $::pin_capacitances($key)
+}
+
+# Each group of at most limit sinks gets a buffer at its centre, level by level, until the net
+# itself drives at most limit sinks, or with root set, a single buffer. Each buffer is the first in
+# buffers (pairs of master and largest load) that drives its pins and a star of wires to them.
+proc build_tree {net prefix limit buffers root} {
+  set wire_capacitance [expr {[sta::capacitance_sta_ui [rsz::wire_signal_capacitance \
+    [sta::cmd_scene]]] * 1e-6 / $::dbu}]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      lappend sinks [list $iterm $x $y [pin_capacitance $iterm]]
+    }
+  }
+  set tree [dict create levels 0 buffers {} nets {}]
+  set level 0
+  while {[llength $sinks] > $limit || ($root && [llength $sinks] > 1)} {
+    set next {}
+    set index 0
+    foreach group [split_by_location $sinks $limit] {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        incr sum_x [lindex $sink 1]
+        incr sum_y [lindex $sink 2]
+      }
+      set x [expr {$sum_x / [llength $group]}]
+      set y [expr {$sum_y / [llength $group]}]
+      set load 0.0
+      foreach sink $group {
+        lassign $sink iterm sink_x sink_y capacitance
+        set length [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        set load [expr {$load + $capacitance + $length * $wire_capacitance}]
+      }
+      set master [lindex $buffers end-1]
+      foreach {name largest} $buffers {
+        if {$load <= $largest} {
+          set master $name
+          break
+        }
+      }
+      # buffer and net take different names, since a netlist reader refuses a cell named like a wire
+      set name ${prefix}_${level}_$index
+      set buffer [odb::dbInst_create $::block [$::db findMaster $master] ${name}_buffer]
+      set tree_net [odb::dbNet_create $::block $name]
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $tree_net
+      }
+      [$buffer findITerm X] connect $tree_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set input [$buffer findITerm A]
+      lappend next [list $input $x $y [pin_capacitance $input]]
+      dict lappend tree buffers $buffer
+      dict lappend tree nets $tree_net
+      incr index
+    }
+    set sinks $next
+    incr level
+  }
+  foreach sink $sinks {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  dict set tree levels $level
+  return $tree
+}
+
+# reset muxes, synchronizers and their trees
+proc find_instance {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[regexp "^$pattern\$" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "[llength $found] instances match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# buffers that synthesis put on a net are taken out, so that the tree starts from the loads
+proc unbuffer {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst getFirstOutput] getNet]
+    unbuffer $output
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $net
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+}
+
+# the logic between a net and the registers that drive it, such as a synchronizer's vote
+proc fanin_logic {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [is_flop [$driver getInst]]} {
+    return {}
+  }
+  set cells [list [$driver getInst]]
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      set cells [concat $cells [fanin_logic [$iterm getNet]]]
+    }
+  }
+  return [lsort -unique $cells]
+}
+
+proc place_at {inst x y} {
+  set master [$inst getMaster]
+  set x [expr {$x - [$master getWidth] / 2}]
+  set y [expr {$y - [$master getHeight] / 2}]
+  if {[$inst getGroup] ne "NULL"} {
+    set box [lindex [[[$inst getGroup] getRegion] getBoundaries] 0]
+    set x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+    set y [expr {min(max($y, [$box yMin]), [$box yMax] - [$master getHeight])}]
+  }
+  $inst setLocation $x $y
+}
+
+# Each synchronizer copy goes to the point of its own region nearest the centre of the loads, and
+# the vote, the mux and the root of the tree to that centre.
+foreach {prefix mux_pattern sync_pattern} $reset_trees {
+  set mux [find_instance $mux_pattern]
+  set net [[$mux findITerm X] getNet]
+  unbuffer $net
+  set sum_x 0
+  set sum_y 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [center [$iterm getInst]] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+  }
+  set x [expr {$sum_x / $loads}]
+  set y [expr {$sum_y / $loads}]
+  set moved [concat $mux [fanin_logic [[$mux findITerm A0] getNet]]]
+  foreach inst [$block getInsts] {
+    if {[regexp "^$sync_pattern" [$inst getName]] && [is_flop $inst]} {
+      lappend moved $inst
+    }
+  }
+  foreach inst $moved {
+    place_at $inst $x $y
+  }
+  set tree [build_tree $net $prefix $reset_fanout $reset_buffers 1]
+  set_dont_touch [get_nets [lmap tree_net [concat $net [dict get $tree nets]] {$tree_net getName}]]
+  set_dont_touch [get_cells [lmap buffer [dict get $tree buffers] {$buffer getName}]]
+  set sizes {}
+  foreach buffer [dict get $tree buffers] {
+    dict incr sizes [[$buffer getMaster] getName]
+  }
+  puts [format "reset: %s, %d loads at (%.1f, %.1f) um, tree of %d levels, %d buffers (%s)" \
+    [$mux getName] $loads [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+    [dict get $tree levels] [llength [dict get $tree buffers]] $sizes]
+}
+
 # scan chains by location
 proc pad_pin_net {port pin} {
   foreach iterm [[[$::block findBTerm $port] getNet] getITerms] {
@@ -50,15 +257,6 @@ proc scan_mux {chain} {
 
 proc is_inverter {inst} {
   return [string match sg13g2_inv* [[$inst getMaster] getName]]
-}
-
-proc is_flop {inst} {
-  return [string match sg13g2_sdf* [[$inst getMaster] getName]]
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # a chain must not end where a synchronizer or any plain register-to-register hop starts
@@ -160,69 +358,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $chain_file
 
 # shift enable tree, clustered by location
-proc split_by_location {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
-  set xs {}
-  set ys {}
-  foreach sink $sinks {
-    lappend xs [lindex $sink 1]
-    lappend ys [lindex $sink 2]
-  }
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width > $height ? 1 : 2}] $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_by_location [lrange $sorted $half end] $limit]]
-}
-
 unset_dont_touch [get_nets scan_enable]
-set enable_net [$block findNet scan_enable]
-set sinks {}
-foreach iterm [$enable_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    lassign [center [$iterm getInst]] x y
-    lappend sinks [list $iterm $x $y]
-  }
-}
-set buffer_master [$db findMaster $scan_buffer]
-set level 0
-while {[llength $sinks] > $scan_fanout} {
-  set next {}
-  set index 0
-  foreach group [split_by_location $sinks $scan_fanout] {
-    # buffer and net take different names, since a netlist reader refuses a cell named like a wire
-    set name scan_enable_${level}_$index
-    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
-    set net [odb::dbNet_create $block $name]
-    set sum_x 0
-    set sum_y 0
-    foreach sink $group {
-      lassign $sink iterm x y
-      $iterm disconnect
-      $iterm connect $net
-      incr sum_x $x
-      incr sum_y $y
-    }
-    [$buffer findITerm X] connect $net
-    set x [expr {$sum_x / [llength $group]}]
-    set y [expr {$sum_y / [llength $group]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend next [list [$buffer findITerm A] $x $y]
-    incr index
-  }
-  set sinks $next
-  incr level
-}
-foreach sink $sinks {
-  set iterm [lindex $sink 0]
-  $iterm disconnect
-  $iterm connect $enable_net
-}
-puts "scan: shift enable tree of $level levels"
+set enable_tree [build_tree [$block findNet scan_enable] scan_enable $scan_fanout \
+  [list $scan_buffer 1e9] 0]
+puts "scan: shift enable tree of [dict get $enable_tree levels] levels"
 global_connect
 
 detailed_placement
@@ -267,6 +406,10 @@ report_line [format "core %.1f um2, cells %.1f um2, macros %.1f um2, utilization
 report_line [format "wns %.3f ns, tns %.3f ns" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 set worst [lindex [find_timing_paths -path_delay max -sort_by_slack] 0]
 report_path "worst setup path from [get_full_name [get_property $worst startpoint]]" $worst
+foreach {prefix mux_pattern sync_pattern} $reset_trees {
+  set path [find_timing_paths -through [get_pins [[find_instance $mux_pattern] getName]/X] -path_delay max]
+  report_path "$prefix release from [get_full_name [get_property $path startpoint]]" $path
+}
 
 # each array's worst read path, and its worst one into the logic beside the BIST comparator
 foreach inst [$block getInsts] {

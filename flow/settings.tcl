@@ -96,6 +96,17 @@ set clock_gate_master sg13g2_slgcp_1
 set unit_clock_gates {u_core?u_clocks?*}
 set clock_gate_pitch 10.0
 
+# reset trees
+# each reset mux named here, with its synchronizer, is placed at the centre of its loads after the
+# first placement, and its net becomes a buffer tree that later repairs leave alone
+set reset_trees {
+  cpu_reset {u_core[./]u_resets[./]u_mux_cpu_rst_n[./]u_cell} {u_core[./]u_resets[./]u_sync_cpu[./]}
+}
+set reset_fanout 8
+# a tree buffer is the smallest that drives its pins and estimated wire within this load, in pF,
+# which keeps its output transition near 0.12 ns at the slow corner
+set reset_buffers {sg13g2_buf_2 0.036 sg13g2_buf_4 0.072 sg13g2_buf_8 0.144 sg13g2_buf_16 0.288}
+
 # clock tree
 # the Liberty fanout limit of 8 binds clock nets too, so leaf clusters stay at 8
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
