@@ -12,7 +12,7 @@ module puffin_tb_upset_hold (
   localparam logic [6:0] REG_FETCH_CONTROL = 7'h15;
   localparam logic [6:0] REG_RECOVERY = 7'h08;
 
-  // the loop of tests/cases/hold_upset.s and its notes
+  // the loop of tests/upset/hold_upset.s and its notes
   localparam logic [19:0] LOOP_START = 20'h00400;
   localparam logic [19:0] LOOP_END = 20'h00480;
   localparam logic [13:0] LOOP_BEGUN = 14'd1;
@@ -65,7 +65,7 @@ module puffin_tb_upset_hold (
   task automatic load_program();
     logic [31:0] words [16384];
     string path;
-    path = {"tests/cases/", program_name, ".hex"};
+    path = {"tests/upset/", program_name, ".hex"};
     for (int i = 0; i < 16384; i++) words[i] = '0;
     $readmemh(path, words);
     if (words[0] == 0) puffin_tb.fail($sformatf("no program in %s", path));
