@@ -23,6 +23,7 @@ if {$parasitics eq ""} {
   set eco_hold_margin $hold_margin
 }
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set_thread_count $threads
 set_routing_layers -signal $route_signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
@@ -60,6 +61,23 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/eco_drc.rpt
 repair_antennas $antenna_diode -ratio_margin $antenna_margin
 detailed_route -output_drc $build_dir/eco_drc.rpt
+
+# On a short net, such as a clock gate's output into the first buffer of its tree, the router can
+# take the whole wire as a pin's taper and lay it at single width. Such nets lose their wires and
+# are routed again on their own, up to three times. Layout L2 left one such trunk, and in layout L3
+# two rounds widened it and five tree nets below the gates.
+source [file join [file dirname [info script]] trunk_wires.tcl]
+for {set round 0} {$round < $eco_trunk_rounds} {incr round} {
+  set narrow [narrow_trunks]
+  report_line "trunks with single-width wire beyond a taper: [llength $narrow] [join $narrow {, }]"
+  if {![llength $narrow]} {
+    break
+  }
+  foreach name $narrow {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  detailed_route -output_drc $build_dir/eco_drc.rpt
+}
 filler_placement $fill_cells
 global_connect
 check_placement
