@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -80,6 +80,9 @@ help:
 	@echo "make upset-bench  the testbench runs that force upsets inside the design"
 	@echo "make upset-bench-release-1.0  the runs of the new synchronizer and report copies, which must fail on release 1.0"
 	@echo "make upset-bench-hold-unguarded  the runs of the fetch hold with nothing guarding the upset, which must fail"
+	@echo "make hold-bench  the fetch hold's own bench with its probe inside the design"
+	@echo "make hold-bench-bad-input  its pairs run on a copy of the RTL with a broken word select, which must fail"
+	@echo "make enable-pin-timing  worst setup into the I-cache enable pins, on the last sign-off's extraction"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
 	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
 	@echo "make pad-tables  load range, own capacitance and delay of the kit's output pads"
@@ -89,7 +92,7 @@ help:
 	@echo "make rail-ends  distance of each supply rail end from a via stack of its net (CHECK_DEF=any DEF)"
 	@echo "make netlist-changes  the final netlist against release 1.1's: the same cells on the same nets, scan inputs aside"
 	@echo "make eco-checks  netlist-changes and gds-compare, which make signoff runs for the metal-only ECO"
-	@echo "make ci         bench, upset-bench, ci-flow, equiv and early, as continuous integration runs them"
+	@echo "make ci         bench, the upset and hold benches, ci-flow, equiv and early, as continuous integration runs them"
 	@echo "make model      the protocol models, where model/model.mk exists"
 	@echo "make picture   the picture of the final layout, $(PICTURE)"
 	@echo "make eco-picture  the final layout with the cells of the functional ECO standing out, $(ECO_PICTURE)"
@@ -421,6 +424,37 @@ upset-bench-hold-unguarded:
 	done; \
 	test -z "$$passed" || { echo "runs that pass with nothing guarding the upset:$$passed"; exit 1; }
 
+# The fetch hold's own bench with its probe bound in, which the sign-off's runs of the same bench
+# leave out because it reaches inside the design. The bad input breaks the ID word select after a
+# held fetch in a copy of the RTL, and the pairs run must fail on it.
+HOLD_BENCH := model/puffin_ref.sv tb/puffin_tb_sram.sv tb/puffin_tb_spi.sv tb/puffin_hold_tb.sv tb/puffin_hold_probe.sv
+HOLD_RUNS := hold_pairs hold_pairs/hold_off hold_stalls hold_clears hold_control hold_group
+HOLD_DIR := $(BUILD)/hold_bench
+HOLD_BAD_INPUT := tests/hold/bad_word_select.diff
+
+hold-bench:
+	@mkdir -p $(HOLD_DIR); printf '%s\n' -DFUNCTIONAL $(DESIGN_RTL) $(CHECK_MODELS) $(HOLD_BENCH) > $(HOLD_DIR)/files.f; \
+	failed=""; \
+	for run in $(HOLD_RUNS); do \
+	  test=$${run%%/*}; name=$$(echo $$run | tr / -); args="+test=$$test +period_ns=8.547"; \
+	  case $$run in */hold_off) args="$$args +hold_off=1" ;; esac; \
+	  $(call simulate_check,$(HOLD_DIR)/files.f,puffin_hold_tb,$$args,$(HOLD_DIR)/$$name.log); status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q 'BENCH PASS' $(HOLD_DIR)/$$name.log || grep -q 'BENCH FAIL' $(HOLD_DIR)/$$name.log; then \
+	    echo "FAIL hold bench $$name: $$(grep -m1 'BENCH FAIL' $(HOLD_DIR)/$$name.log || echo "exit $$status")"; \
+	    failed="$$failed $$name"; \
+	  else echo "PASS hold bench $$name"; fi; \
+	done; \
+	test -z "$$failed" || { echo "hold bench failed:$$failed"; exit 1; }
+
+hold-bench-bad-input:
+	@rm -rf $(HOLD_DIR)/bad && mkdir -p $(HOLD_DIR)/bad && cp -r rtl $(HOLD_DIR)/bad/ && \
+	patch -s -d $(HOLD_DIR)/bad rtl/puffin_icache.sv < $(HOLD_BAD_INPUT) || { echo "FAIL hold bench bad input: the change does not apply"; exit 1; }; \
+	printf '%s\n' -DFUNCTIONAL $(addprefix $(HOLD_DIR)/bad/,$(DESIGN_RTL)) $(CHECK_MODELS) $(HOLD_BENCH) > $(HOLD_DIR)/bad/files.f; \
+	$(call simulate_check,$(HOLD_DIR)/bad/files.f,puffin_hold_tb,+test=hold_pairs +period_ns=8.547,$(HOLD_DIR)/bad/hold_pairs.log); \
+	line=$$(grep -m1 'BENCH FAIL' $(HOLD_DIR)/bad/hold_pairs.log); \
+	if [ -n "$$line" ]; then echo "fails on the bad word select as it must: $$line"; \
+	else echo "FAIL hold bench bad input: hold_pairs did not fail"; exit 1; fi
+
 # The runs of release 1.1 on the RTL of release 1.0, taken from its commit. With
 # PUFFIN_SINGLE_FLOPS the bench addresses the single synchronizer and report flops of that RTL,
 # and every run must fail there.
@@ -558,7 +592,7 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 # continuous integration: sources, testbench, the flow through placement and its proofs
-ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded ci-flow equiv early
+ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -130,3 +130,14 @@ keep = ["pins", "pin_order", "outline"]
 # for designs of over 10,000 cells as well.
 [decks]
 extra_rules = false
+
+# The fetch hold: pairs in both words of an entry with the hold on and off, stalls and interrupts,
+# every event that clears the held word, FETCH_CONTROL written in a running loop, and injection
+# into the hold register. Its programs are in tests/hold. The hold probe (tb/puffin_hold_probe.sv)
+# reaches inside the design, so it is left out here and bound in only by make hold-bench.
+[[extra_bench]]
+top = "puffin_hold_tb"
+files = ["model/puffin_ref.sv", "tb/puffin_tb_sram.sv", "tb/puffin_tb_spi.sv", "tb/puffin_hold_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=hold_pairs", "+test=hold_pairs +hold_off=1", "+test=hold_stalls", "+test=hold_clears",
+            "+test=hold_control", "+test=hold_group"]
