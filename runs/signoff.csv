@@ -5,17 +5,17 @@ puffin,bench_ipc_permille,1000
 puffin,bench_recovery_cycles,42
 puffin,bench_workload_end_ns,82535
 puffin,bench_workload_start_ns,21297
-puffin,cell_area_um2,703031
+puffin,cell_area_um2,679359
 puffin,core_area_um2,2.83956e+06
 puffin,die_area_um2,6.19014e+06
-puffin,excepted_endpoints,10526
+puffin,excepted_endpoints,10605
 puffin,exceptions,15
-puffin,hold_slack_ns,0.118189
+puffin,hold_slack_ns,0.126316
 puffin,max_delays_ns,11.047
 puffin,multicycles,4
 puffin,period_ns,8.547
-puffin,power_mw,79.4652
-puffin,setup_slack_ns,0.099374
-puffin,synth_cells,31587
-puffin,timed_endpoints,51137
-puffin,wire_length_um,4.44138e+06
+puffin,power_mw,62.3192
+puffin,setup_slack_ns,0.223599
+puffin,synth_cells,29052
+puffin,timed_endpoints,51374
+puffin,wire_length_um,4.23062e+06
