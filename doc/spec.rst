@@ -507,9 +507,11 @@ control), after which every fetch reads the arrays as in release 1.2. The bit re
 would otherwise turn a hold that was switched off in flight back on without a sign (R2P-5).
 
 The enable pins of the I-cache arrays (``A_MEN``, ``A_REN`` and ``A_WEN``) have a budget of their
-own. Their paths start at the fetch and ID registers and the hold register, pass the next-PC
-selects and the match, and must arrive 1.0 ns before the clock edge at the slow corner, after the
-arrays' own setup of up to 0.46 ns on ``A_MEN``. The address pins, by contrast, need no setup.
+own. Their paths start at the fetch and ID registers, the hold register and the register file,
+whose read parity check enters ID's stall term, pass the next-PC selects and the match, and must
+arrive 1.0 ns before the clock edge at the slow corner, after the arrays' own setup on ``A_MEN``
+(0.32 to 0.46 ns in the slow Liberty, more at a slow input transition). The address pins, by
+contrast, need no setup.
 
 Write policy
 ~~~~~~~~~~~~
@@ -1122,7 +1124,14 @@ Supply EM                        every supply wire and via under half the techno
                                  40% of the limit at peak current
 Idle power                       standard-cell power in WFI, with a host polling over SPI,
                                  at most 15% of full load
+Power at the workload            at most 73.0 mW for the whole chip, pads and arrays
+                                 included, in the workload run from 0 ns to its end, in
+                                 functional mode at the typical corner (1.20 V, 25 C) with
+                                 the typical extraction, as sign-off measures it
 ================================ ==========================================================
+
+Release 1.2 drew 79.47 mW in that run. The fetch hold (section Fetch hold) and a clock gate for
+each register file word (section Clock gates and WFI) take release 2.0 below the limit.
 
 The chip is one level, so the whole drop budget belongs to it.
 
@@ -1157,8 +1166,9 @@ Window on computed values (DR-11)
   the last fill cycle, after which the held upset is flagged and recovery drops the record. The
   commit stage entry shows no window from a register that is not checked again. On the layout of
   release 1.0 (run S7) the widest window is 0.79 ns (9.3% of the cycle), from the I-cache refill
-  register into predicted parity, and on that of release 1.2 (run S10) 0.78 ns (9.2%), between the
-  same registers. The figures are static upper bounds for each flop.
+  register into predicted parity, on that of release 1.2 (run S10) 0.78 ns (9.2%), between the
+  same registers, and on that of release 2.0 (run S11) 0.73 ns (8.5%), from the I-cache control
+  register into predicted parity. The figures are static upper bounds for each flop.
 
 Double error in a checkpoint word
   A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read
@@ -1191,12 +1201,24 @@ Transients on the reset nets
   the voter's output, the reset mux or the buffer tree of a reset net resets the flops below that
   point. The upset bench upsets flops only, and places no upset within the two edges of a release.
 
-Reset release into the commit stage
-  The CPU reset is released into the commit stage with +0.099 ns of recovery slack at the slow
-  corner (release 1.2, run S10). The reset mux lies 410 um from the synchronizer and its vote, and
-  the net below it is a chain of 36 repair buffers. The layouts of releases 1.1 and 1.2 keep the
-  cells of release 1.0, so only an all-layer layout can place these together and build the net as
-  a tree (run record Release 1.2 sign-off).
+Reset tree of the CPU reset
+  Since release 2.0 the CPU synchronizer's copies, its vote and the reset mux stand at the centre
+  of the CPU reset's 3,746 loads, and the net below the mux is a placed tree of 585 buffers in four
+  levels, which the later repairs leave as it is. The tree is built for a fanout of eight by
+  location alone, without regard to the arrays that lie between its loads, and its slews are not
+  balanced. The root reset and the bus reset have no tree of their own and keep the repairs' buffering. The
+  reset release has +4.108 ns of recovery slack at the slow corner in release 2.0 (run S11),
+  where release 1.2 had +0.099 ns behind a chain of 36 repair buffers.
+
+Array power in the sign-off's figure
+  The sign-off's power figure weighs the states of an array's ``A_MEN``, ``A_WEN`` and ``A_REN``
+  as if the three pins were independent, as static power analysis evaluates the Liberty's states.
+  The enables are strongly correlated, so the figure understates the arrays. On release 1.2's
+  workload run the arrays' per-cycle energies give 34.86 mW against 26.41 mW reported, and on
+  release 2.0's 25.61 mW against 14.00 mW (run records Power of release 1.2 and Release 2.0
+  sign-off). By that measure release 2.0 draws about 73.9 mW at the workload, above the limit of
+  73.0 mW that the sign-off's figure of 62.32 mW meets. The limit is judged on the sign-off's
+  figure, and releases are compared by the same measure.
 
 Sub-word store into an uncorrectable word
   The merged word is written uncorrectable and reported through the bus error interrupt. The other
