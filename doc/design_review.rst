@@ -5,7 +5,8 @@ The plan for Puffin-MCU was reviewed against its requirements before design work
 finding came with a concrete case that fails under the plan as it stood, and the design was changed
 for each one. The Puffin-MCU specification describes the result. Findings R2-1 to R2-4 come from a
 second reading of the corrected plan, R2-5 to R2-7 from a reading of the frozen design and its
-layout records, and R3-1 to R3-3 from a reading of release 1.0.
+layout records, R3-1 to R3-3 from a reading of release 1.0, R4-1 to R4-6 from a reading of release
+1.1, and R5-1, R5-2 and R2P-1 to R2P-5 from readings of release 1.2 and of the plan for release 2.0.
 
 A finding is serious when its case loses or corrupts data, hangs the core or misses one of the
 specification's limits, and minor otherwise. The last column names the testbench run, protocol
@@ -379,9 +380,11 @@ Fourth round
        into the commit stage (+0.102 ns, recovery, slow corner), lengthened by the vote.
      - minor
      - None in release 1.2, whose ECO routes no wire of that path again; it reads +0.099 ns
-       there. An all-layer layout would rebuild the CPU reset net below the vote as a placed
-       buffer tree.
-     - run record Release 1.2 sign-off, section Reset recovery into the commit stage
+       there. Release 2.0, laid out on every layer, places the synchronizer's three copies, the
+       vote and the reset mux at the centre of the CPU reset's loads and builds the net below the
+       mux as a placed buffer tree of four levels (``flow/place.tcl``, setting ``reset_trees``).
+     - run record Release 2.0 sign-off, section Reset release; the sign-off's recovery items of
+       run S11
    * - R4-4
      - Scan chain 1 holds 1,392 flops against 1,320 to 1,329, which sets the load time.
      - minor
@@ -407,3 +410,77 @@ Fourth round
      - The run record of the functional ECO now gives the figure from S9's report: the
        functional mode's recovery check at the slow corner, with +0.622 ns in shift and capture.
      - run record Functional ECO of release 1.1
+
+Fifth round
+-----------
+
+Findings R5-1 and R5-2 come from a reading of release 1.2, and R2P-1 to R2P-5 from a reading of
+the plan for release 2.0 (Puffin-MCU specification, section Fetch hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - Release 1.2's record held the frozen check's logic item open with a ``tool:`` reason. The
+       item allows only sizes, buffers, inverter pairs, cloned gates and swaps of like pins, and a
+       rewired scan input is none of these, so the check was right to report the nine registers.
+     - minor
+     - The nine registers are listed under the check's ``except`` with their reason, and the
+       pending row is gone.
+     - run R5-1, the frozen check alone on the build of run S10: 8 of 8 items pass (run record
+       Release 1.2 sign-off, section Correction of the frozen result)
+   * - R5-2
+     - The chain order that ATPG needs is in no hand-off view, so every layout that repairs or
+       rewires a scan link needs its order taken from the flow's own files by hand.
+     - minor
+     - ``make views`` writes the chain list traced on the final database and reads it back
+       against the netlist view, with the longest chain at most 1 % longer than the shortest.
+     - ``make views`` on run S11 (1,346, 1,347, 1,346 and 1,347 registers, 0.07 % apart); ``make views-cases``, whose swapped and missing
+       registers fail the read-back
+   * - R2P-1
+     - With a clock gate on the ID-stage copies, ``lw a0`` at 0x100 and ``lw a1`` at 0x104 read
+       as ``lw a0`` twice, since each copy holds only the addressed word of its way.
+     - critical
+     - No clock gate on the ID-stage copies. They reload through their word mux from the arrays'
+       held outputs, and address bit 2 picks the other word.
+     - extra bench run hold_pairs, with the hold on and off (``make hold-bench``: 5,100 of 10,521 fetches held with the hold on, 170 with it off, each with the right word, and every store equal to the reference model's; the run fails on a copy of the RTL whose word select ignores a held fetch (``make hold-bench-bad-input``)); the locked bench
+       passes unchanged
+   * - R2P-2
+     - An address compare in front of ``A_MEN`` and ``A_REN`` after the redirect, miss and stall
+       terms needs about 2.3 ns more than the address pins, and fails setup or costs a cycle.
+     - serious
+     - The match comes from registered values alone (the held index and valid flag against the
+       fetch PC, the fetch PC plus 4 and the ID PC), and the next-PC mux's selects pick one.
+       Redirects and restarts always read. The enable pins have a budget of 1.0 ns.
+     - ``make enable-pin-timing`` on run S11's database and extraction (1.051 ns at least, at the tag array), and its bad
+       input; ``bench_ipc_permille`` 1000 in run S11
+   * - R2P-3
+     - The grid checks' peak run, the locked peak loop, draws less with the hold on than the
+       requirements' peak, which reads both caches in every cycle.
+     - serious
+     - A peak run with ``FETCH_CONTROL.HOLD_OFF`` set, in the power analysis's own wrapper. The
+       peak is the greatest of that run, the peak loop with the hold on and BIST, and the checks
+       fail unless every I-cache array is enabled in at least 90 % of the hold-off run's window.
+     - ``make ir-drop`` and ``make em`` on run S11 (the peak_hold_off run sets the peak at 80.94 mW in the core, against 65.04 mW with the hold on), and their cases
+       ``ir_drop_hold_not_off`` and ``em_hold_not_off``
+   * - R2P-4
+     - A control bit at an address that the locked spi run probes fails that run, and no locked
+       run turns the hold off or injects the new group.
+     - serious
+     - ``FETCH_CONTROL`` at SPI address 0x15. The hold's cases are in an additional bench of the
+       same top, and the locked bench meets the coverage and mutant bars alone.
+     - extra bench runs (all six pass in ``make hold-bench`` and in the sign-off's coverage and mutant runs); coverage and mutants with and without it (lines 99.646 % and 99.557 %, mutants 29 of 30 and control mutants 19 of 20 both ways, run record Release 2.0 sign-off, section Function)
+   * - R2P-5
+     - One upset of a single control flop turns a hold that was switched off in flight on again
+       without a sign.
+     - serious
+     - ``FETCH_CONTROL`` is triplicated with a vote, and ``rst_n`` clears it (hold on).
+     - upset bench runs ``hold_upset/fetch_control_copy0_off`` to ``copy2_on`` and the six runs
+       on the hold register, which pass, and ``make upset-bench-hold-unguarded``, where each
+       fails with every copy upset at once or the hold register's check held quiet
