@@ -43,6 +43,10 @@ M5    1.1, metal ECO on S9       metal_eco +0.060    0.000     +0.117   --      
 M6    1.1, metal ECO on S9       metal_eco +0.063    0.000     +0.118   --       0      703,031      `metal-eco.rst`
 M7    1.1, metal ECO on S9       slack     +0.099    0.000     +0.118   --       0      703,031      `metal-eco.rst`
 S10   M7 from a clean checkout   sign-off  +0.099    0.000     +0.118   --       0      703,031      `release-1.2.rst`
+L1    2.0 RTL, every layer       slack     +0.154    0.000     +0.121   --       0      --           `release-2.0.rst`
+L2    L1, CPU reset tree         slack     +0.224    0.000     +0.125   --       0      679,359      `release-2.0.rst`
+L3    L2, trunks routed again    slack     +0.224    0.000     +0.126   --       0      679,359      `release-2.0.rst`
+S11   L3 from a clean checkout   sign-off  +0.224    0.000     +0.126   --       0      679,359      `release-2.0.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`. The
@@ -74,3 +78,10 @@ own, on its extraction at maximum RC, except those of M7, which are the sign-off
 slack among the checks). M2 and M3 stopped when the global router's antenna repair added a diode.
 S10 ran M7's settings from a clean checkout with ``make signoff`` and built the same final DEF. It
 is the layout of release 1.2, and its release run is in `release-1.2.rst`.
+
+L1 to L3 are development layouts of release 2.0, laid out from the floorplan on with the RTL of
+release 2.0 and timed by the sign-off with ``--only`` and slack among the checks. L1 ran before
+the CPU reset network was designed, L2 with it, and L3 with the routed repair's second routing of
+narrow trunks. S11 ran L3's settings from a clean checkout with ``make signoff`` and built the same
+final DEF. It is the layout of release 2.0, and its release run is in `release-2.0.rst`. The power
+of each is in that record.
