@@ -49,13 +49,13 @@ the shift and capture modes and stands only if its three new scan paths keep 0.1
 meet setup. No move needs a cell. The stage writes the new order to ``build/metal_eco_chains.txt``,
 which the scan shift check reads.
 
-======================= ======================= ===================== ========== ==========
+======================= ======================= ===================== =========== ============
 Move                    From register           Longest new wire      Hold (est.) Setup (est.)
-======================= ======================= ===================== ========== ==========
-13 from chain 2 into 3  ``u_regfile.words[12]`` 55 um                 0.203 ns   38.7 ns
-23 from chain 1 into 0  ``u_mscratch.copy0_q``  38 um                 0.238 ns   38.4 ns
-26 from chain 1 into 2  ``u_c3.copy0_q[40]``    40 um                 0.291 ns   38.3 ns
-======================= ======================= ===================== ========== ==========
+======================= ======================= ===================== =========== ============
+13 from chain 2 into 3  ``u_regfile.words[12]`` 55 um                 0.203 ns    38.7 ns
+23 from chain 1 into 0  ``u_mscratch.copy0_q``  38 um                 0.238 ns    38.4 ns
+26 from chain 1 into 2  ``u_c3.copy0_q[40]``    40 um                 0.291 ns    38.3 ns
+======================= ======================= ===================== =========== ============
 
 The chains became 1,343, 1,343, 1,342 and 1,342 registers long.
 
@@ -89,19 +89,19 @@ Each development run is ``make metal_eco`` at 8 threads in the development build
 database of release 1.1. Slacks are the stage's own, on its extraction at maximum RC (release 1.1:
 setup +0.065 ns slow, hold +0.118 ns fast on the same extraction).
 
-===== ============================================================= ============ ===========
-Run   Change and result                                             Setup, slow  Hold, fast
-===== ============================================================= ============ ===========
-M1    34 stacks fitted beside trunks, chains balanced; one loop left +0.053 ns    +0.119 ns
-M2    116 more rail ends and four halo straps; the global router's   stopped
-      antenna repair added a diode, and the cell check stopped it
-M4    diode barred, 9 jumpers; 497 off-grid markers, one loop        +0.060 ns    +0.117 ns
-M5    the router's clean-up of markers: the loop stays               +0.060 ns    +0.117 ns
-M6    loop net routed alone with vias in the pins: the loop moves    +0.063 ns    +0.118 ns
-      to a neighbour
-M7    loops repeated for each net found: none left, 0 markers,      +0.063 ns    +0.118 ns
-      0 antenna nets, 0 wiring faults
-===== ============================================================= ============ ===========
+=== ============================================================== =========== ==========
+Run Change and result                                              Setup, slow Hold, fast
+=== ============================================================== =========== ==========
+M1  34 stacks fitted beside trunks, chains balanced; one loop left +0.053 ns   +0.119 ns
+M2  116 more rail ends and four halo straps; the global router's   stopped
+    antenna repair added a diode, and the cell check stopped it
+M4  diode barred, 9 jumpers; 497 off-grid markers, one loop        +0.060 ns   +0.117 ns
+M5  the router's clean-up of markers: the loop stays               +0.060 ns   +0.117 ns
+M6  loop net routed alone with vias in the pins: the loop moves    +0.063 ns   +0.118 ns
+    to a neighbour
+M7  loops repeated for each net found: none left, 0 markers,       +0.063 ns   +0.118 ns
+    0 antenna nets, 0 wiring faults
+=== ============================================================== =========== ==========
 
 M3 repeated M2 to print the changed cell. M7's final layout passed the trunk rule (14 trunks) and
 the rail-end measure (24.60 um at most, 0 of 1,194 ends beyond 30 um), and its sign-off checks of
