@@ -15,7 +15,7 @@ Run S11
 S11 ran commit 4b661a9 and took 74 min 32 s: synthesis, the layout and the GDS 15 min, beside the
 rebuild of release 1.2 from its commit (which rebuilds releases 1.1 and 1.0 in turn) in 25 min, the
 sign-off command 39, the own checks and the enable pin check 8 and the views 2. The drc-extra run of
-L3 shared the machine for most of it::
+L3 shared the machine for its first 35 min::
 
    PASS  equiv        6 of 6 items passed, 252 s
    PASS  frozen       3 of 3 items passed, 396 s
@@ -145,8 +145,8 @@ total                             79.465    62.319   -17.146
 ==============================  ========  ========  ========
 
 The fetch hold halves the I-cache's reads, from 0.881 to 0.449 a cycle, and its four arrays fall
-from 17.19 to 4.77 mW as reported. The I-cache unit's own logic gains 0.18 mW for the hold
-register and its match. The register file falls by 4.14 mW, since its word flops and their leaf
+from 17.19 to 4.77 mW as reported. The I-cache unit's own logic, which now holds the hold
+register and its match, gains 0.18 mW. The register file falls by 4.14 mW, since its word flops and their leaf
 buffers are clocked only on a write of the word. The clock tree falls by 1.37 mW although it has
 953 buffers, 772 of them leaves, against 898 and 726 in release 1.2 (counted in the final DEFs),
 since each of the 31 word gates drives a tree of its own. The buffers behind the word gates
