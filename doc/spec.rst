@@ -1216,9 +1216,13 @@ Array power in the sign-off's figure
   The enables are strongly correlated, so the figure understates the arrays. On release 1.2's
   workload run the arrays' per-cycle energies give 34.86 mW against 26.41 mW reported, and on
   release 2.0's 25.61 mW against 14.00 mW (run records Power of release 1.2 and Release 2.0
-  sign-off). By that measure release 2.0 draws about 73.9 mW at the workload, above the limit of
-  73.0 mW that the sign-off's figure of 62.32 mW meets. The limit is judged on the sign-off's
-  figure, and releases are compared by the same measure.
+  sign-off). By that measure release 2.0 draws about 73.9 mW at the workload and misses the limit
+  of 73.0 mW, which only the sign-off's figure of 62.32 mW meets. For these arrays the sign-off's
+  figure does not serve the design, since the enables are never independent: ``A_REN`` and
+  ``A_WEN`` are never high together, and neither is high without ``A_MEN``. From release 2.1 on
+  the limit is judged by both figures, the sign-off's and the power by energy per access, in
+  which each array's clock-pin power is its reads and writes per cycle times the Liberty's
+  energies and the rest of the chip is as the sign-off reports it.
 
 Sub-word store into an uncorrectable word
   The merged word is written uncorrectable and reported through the bus error interrupt. The other

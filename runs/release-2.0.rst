@@ -173,10 +173,20 @@ Writes are unchanged (checkpoint 0.579 a cycle, I-cache way 0 0.022). By the per
 of the kit's Liberty, the arrays draw 25.61 mW in release 2.0 against 34.86 mW in release 1.2,
 and the sign-off reports 14.00 and 26.41 mW. The sign-off weighs the enable states as if they were
 independent, which understates an array most where its enables are high about half the time, as
-the I-cache's now are. Taken by the per-cycle figures the chip would draw about 73.9 mW in release
-2.0 against 87.9 mW in release 1.2, a saving of 14.0 mW, and 73.9 mW lies above the goal of
-73.0 mW. The goal is judged on the sign-off's figure, which passes, and this difference is listed
-in the specification, section Known limits.
+the I-cache's now are. Taken by the per-cycle figures the chip draws about 73.9 mW in release
+2.0 against 87.9 mW in release 1.2, a saving of 14.0 mW, and by energy per access release 2.0
+misses the limit of 73.0 mW. Only the sign-off's figure of 62.32 mW meets it.
+
+What was seen: the typical Liberty of each array gives ``A_CLK`` eight internal-power states over
+``A_MEN``, ``A_WEN`` and ``A_REN`` (for the 512x64 arrays a read is 68.90 pJ, a write 80.02 pJ, and
+a write with ``A_REN`` also high 91.42 pJ). S11's activity gives I-cache way 0 duties of 0.471167
+(``A_MEN``), 0.449341 (``A_REN``) and 0.021826 (``A_WEN``). Weighed as independent pins, the read
+state has a probability of about 0.21, where the design reads in 0.449 of the cycles, since it
+never raises ``A_REN`` without ``A_MEN`` nor together with ``A_WEN``. The sign-off reports
+1.846 mW for that array and the per-cycle figure is 3.826 mW, and over all nine arrays 14.00 mW
+against 25.61 mW. For these arrays the sign-off's power figure does not serve the design. Its goal
+item passes, so no pending row is kept for it, and from release 2.1 on the limit is judged by both
+figures, with an own check of the power by energy per access beside the sign-off's goal.
 
 In the workload no fill writes way 1 of either cache, since a refill takes an invalid way first
 and the workload's code and data fit into way 0 of their sets. Way 1's reads can therefore never
@@ -405,8 +415,8 @@ What was not run or not met
   of the refill or store ordering that they cover, so they were not extended and do not model the
   hold.
 - The enable pins keep 51 ps beyond their budget of 1.0 ns.
-- By the arrays' per-cycle energies the chip draws about 73.9 mW, above the goal that the sign-off's
-  figure meets (section Power).
+- By energy per access the chip draws about 73.9 mW and misses the limit of 73.0 mW, which only
+  the sign-off's figure meets (section Power).
 - The CPU reset tree is built by location alone, its slews are not balanced, and the root and bus
   resets keep the repairs' buffering (specification, section Known limits).
 - Mutants 17 and 104 survive. Both change power alone, and no pin shows them.
