@@ -40,6 +40,17 @@ module puffin_cpu_fetch
   logic        held_if_pc_plus;
   logic        held_id_pc;
   logic        request_held;
+  logic        tag_if_pc;
+  logic        tag_if_pc_plus;
+  logic        tag_id_pc;
+  logic [1:0]  hit_if_pc;
+  logic [1:0]  hit_if_pc_plus;
+  logic [1:0]  hit_id_pc;
+  logic [1:0]  read_if_pc;
+  logic [1:0]  read_if_pc_plus;
+  logic [1:0]  read_id_pc;
+  logic        request_tag_held;
+  logic [1:0]  request_ways;
 
   logic        id_valid;
   logic        id_held;
@@ -74,11 +85,42 @@ module puffin_cpu_fetch
   assign held_if_pc_plus = fetch_rsp.held_valid && (fetch_rsp.held_index == if_pc_plus[11:3]);
   assign held_id_pc = fetch_rsp.held_valid && (fetch_rsp.held_index == id_pc[11:3]);
 
+  // held set of the tag array against the same candidates
+  assign tag_if_pc = fetch_rsp.tag_held_valid && (fetch_rsp.tag_held_index == if_pc[11:4]);
+  assign tag_if_pc_plus = fetch_rsp.tag_held_valid && (fetch_rsp.tag_held_index == if_pc_plus[11:4]);
+  assign tag_id_pc = fetch_rsp.tag_held_valid && (fetch_rsp.tag_held_index == id_pc[11:4]);
+
+  // data arrays to read for each candidate
+  // A candidate in the held set takes its way from the tag output register when exactly one way
+  // hits there with clean tag parity; any doubt reads both ways.
+  function automatic logic [1:0] data_reads(logic held, logic tag_held, logic [1:0] hit, logic memo_ready);
+    if (held) begin
+      return 2'b00;
+    end else if (tag_held && memo_ready && (hit[0] != hit[1])) begin
+      return hit;
+    end
+    return 2'b11;
+  endfunction
+
+  for (genvar way = 0; way < 2; way++) begin : g_memo
+    logic [7:0] tag;
+    assign tag = way ? fetch_rsp.memo_tag1 : fetch_rsp.memo_tag0;
+    assign hit_if_pc[way] = fetch_rsp.memo_live[way] && (tag == if_pc[19:12]);
+    assign hit_if_pc_plus[way] = fetch_rsp.memo_live[way] && (tag == if_pc_plus[19:12]);
+    assign hit_id_pc[way] = fetch_rsp.memo_live[way] && (tag == id_pc[19:12]);
+  end
+
+  assign read_if_pc = data_reads(held_if_pc, tag_if_pc, hit_if_pc, fetch_rsp.memo_ready);
+  assign read_if_pc_plus = data_reads(held_if_pc_plus, tag_if_pc_plus, hit_if_pc_plus, fetch_rsp.memo_ready);
+  assign read_id_pc = data_reads(held_id_pc, tag_id_pc, hit_id_pc, fetch_rsp.memo_ready);
+
   // next request
-  // a restart and a redirect always read the arrays
+  // a restart, a redirect and the repeat of a hit in a way that was not read always read every array
   always_comb begin
     request_valid = 1'b1;
     request_held = held_if_pc_plus;
+    request_tag_held = tag_if_pc_plus;
+    request_ways = read_if_pc_plus;
     if_load = 1'b1;
     if_pc_next = if_pc_plus;
     if_pc_from_id = 1'b0;
@@ -90,17 +132,23 @@ module puffin_cpu_fetch
     if (!running) begin
       request_valid = restart_enable;
       request_held = 1'b0;
+      request_tag_held = 1'b0;
+      request_ways = 2'b11;
       if_pc_next = pc_arch;
       running_next = restart_enable;
       id_valid_next = 1'b0;
       id_held_next = 1'b0;
     end else if (redirect) begin
       request_held = 1'b0;
+      request_tag_held = 1'b0;
+      request_ways = 2'b11;
       if_pc_next = redirect_target;
       id_valid_next = 1'b0;
       id_held_next = 1'b0;
     end else if (id_miss) begin
-      request_held = held_id_pc;
+      request_held = held_id_pc && !fetch_rsp.retry;
+      request_tag_held = tag_id_pc && !fetch_rsp.retry;
+      request_ways = fetch_rsp.retry ? 2'b11 : read_id_pc;
       if_pc_next = id_pc;
       if_pc_from_id = 1'b1;
       id_valid_next = 1'b0;
@@ -108,6 +156,8 @@ module puffin_cpu_fetch
     end else if (id_stall) begin
       // the cache output registers move on, so the word is kept and IF asks again
       request_held = held_if_pc;
+      request_tag_held = tag_if_pc;
+      request_ways = read_if_pc;
       if_load = 1'b0;
       id_capture = !id_held;
       id_held_next = 1'b1;
@@ -120,6 +170,8 @@ module puffin_cpu_fetch
 
   assign fetch_req.valid = request_valid && !kill;
   assign fetch_req.hold = request_held;
+  assign fetch_req.tag_hold = request_tag_held;
+  assign fetch_req.ways = request_ways;
   assign fetch_req.addr = {if_load ? if_pc_next[ADDR_BITS-1:2] : if_pc[ADDR_BITS-1:2], 2'b00};
 
   puffin_cpu_parity #(

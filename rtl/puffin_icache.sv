@@ -112,6 +112,20 @@ module puffin_icache
   logic [8:0]  held_index;
   logic        held_error;
 
+  // set held at the tag array output since the last tag read, and the way memo
+  logic        tag_read;
+  logic        tag_held_valid;
+  logic [7:0]  tag_held_index;
+  logic        tag_held_error;
+  logic        memo_valid;
+  logic        memo_valid_d;
+  logic [1:0]  held_ways;
+  logic [1:0]  held_ways_d;
+  logic [1:0]  if_ways;
+  logic [1:0]  if_ways_d;
+  logic [1:0]  id_ways;
+  logic        ways_error;
+
   // arrays
   logic        lookup_port;
   logic        new_word;
@@ -151,6 +165,8 @@ module puffin_icache
   logic        data_marked;
   logic        victim_way;
   logic        any_hit;
+  logic        unread_hit;
+  logic        data_fault;
   logic        tag_bad;
   logic        fault_hit;
   logic        parity_found;
@@ -192,7 +208,13 @@ module puffin_icache
   assign any_hit = |hit;
   assign tag_bad = |tag_error;
   assign fault_hit = fault_valid && (fault_addr == id_addr);
-  assign parity_found = id_read && !fault_hit && (tag_bad || (any_hit && data_error));
+
+  // a hit in a way that was not read finds that way's output holding another entry: nothing of it
+  // is used, and the fetch is repeated with every array enabled
+  assign unread_hit = any_hit && !id_ways[hit_way];
+  assign data_fault = any_hit && !unread_hit && data_error;
+
+  assign parity_found = id_read && !fault_hit && (tag_bad || data_fault);
   assign miss_found = id_read && !fault_hit && !tag_bad && !any_hit;
   assign act_parity = parity_found && (state == NORMAL);
   assign act_miss = miss_found && (state == NORMAL) && !invalidate && !in_flight;
@@ -200,8 +222,9 @@ module puffin_icache
   // reads already in flight saw the arrays before this change
   assign squash = act_parity || act_miss || invalidate;
 
-  assign fetch_rsp.ready = id_read && (fault_hit || (any_hit && !tag_bad && !data_error));
+  assign fetch_rsp.ready = id_read && (fault_hit || (any_hit && !unread_hit && !tag_bad && !data_error));
   assign fetch_rsp.fault = id_read && fault_hit;
+  assign fetch_rsp.retry = id_read && unread_hit;
   assign fetch_rsp.instr = hit_data;
 
   // next state
@@ -238,7 +261,7 @@ module puffin_icache
         end else if (act_parity) begin
           state_d = INVAL;
           line_d = id_addr[17:2];
-          mask_d = tag_error | ((any_hit && data_error) ? {hit_way, !hit_way} : 2'b00);
+          mask_d = tag_error | (data_fault ? {hit_way, !hit_way} : 2'b00);
           refill_load = 1'b1;
         end else if (act_miss) begin
           state_d = START;
@@ -405,8 +428,50 @@ module puffin_icache
   assign fetch_rsp.held_valid = held_valid;
   assign fetch_rsp.held_index = held_index;
 
+  // held set of the tag array, cleared by every event that clears the held word
+  assign tag_read = lookup_port && fetch_req.valid && !fetch_req.tag_hold;
+
+  puffin_preg #(.WIDTH(9), .ID(ID_BASE + 24)) u_tag_hold (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .flush    (recover),
+    .enable   (tag_read || held_clear),
+    .d        ({!held_clear, fetch_req.addr[11:4]}),
+    .d_parity ('0),
+    .inject   (inject),
+    .q        ({tag_held_valid, tag_held_index}),
+    .q_parity (),
+    .error    (tag_held_error)
+  );
+
+  // The tag output register holds the held set once a cycle has passed without a tag read. The
+  // ways whose outputs hold the held entry, and the ways read for each request, follow the fetch.
+  assign memo_valid_d = tag_held_valid && !tag_read && !held_clear;
+  assign held_ways_d = array_read ? fetch_req.ways : held_ways;
+  assign if_ways_d = fetch_req.hold ? held_ways : fetch_req.ways;
+
+  puffin_preg #(.WIDTH(7), .ID(ID_BASE + 25)) u_ways (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .flush    (recover),
+    .enable   (1'b1),
+    .d        ({memo_valid_d, held_ways_d, if_ways, if_ways_d}),
+    .d_parity ('0),
+    .inject   (inject),
+    .q        ({memo_valid, held_ways, id_ways, if_ways}),
+    .q_parity (),
+    .error    (ways_error)
+  );
+
+  assign fetch_rsp.tag_held_valid = tag_held_valid;
+  assign fetch_rsp.tag_held_index = tag_held_index;
+  assign fetch_rsp.memo_ready = memo_valid && !tag_bad;
+  assign fetch_rsp.memo_live = {tag_q[18], tag_q[8]};
+  assign fetch_rsp.memo_tag0 = tag_q[7:0];
+  assign fetch_rsp.memo_tag1 = tag_q[17:10];
+
   assign parity_error = control_error || refill_error || fault_error || if_error || id_error || flags_error ||
-                        held_error;
+                        held_error || tag_held_error || ways_error;
 
   // a refill is in flight from its request to its last word, whatever the state says
   assign in_flight_d = (toggle_d != refill_toggle) || (in_flight && !(new_word && last_word));
@@ -451,10 +516,10 @@ module puffin_icache
   assign tag_index = lookup_port ? fetch_req.addr[11:4] : ((state == CLEAR) ? count : line[7:0]);
 
   // a recover in the cycle of a fill word discards it
-  assign way_enable[0] = lookup_port ? array_read : (write_word && !recover && !way);
-  assign way_enable[1] = lookup_port ? array_read : (write_word && !recover && way);
+  assign way_enable[0] = lookup_port ? (fetch_req.valid && fetch_req.ways[0]) : (write_word && !recover && !way);
+  assign way_enable[1] = lookup_port ? (fetch_req.valid && fetch_req.ways[1]) : (write_word && !recover && way);
   assign parity_enable = lookup_port ? array_read : (write_word && !recover);
-  assign tag_enable = lookup_port ? array_read : ((state == CLEAR) || (state == INVAL) || (state == START) || (write_word && !recover && last_word));
+  assign tag_enable = lookup_port ? tag_read : ((state == CLEAR) || (state == INVAL) || (state == START) || (write_word && !recover && last_word));
 
   assign way_wmask = fill_word[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
 

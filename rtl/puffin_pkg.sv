@@ -27,21 +27,34 @@ package puffin_pkg;
   endfunction
 
   // fetch request, core to I-cache, sampled by the array clock edge
-  // hold: the address lies in the word that the arrays still hold, so they are not enabled
+  // hold: the address lies in the entry that the data arrays still hold, so they are not enabled
+  // tag_hold: the address lies in the set that the tag array still holds, so it is not enabled
+  // ways: the data arrays to read, none when held, one when the way memo knows the way
   typedef struct packed {
     logic                 valid;
     logic                 hold;
+    logic                 tag_hold;
+    logic [1:0]           ways;
     logic [ADDR_BITS-1:0] addr;
   } fetch_req_t;
 
   // fetch response, I-cache to core, for the request of the previous cycle, with the array index of
-  // the word that the I-cache arrays hold from their last read
+  // the word that the I-cache arrays hold from their last read, the set that the tag array holds,
+  // and each way's tag and valid bit in the tag output register for the way memo
+  // retry: ID hit in a way that was not read, so the fetch is repeated with every array enabled
   typedef struct packed {
     logic        ready;
     logic        fault;
+    logic        retry;
     logic [31:0] instr;
     logic        held_valid;
     logic [8:0]  held_index;
+    logic        tag_held_valid;
+    logic [7:0]  tag_held_index;
+    logic        memo_ready;
+    logic [1:0]  memo_live;
+    logic [7:0]  memo_tag0;
+    logic [7:0]  memo_tag1;
   } fetch_rsp_t;
 
   // load or store lookup, core to D-cache, at the edge that moves EX into MEM
