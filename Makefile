@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -60,6 +60,7 @@ help:
 	@echo "make release-1.0  the final database of release 1.0, rebuilt from its commit into $(BUILD)/release-1.0"
 	@echo "make release-1.1  the final database and GDS of release 1.1, rebuilt from its commit into $(BUILD)/release-1.1"
 	@echo "make release-1.2  the final database and DEF of release 1.2, rebuilt from its commit into $(BUILD)/release-1.2"
+	@echo "make release-2.0  the final database and DEF of release 2.0, rebuilt from its commit into $(BUILD)/release-2.0"
 	@echo "make metal_eco   the metal-only ECO of release 1.2 on the release 1.1 database"
 	@echo "make functional_eco  the new netlist's changes patched into the release 1.0 database"
 	@echo "make final      the final database, DEF and netlist of this flow's own layout (FINAL_FROM=metal_eco: release 1.2's ECO)"
@@ -174,7 +175,7 @@ $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(FLOW_SHARED) $(wildcard $(ECO_PARASITICS)/*.spef),$(ECO_PARASITICS))
 
-# Release 2.0 is laid out from the start (FINAL_FROM=eco). Release 1.2 is a metal-only ECO on the
+# Release 2.1 is laid out from the start (FINAL_FROM=eco), as release 2.0 was. Release 1.2 is a metal-only ECO on the
 # final database of release 1.1 (FINAL_FROM=metal_eco), which is rebuilt from its own commit with its
 # own flow (which in turn rebuilds release 1.0 from its commit and patches it), at the thread count
 # that made it. FINAL_FROM=functional_eco takes the final database from this flow's own functional
@@ -189,8 +190,8 @@ START_DIR := $(BUILD_DIR)/release-1.0
 START_DB := $(START_DIR)/build/final.odb
 FINAL_FROM ?= eco
 
-# The frozen check compares release 2.0's pins, pin order and outline with release 1.2's final
-# layout, which make rebuilds from release 1.2's last commit with that commit's own flow.
+# Release 1.2's final layout, rebuilt from its last commit with that commit's own flow, which the
+# frozen check of release 2.0 compared with.
 RELEASE_1_2 := 9731c4188600c3d8d8feca79fb7c046ace931823
 RELEASE_1_2_DIR := $(BUILD_DIR)/release-1.2
 RELEASE_1_2_DEF := $(RELEASE_1_2_DIR)/build/final.def
@@ -203,6 +204,23 @@ $(RELEASE_1_2_DEF):
 	  > $(RELEASE_1_2_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_1_2_DIR)/make.log; exit 1; }
 
 release-1.2: $(RELEASE_1_2_DEF)
+
+# The frozen check compares release 2.1's pins, pin order and outline with release 2.0's final
+# layout, which make rebuilds from the commit of its sign-off with that commit's own flow, at the
+# thread count that made it.
+RELEASE_2_0 := 4b661a9c99c34b58e84d26eab371bd8259ec4f91
+RELEASE_2_0_THREADS := 8
+RELEASE_2_0_DIR := $(BUILD_DIR)/release-2.0
+RELEASE_2_0_DEF := $(RELEASE_2_0_DIR)/build/final.def
+
+$(RELEASE_2_0_DEF):
+	rm -rf $(RELEASE_2_0_DIR) && mkdir -p $(RELEASE_2_0_DIR)/source
+	git archive $(RELEASE_2_0) | tar -x -C $(RELEASE_2_0_DIR)/source
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) MAKEFLAGS= $(MAKE) -C $(RELEASE_2_0_DIR)/source \
+	  BUILD=$(RELEASE_2_0_DIR)/build THREADS=$(RELEASE_2_0_THREADS) final \
+	  > $(RELEASE_2_0_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_2_0_DIR)/make.log; exit 1; }
+
+release-2.0: $(RELEASE_2_0_DEF)
 
 # The nested build of release 1.1 takes release 1.0 from this repository's history, through GIT_DIR.
 # The GDS is made in a second call without it, since the kit's seal ring script labels the layout
@@ -481,7 +499,7 @@ upset-bench-release-1.0:
 # The whole sign-off takes tens of minutes, and only one may run on the machine at a time. The
 # project's own checks and the views run after it, and the target fails if any of them fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-signoff: $(BUILD)/final.gds $(if $(filter eco,$(FINAL_FROM)),$(RELEASE_1_2_DEF))
+signoff: $(BUILD)/final.gds $(if $(filter eco,$(FINAL_FROM)),$(RELEASE_2_0_DEF))
 	$(SIGNOFF) run signoff/puffin.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/puffin -j $(THREADS) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(if $(filter metal_eco,$(FINAL_FROM)),$(MAKE) --no-print-directory eco-checks || status=1;) \

@@ -119,11 +119,11 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the layout stages swap in the scan flops and stitch the chains, and test mode reroutes the shared bus pins"
 
-# Release 2.0 is laid out afresh on every layer from its RTL. The frozen check holds the pins, their
-# order and the outline to release 1.2's final layout, which make rebuilds from its commit, so that
+# Release 2.1 is laid out afresh on every layer from its RTL. The frozen check holds the pins, their
+# order and the outline to release 2.0's final layout, which make rebuilds from its commit, so that
 # the package and the board stay as they are.
 [frozen]
-start = "$build/release-1.2/build/final.def"
+start = "$build/release-2.0/build/final.def"
 keep = ["pins", "pin_order", "outline"]
 
 # The kit's extra rules take over an hour on this die in one thread; the release leaves them out
