@@ -90,6 +90,8 @@ help:
 	@echo "make power-breakdown  the last sign-off's power by unit, kind and array access (POWER_BASE=instances.tsv"
 	@echo "                with POWER_BASE_NETLIST=netlist: against another run)"
 	@echo "make power-breakdown-case  the breakdown on instances with a damaged line, which must fail"
+	@echo "make power-per-access  the last sign-off's power with the arrays' clock pins taken per access,"
+	@echo "                against POWER_LIMIT (73.0 mW)"
 	@echo "make rail-ends  distance of each supply rail end from a via stack of its net (CHECK_DEF=any DEF)"
 	@echo "make netlist-changes  the final netlist against release 1.1's: the same cells on the same nets, scan inputs aside"
 	@echo "make eco-checks  netlist-changes and gds-compare, which make signoff runs for the metal-only ECO"

@@ -30,11 +30,12 @@ BIST_SEED ?= 1
 CHECK_NAMES := scan-shift xprop bist-netlist clock-tree trunk-rule rail-ends idle-ratio ir-drop em
 CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_tree_slow_branch \
   trunk_rule_single_width trunk_rule_single_spacing rail_ends_unfed idle_ratio_gates_open ir_drop_sparse_mesh em_thin_straps \
-  ir_drop_hold_not_off em_hold_not_off netlist_changes_moved_data enable_pin_timing_over_budget
+  ir_drop_hold_not_off em_hold_not_off netlist_changes_moved_data enable_pin_timing_over_budget \
+  power_per_access_low_limit power_per_access_no_read_enable
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
   upset-window pad-tables bus-pin-timing ir-picture rail-ends netlist-changes eco-checks \
-  power-breakdown power-breakdown-case enable-pin-timing
+  power-breakdown power-breakdown-case enable-pin-timing power-per-access
 
 # The checks never rebuild the layout. Their own results are kept current by hand: file $(1) is
 # fresh if it exists and no file of $(2) is newer.
@@ -74,7 +75,8 @@ own-checks:
 # the checks that read the sign-off's own database and extraction come after the others
 signoff-checks:
 	@status=0; $(MAKE) -f $(TOP_MAKEFILE) --no-print-directory own-checks || status=1; \
-	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory enable-pin-timing || status=1; exit $$status
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory enable-pin-timing || status=1; \
+	$(MAKE) -f $(TOP_MAKEFILE) --no-print-directory power-per-access || status=1; exit $$status
 
 # scan shift
 scan-shift:
@@ -311,6 +313,33 @@ power-breakdown-case:
 	@sed '1000s/\t[^\t]*$$//' $(SIGNOFF_DIR)/power/instances.tsv > $(CASES_DIR)/power_breakdown_damaged_row/instances.tsv
 	@cp $(SIGNOFF_DIR)/report.json $(CASES_DIR)/power_breakdown_damaged_row/
 	@$(call expect_failure,power_breakdown_damaged_row,power-breakdown,POWER_DIR=$(CASES_DIR)/power_breakdown_damaged_row,power_breakdown)
+
+# The chip's power with each array's clock pin taken per access, reads and writes a cycle times the
+# Liberty's energies, against the specification's limit of power at the workload. The sign-off
+# weighs the enable states as if they were independent, which understates the arrays.
+POWER_ACTIVITY ?= $(SIGNOFF_DIR)/activity/activity.tcl
+POWER_LIMIT ?= 73.0
+
+power-per-access:
+	@$(call need,power_per_access,$(POWER_DIR)/instances.tsv $(POWER_ACTIVITY))
+	@mkdir -p $(CHECKS_DIR)
+	@python3 checks/power_per_access.py --activity $(POWER_ACTIVITY) --array-libs $(KIT)/sg13g2_sram/lib \
+	  --limit $(POWER_LIMIT) $(POWER_DIR)/instances.tsv > $(CHECKS_DIR)/power_per_access.log 2>&1; \
+	status=$$?; grep -Ev '^(PASS|FAIL) power_per_access:' $(CHECKS_DIR)/power_per_access.log; \
+	(exit $$status); $(call verdict,power_per_access,$(CHECKS_DIR)/power_per_access.log)
+
+# the same inputs under a limit that the sign-off's own figure already exceeds
+case-power_per_access_low_limit:
+	@$(call expect_failure,power_per_access_low_limit,power-per-access,POWER_LIMIT=60,power_per_access)
+
+# the activity without the A_REN entry of I-cache way 0
+case-power_per_access_no_read_enable:
+	@$(call need,power_per_access,$(POWER_ACTIVITY))
+	@mkdir -p $(CASES_DIR)/power_per_access_no_read_enable
+	@sed '/u_icache\.u_way0\..*\.A_REN)"/d' $(POWER_ACTIVITY) > $(CASES_DIR)/power_per_access_no_read_enable/activity.tcl
+	@! cmp -s $(CASES_DIR)/power_per_access_no_read_enable/activity.tcl $(POWER_ACTIVITY) \
+	  || { echo "power_per_access_no_read_enable: no A_REN entry of I-cache way 0 to remove"; exit 1; }
+	@$(call expect_failure,power_per_access_no_read_enable,power-per-access,POWER_ACTIVITY=$(CASES_DIR)/power_per_access_no_read_enable/activity.tcl,power_per_access)
 
 # bad inputs, on which each check must fail with its own FAIL line
 own-checks-cases:
