@@ -98,11 +98,12 @@ Board load on the bus data pads
   Unchanged from release 1.0 (run record Bus pads and the board load).
 
 Power by energy per access
-  By the energies of the kit's Liberty for each read and write, the arrays draw 25.61 mW at the
-  workload, not the 14.00 mW that the sign-off reports, and the chip about 73.9 mW. By energy per
-  access release 2.0 misses the limit of 73.0 mW, which only the sign-off's figure of 62.32 mW
-  meets (run record Release 2.0 sign-off, section Power). Release 1.2 drew about 87.9 mW by the
-  same measure. The sign-off weighs each of the eight states of an array's enable pins by the
+  By the energies of the kit's Liberty for each read and write, the arrays' clock pins draw
+  25.61 mW at the workload, not the 13.56 mW that the sign-off gives them, and the chip 74.37 mW
+  (``make power-per-access`` on run S11's sign-off). By energy per access release 2.0 misses the
+  limit of 73.0 mW, which only the sign-off's figure of 62.32 mW meets (run record Release 2.0
+  sign-off, section Power). Release 1.2 drew about 87.9 mW by the estimate that took the arrays'
+  whole reported power out. The sign-off weighs each of the eight states of an array's enable pins by the
   product of their duty cycles, where the design never raises ``A_REN`` and ``A_WEN`` together
   nor either without ``A_MEN``. For these arrays the sign-off's figure therefore does not serve
   the design, and from release 2.1 on the limit is judged by both figures.

@@ -173,9 +173,11 @@ Writes are unchanged (checkpoint 0.579 a cycle, I-cache way 0 0.022). By the per
 of the kit's Liberty, the arrays draw 25.61 mW in release 2.0 against 34.86 mW in release 1.2,
 and the sign-off reports 14.00 and 26.41 mW. The sign-off weighs the enable states as if they were
 independent, which understates an array most where its enables are high about half the time, as
-the I-cache's now are. Taken by the per-cycle figures the chip draws about 73.9 mW in release
-2.0 against 87.9 mW in release 1.2, a saving of 14.0 mW, and by energy per access release 2.0
-misses the limit of 73.0 mW. Only the sign-off's figure of 62.32 mW meets it.
+the I-cache's now are. Taken by the per-cycle figures in place of the arrays' whole reported power,
+the chip draws about 73.9 mW in release 2.0 against 87.9 mW in release 1.2, a saving of 14.0 mW.
+The own check of the power by energy per access, which replaces only the clock pins' 13.556 mW and
+keeps the arrays' other pins, switching and leakage (0.443 mW), gives 74.371 mW on S11's sign-off.
+By energy per access release 2.0 misses the limit of 73.0 mW. Only the sign-off's figure of 62.32 mW meets it.
 
 What was seen: the typical Liberty of each array gives ``A_CLK`` eight internal-power states over
 ``A_MEN``, ``A_WEN`` and ``A_REN`` (for the 512x64 arrays a read is 68.90 pJ, a write 80.02 pJ, and
@@ -415,7 +417,7 @@ What was not run or not met
   of the refill or store ordering that they cover, so they were not extended and do not model the
   hold.
 - The enable pins keep 51 ps beyond their budget of 1.0 ns.
-- By energy per access the chip draws about 73.9 mW and misses the limit of 73.0 mW, which only
+- By energy per access the chip draws 74.37 mW and misses the limit of 73.0 mW, which only
   the sign-off's figure meets (section Power).
 - The CPU reset tree is built by location alone, its slews are not balanced, and the root and bus
   resets keep the repairs' buffering (specification, section Known limits).
