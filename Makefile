@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -83,6 +83,10 @@ help:
 	@echo "make upset-bench-hold-unguarded  the runs of the fetch hold with nothing guarding the upset, which must fail"
 	@echo "make hold-bench  the fetch hold's own bench with its probe inside the design"
 	@echo "make hold-bench-bad-input  its pairs run on a copy of the RTL with a broken word select, which must fail"
+	@echo "make hold-bench-bad-fill  a run without the probe on a copy whose fills leave the held set valid, which must fail"
+	@echo "make hold-bench-bad-unread  a run without the probe on a copy whose ID ignores the way-read bits, which must fail"
+	@echo "make hold-bench-bad-premise  copies that break the array pin premises, which must fail"
+	@echo "make hold-probe-bad-inputs  design copies that each of the probe's checks must find"
 	@echo "make enable-pin-timing  worst setup into the I-cache enable pins, on the last sign-off's extraction"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
 	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
@@ -445,35 +449,76 @@ upset-bench-hold-unguarded:
 	test -z "$$passed" || { echo "runs that pass with nothing guarding the upset:$$passed"; exit 1; }
 
 # The fetch hold's own bench with its probe bound in, which the sign-off's runs of the same bench
-# leave out because it reaches inside the design. The bad input breaks the ID word select after a
-# held fetch in a copy of the RTL, and the pairs run must fail on it.
-HOLD_BENCH := model/puffin_ref.sv tb/puffin_tb_sram.sv tb/puffin_tb_spi.sv tb/puffin_hold_tb.sv tb/puffin_hold_probe.sv
-HOLD_RUNS := hold_pairs hold_pairs/hold_off hold_stalls hold_clears hold_control hold_group
+# leave out because it reaches inside the design. The premise checks of the array pins are bound
+# into every array wrapper, here and in the sign-off. A run is its test and then its own plusargs,
+# each after a slash.
+HOLD_BENCH := model/puffin_ref.sv tb/puffin_tb_sram.sv tb/puffin_tb_spi.sv tb/puffin_hold_tb.sv tb/puffin_array_premise.sv
+HOLD_PROBE := tb/puffin_hold_probe.sv
+HOLD_RUNS := hold_pairs hold_pairs/hold_off=1 hold_stalls hold_clears hold_control hold_group hold_group/group=664 \
+  hold_group/group=665 hold_ways hold_ways/hold_off=1 hold_tags
 HOLD_DIR := $(BUILD)/hold_bench
-HOLD_BAD_INPUT := tests/hold/bad_word_select.diff
 
 hold-bench:
-	@mkdir -p $(HOLD_DIR); printf '%s\n' -DFUNCTIONAL $(DESIGN_RTL) $(CHECK_MODELS) $(HOLD_BENCH) > $(HOLD_DIR)/files.f; \
+	@mkdir -p $(HOLD_DIR); printf '%s\n' -DFUNCTIONAL $(DESIGN_RTL) $(CHECK_MODELS) $(HOLD_BENCH) $(HOLD_PROBE) > $(HOLD_DIR)/files.f; \
 	failed=""; \
 	for run in $(HOLD_RUNS); do \
-	  test=$${run%%/*}; name=$$(echo $$run | tr / -); args="+test=$$test +period_ns=8.547"; \
-	  case $$run in */hold_off) args="$$args +hold_off=1" ;; esac; \
+	  name=$$(echo $$run | tr '/=' '--'); args="+test=$$(echo $$run | sed 's#/# +#g') +period_ns=8.547"; \
 	  $(call simulate_check,$(HOLD_DIR)/files.f,puffin_hold_tb,$$args,$(HOLD_DIR)/$$name.log); status=$$?; \
-	  if [ $$status -ne 0 ] || ! grep -q 'BENCH PASS' $(HOLD_DIR)/$$name.log || grep -q 'BENCH FAIL' $(HOLD_DIR)/$$name.log; then \
-	    echo "FAIL hold bench $$name: $$(grep -m1 'BENCH FAIL' $(HOLD_DIR)/$$name.log || echo "exit $$status")"; \
+	  if [ $$status -ne 0 ] || ! grep -q 'BENCH PASS' $(HOLD_DIR)/$$name.log || grep -qE 'BENCH FAIL|ARRAY PREMISE FAIL' $(HOLD_DIR)/$$name.log; then \
+	    echo "FAIL hold bench $$name: $$(grep -m1 -E 'BENCH FAIL|ARRAY PREMISE FAIL' $(HOLD_DIR)/$$name.log || echo "exit $$status")"; \
 	    failed="$$failed $$name"; \
 	  else echo "PASS hold bench $$name"; fi; \
 	done; \
 	test -z "$$failed" || { echo "hold bench failed:$$failed"; exit 1; }
 
+# One run of the hold bench on a copy of the RTL with the changes $(2) applied, named $(1), with
+# the bench files $(3) and the plusargs $(4). It must print a line that matches $(5), which is its
+# failure but for the one copy that must pass.
+define hold_bad_input
+rm -rf $(HOLD_DIR)/$(1) && mkdir -p $(HOLD_DIR)/$(1) && cp -r rtl $(HOLD_DIR)/$(1)/ && \
+for change in $(2); do \
+  patch -s -p1 -d $(HOLD_DIR)/$(1) < $$change || { echo "FAIL hold bench bad input $(1): $$change does not apply"; exit 1; }; \
+done; \
+printf '%s\n' -DFUNCTIONAL $(addprefix $(HOLD_DIR)/$(1)/,$(DESIGN_RTL)) $(CHECK_MODELS) $(3) > $(HOLD_DIR)/$(1)/files.f; \
+$(call simulate_check,$(HOLD_DIR)/$(1)/files.f,puffin_hold_tb,$(4) +period_ns=8.547,$(HOLD_DIR)/$(1)/run.log); \
+line=$$(grep -m1 -E '$(5)' $(HOLD_DIR)/$(1)/run.log); \
+if [ -n "$$line" ]; then echo "$(1) gives, as it must: $$line"; \
+else echo "FAIL hold bench bad input $(1): $(4) did not fail"; exit 1; fi
+endef
+
+# The design copies. The word select after a held fetch is broken with the probe bound in. Without
+# the probe, as in the sign-off, a fill that leaves the held set valid, an ID that takes a hit in a
+# way that was not read, and an array read strobe held high through a write must each fail. The
+# copy whose ID ignores the way-read bits passes the bench (a listed miss): only upsets and the
+# probe reach that term.
 hold-bench-bad-input:
-	@rm -rf $(HOLD_DIR)/bad && mkdir -p $(HOLD_DIR)/bad && cp -r rtl $(HOLD_DIR)/bad/ && \
-	patch -s -d $(HOLD_DIR)/bad rtl/puffin_icache.sv < $(HOLD_BAD_INPUT) || { echo "FAIL hold bench bad input: the change does not apply"; exit 1; }; \
-	printf '%s\n' -DFUNCTIONAL $(addprefix $(HOLD_DIR)/bad/,$(DESIGN_RTL)) $(CHECK_MODELS) $(HOLD_BENCH) > $(HOLD_DIR)/bad/files.f; \
-	$(call simulate_check,$(HOLD_DIR)/bad/files.f,puffin_hold_tb,+test=hold_pairs +period_ns=8.547,$(HOLD_DIR)/bad/hold_pairs.log); \
-	line=$$(grep -m1 'BENCH FAIL' $(HOLD_DIR)/bad/hold_pairs.log); \
-	if [ -n "$$line" ]; then echo "fails on the bad word select as it must: $$line"; \
-	else echo "FAIL hold bench bad input: hold_pairs did not fail"; exit 1; fi
+	@$(call hold_bad_input,bad_word_select,tests/hold/bad_word_select.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_pairs,BENCH FAIL)
+
+hold-bench-bad-fill:
+	@$(call hold_bad_input,bad_tag_fill,tests/hold/bad_tag_fill.diff,$(HOLD_BENCH),+test=hold_ways,BENCH FAIL)
+
+hold-bench-bad-unread:
+	@$(call hold_bad_input,bad_unread_hit,tests/hold/bad_unread_hit.diff,$(HOLD_BENCH),+test=hold_ways,BENCH FAIL)
+
+hold-bench-bad-premise:
+	@$(call hold_bad_input,bad_array_premise,tests/hold/bad_array_premise.diff,$(HOLD_BENCH),+test=hold_pairs,ARRAY PREMISE FAIL)
+	@$(call hold_bad_input,bad_array_enable,tests/hold/bad_array_enable.diff,$(HOLD_BENCH),+test=hold_pairs,ARRAY PREMISE FAIL)
+
+# The probe's checks, each on a design copy that it finds first. The wrong way memo alone passes
+# the bench, because ID repeats a fetch that hits in a way that was not read, and fails it once ID
+# ignores the way-read bits as well.
+hold-probe-bad-inputs:
+	@$(call hold_bad_input,probe_tag_fill,tests/hold/bad_tag_fill.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_ways,hold flags set after)
+	@$(call hold_bad_input,probe_tag_match,tests/hold/bad_tag_match.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_ways,tag read of .* skipped)
+	@$(call hold_bad_input,probe_tag_request,tests/hold/bad_tag_request.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_ways,read the tag array$(comma) though)
+	@$(call hold_bad_input,probe_redirect_tags,tests/hold/bad_redirect_tags.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_ways,after a restart or redirect)
+	@$(call hold_bad_input,probe_memo_way,tests/hold/bad_memo_way.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_ways,fetches read one way alone)
+	@$(call hold_bad_input,bench_memo_way,tests/hold/bad_memo_way.diff,$(HOLD_BENCH),+test=hold_ways,BENCH PASS)
+	@$(call hold_bad_input,probe_memo_unread,tests/hold/bad_memo_way.diff tests/hold/bad_unread_hit.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_ways,ID took the fetch)
+	@$(call hold_bad_input,bench_memo_unread,tests/hold/bad_memo_way.diff tests/hold/bad_unread_hit.diff,$(HOLD_BENCH),+test=hold_ways,BENCH FAIL)
+	@$(call hold_bad_input,probe_memo_unused,tests/hold/bad_memo_unused.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_ways,read both ways)
+	@$(call hold_bad_input,probe_memo_flag,tests/hold/bad_memo_flag.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_control,with HOLD_OFF=0)
+	@$(call hold_bad_input,probe_parity_enable,tests/hold/bad_parity_enable.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_pairs,no legal pattern)
 
 # The runs of release 1.1 on the RTL of release 1.0, taken from its commit. With
 # PUFFIN_SINGLE_FLOPS the bench addresses the single synchronizer and report flops of that RTL,
@@ -612,7 +657,10 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -5 $(BUILD)/picture.log; exit 1; }
 
 # continuous integration: sources, testbench, the flow through placement and its proofs
-ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input ci-flow equiv early
+# hold-bench-bad-unread is a listed miss and stays out: with a correct way memo no run from the pins
+# reaches a hit in a way that was not read, so the bench passes on that copy.
+ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input \
+  hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

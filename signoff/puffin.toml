@@ -131,13 +131,18 @@ keep = ["pins", "pin_order", "outline"]
 [decks]
 extra_rules = false
 
-# The fetch hold: pairs in both words of an entry with the hold on and off, stalls and interrupts,
-# every event that clears the held word, FETCH_CONTROL written in a running loop, and injection
-# into the hold register. Its programs are in tests/hold. The hold probe (tb/puffin_hold_probe.sv)
-# reaches inside the design, so it is left out here and bound in only by make hold-bench.
+# The fetch hold, the held set and the way memo: pairs in both words of an entry with the hold on
+# and off, stalls and interrupts, every event that clears the held word, FETCH_CONTROL written in a
+# running loop, injection into each of the three hold registers, reads of one way with hits in
+# either way, and every event that clears the held set. Its programs are in tests/hold. The premise
+# checks of the array pins (tb/puffin_array_premise.sv) are bound into every puffin_sram. The hold
+# probe (tb/puffin_hold_probe.sv) reaches inside the design and puts in the tag parity error of
+# hold_tags, so it is left out here and bound in only by make hold-bench.
 [[extra_bench]]
 top = "puffin_hold_tb"
-files = ["model/puffin_ref.sv", "tb/puffin_tb_sram.sv", "tb/puffin_tb_spi.sv", "tb/puffin_hold_tb.sv"]
+files = ["model/puffin_ref.sv", "tb/puffin_tb_sram.sv", "tb/puffin_tb_spi.sv", "tb/puffin_hold_tb.sv",
+         "tb/puffin_array_premise.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+test=hold_pairs", "+test=hold_pairs +hold_off=1", "+test=hold_stalls", "+test=hold_clears",
-            "+test=hold_control", "+test=hold_group"]
+            "+test=hold_control", "+test=hold_group", "+test=hold_group +group=664", "+test=hold_group +group=665",
+            "+test=hold_ways", "+test=hold_ways +hold_off=1", "+test=hold_tags"]

@@ -39,8 +39,13 @@ module puffin_hold_tb;
   localparam int ACT_HELD_FILL = 41;
   localparam int ACT_LOOP_RUN = 42;
   localparam int ACT_LOOP_ENDED = 43;
+  localparam int ACT_HELD_GROUP = 44;
+  localparam int ACT_TAG_UPSET = 45;
 
+  // pipeline registers of the fetch hold: held word, held set, way-read bits
   localparam logic [9:0] HOLD_GROUP = 10'd663;
+  localparam logic [9:0] TAG_HOLD_GROUP = 10'd664;
+  localparam logic [9:0] WAYS_GROUP = 10'd665;
 
   // the body of tests/hold/hold_loop.s and the word that takes each pass's length
   localparam logic [19:0] BODY_START = 20'h00800;
@@ -62,6 +67,10 @@ module puffin_hold_tb;
 
   localparam int unsigned STEP_LIMIT = 2000000;
   localparam int RECOVERY_LIMIT = 48;
+
+  // Refills of one line back to back. A parity error or a recovery sends a line back to the bus
+  // once or twice, while an I-cache that misses on its own refill reads it without end.
+  localparam int REFILL_REPEATS = 6;
 
   // pins
   logic clk;
@@ -164,6 +173,9 @@ module puffin_hold_tb;
   bit watch_armed;
   bit watch_hit;
   logic [17:0] watch_word;
+  logic [15:0] refill_line;
+  int unsigned refill_repeats;
+  logic [9:0] group;
 
   // expected SPI-visible counts
   int unsigned bus_reads_single;
@@ -198,10 +210,27 @@ module puffin_hold_tb;
   int unsigned probe_held_parity;
   int unsigned probe_clears_checked;
   int unsigned probe_held_after_flush;
+  int unsigned probe_tag_reads;
+  int unsigned probe_tag_skips;
+  int unsigned probe_tag_only;
+  int unsigned probe_way0_reads;
+  int unsigned probe_way1_reads;
+  int unsigned probe_both_reads;
+  int unsigned probe_unread_hits;
+  int unsigned probe_wrong_way;
+  int unsigned probe_retries;
   realtime probe_pass_start [$];
   realtime probe_pass_end [$];
   int unsigned probe_pass_fetches [$];
   int unsigned probe_pass_reads [$];
+  int unsigned probe_pass_tag_reads [$];
+  int unsigned probe_pass_one_way [$];
+
+  // a tag parity error that the probe puts into the set of the fetch of tag_upset_address
+  bit tag_upset_armed;
+  logic [19:0] tag_upset_address;
+  int unsigned tag_upset_done;
+  int unsigned tag_upsets_asked;
 
   // clock and start state
 
@@ -232,6 +261,8 @@ module puffin_hold_tb;
     watch_armed = 0;
     watch_hit = 0;
     watch_word = '0;
+    refill_line = '1;
+    refill_repeats = 0;
     bus_reads_single = 0;
     bus_reads_double = 0;
     expected_recoveries = 0;
@@ -243,6 +274,10 @@ module puffin_hold_tb;
     loop_work_done = 0;
     toggles_done = 0;
     hold_mode = 0;
+    tag_upset_armed = 0;
+    tag_upset_address = '0;
+    tag_upset_done = 0;
+    tag_upsets_asked = 0;
   end
 
   always @(posedge clk) cycles++;
@@ -283,12 +318,26 @@ module puffin_hold_tb;
       if (status == 1) bus_reads_single++;
       if (status == 2) bus_reads_double++;
       if (watch_armed && transfer_word == watch_word) watch_hit = 1;
+      count_refill();
     end else begin
+      refill_line = '1;
       check_write();
     end
     have_previous = 1;
     previous_write = transfer_write;
     previous_word = transfer_word;
+  endfunction
+
+  // the first word of a line read again right after the line
+  function automatic void count_refill();
+    if (transfer_word[17:2] != refill_line) begin
+      refill_line = transfer_word[17:2];
+      refill_repeats = 0;
+    end else if (transfer_word[1:0] == 2'd0 && previous_word == {refill_line, 2'd3} && !previous_write) begin
+      refill_repeats++;
+      if (refill_repeats >= REFILL_REPEATS)
+        fail($sformatf("line %05h read from the bus %0d times in a row", {refill_line, 4'h0}, refill_repeats + 1));
+    end
   endfunction
 
   function automatic void check_write();
@@ -442,30 +491,40 @@ module puffin_hold_tb;
     fail($sformatf("err pin did not rise after %s", what));
   endtask
 
-  task automatic note_recovery(input string what);
+  // The limit holds with all accesses hitting. A recovery inside a refill waits for the line
+  // again, so it is not held to the limit, and its length is cleared to keep it out of the longest.
+  task automatic note_recovery(input string what, input bit hitting);
     logic [31:0] data;
     wait_cycles(120);
     spi_read(REG_RECOVERY_CYCLES, data);
     if (data[7:0] == 0) fail($sformatf("RECOVERY_CYCLES reads %08h after %s", data, what));
     if (data[23:16] < data[7:0]) fail($sformatf("RECOVERY_CYCLES longest below last (%08h)", data));
+    $display("recovery after %s: %0d cycles (longest %0d)", what, data[7:0], data[23:16]);
+    if (!hitting) begin
+      spi_write(REG_RECOVERY_CYCLES, 32'h0);
+      return;
+    end
     if (int'(data[23:16]) > worst_recovery) worst_recovery = int'(data[23:16]);
     recoveries_measured++;
-    $display("recovery after %s: %0d cycles (longest %0d)", what, data[7:0], data[23:16]);
     if (int'(data[7:0]) > RECOVERY_LIMIT || int'(data[23:16]) > RECOVERY_LIMIT)
       fail($sformatf("RECOVERY_CYCLES reads %08h after %s, over the limit of %0d", data, what, RECOVERY_LIMIT));
   endtask
 
-  task automatic inject_group(input logic [9:0] group, input string what);
+  task automatic inject_group(input logic [9:0] number, input string what);
     logic [31:0] earlier;
+    spi_read(REG_RECOVERY, earlier);
+    spi_write(REG_INJECT_GROUP, {22'b0, number});
+    recovered(earlier, what, 1'b1);
+  endtask
+
+  task automatic recovered(input logic [31:0] earlier, input string what, input bit hitting);
     logic [31:0] after;
     logic [31:0] status;
-    spi_read(REG_RECOVERY, earlier);
-    spi_write(REG_INJECT_GROUP, {22'b0, group});
     wait_err(what);
     spi_read(REG_STATUS, status);
     if (!status[STATUS_ERR]) fail($sformatf("STATUS.ERR clear with the err pin high after %s", what));
     expected_recoveries++;
-    note_recovery(what);
+    note_recovery(what, hitting);
     spi_read(REG_RECOVERY, after);
     if (after != earlier + 1) fail($sformatf("RECOVERY went from %0d to %0d over %s", earlier, after, what));
     clear_err();
@@ -476,7 +535,7 @@ module puffin_hold_tb;
     spi_expect(REG_RECOVERY, expected_recoveries, {"RECOVERY ", when});
     spi_expect(REG_REGFILE_PARITY, 32'h0, {"REGFILE_PARITY ", when});
     spi_expect(REG_CHECKPOINT_CORRECTED, 32'h0, {"CHECKPOINT_CORRECTED ", when});
-    spi_expect(REG_ICACHE_PARITY, expected_icache, {"ICACHE_PARITY ", when});
+    spi_expect(REG_ICACHE_PARITY, expected_icache + tag_upset_done, {"ICACHE_PARITY ", when});
     spi_expect(REG_DCACHE_PARITY, 32'h0, {"DCACHE_PARITY ", when});
     spi_expect(REG_BUS_CORRECTED, counter_after(0, bus_reads_single), {"BUS_CORRECTED ", when});
     spi_expect(REG_BUS_UNCORRECTABLE, counter_after(0, bus_reads_double), {"BUS_UNCORRECTABLE ", when});
@@ -516,12 +575,33 @@ module puffin_hold_tb;
     spi.release_port();
   endtask
 
-  // INJECT_FILL released as the bus reads the first word of the line, so that it lands on the second
-  task automatic held_fill(input logic [17:0] line_word);
-    hold_injection(REG_INJECT_FILL, 32'h1, line_word);
+  // INJECT_FILL released as the bus reads a word of the line, so that it lands on the next one
+  task automatic held_fill(input logic [17:0] word);
+    hold_injection(REG_INJECT_FILL, 32'h1, word);
     repeat (HELD_FILL_DELAY) @(posedge clk);
     release_injection();
     expected_icache++;
+  endtask
+
+  // INJECT_GROUP released as the bus reads a word of a refill, so that the recovery falls inside it
+  task automatic held_group(input logic [9:0] number, input logic [17:0] word);
+    logic [31:0] earlier;
+    spi_read(REG_RECOVERY, earlier);
+    hold_injection(REG_INJECT_GROUP, {22'b0, number}, word);
+    release_injection();
+    recovered(earlier, $sformatf("INJECT_GROUP %0d released at the bus read of word %05h", number, word), 1'b0);
+  endtask
+
+  // without the probe no tag is upset, and the run goes on without the parity error
+  task automatic tag_upset(input logic [19:0] address);
+    if (!probe_present) begin
+      $display("no hold probe: no tag parity error put in at the fetch of %05h", address);
+      return;
+    end
+    if (tag_upset_armed) fail($sformatf("tag upset at %05h asked for before the last one was done", address));
+    tag_upset_address = address;
+    tag_upset_armed = 1;
+    tag_upsets_asked++;
   endtask
 
   // BIST with the CPU held in reset around it
@@ -579,8 +659,7 @@ module puffin_hold_tb;
         for (int i = 0; i < 4; i++) begin
           wait_cycles(60 + (131 * i) % 300);
           if (i == 3) write_fetch_control(1'b1);
-          inject_group(HOLD_GROUP, $sformatf("INJECT_GROUP %0d, %0d of 4, hold %s", HOLD_GROUP, i + 1,
-                                             setting(hold_off_written)));
+          inject_group(group, $sformatf("INJECT_GROUP %0d, %0d of 4, hold %s", group, i + 1, setting(hold_off_written)));
         end
         write_fetch_control(1'b0);
       end
@@ -605,7 +684,7 @@ module puffin_hold_tb;
         if ($test$plusargs("trace")) $display("%0.1f ns: %s action %0d, argument %06h", $realtime,
                                               command == CMD_REQUEST ? "request" : "note", argument[5:0], argument);
         act(argument);
-        if (command == CMD_REQUEST && !(argument[5:0] inside {ACT_BIST, ACT_IRQ_LATER, ACT_HELD_FILL})) begin
+        if (command == CMD_REQUEST && !(argument[5:0] inside {ACT_BIST, ACT_IRQ_LATER, ACT_HELD_FILL, ACT_HELD_GROUP})) begin
           wait_ns(1.3);
           irq = 1;
         end
@@ -614,10 +693,14 @@ module puffin_hold_tb;
     if (done_code != 0) fail($sformatf("program self-check %0d failed", done_code));
   endtask
 
+  // The delay field of ACT_HELD_FILL and ACT_HELD_GROUP gives the word of the line whose bus read
+  // releases the injection.
   task automatic act(input logic [23:0] argument);
     int unsigned action;
     logic [13:0] parameter_value;
+    logic [1:0] delay;
     action = argument[5:0];
+    delay = argument[7:6];
     parameter_value = argument[21:8];
     case (action)
       ACT_NONE: ;
@@ -635,7 +718,9 @@ module puffin_hold_tb;
       ACT_CHECK_COUNTERS: check_counters("at the program's request");
       ACT_SETUP: if (hold_off) write_fetch_control(1'b1);
                  else spi_expect(REG_FETCH_CONTROL, 32'h0, "FETCH_CONTROL after rst_n");
-      ACT_HELD_FILL: held_fill({2'b00, parameter_value, 2'b00});
+      ACT_HELD_FILL: held_fill({2'b00, parameter_value, delay});
+      ACT_HELD_GROUP: held_group(TAG_HOLD_GROUP, {2'b00, parameter_value, delay});
+      ACT_TAG_UPSET: tag_upset({4'b0, parameter_value, 2'b00});
       ACT_LOOP_RUN: loop_run();
       ACT_LOOP_ENDED: begin
         loop_running = 0;
@@ -705,21 +790,24 @@ module puffin_hold_tb;
     judged_off = 0;
     for (int i = WARM_PASSES; i < probe_pass_start.size(); i++) begin
       mode = pass_mode(probe_pass_start[i], probe_pass_end[i]);
-      key = $sformatf("%0d fetches of the body, %0d read the arrays, hold %s", probe_pass_fetches[i],
-                      probe_pass_reads[i], mode == 2 ? "changing" : setting(mode == 1));
+      key = $sformatf("%0d fetches of the body, %0d read the data arrays, %0d of them one way alone, %0d read the tags, hold %s",
+                      probe_pass_fetches[i], probe_pass_reads[i], probe_pass_one_way[i], probe_pass_tag_reads[i],
+                      mode == 2 ? "changing" : setting(mode == 1));
       if (tally.exists(key)) tally[key]++;
       else tally[key] = 1;
       if (mode == 1) begin
         judged_off++;
-        if (probe_pass_reads[i] != probe_pass_fetches[i])
-          fail($sformatf("pass %0d with HOLD_OFF=1: %0d of %0d fetches of the body read the I-cache arrays", i,
-                         probe_pass_reads[i], probe_pass_fetches[i]));
+        if (probe_pass_reads[i] != probe_pass_fetches[i] || probe_pass_tag_reads[i] != probe_pass_fetches[i] ||
+            probe_pass_one_way[i] != 0)
+          fail($sformatf("pass %0d with HOLD_OFF=1: of %0d fetches of the body %0d read the data arrays, %0d one way alone, %0d the tags",
+                         i, probe_pass_fetches[i], probe_pass_reads[i], probe_pass_one_way[i], probe_pass_tag_reads[i]));
       end else if (mode == 0) begin
         judged_on++;
-        if (probe_pass_fetches[i] < BODY_WORDS || 2 * probe_pass_reads[i] + 2 < probe_pass_fetches[i] ||
-            2 * probe_pass_reads[i] > probe_pass_fetches[i] + 2)
-          fail($sformatf("pass %0d with HOLD_OFF=0: %0d of %0d fetches of the body read the I-cache arrays", i,
-                         probe_pass_reads[i], probe_pass_fetches[i]));
+        if (probe_pass_fetches[i] < BODY_WORDS || !near(2 * probe_pass_reads[i], probe_pass_fetches[i], 2) ||
+            !near(4 * probe_pass_one_way[i], probe_pass_fetches[i], 4) ||
+            !near(4 * probe_pass_tag_reads[i], probe_pass_fetches[i], 4))
+          fail($sformatf("pass %0d with HOLD_OFF=0: of %0d fetches of the body %0d read the data arrays, %0d one way alone, %0d the tags",
+                         i, probe_pass_fetches[i], probe_pass_reads[i], probe_pass_one_way[i], probe_pass_tag_reads[i]));
       end
     end
     $display("array reads in the body: %0d passes judged with the hold on, %0d with it off", judged_on, judged_off);
@@ -728,6 +816,10 @@ module puffin_hold_tb;
       fail($sformatf("only %0d passes with the hold on and %0d with it off lay between FETCH_CONTROL writes",
                      judged_on, judged_off));
   endtask
+
+  function automatic bit near(input int unsigned value, input int unsigned target, input int unsigned margin);
+    return value + margin >= target && value <= target + margin;
+  endfunction
 
   function automatic string setting(input bit off);
     if (off) return "off";
@@ -749,7 +841,7 @@ module puffin_hold_tb;
     logic [31:0] data;
     if (recoveries_measured != 4) fail($sformatf("%0d recoveries measured, expected 4", recoveries_measured));
     spi_read(REG_RECOVERY_CYCLES, data);
-    $display("recoveries from INJECT_GROUP %0d: longest %0d cycles, limit %0d", HOLD_GROUP, data[23:16], RECOVERY_LIMIT);
+    $display("recoveries from INJECT_GROUP %0d: longest %0d cycles, limit %0d", group, data[23:16], RECOVERY_LIMIT);
     if (int'(data[23:16]) != worst_recovery || int'(data[23:16]) > RECOVERY_LIMIT)
       fail($sformatf("RECOVERY_CYCLES reads %08h at the end, the longest recovery measured was %0d cycles", data,
                      worst_recovery));
@@ -765,12 +857,27 @@ module puffin_hold_tb;
       $display("no hold probe: held fetches and the clearing events are not watched");
       return;
     end
-    $display("hold probe: %0d fetches, %0d read the arrays, %0d held; %0d fill writes, %0d tag-only writes, %0d BIST cycles, %0d flushes, %0d held words with a parity error, %0d clears followed",
-             probe_fetches, probe_reads, probe_held, probe_fill_writes, probe_tag_writes, probe_bist_cycles,
-             probe_flushes, probe_held_parity, probe_clears_checked);
+    $display("hold probe: %0d fetches, %0d read the data arrays (%0d both ways, %0d way 0 alone, %0d way 1 alone), %0d held; %0d tag reads, %0d skipped tag reads, %0d tag reads alone; %0d hits in a way that was not read, %0d retries",
+             probe_fetches, probe_reads, probe_both_reads, probe_way0_reads, probe_way1_reads, probe_held,
+             probe_tag_reads, probe_tag_skips, probe_tag_only, probe_unread_hits, probe_retries);
+    $display("hold probe: %0d fill writes, %0d tag-only writes, %0d BIST cycles, %0d flushes, %0d held words with a parity error, %0d clears followed",
+             probe_fill_writes, probe_tag_writes, probe_bist_cycles, probe_flushes, probe_held_parity, probe_clears_checked);
     if (hold_off && probe_off_fetches < probe_fetches / 2)
       fail($sformatf("only %0d of %0d fetches came with HOLD_OFF set", probe_off_fetches, probe_fetches));
     if (!hold_off && probe_held == 0) fail("no fetch was held with the hold on");
+    if (probe_wrong_way != 0) fail($sformatf("%0d fetches read one way alone, which did not hit there", probe_wrong_way));
+    if (tag_upset_armed) fail($sformatf("no fetch of %05h came to take the tag upset", tag_upset_address));
+    if (tag_upset_done != tag_upsets_asked)
+      fail($sformatf("%0d tag upsets done, %0d asked for", tag_upset_done, tag_upsets_asked));
+    if (test == "hold_ways" && !hold_off && (probe_way0_reads == 0 || probe_way1_reads == 0))
+      fail($sformatf("%0d fetches read way 0 alone and %0d way 1 alone, expected both", probe_way0_reads, probe_way1_reads));
+    if (test == "hold_tags") begin
+      if (probe_fill_writes == 0) fail("no refill wrote the I-cache arrays");
+      if (probe_bist_cycles == 0) fail("BIST never drove the I-cache arrays");
+      if (probe_flushes != expected_recoveries)
+        fail($sformatf("the probe saw %0d flushes, expected %0d", probe_flushes, expected_recoveries));
+      if (tag_upsets_asked != 2) fail($sformatf("%0d tag upsets asked for, expected 2", tag_upsets_asked));
+    end
     if (test == "hold_clears") begin
       if (probe_fill_writes == 0) fail("no refill wrote the I-cache arrays");
       if (probe_tag_writes == 0) fail("no invalidation or tag clear wrote the tag array alone");
@@ -788,17 +895,19 @@ module puffin_hold_tb;
     if (!$value$plusargs("test=%s", test)) test = "hold_pairs";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 8.547;
     if (!$value$plusargs("hold_off=%d", hold_off)) hold_off = 0;
+    if (!$value$plusargs("group=%d", group)) group = HOLD_GROUP;
     reference = new();
     fork
       forever #(period_ns / 2.0) clk = ~clk;
     join_none
 
     case (test)
-      "hold_pairs", "hold_stalls", "hold_clears": program_name = test;
+      "hold_pairs", "hold_stalls", "hold_clears", "hold_ways", "hold_tags": program_name = test;
       "hold_control", "hold_group": program_name = "hold_loop";
       default: fail("unknown test");
     endcase
     if (hold_off && test inside {"hold_control", "hold_group"}) fail("the run turns the hold off and on itself");
+    if (!(group inside {HOLD_GROUP, TAG_HOLD_GROUP, WAYS_GROUP})) fail($sformatf("group %0d is no register of the fetch hold", group));
     spi.lead_ns = 50.0;
     spi.tail_ns = 25.0;
 
