@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -81,6 +81,7 @@ help:
 	@echo "make upset-bench  the testbench runs that force upsets inside the design"
 	@echo "make upset-bench-release-1.0  the runs of the new synchronizer and report copies, which must fail on release 1.0"
 	@echo "make upset-bench-hold-unguarded  the runs of the fetch hold with nothing guarding the upset, which must fail"
+	@echo "make upset-bench-memo-unguarded  the runs of the tag hold and way memo with nothing guarding the upset, which must fail"
 	@echo "make hold-bench  the fetch hold's own bench with its probe inside the design"
 	@echo "make hold-bench-bad-input  its pairs run on a copy of the RTL with a broken word select, which must fail"
 	@echo "make hold-bench-bad-fill  a run without the probe on a copy whose fills leave the held set valid, which must fail"
@@ -415,15 +416,27 @@ UPSET_HOLD_RUNS := hold_upset/fetch_control_copy0_off hold_upset/fetch_control_c
   hold_upset/fetch_control_copy2_on hold_upset/hold_valid hold_upset/hold_index0 hold_upset/hold_index0_alias \
   hold_upset/hold_index8 hold_upset/hold_parity0 hold_upset/hold_parity1
 
+# The runs of the tag hold and the way memo start in the same way, with a program whose loop reads
+# each way of the I-cache alone.
+UPSET_MEMO_BENCH = $(UPSET_BENCH) tb/puffin_tb_upset_memo.sv
+UPSET_MEMO_RUNS := memo_upset/tag_valid memo_upset/tag_index0 memo_upset/tag_index7 memo_upset/tag_index0_alias \
+  memo_upset/memo_valid memo_upset/if_way0_set memo_upset/if_way0_clear memo_upset/if_way1_set \
+  memo_upset/if_way1_clear memo_upset/id_way0_set memo_upset/id_way0_clear memo_upset/id_way1_set \
+  memo_upset/id_way1_clear memo_upset/held_way0_set memo_upset/held_way0_clear memo_upset/held_way1_set \
+  memo_upset/held_way1_clear
+
 upset-bench:
 	@mkdir -p $(UPSET_DIR); printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_BENCH) > $(UPSET_DIR)/files.f; \
 	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_HOLD_BENCH) > $(UPSET_DIR)/hold_files.f; \
+	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_MEMO_BENCH) > $(UPSET_DIR)/memo_files.f; \
 	failed=""; \
-	for run in $(UPSET_RUNS) $(UPSET_HOLD_RUNS); do \
+	for run in $(UPSET_RUNS) $(UPSET_HOLD_RUNS) $(UPSET_MEMO_RUNS); do \
 	  test=$${run%%/*}; upset=$${run#$$test}; upset=$${upset#/}; name=$$test$${upset:+-$$upset}; \
 	  args="+test=$$test$${upset:+ +upset=$$upset} +period_ns=8.547"; files=files.f; \
 	  case " $(UPSET_HOLD_RUNS) " in *" $$run "*) \
 	    args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547"; files=hold_files.f ;; esac; \
+	  case " $(UPSET_MEMO_RUNS) " in *" $$run "*) \
+	    args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547"; files=memo_files.f ;; esac; \
 	  $(call simulate_check,$(UPSET_DIR)/$$files,puffin_tb,$$args,$(UPSET_DIR)/$$name.log); status=$$?; \
 	  last=$$(grep -v 'timing check' $(UPSET_DIR)/$$name.log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(UPSET_DIR)/$$name.log; then \
@@ -442,6 +455,22 @@ upset-bench-hold-unguarded:
 	  test=$${run%%/*}; upset=$${run#*/}; name=unguarded-$$test-$$upset; \
 	  args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547 $(call define_macro,PUFFIN_UPSET_UNGUARDED)"; \
 	  $(call simulate_check,$(UPSET_DIR)/hold_files.f,puffin_tb,$$args,$(UPSET_DIR)/$$name.log); status=$$?; \
+	  line=$$(grep -m1 'BENCH FAIL' $(UPSET_DIR)/$$name.log); \
+	  if [ -n "$$line" ]; then echo "fails unguarded as it must: $$upset: $${line#*BENCH FAIL }"; \
+	  else echo "FAIL upset bench unguarded: $$upset did not fail (exit $$status)"; passed="$$passed $$upset"; fi; \
+	done; \
+	test -z "$$passed" || { echo "runs that pass with nothing guarding the upset:$$passed"; exit 1; }
+
+# The runs of the tag hold and the way memo with nothing to guard the upset: the check of the
+# register is held quiet, and for the ways register so is the retry of a hit in a way that was not
+# read. Every run must fail.
+upset-bench-memo-unguarded:
+	@mkdir -p $(UPSET_DIR); printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_MEMO_BENCH) > $(UPSET_DIR)/memo_files.f; \
+	passed=""; \
+	for run in $(UPSET_MEMO_RUNS); do \
+	  test=$${run%%/*}; upset=$${run#*/}; name=unguarded-$$test-$$upset; \
+	  args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547 $(call define_macro,PUFFIN_UPSET_UNGUARDED)"; \
+	  $(call simulate_check,$(UPSET_DIR)/memo_files.f,puffin_tb,$$args,$(UPSET_DIR)/$$name.log); status=$$?; \
 	  line=$$(grep -m1 'BENCH FAIL' $(UPSET_DIR)/$$name.log); \
 	  if [ -n "$$line" ]; then echo "fails unguarded as it must: $$upset: $${line#*BENCH FAIL }"; \
 	  else echo "FAIL upset bench unguarded: $$upset did not fail (exit $$status)"; passed="$$passed $$upset"; fi; \
@@ -659,8 +688,8 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 # continuous integration: sources, testbench, the flow through placement and its proofs
 # hold-bench-bad-unread is a listed miss and stays out: with a correct way memo no run from the pins
 # reaches a hit in a way that was not read, so the bench passes on that copy.
-ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded hold-bench hold-bench-bad-input \
-  hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs ci-flow equiv early
+ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded hold-bench \
+  hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -118,6 +118,20 @@ module puffin_tb_upset_hold (
             `PUFFIN_ICACHE.u_parity.g_512x16.u_macro.A_MEN, `PUFFIN_ICACHE.u_tag.g_256x32.u_macro.A_MEN};
   endfunction
 
+  // Enables of a fetch in lookup, {way0, way1, parity, tag}: none for held data and tags, the tag
+  // array alone for held data in a new set, or the parity array with one or both ways, with or
+  // without the tag array.
+  function automatic bit legal_enables(input logic [3:0] enabled);
+    case (enabled)
+      4'b0000, 4'b0001, 4'b1010, 4'b1011, 4'b0110, 4'b0111, 4'b1110, 4'b1111: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
+  function automatic bit data_read();
+    return fetching() && enables()[1] === 1'b1;
+  endfunction
+
   function automatic logic [19:0] fetch_address();
     return `PUFFIN_ICACHE.fetch_req.addr;
   endfunction
@@ -127,7 +141,8 @@ module puffin_tb_upset_hold (
   endfunction
 
   // One entry a cycle, {fetch, enables, word address}, from one fetch of the loop's first word to
-  // the next. A held fetch enables none of the four arrays.
+  // the next. A held fetch enables none of the four arrays, and with HOLD_OFF set every fetch
+  // enables all four.
   always @(negedge clk) begin
     bit fetch;
     bit head;
@@ -137,10 +152,12 @@ module puffin_tb_upset_hold (
       fetch = fetching();
       enabled = enables();
       address = fetch_address();
-      if (fetch && enabled !== 4'b1111 && enabled !== 4'b0000)
-        puffin_tb.fail($sformatf("fetch of %05h enabled the I-cache arrays %b, not all or none", address, enabled));
+      if (fetch && !legal_enables(enabled))
+        puffin_tb.fail($sformatf("fetch of %05h enabled the I-cache arrays %b, not a pattern of lookup", address,
+                                 enabled));
       if (fetch && hold_off_expected && enabled !== 4'b1111)
-        puffin_tb.fail($sformatf("fetch of %05h read no I-cache array with HOLD_OFF set", address));
+        puffin_tb.fail($sformatf("fetch of %05h enabled the I-cache arrays %b with HOLD_OFF set, not all four",
+                                 address, enabled));
       if (fetch && enabled === 4'b0000) held_fetches++;
       head = fetch && address == LOOP_START;
       if (head && !previous_head) begin
@@ -193,9 +210,9 @@ module puffin_tb_upset_hold (
       puffin_tb.fail($sformatf("FETCH_CONTROL reads %08h %s, expected %08h", data, when, {31'b0, expected}));
   endtask
 
-  // Copies of FETCH_CONTROL. The upset falls in a cycle that reads the arrays for the first word
-  // of a pair, so the fetch after it would change if the vote moved: with the hold on it would read
-  // the arrays, and with the hold off it would not.
+  // Copies of FETCH_CONTROL. The upset falls in a data read of the first word of a pair, so the
+  // fetch after it would change if the vote moved: with the hold on it would read the arrays, and
+  // with the hold off it would be held.
   logic [0:0] copy_value;
 
 `ifdef PUFFIN_UPSET_UNGUARDED
@@ -228,9 +245,9 @@ module puffin_tb_upset_hold (
     found = 0;
     for (int i = 0; i < UPSET_LIMIT && !found; i++) begin
       @(negedge clk);
-      found = fetching() && enables() === 4'b1111 && fetch_address()[2] == 1'b0 && in_loop(fetch_address());
+      found = data_read() && fetch_address()[2] == 1'b0 && in_loop(fetch_address());
     end
-    if (!found) puffin_tb.fail($sformatf("no fetch of the loop read the arrays in %0d cycles", UPSET_LIMIT));
+    if (!found) puffin_tb.fail($sformatf("no data read of the loop in %0d cycles", UPSET_LIMIT));
     case (copy)
       0: begin
         `PUFFIN_UPSET_FETCH_COPY(copy0_q)
@@ -260,8 +277,8 @@ module puffin_tb_upset_hold (
 `undef PUFFIN_UPSET_FETCH_COPY
 
   // The hold register {valid, index} is upset while the loop runs from it, in a held fetch of the
-  // second word of an even pair. Index bit 0 is also upset in the read of the next word, where it
-  // makes that read a false hold of the word that the arrays still show.
+  // second word of an even pair. Index bit 0 is also upset in the data read of the next word, where
+  // it makes that read a false hold of the word that the data arrays still show.
   logic [9:0] hold_value;
   logic [1:0] parity_value;
 
@@ -271,7 +288,7 @@ module puffin_tb_upset_hold (
   endfunction
 
   function automatic bit read_after_hold();
-    return fetching() && enables() === 4'b1111 && `PUFFIN_ICACHE.u_hold.q[9] === 1'b1 &&
+    return data_read() && `PUFFIN_ICACHE.u_hold.q[9] === 1'b1 &&
            `PUFFIN_ICACHE.u_hold.q[8:0] === fetch_address()[11:3] - 9'd1 && fetch_address()[3:2] == 2'b10 &&
            in_loop(fetch_address());
   endfunction
@@ -304,10 +321,11 @@ module puffin_tb_upset_hold (
       @(negedge clk);
       found = false_match ? read_after_hold() : held_fetch();
     end
-    if (!found) puffin_tb.fail($sformatf("no %s of the loop in %0d cycles", false_match ? "read after a held word" : "held fetch",
-                                         UPSET_LIMIT));
-    what = $sformatf("an upset of %s in the %s of %05h", puffin_tb.upset_field, false_match ? "read" : "held fetch",
-                     fetch_address());
+    if (!found)
+      puffin_tb.fail($sformatf("no %s of the loop in %0d cycles",
+                               false_match ? "data read after a held word" : "held fetch", UPSET_LIMIT));
+    what = $sformatf("an upset of %s in the %s of %05h", puffin_tb.upset_field,
+                     false_match ? "data read" : "held fetch", fetch_address());
 
     if (parity) begin
       parity_value = `PUFFIN_ICACHE.u_hold.q_parity ^ mask[1:0];
