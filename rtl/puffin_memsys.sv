@@ -7,6 +7,7 @@ module puffin_memsys
   input  logic          clk_pins,
   input  logic          rst_n,
   input  logic          bus_rst_n,
+  input  logic          test_mode,
 
   input  fetch_req_t    fetch_req,
   output fetch_rsp_t    fetch_rsp,
@@ -149,6 +150,7 @@ module puffin_memsys
   puffin_store_buffer #(.DEPTH(STORE_DEPTH)) u_store_buffer (
     .clk           (clk_mem),
     .rst_n         (rst_n),
+    .test_mode     (test_mode),
     .store_retire  (store_retire),
     .head          (head),
     .issue         (issue),

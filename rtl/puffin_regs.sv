@@ -4,6 +4,7 @@ module puffin_regs
   input  logic        clk,
   input  logic        clk_regs,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   input  logic        spi_read_toggle,
   input  logic        spi_write_toggle,
@@ -245,18 +246,24 @@ module puffin_regs
                        events.icache_parity, events.checkpoint_corrected, events.regfile_parity,
                        events.recovery};
 
-  always_ff @(posedge clk_regs or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int index = 0; index < COUNTERS; index++) begin
+  // each counter is clocked only on its event or a write
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
+    logic counter_clk;
+
+    puffin_clock_gate u_gate (
+      .clk         (clk_regs),
+      .enable      (write_counter[index] || event_bits[index]),
+      .test_enable (test_mode),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
+      if (!rst_n) begin
         counter_q[index] <= 16'd0;
-      end
-    end else begin
-      for (int index = 0; index < COUNTERS; index++) begin
-        if (write_counter[index]) begin
-          counter_q[index] <= {15'd0, event_bits[index]};
-        end else if (event_bits[index] && (counter_q[index] != 16'hFFFF)) begin
-          counter_q[index] <= counter_q[index] + 16'd1;
-        end
+      end else if (write_counter[index]) begin
+        counter_q[index] <= {15'd0, event_bits[index]};
+      end else if (event_bits[index] && (counter_q[index] != 16'hFFFF)) begin
+        counter_q[index] <= counter_q[index] + 16'd1;
       end
     end
   end
@@ -317,7 +324,16 @@ module puffin_regs
     endcase
   end
 
-  always_ff @(posedge clk_regs or negedge rst_n) begin
+  logic snapshot_clk;
+
+  puffin_clock_gate u_snapshot_gate (
+    .clk         (clk_regs),
+    .enable      (read_strobe),
+    .test_enable (test_mode),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_q <= 32'd0;
     end else if (read_strobe) begin

@@ -7,6 +7,7 @@ module puffin_store_buffer
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
 
   input  store_retire_t           store_retire,
   input  logic [POINTER_BITS-1:0] head,
@@ -40,12 +41,20 @@ module puffin_store_buffer
     .check (address_check)
   );
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (store_retire.valid && (tail[INDEX_BITS-1:0] == INDEX_BITS'(entry))) begin
-        address_q[entry] <= {address_check[6], address_check[4:0], address_field};
-        data_q[entry] <= {data_check, store_retire.data};
-      end
+  // each entry is clocked only when a store is written into it
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic entry_clk;
+
+    puffin_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (store_retire.valid && (tail[INDEX_BITS-1:0] == INDEX_BITS'(entry))),
+      .test_enable (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      address_q[entry] <= {address_check[6], address_check[4:0], address_field};
+      data_q[entry] <= {data_check, store_retire.data};
     end
   end
 
