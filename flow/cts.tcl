@@ -62,6 +62,7 @@ puts "cts: [llength $trunk_buffers] trunk buffers padded by $trunk_padding sites
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(PUFFIN_SDC)
+time_enable_budget
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -64,8 +64,12 @@ detailed_route -output_drc $build_dir/eco_drc.rpt
 
 # On a short net, such as a clock gate's output into the first buffer of its tree, the router can
 # take the whole wire as a pin's taper and lay it at single width. Such nets lose their wires and
-# are routed again on their own, up to three times. Layout L2 left one such trunk, and in layout L3
-# two rounds widened it and five tree nets below the gates.
+# are routed again on their own, up to five times. Layout L2 left one such trunk, and in layout L3
+# two rounds widened it and five tree nets below the gates. In layouts L6 to L9 tree nets kept
+# single-width Metal2 of up to 15.7 um away from any pin in every round, in a cluster of clock
+# buffers whose other nets took the room, and neither routing them first nor another seed of the
+# router widened them. So the nets with wire on the same layer within 2 um of a narrow segment lose
+# their wires too, and the narrow nets are routed first.
 source [file join [file dirname [info script]] trunk_wires.tcl]
 for {set round 0} {$round < $eco_trunk_rounds} {incr round} {
   set narrow [narrow_trunks]
@@ -73,10 +77,40 @@ for {set round 0} {$round < $eco_trunk_rounds} {incr round} {
   if {![llength $narrow]} {
     break
   }
+  set segments {}
   foreach name $narrow {
+    lappend segments {*}[narrow_segments [$block findNet $name]]
+  }
+  set beside [nets_beside $segments [expr {round($trunk_reroute_reach * $dbu)}]]
+  report_line "nets routed again beside them: [llength $beside]"
+  foreach name [lsort -unique [concat $narrow $beside]] {
     odb::dbWire_destroy [[$block findNet $name] getWire]
   }
-  detailed_route -output_drc $build_dir/eco_drc.rpt
+  detailed_route -output_drc $build_dir/eco_drc.rpt -first_nets $narrow
+}
+
+# The router can lay Metal1 along a bar of a pin's own shape, which the wiring check counts as a
+# loop (layout L8, on two repair nets). As in the metal-only ECO, such a net is routed again alone
+# with its vias kept inside the pins on Metal1, and the round is repeated for any neighbour that
+# this moves.
+for {set round 0} {$round < $eco_loop_rounds} {incr round} {
+  set loops [wiring_loop_nets]
+  report_line "nets with a loop of wire: [llength $loops] [join $loops {, }]"
+  if {![llength $loops]} {
+    break
+  }
+  foreach name $loops {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "net $name of the wiring check is not in the database"
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  detailed_route -output_drc $build_dir/eco_drc.rpt -via_in_pin_bottom_layer Metal1 \
+    -via_in_pin_top_layer Metal1 -first_nets $loops
 }
 filler_placement $fill_cells
 global_connect

@@ -85,7 +85,10 @@ set scan_twins {
 # placement
 set place_density 0.62
 set signal_layers Metal2-Metal5
-set clock_layers Metal2-Metal5
+# Clock nets that reach no register, the trunks, keep off Metal2 but for their pin stubs: in layouts
+# L6 to L10 every trunk that the router left at single width beyond a taper lay on Metal2 among
+# the pins of a cluster of clock buffers.
+set clock_layers Metal3-Metal5
 # The repairs before detailed routing keep 0.3 ns of setup margin, because the worst paths read
 # 0.5 to 1.3 ns slower on extracted wires than on the global routes they were repaired on.
 set setup_margin 0.3
@@ -114,12 +117,15 @@ set clock_cluster_size 8
 set clock_max_skew 0.3
 set trunk_rule clock_trunk
 set trunk_padding 4
-# the arrays need about 0.1 ns of hold margin to close at sign-off
-set hold_margin 0.1
+# The arrays need about 0.1 ns of hold margin to close at sign-off. A margin of 0.1 left scan shift
+# paths at +0.101 ns at the fast corner, against the target of 0.10 ns, so it is 0.12.
+set hold_margin 0.12
 set port_hold_cell sg13g2_dlygate4sd3_1
 # Repairs on routed wires time both corners on the maximum RC of sign-off's slow corner, so they
-# keep a larger hold margin for the fast one, whose RC is the minimum.
-set routed_setup_margin 0.2
+# keep a larger hold margin for the fast one, whose RC is the minimum. Sign-off read the arrays'
+# BIST compare paths about 20 ps below this flow's figure, so the setup margin is 0.25 for a
+# target of 0.20 ns at sign-off.
+set routed_setup_margin 0.25
 set routed_hold_margin 0.15
 set port_hold_rounds 8
 
@@ -189,6 +195,7 @@ proc load_corners {stage} {
   set_mode func
   set ::clock_tree_built 1
   read_sdc $::env(PUFFIN_SDC)
+  time_enable_budget
   set_propagated_clock [all_clocks]
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use
@@ -311,8 +318,31 @@ proc load_stage {stage} {
   read_libraries
   read_db $build_dir/$stage.odb
   read_sdc $::env(PUFFIN_SDC)
+  time_enable_budget
   source $platform_dir/setRC.tcl
   set_dont_use $dont_use
+}
+
+# The I-cache arrays' enable pins must arrive 1.0 ns before the arrays' own setup at the slow
+# corner (specification, section Fetch hold). The budget is the specification's, not a constraint
+# of the sign-off, so this flow alone times it, as a maximum delay without clock latency that
+# keeps a further 0.2 ns for the skew it leaves out. Layout L6 met the sign-off's setup on these
+# pins and kept only 0.843 ns for the budget, behind an inverter driving 84 fF.
+set enable_budget 1.0
+set enable_skew_allowance 0.2
+
+proc time_enable_budget {} {
+  global enable_budget enable_skew_allowance
+  set pins [get_pins -quiet [list u_core.u_memsys.u_icache.u_*.g_*.u_macro/A_MEN \
+    u_core.u_memsys.u_icache.u_*.g_*.u_macro/A_REN u_core.u_memsys.u_icache.u_*.g_*.u_macro/A_WEN]]
+  if {[llength $pins] != 12} {
+    error "time_enable_budget: [llength $pins] I-cache enable pins found, not 12"
+  }
+  set clock [get_clocks core_clk]
+  set period [get_property $clock period]
+  set uncertainty 0.25
+  set_max_delay [expr {$period - $uncertainty - $enable_budget - $enable_skew_allowance}] \
+    -ignore_clock_latency -to $pins
 }
 
 proc save_stage {stage} {
@@ -330,7 +360,9 @@ set eco_spread 40.0
 set eco_antenna_rounds 3
 # the single-width taper that a trunk may have at a pin, as the trunk check allows it, in um
 set trunk_taper 4.0
-set eco_trunk_rounds 3
+set eco_trunk_rounds 5
+# the reach around a narrow trunk segment within which other nets are routed again, in um
+set trunk_reroute_reach 2.0
 # margins of the ECO's repair round, below the release's own worst setup (0.174 ns at the slow
 # corner) and hold (0.154 ns at the fast corner) in this flow's final report
 set eco_setup_margin 0.05
