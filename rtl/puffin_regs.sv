@@ -246,9 +246,11 @@ module puffin_regs
                        events.icache_parity, events.checkpoint_corrected, events.regfile_parity,
                        events.recovery};
 
-  // each counter is clocked only on its event or a write
+  // Each counter is clocked only on its event or a write. Its register is declared in the counter,
+  // since an array written from several clock domains reads as a memory in synthesis.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    logic counter_clk;
+    logic        counter_clk;
+    logic [15:0] count;
 
     puffin_clock_gate u_gate (
       .clk         (clk_regs),
@@ -259,13 +261,15 @@ module puffin_regs
 
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
-        counter_q[index] <= 16'd0;
+        count <= 16'd0;
       end else if (write_counter[index]) begin
-        counter_q[index] <= {15'd0, event_bits[index]};
-      end else if (event_bits[index] && (counter_q[index] != 16'hFFFF)) begin
-        counter_q[index] <= counter_q[index] + 16'd1;
+        count <= {15'd0, event_bits[index]};
+      end else if (event_bits[index] && (count != 16'hFFFF)) begin
+        count <= count + 16'd1;
       end
     end
+
+    assign counter_q[index] = count;
   end
 
   // error injection, one-cycle pulses with operands held

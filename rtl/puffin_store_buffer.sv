@@ -41,9 +41,12 @@ module puffin_store_buffer
     .check (address_check)
   );
 
-  // each entry is clocked only when a store is written into it
+  // Each entry is clocked only when a store is written into it. Its registers are declared in the
+  // entry, since an array written from several clock domains reads as a memory in synthesis.
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic [27:0] address_word;
+    logic [38:0] data_word;
 
     puffin_clock_gate u_gate (
       .clk         (clk),
@@ -53,9 +56,12 @@ module puffin_store_buffer
     );
 
     always_ff @(posedge entry_clk) begin
-      address_q[entry] <= {address_check[6], address_check[4:0], address_field};
-      data_q[entry] <= {data_check, store_retire.data};
+      address_word <= {address_check[6], address_check[4:0], address_field};
+      data_word <= {data_check, store_retire.data};
     end
+
+    assign address_q[entry] = address_word;
+    assign data_q[entry] = data_word;
   end
 
   // the tail counts retired stores, so it is triplicated like the rest of the retired state
