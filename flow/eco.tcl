@@ -55,6 +55,7 @@ remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 report_line "delay cells before the bus pads: [delay_pad_inputs none]"
 detailed_placement
 global_route -end_incremental

@@ -127,6 +127,11 @@ set port_hold_cell sg13g2_dlygate4sd3_1
 # target of 0.20 ns at sign-off.
 set routed_setup_margin 0.25
 set routed_hold_margin 0.15
+# The routed repair's slew and load repair keeps this share of each limit, in percent. Run S12
+# failed the sign-off's slew limit of 2.507 ns at the slow corner by up to 23 ps on the buffers of
+# the test_mode net to the clock gates' test enables, which this flow's own figures held within the
+# limit. The same margin on the repairs before routing cost layout L13 0.14 ns of setup.
+set design_margin 10
 set port_hold_rounds 8
 
 # routing
