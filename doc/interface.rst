@@ -345,10 +345,14 @@ cache way 0, way 1, parity array and tag array, and the checkpoint array.
 Fetch control
 ~~~~~~~~~~~~~
 
-FETCH_CONTROL.HOLD_OFF turns the I-cache's fetch hold off (Puffin-MCU specification, section Fetch
-hold). With it at 0 a fetch from the 64-bit entry that the I-cache read last takes the instruction
-from the arrays' held outputs, and with it at 1 every fetch reads the arrays. Programs see no
-difference in results or cycles, only in power. The bit resets to 0 with ``rst_n`` and keeps its
+FETCH_CONTROL.HOLD_OFF turns off the I-cache's fetch hold, tag hold and way memo together
+(Puffin-MCU specification, section Fetch hold). With it at 0 a fetch from the 64-bit entry that
+the I-cache read last takes the instruction from the data arrays' held outputs, a fetch from the
+set whose tags were read last leaves the tag array idle, and a fetch whose way is known from the
+held tags reads only that way's data array. With it at 1 every fetch reads all four I-cache arrays,
+as in release 1.2. Programs see no difference in results, only in power. A fetch that finds its
+hit in a way that was not read is repeated at the cost of one cycle, which needs two lines of one
+set fetched back to back, or an upset. The bit resets to 0 with ``rst_n`` and keeps its
 value through a CPU reset and a recovery. Setting it takes effect within two core clock cycles of
 the register update.
 

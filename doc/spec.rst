@@ -228,6 +228,8 @@ Number Register                                Bits   Parity
 661    ``u_memsys.u_dcache.u_refill``          22     predicted
 662    ``u_memsys.u_dcache.u_fault``           19     predicted
 663    ``u_memsys.u_icache.u_hold``            10     predicted
+664    ``u_memsys.u_icache.u_tag_hold``        9      predicted
+665    ``u_memsys.u_icache.u_ways``            7      predicted
 ====== ======================================= ====== ============================================
 
 Commit stage, PC and CSRs
@@ -501,14 +503,45 @@ a refill with injected parity all happen there), by an invalidation request, by 
 error of any I-cache register, by recovery, which flushes the register, and by reset. A parity
 error found in a held entry invalidates the line as after a read, and the refetch reads again.
 
-The hold is turned off by ``FETCH_CONTROL.HOLD_OFF`` (Puffin-MCU interface, section Fetch
-control), after which every fetch reads the arrays as in release 1.2. The bit resets to 0 with
+The tag array is held in the same way. It is indexed by A[11:4], one set of both ways' tags per
+16-byte line, so in straight-line code it needs one read a line rather than one an entry. When the
+next fetch's set index equals that of the last tag read, and nothing has written, invalidated,
+cleared or tested the I-cache since, the tag array is left disabled and ID compares the held tags
+with the full address as after a read. The held set index and its valid flag are pipeline
+register 664 (``u_icache.u_tag_hold``), which loads only on a tag read or a clear. Every event that
+clears the fetch hold's valid flag clears it too.
+
+The way memo reads one data way where the way is known. Once a cycle has passed since the last tag
+read, the tag output register holds the held set. A candidate of the next fetch in that set is
+compared there, in the fetch cycle, with each way's tag and valid bit, and when exactly one way
+hits and both ways' tag parity is good, only that way's data array and the parity array are read.
+Any doubt (no hit, two hits or a tag parity error) reads both ways. In straight-line code the
+second entry of each line is read from one way. The way is not taken from ID's compare of the
+previous entry, since that result comes two cycles after its read, when the next entry has
+already been fetched (R21-1).
+
+Each request carries a way-read bit for each way to ID, and the hold keeps the ways whose outputs
+hold the held entry. These bits, with the memo's valid flag, are pipeline register 665
+(``u_icache.u_ways``). A hit in ID in a way that was not read finds that way's output holding
+another entry, so nothing of its word is used: no parity check, error, counter or invalidation
+sees it, and the fetch is repeated with every array enabled (R21-2). A repeat needs two lines of
+one set fetched back to back, or an upset, and costs one cycle.
+
+Every match, for the tag hold and the memo as for the fetch hold, comes from registered values
+(the held indexes and flags, the tag output register and the fetch PC, fetch PC plus 4 and ID PC),
+and the next-PC mux's existing selects pick the data arrays' reads, the parity array's and the tag
+array's for the chosen candidate.
+
+The holds and the memo are turned off together by ``FETCH_CONTROL.HOLD_OFF`` (Puffin-MCU
+interface, section Fetch control), after which every fetch reads all four arrays as in release
+1.2. The bit resets to 0 with
 ``rst_n``, so boot code runs with the hold on, and it is triplicated with a vote, since one upset
 would otherwise turn a hold that was switched off in flight back on without a sign (R2P-5).
 
 The enable pins of the I-cache arrays (``A_MEN``, ``A_REN`` and ``A_WEN``) have a budget of their
-own. Their paths start at the fetch and ID registers, the hold register and the register file,
-whose read parity check enters ID's stall term, pass the next-PC selects and the match, and must
+own. Their paths start at the fetch and ID registers, the hold registers, the tag output register
+and the register file, whose read parity check enters ID's stall term, pass the next-PC selects
+and the matches, and must
 arrive 1.0 ns before the clock edge at the slow corner, after the arrays' own setup on ``A_MEN``
 (0.32 to 0.46 ns in the slow Liberty, more at a slow input transition). The address pins, by
 contrast, need no setup.
@@ -816,13 +849,18 @@ memory        MEM, WB, D-cache control and arrays, write buffer, store    not sl
               buffer                                                      system busy
 commit        C1 to C3, PC, CSRs, recovery unit, checkpoint array,        not sleeping
               register file
-register file one gate for each word, below the commit gate                   a write of the word
+register file one gate for each word, below the commit gate               a write of the word
+store buffer  one gate for each entry, below the memory gate              a store written into
+                                                                          the entry
 bus           bus unit (bus_clk)                                          bus phase, and the memory
                                                                           gate's enable
 bus pins      bus pin registers                                           the bus gate's enable, one
                                                                           cycle late
 SPI registers core-clock side of the SPI port, counters, injection        not sleeping, or register
                                                                           activity
+counters      one gate for each event counter, below the SPI register     the counter's event or a
+              gate                                                        write of it
+read snapshot the SPI read snapshot, below the SPI register gate          a read command
 BIST          BIST controller, comparators, array BIST clocks             BIST running
 ============= =========================================================== ================================
 
@@ -1127,11 +1165,19 @@ Idle power                       standard-cell power in WFI, with a host polling
 Power at the workload            at most 73.0 mW for the whole chip, pads and arrays
                                  included, in the workload run from 0 ns to its end, in
                                  functional mode at the typical corner (1.20 V, 25 C) with
-                                 the typical extraction, as sign-off measures it
+                                 the typical extraction, both as sign-off measures it and
+                                 by energy per access
 ================================ ==========================================================
 
-Release 1.2 drew 79.47 mW in that run. The fetch hold (section Fetch hold) and a clock gate for
-each register file word (section Clock gates and WFI) take release 2.0 below the limit.
+The power by energy per access is the sign-off's figure with each array's clock-pin power
+replaced by its reads per cycle times the read energy plus its writes per cycle times the write
+energy, from the kit's typical Liberty (``make power-per-access``). The arrays' other pins and
+every other cell stay as the sign-off reports them. Release 1.2 drew 79.47 mW in that run by the
+sign-off's figure. The fetch hold (section Fetch hold) and a clock gate for each register file word
+(section Clock gates and WFI) took release 2.0 to 62.32 mW by the sign-off but left it at 74.37 mW
+by energy per access. The tag hold and way memo (section Fetch hold) and the clock gates of the
+store buffer entries, the event counters and the SPI read snapshot take release 2.1 below the
+limit by both measures (section Known limits, Array power in the sign-off's figure).
 
 The chip is one level, so the whole drop budget belongs to it.
 
@@ -1215,14 +1261,18 @@ Array power in the sign-off's figure
   as if the three pins were independent, as static power analysis evaluates the Liberty's states.
   The enables are strongly correlated, so the figure understates the arrays. On release 1.2's
   workload run the arrays' per-cycle energies give 34.86 mW against 26.41 mW reported, and on
-  release 2.0's 25.61 mW against 14.00 mW (run records Power of release 1.2 and Release 2.0
-  sign-off). By that measure release 2.0 draws about 73.9 mW at the workload and misses the limit
+  release 2.0's clock pins 25.61 mW against 13.56 mW (run records Power of release 1.2 and
+  Release 2.0 sign-off). By that measure release 2.0 draws 74.37 mW at the workload and misses the limit
   of 73.0 mW, which only the sign-off's figure of 62.32 mW meets. For these arrays the sign-off's
   figure does not serve the design, since the enables are never independent: ``A_REN`` and
   ``A_WEN`` are never high together, and neither is high without ``A_MEN``. From release 2.1 on
   the limit is judged by both figures, the sign-off's and the power by energy per access, in
   which each array's clock-pin power is its reads and writes per cycle times the Liberty's
-  energies and the rest of the chip is as the sign-off reports it.
+  energies and the rest of the chip is as the sign-off reports it. Release 2.1 draws 59.53 mW by
+  the sign-off and 71.18 mW by energy per access (run S13), and the own check
+  ``make power-per-access`` judges the second. The premise that it rests on is asserted on all
+  nine arrays in every run of the extra bench. Both figures leave glitch power out, since the
+  sign-off's activity comes from a run without cell delays.
 
 Sub-word store into an uncorrectable word
   The merged word is written uncorrectable and reported through the bus error interrupt. The other
