@@ -47,6 +47,19 @@ L1    2.0 RTL, every layer       slack     +0.154    0.000     +0.121   --      
 L2    L1, CPU reset tree         slack     +0.224    0.000     +0.125   --       0      679,359      `release-2.0.rst`
 L3    L2, trunks routed again    slack     +0.224    0.000     +0.126   --       0      679,359      `release-2.0.rst`
 S11   L3 from a clean checkout   sign-off  +0.224    0.000     +0.126   --       0      679,359      `release-2.0.rst`
+L4    2.1 RTL, tag hold, memo    slack     +0.205    0.000     +0.101   --       0      678,172      `release-2.1.rst`
+L5    L4, clock gates            slack     +0.167    0.000     +0.115   --       0      689,468      `release-2.1.rst`
+L6    L5, BIST compare nibbles   slack     +0.180    0.000     +0.137   --       0      693,368      `release-2.1.rst`
+L7    L6, routed margin 0.25     final     +0.245    0.000     +0.150   --       0      695,440      `release-2.1.rst`
+L8    L7, budget, trunks first   slack     +0.233    0.000     +0.125   --       0      693,540      `release-2.1.rst`
+L9    L8, loops routed again     final     +0.213    0.000     +0.155   --       0      693,540      `release-2.1.rst`
+L10   L9, trunk neighbours       final     +0.213    0.000     +0.155   --       0      --           `release-2.1.rst`
+L11   L10, trunks off Metal2     slack     +0.238    0.000     +0.108   --       0      685,626      `release-2.1.rst`
+S12   L11 from a clean checkout  sign-off  +0.238    0.000     +0.108   --       0      685,626      `release-2.1.rst`
+L13   S12, RTL, margin pre-route final     +0.096    0.000     +0.152   --       0      688,402      `release-2.1.rst`
+L14a  S12, RTL, margin routed    slack     +0.196    0.000     +0.125   --       0      693,689      `release-2.1.rst`
+L14b  S12, RTL, margin at GR     final     +0.225    0.000     +0.152   --       0      --           `release-2.1.rst`
+S13   L14a from a clean checkout sign-off  +0.196    0.000     +0.125   --       0      693,689      `release-2.1.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`. The
@@ -85,3 +98,16 @@ the CPU reset network was designed, L2 with it, and L3 with the routed repair's 
 narrow trunks. S11 ran L3's settings from a clean checkout with ``make signoff`` and built the same
 final DEF. It is the layout of release 2.0, and its release run is in `release-2.0.rst`. The power
 of each is in that record.
+
+L4 to L11 are development layouts of release 2.1, laid out from the floorplan on with the RTL of
+release 2.1 and timed by the sign-off with ``--only`` and slack among the checks, except L7, L9 and
+L10, whose slacks are the flow's own final report. L10 is the routed repair alone, run again on
+L9's routed database with the nets beside narrow trunks routed again. The hold figures are at the
+fast corner. S12 ran L11's settings from a clean checkout with ``make signoff`` and built the same
+final DEF, and failed on the sign-off's RTL check, which found a memory in the store buffer's
+gated entries, and on three slew items at the slow corner. L13, L14a and L14b have the store
+buffer's and the counters' registers declared in their entries, and a slew and load repair that
+keeps 10 % of each limit before routing, in the routed repair or on the global route's repair.
+L13 and L14b are timed by the flow's final report. S13 ran L14a's settings from a clean checkout
+and built the same final DEF. It is the layout of release 2.1, and its release run is in
+`release-2.1.rst`. The power of each is in that record.
