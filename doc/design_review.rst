@@ -6,7 +6,8 @@ finding came with a concrete case that fails under the plan as it stood, and the
 for each one. The Puffin-MCU specification describes the result. Findings R2-1 to R2-4 come from a
 second reading of the corrected plan, R2-5 to R2-7 from a reading of the frozen design and its
 layout records, R3-1 to R3-3 from a reading of release 1.0, R4-1 to R4-6 from a reading of release
-1.1, and R5-1, R5-2 and R2P-1 to R2P-5 from readings of release 1.2 and of the plan for release 2.0.
+1.1, R5-1, R5-2 and R2P-1 to R2P-5 from readings of release 1.2 and of the plan for release 2.0,
+and R6-1, R6-2, R21-1 and R21-2 from readings of release 2.0 and of the plan for release 2.1.
 
 A finding is serious when its case loses or corrupts data, hangs the core or misses one of the
 specification's limits, and minor otherwise. The last column names the testbench run, protocol
@@ -484,3 +485,66 @@ the plan for release 2.0 (Puffin-MCU specification, section Fetch hold).
      - upset bench runs ``hold_upset/fetch_control_copy0_off`` to ``copy2_on`` and the six runs
        on the hold register, which pass, and ``make upset-bench-hold-unguarded``, where each
        fails with every copy upset at once or the hold register's check held quiet
+
+Sixth round
+-----------
+
+Findings R6-1 and R6-2 come from a reading of release 2.0, and R21-1 and R21-2 from a reading of
+the plan for release 2.1 (Puffin-MCU specification, section Fetch hold).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - Release 2.0 met the power limit of 73.0 mW only by the sign-off's figure (62.32 mW), which
+       weighs each state of an array's ``A_MEN``, ``A_WEN`` and ``A_REN`` by the product of their
+       duty cycles. The design never raises ``A_REN`` and ``A_WEN`` together nor either without
+       ``A_MEN``, so by reads and writes per cycle times the Liberty's energies the chip drew
+       74.37 mW.
+     - serious
+     - The limit is judged by both figures. An own check gives the chip's power with each array's
+       clock-pin power taken per access, and its premise is asserted on all nine arrays in the
+       extra bench. Release 2.0's record states both figures.
+     - ``make power-per-access`` on run S13 (71.18 mW, against 74.37 mW on S11), its cases
+       ``power_per_access_low_limit`` and ``power_per_access_no_read_enable``;
+       ``tb/puffin_array_premise.sv`` in every extra bench run, and ``make hold-bench-bad-premise``
+   * - R6-2
+     - Release 2.0's I-cache enable pins kept only 51 ps beyond their budget of 1.0 ns (run S11),
+       on a path from a register file word through its read parity check and ID's stall term, and
+       the tag hold and the way memo add terms to the same pins. The layout flow did not time the
+       budget, so a new layout could lose it (layout L6 kept 0.843 ns).
+     - serious
+     - The new terms come from registered values and join at the next-PC mux's existing selects.
+       The layout flow times the budget as a maximum delay into the enable pins, 0.2 ns inside it
+       for the clock skew that it leaves out, so the repairs keep it.
+     - ``make enable-pin-timing`` on run S13 (1.460 ns at least), and its case
+       ``enable_pin_timing_over_budget``
+   * - R21-1
+     - With the way taken from ID's compare of the previous entry, the memo loads two cycles after
+       a read, when straight-line code has already fetched the line's second entry from both ways.
+       The memo would act only after stalls, and way 1's reads would stay.
+     - serious
+     - The way is found in the fetch cycle from the tag output register (each way's tag, valid bit
+       and tag parity) against the candidate's tag. Exactly one clean hit reads one way, and any
+       doubt reads both.
+     - the probe's counts in ``make hold-bench`` (hold_ways: 551 fetches from way 0 alone and
+       171 from way 1 alone); I-cache way 1 reads fall from 0.449 to 0.297 a cycle in the workload
+       (run S13); ``make power-per-access`` on run S13
+   * - R21-2
+     - An upset that makes the memo read way 0 for a line in way 1 leaves ID comparing tags that
+       hit way 1, whose output still holds the previous entry. Byte parity flags 15 cases in 16
+       and invalidates a good line; in the rest a wrong instruction retires.
+     - serious
+     - A way-read bit for each way travels to ID in pipeline register 665. A hit in a way that was
+       not read uses nothing of its word and repeats the fetch with every array enabled.
+     - upset bench runs ``memo_upset/*`` (17 runs of the tag hold's valid and index flops and of
+       each way-read bit, all pass) and ``make upset-bench-memo-unguarded``, where each fails; the
+       extra bench on a copy with both the memo and the way-read bits broken fails with a wrong
+       store (``make hold-probe-bad-inputs``). A copy that only ignores the way-read bits passes the
+       extra bench (``make hold-bench-bad-unread``, a listed miss)

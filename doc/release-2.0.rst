@@ -12,8 +12,9 @@ Contents
 --------
 
 The layout of release 2.0 is that of run S11, ``make signoff`` from a clean checkout of commit
-4b661a9. Later commits change no input of a layout stage, and of the sign-off only
-``runs/signoff.csv``, which S11 wrote. Nothing built is committed. ``make signoff`` synthesizes
+4b661a9. Release 2.1 changes the RTL and the flow, and later commits rebuild release 2.0's final
+layout with ``make release-2.0`` from commit 4b661a9's own files and flow, which gives S11's final
+DEF byte for byte. Nothing built is committed. ``make signoff`` synthesizes
 the RTL, lays it out from the floorplan on (``FINAL_FROM=eco``), builds the GDS, and rebuilds the
 final layout of release 1.2 from its commit (``make release-1.2``), which the frozen check compares
 with on pins, pin order and outline. It then runs the sign-off, the project's own checks and the
