@@ -90,9 +90,9 @@ the power by energy per access among them (71.177 mW), and every view was built 
 The release run on the same build gave SIGNOFF FAIL, 30 checks passed and only the electrical
 check failed on the board load, because a release allows no open item. On a build of the same
 commit whose final DEF and GDS equal S13's (development run L14a), the stricter antenna deck found
-no marker and the late-upset window is 0.700 ns, 8.2 % of the cycle. The kit's extra DRC rules
-passed on the layout of S12 and were not judged on S13's. The worst setup check, +0.196 ns, misses
-the target of +0.20 ns by 4 ps (run record Release 2.1 sign-off, section Timing).
+no marker, the kit's extra DRC rules found no marker outside the pads' black boxes in 863 rules,
+and the late-upset window is 0.700 ns, 8.2 % of the cycle. The worst setup check, +0.196 ns,
+misses the target of +0.20 ns by 4 ps (run record Release 2.1 sign-off, section Timing).
 
 Open items
 ----------

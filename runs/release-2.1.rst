@@ -471,8 +471,15 @@ The kit's extra DRC rules (``make drc-extra``) ran on L11's GDS, the layout of S
            note: not counted: 1129 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
 
 with the same 1,129 markers inside the pads as in every release. The same run on L14a's GDS, the
-layout of S13, took over an hour on one core beside the record and had not finished when this
-record was written, so the extra rules are not judged on S13's layout here.
+layout of S13, finished after the record and passed as well::
+
+   PASS  drc          3 of 3 items passed, 7232 s
+           note: not counted: 1129 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The deck ran 863 rules with density and found no marker outside the kit's black boxes. The make
+target's own last step, which reads the verdict from the report, failed on that run
+(``FAIL drc-extra: drc status ''``), because the folder that it had been started from was removed
+while the deck ran; the report, read by hand afterwards, gives the drc check as passed.
 
 ``make bus-pin-timing`` on S13's sign-off extraction gives the bus data outputs +0.895 ns of setup
 at the slow corner (S11: +1.266 ns), and every bus pin's hold at least +3.523 ns (read data, fast
