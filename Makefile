@@ -85,7 +85,7 @@ help:
 	@echo "make hold-bench  the fetch hold's own bench with its probe inside the design"
 	@echo "make hold-bench-bad-input  its pairs run on a copy of the RTL with a broken word select, which must fail"
 	@echo "make hold-bench-bad-fill  a run without the probe on a copy whose fills leave the held set valid, which must fail"
-	@echo "make hold-bench-bad-unread  a run without the probe on a copy whose ID ignores the way-read bits, which must fail"
+	@echo "make hold-bench-bad-unread  a run without the probe on a copy whose ID ignores the way-read bits: a listed miss, since the copy passes the bench and the target fails, so it is not in make ci"
 	@echo "make hold-bench-bad-premise  copies that break the array pin premises, which must fail"
 	@echo "make hold-probe-bad-inputs  design copies that each of the probe's checks must find"
 	@echo "make enable-pin-timing  worst setup into the I-cache enable pins, on the last sign-off's extraction"
