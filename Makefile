@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -484,7 +484,7 @@ upset-bench-memo-unguarded:
 HOLD_BENCH := model/puffin_ref.sv tb/puffin_tb_sram.sv tb/puffin_tb_spi.sv tb/puffin_hold_tb.sv tb/puffin_array_premise.sv
 HOLD_PROBE := tb/puffin_hold_probe.sv
 HOLD_RUNS := hold_pairs hold_pairs/hold_off=1 hold_stalls hold_clears hold_control hold_group hold_group/group=664 \
-  hold_group/group=665 hold_ways hold_ways/hold_off=1 hold_tags
+  hold_group/group=665 hold_ways hold_ways/hold_off=1 hold_tags hold_sleep
 HOLD_DIR := $(BUILD)/hold_bench
 
 hold-bench:
@@ -548,6 +548,14 @@ hold-probe-bad-inputs:
 	@$(call hold_bad_input,probe_memo_unused,tests/hold/bad_memo_unused.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_ways,read both ways)
 	@$(call hold_bad_input,probe_memo_flag,tests/hold/bad_memo_flag.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_control,with HOLD_OFF=0)
 	@$(call hold_bad_input,probe_parity_enable,tests/hold/bad_parity_enable.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_pairs,no legal pattern)
+
+# Mutant 1 and control mutant 104 of the sign-off's draw, which change power alone and survive its
+# benches, each found by the probe. A copy whose fetch clock gate ignores a busy refill must fail the
+# gate check as well, because hold_sleep goes to sleep twice with an I-cache refill running.
+hold-probe-mutants:
+	@$(call hold_bad_input,probe_mutant_1,tests/hold/mutant_1.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_ways,read both ways$(comma) though the held tags)
+	@$(call hold_bad_input,probe_mutant_104,tests/hold/mutant_104.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_sleep,fetch clock pulsed .* while the core slept)
+	@$(call hold_bad_input,probe_gate_refill,tests/hold/bad_gate_refill.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_sleep,fetch clock stopped .* while an I-cache refill was busy)
 
 # The runs of release 1.1 on the RTL of release 1.0, taken from its commit. With
 # PUFFIN_SINGLE_FLOPS the bench addresses the single synchronizer and report flops of that RTL,

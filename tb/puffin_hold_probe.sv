@@ -7,7 +7,8 @@
 // (lookup_port) and a valid request (fetch_req). A fetch must read every array when the fetch unit
 // is not running (a restart), is redirected (running, redirect) or repeats a hit in a way that was
 // not read (fetch_rsp.retry with id_miss). These are the RTL's own names. The probe also puts the
-// tag parity errors of hold_tags into the tag array, where the bench asks for them.
+// tag parity errors of hold_tags into the tag array, where the bench asks for them, and watches the
+// fetch clock (u_clocks.clk_fetch) against the sleep state and the I-cache's busy output.
 module puffin_hold_probe (
   input logic clk
 );
@@ -18,6 +19,7 @@ module puffin_hold_probe (
 `define HOLD_PARITY `HOLD_ICACHE.u_parity.g_512x16.u_macro
 `define HOLD_TAG `HOLD_ICACHE.u_tag.g_256x32.u_macro
 `define HOLD_FETCH puffin_hold_tb.dut.u_core.u_cpu.u_fetch
+`define HOLD_CLOCKS puffin_hold_tb.dut.u_core.u_clocks
 
   // the body of tests/hold/hold_loop.s
   localparam logic [19:0] BODY_START = 20'h00800;
@@ -48,6 +50,17 @@ module puffin_hold_probe (
   int unsigned pass_tag_reads;
   int unsigned pass_one_way;
 
+  // fetch clock edges, what the sleep state asks of the gate at the next one, and the cycles of
+  // the current sleep that the gate was closed or open for a refill
+  longint unsigned fetch_clock_edges;
+  longint unsigned fetch_clock_seen;
+  bit gate_judged;
+  bit gate_open_due;
+  bit gate_refill;
+  bit asleep;
+  int unsigned sleep_closed;
+  int unsigned sleep_refill;
+
   initial begin
     puffin_hold_tb.probe_present = 1;
     for (int i = 0; i < 4; i++) begin
@@ -66,6 +79,14 @@ module puffin_hold_probe (
     pass_reads = 0;
     pass_tag_reads = 0;
     pass_one_way = 0;
+    fetch_clock_edges = 0;
+    fetch_clock_seen = 0;
+    gate_judged = 0;
+    gate_open_due = 1;
+    gate_refill = 0;
+    asleep = 0;
+    sleep_closed = 0;
+    sleep_refill = 0;
   end
 
   function automatic bit fetching();
@@ -442,6 +463,59 @@ module puffin_hold_probe (
     end
   end
 
+  // Fetch is idle while the core sleeps and no I-cache refill is busy. The fetch clock gate must be
+  // closed in exactly those cycles and open in every other, a stall with a held fetch included. The
+  // gate latches its enable while clk is low, so the state in the middle of a cycle decides the
+  // pulse at the edge that ends it, which the next falling edge judges.
+  always @(posedge `HOLD_CLOCKS.clk_fetch) fetch_clock_edges++;
+
+  always @(negedge clk) begin
+    bit pulsed;
+    bit sleeping;
+    bit refill_busy;
+
+    pulsed = fetch_clock_edges != fetch_clock_seen;
+    fetch_clock_seen = fetch_clock_edges;
+    if (puffin_hold_tb.rst_n === 1'b1) begin
+      if (gate_judged) begin
+        if (gate_open_due && !pulsed)
+          puffin_hold_tb.fail($sformatf("fetch clock stopped at the edge before %0.1f ns, while %s", $realtime,
+                                        gate_refill ? "an I-cache refill was busy in sleep" : "the core was awake"));
+        if (!gate_open_due && pulsed)
+          puffin_hold_tb.fail($sformatf("fetch clock pulsed at the edge before %0.1f ns, while the core slept with no I-cache refill busy",
+                                        $realtime));
+        if (!gate_open_due && !pulsed) begin
+          puffin_hold_tb.probe_gate_closed++;
+          sleep_closed++;
+        end
+        if (gate_refill) begin
+          puffin_hold_tb.probe_gate_refill++;
+          sleep_refill++;
+        end
+      end
+
+      sleeping = `HOLD_CLOCKS.sleeping === 1'b1;
+      refill_busy = `HOLD_ICACHE.busy === 1'b1;
+      if (asleep && !sleeping) begin
+        puffin_hold_tb.probe_sleeps++;
+        $display("%0.1f ns: the core wakes after a sleep in which the fetch clock gate was closed %0d cycles and open %0d for an I-cache refill",
+                 $realtime, sleep_closed, sleep_refill);
+      end
+      if (sleeping && !asleep) begin
+        sleep_closed = 0;
+        sleep_refill = 0;
+      end
+      asleep = sleeping;
+      gate_open_due = !sleeping || refill_busy;
+      gate_refill = sleeping && refill_busy;
+      gate_judged = 1;
+    end else begin
+      gate_judged = 0;
+      asleep = 0;
+    end
+  end
+
+`undef HOLD_CLOCKS
 `undef HOLD_FETCH
 `undef HOLD_TAG
 `undef HOLD_PARITY

@@ -24,6 +24,7 @@ module puffin_hold_tb;
   localparam int STATUS_ERR = 0;
   localparam int STATUS_BUS_ERROR = 1;
   localparam int STATUS_CPU_IN_RESET = 2;
+  localparam int STATUS_SLEEPING = 3;
   localparam int STATUS_BIST_BUSY = 4;
   localparam int STATUS_BIST_DONE = 5;
   localparam int STATUS_BIST_FAIL = 6;
@@ -32,6 +33,7 @@ module puffin_hold_tb;
   localparam int ACT_NONE = 0;
   localparam int ACT_INJECT_GROUP = 1;
   localparam int ACT_INJECT_FILL = 4;
+  localparam int ACT_SLEEP_WAKE = 8;
   localparam int ACT_BIST = 11;
   localparam int ACT_IRQ_LATER = 18;
   localparam int ACT_CHECK_COUNTERS = 22;
@@ -71,6 +73,10 @@ module puffin_hold_tb;
   // Refills of one line back to back. A parity error or a recovery sends a line back to the bus
   // once or twice, while an I-cache that misses on its own refill reads it without end.
   localparam int REFILL_REPEATS = 6;
+
+  // rounds of counter reads over SPI while the core sleeps, and the sleeps of hold_sleep
+  localparam int SLEEP_ROUNDS = 2;
+  localparam int SLEEPS = 3;
 
   // pins
   logic clk;
@@ -195,6 +201,12 @@ module puffin_hold_tb;
   bit loop_work_done;
   int unsigned toggles_done;
 
+  // sleeps in WFI, the SPI reads made during them and the cycles from irq to the next bus write
+  int unsigned spi_reads;
+  int unsigned sleeps_served;
+  int unsigned sleep_reads;
+  int unsigned longest_wake;
+
   // The hold probe, when it is bound in, reaches inside the design and fills these in. hold_mode
   // tells it what FETCH_CONTROL holds: 0 on, 1 off, 2 while a write is on its way.
   bit probe_present;
@@ -219,6 +231,9 @@ module puffin_hold_tb;
   int unsigned probe_unread_hits;
   int unsigned probe_wrong_way;
   int unsigned probe_retries;
+  int unsigned probe_gate_closed;
+  int unsigned probe_gate_refill;
+  int unsigned probe_sleeps;
   realtime probe_pass_start [$];
   realtime probe_pass_end [$];
   int unsigned probe_pass_fetches [$];
@@ -273,6 +288,10 @@ module puffin_hold_tb;
     loop_running = 0;
     loop_work_done = 0;
     toggles_done = 0;
+    spi_reads = 0;
+    sleeps_served = 0;
+    sleep_reads = 0;
+    longest_wake = 0;
     hold_mode = 0;
     tag_upset_armed = 0;
     tag_upset_address = '0;
@@ -437,6 +456,7 @@ module puffin_hold_tb;
 
   task automatic spi_read(input logic [6:0] address, output logic [31:0] data);
     spi.read(address, data);
+    spi_reads++;
     if ((data & ~defined_bits(address)) != 0)
       fail($sformatf("SPI register %02h reads %08h, with reserved bits set", address, data));
   endtask
@@ -640,6 +660,37 @@ module puffin_hold_tb;
     restart_watch = 0;
   endtask
 
+  // The core must fall asleep after its WFI and stay asleep, with the bus idle, while the host reads
+  // the counters. irq then wakes it.
+  task automatic sleep_wake();
+    logic [31:0] data;
+    int unsigned reads;
+    int unsigned writes;
+    longint unsigned raised;
+    status_wait(STATUS_SLEEPING, 1'b1, 40, "the core never went to sleep after WFI");
+    expect_idle = 1;
+    idle_reason = "the core sleeps";
+    reads = spi_reads;
+    for (int i = 0; i < SLEEP_ROUNDS; i++) begin
+      check_counters("while the core sleeps");
+      spi_read(REG_STATUS, data);
+      if (!data[STATUS_SLEEPING]) fail("STATUS.SLEEPING fell with irq low");
+    end
+    sleep_reads += spi_reads - reads;
+
+    wait_ns(0.9);
+    expect_idle = 0;
+    writes = writes_checked;
+    raised = cycles;
+    irq = 1;
+    for (int i = 0; i < 2000 && writes_checked == writes; i++) @(posedge clk);
+    if (writes_checked == writes) fail("no bus write within 2000 cycles of the wake-up interrupt");
+    sleeps_served++;
+    if (cycles - raised > longest_wake) longest_wake = cycles - raised;
+    $display("sleep %0d: %0d SPI reads while the core slept, first bus write %0d cycles after irq rose", sleeps_served,
+             spi_reads - reads, cycles - raised);
+  endtask
+
   // the loop of hold_loop.s runs while the bench turns the hold off and on, or injects errors
 
   localparam int TOGGLES = 7;
@@ -684,7 +735,8 @@ module puffin_hold_tb;
         if ($test$plusargs("trace")) $display("%0.1f ns: %s action %0d, argument %06h", $realtime,
                                               command == CMD_REQUEST ? "request" : "note", argument[5:0], argument);
         act(argument);
-        if (command == CMD_REQUEST && !(argument[5:0] inside {ACT_BIST, ACT_IRQ_LATER, ACT_HELD_FILL, ACT_HELD_GROUP})) begin
+        if (command == CMD_REQUEST &&
+            !(argument[5:0] inside {ACT_BIST, ACT_IRQ_LATER, ACT_HELD_FILL, ACT_HELD_GROUP, ACT_SLEEP_WAKE})) begin
           wait_ns(1.3);
           irq = 1;
         end
@@ -710,6 +762,7 @@ module puffin_hold_tb;
         if (parameter_value[0]) expected_icache++;
       end
       ACT_BIST: bist();
+      ACT_SLEEP_WAKE: sleep_wake();
       ACT_IRQ_LATER: begin
         wait_cycles(20 + 40 * parameter_value);
         wait_ns(0.7);
@@ -852,9 +905,17 @@ module puffin_hold_tb;
     end
   endtask
 
+  task automatic sleep_checks();
+    if (sleeps_served != SLEEPS) fail($sformatf("the core slept %0d times, expected %0d", sleeps_served, SLEEPS));
+    $display("%0d sleeps, %0d SPI reads while the core slept, the longest wake-up %0d cycles from irq to a bus write",
+             sleeps_served, sleep_reads, longest_wake);
+    if (!probe_present) return;
+    if (probe_gate_refill == 0) fail("no I-cache refill was busy while the core slept");
+  endtask
+
   task automatic probe_summary();
     if (!probe_present) begin
-      $display("no hold probe: held fetches and the clearing events are not watched");
+      $display("no hold probe: held fetches, the clearing events and the fetch clock gate are not watched");
       return;
     end
     $display("hold probe: %0d fetches, %0d read the data arrays (%0d both ways, %0d way 0 alone, %0d way 1 alone), %0d held; %0d tag reads, %0d skipped tag reads, %0d tag reads alone; %0d hits in a way that was not read, %0d retries",
@@ -865,6 +926,12 @@ module puffin_hold_tb;
     if (hold_off && probe_off_fetches < probe_fetches / 2)
       fail($sformatf("only %0d of %0d fetches came with HOLD_OFF set", probe_off_fetches, probe_fetches));
     if (!hold_off && probe_held == 0) fail("no fetch was held with the hold on");
+    $display("hold probe: fetch clock gate closed in %0d cycles over %0d sleeps, open in %0d cycles of sleep with an I-cache refill busy",
+             probe_gate_closed, probe_sleeps, probe_gate_refill);
+    if (probe_sleeps != sleeps_served)
+      fail($sformatf("the probe saw %0d sleeps, the bench served %0d", probe_sleeps, sleeps_served));
+    if (sleeps_served > 0 && probe_gate_closed == 0)
+      fail($sformatf("the core slept %0d times, but the fetch clock gate never closed", sleeps_served));
     if (probe_wrong_way != 0) fail($sformatf("%0d fetches read one way alone, which did not hit there", probe_wrong_way));
     if (tag_upset_armed) fail($sformatf("no fetch of %05h came to take the tag upset", tag_upset_address));
     if (tag_upset_done != tag_upsets_asked)
@@ -902,7 +969,7 @@ module puffin_hold_tb;
     join_none
 
     case (test)
-      "hold_pairs", "hold_stalls", "hold_clears", "hold_ways", "hold_tags": program_name = test;
+      "hold_pairs", "hold_stalls", "hold_clears", "hold_ways", "hold_tags", "hold_sleep": program_name = test;
       "hold_control", "hold_group": program_name = "hold_loop";
       default: fail("unknown test");
     endcase
@@ -917,6 +984,7 @@ module puffin_hold_tb;
     case (test)
       "hold_control": control_checks();
       "hold_group": group_checks();
+      "hold_sleep": sleep_checks();
       default: ;
     endcase
     probe_summary();
