@@ -88,6 +88,7 @@ help:
 	@echo "make hold-bench-bad-unread  a run without the probe on a copy whose ID ignores the way-read bits: a listed miss, since the copy passes the bench and the target fails, so it is not in make ci"
 	@echo "make hold-bench-bad-premise  copies that break the array pin premises, which must fail"
 	@echo "make hold-probe-bad-inputs  design copies that each of the probe's checks must find"
+	@echo "make hold-probe-mutants  mutants 1 and 104 of the sign-off's draw and a fetch gate that ignores a refill, which the probe must find"
 	@echo "make enable-pin-timing  worst setup into the I-cache enable pins, on the last sign-off's extraction"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
 	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
@@ -697,7 +698,7 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 # hold-bench-bad-unread is a listed miss and stays out: with a correct way memo no run from the pins
 # reaches a hit in a way that was not read, so the bench passes on that copy.
 ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded hold-bench \
-  hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs ci-flow equiv early
+  hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
