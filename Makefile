@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -82,6 +82,8 @@ help:
 	@echo "make upset-bench-release-1.0  the runs of the new synchronizer and report copies, which must fail on release 1.0"
 	@echo "make upset-bench-hold-unguarded  the runs of the fetch hold with nothing guarding the upset, which must fail"
 	@echo "make upset-bench-memo-unguarded  the runs of the tag hold and way memo with nothing guarding the upset, which must fail"
+	@echo "make upset-bench-mutant-6  the store runs on a copy with mutant 6, whose runs on entry 0's address must fail"
+	@echo "make upset-bench-store-bad-inputs  store runs on copies that write or count a corrected entry wrongly, which must fail"
 	@echo "make hold-bench  the fetch hold's own bench with its probe inside the design"
 	@echo "make hold-bench-bad-input  its pairs run on a copy of the RTL with a broken word select, which must fail"
 	@echo "make hold-bench-bad-fill  a run without the probe on a copy whose fills leave the held set valid, which must fail"
@@ -426,18 +428,29 @@ UPSET_MEMO_RUNS := memo_upset/tag_valid memo_upset/tag_index0 memo_upset/tag_ind
   memo_upset/id_way1_clear memo_upset/held_way0_set memo_upset/held_way0_clear memo_upset/held_way1_set \
   memo_upset/held_way1_clear
 
+# The runs of the store buffer entries start in the same way, with a program whose stores queue in
+# both entries and are read back from the memory.
+UPSET_STORE_BENCH = $(UPSET_BENCH) tb/puffin_tb_upset_store.sv
+UPSET_STORE_ENTRY0_ADDRESS := store_upset/entry0_address4 store_upset/entry0_strobe0 \
+  store_upset/entry0_address_check0 store_upset/entry0_address_check6
+UPSET_STORE_RUNS := store_upset/entry0_data5 store_upset/entry0_check1 store_upset/entry1_data5 \
+  store_upset/entry1_check1 $(UPSET_STORE_ENTRY0_ADDRESS) store_upset/entry1_address4
+
 upset-bench:
 	@mkdir -p $(UPSET_DIR); printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_BENCH) > $(UPSET_DIR)/files.f; \
 	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_HOLD_BENCH) > $(UPSET_DIR)/hold_files.f; \
 	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_MEMO_BENCH) > $(UPSET_DIR)/memo_files.f; \
+	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_STORE_BENCH) > $(UPSET_DIR)/store_files.f; \
 	failed=""; \
-	for run in $(UPSET_RUNS) $(UPSET_HOLD_RUNS) $(UPSET_MEMO_RUNS); do \
+	for run in $(UPSET_RUNS) $(UPSET_HOLD_RUNS) $(UPSET_MEMO_RUNS) $(UPSET_STORE_RUNS); do \
 	  test=$${run%%/*}; upset=$${run#$$test}; upset=$${upset#/}; name=$$test$${upset:+-$$upset}; \
 	  args="+test=$$test$${upset:+ +upset=$$upset} +period_ns=8.547"; files=files.f; \
 	  case " $(UPSET_HOLD_RUNS) " in *" $$run "*) \
 	    args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547"; files=hold_files.f ;; esac; \
 	  case " $(UPSET_MEMO_RUNS) " in *" $$run "*) \
 	    args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547"; files=memo_files.f ;; esac; \
+	  case " $(UPSET_STORE_RUNS) " in *" $$run "*) \
+	    args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547"; files=store_files.f ;; esac; \
 	  $(call simulate_check,$(UPSET_DIR)/$$files,puffin_tb,$$args,$(UPSET_DIR)/$$name.log); status=$$?; \
 	  last=$$(grep -v 'timing check' $(UPSET_DIR)/$$name.log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(UPSET_DIR)/$$name.log; then \
@@ -477,6 +490,70 @@ upset-bench-memo-unguarded:
 	  else echo "FAIL upset bench unguarded: $$upset did not fail (exit $$status)"; passed="$$passed $$upset"; fi; \
 	done; \
 	test -z "$$passed" || { echo "runs that pass with nothing guarding the upset:$$passed"; exit 1; }
+
+# Copies of the RTL for the store runs: the copy $(1) with the patches $(2) applied, whose file
+# list the runs read.
+UPSET_STORE_DIR := $(BUILD_DIR)/upset-store
+
+define store_copy
+rm -rf $(UPSET_STORE_DIR)/$(1) && mkdir -p $(UPSET_STORE_DIR)/$(1) && cp -r rtl $(UPSET_STORE_DIR)/$(1)/ && \
+for change in $(2); do \
+  patch -s -p1 --forward --fuzz=0 -d $(UPSET_STORE_DIR)/$(1) < $$change || { echo "FAIL $(1): $$change does not apply"; exit 1; }; \
+done; \
+printf '%s\n' $(addprefix $(UPSET_STORE_DIR)/$(1)/,$(DESIGN_RTL)) $(CHECK_MODELS) $(abspath $(UPSET_STORE_BENCH)) \
+  > $(UPSET_STORE_DIR)/$(1)/files.f
+endef
+
+# one store run, the upset $(2) on the copy $(1) with the options $(3), its log named after the upset
+store_copy_run = $(call simulate_check,$(UPSET_STORE_DIR)/$(1)/files.f,puffin_tb,+test=$(UPSET_HOLD_HOST) \
+  +program=store_upset +upset=$(2) +period_ns=8.547 $(3),$(UPSET_STORE_DIR)/$(1)/$(2).log)
+
+# Mutant 6 of the sign-off's mutant draw inverts address check bit 2 of entry 0 on its way to the
+# bus unit, which corrects it alone. Every run that upsets entry 0's address codeword must then
+# fail on the dropped store, the wrong word or the bus error interrupt. The other runs cannot
+# meet the mutant and are only reported.
+MUTANT_6_FAILURE := bus error interrupt|write to word|write of |the pins write|no write of word
+
+upset-bench-mutant-6:
+	@$(call store_copy,mutant_6,tests/upset/mutant_6.diff)
+	@missed=""; \
+	for run in $(UPSET_STORE_RUNS); do \
+	  upset=$${run#*/}; log=$(UPSET_STORE_DIR)/mutant_6/$$upset.log; \
+	  $(call store_copy_run,mutant_6,$$upset); status=$$?; \
+	  line=$$(grep -m1 'BENCH FAIL' $$log); last=$$(grep -v 'timing check' $$log | tail -n 1); \
+	  case " $(UPSET_STORE_ENTRY0_ADDRESS) " in \
+	    *" $$run "*) \
+	      if echo "$$line" | grep -qE '$(MUTANT_6_FAILURE)'; then echo "fails on mutant 6 as it must: $$upset: $${line#*BENCH FAIL }"; \
+	      else echo "FAIL upset bench mutant 6: $$upset did not fail on the store (exit $$status, $${line:-last line: $$last})"; \
+	        missed="$$missed $$upset"; fi ;; \
+	    *) \
+	      if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -z "$$line" ]; then echo "passes on mutant 6, not counted: $$upset"; \
+	      else echo "fails on mutant 6, not counted: $$upset: $${line:-exit $$status, last line: $$last}"; fi ;; \
+	  esac; \
+	done; \
+	test -z "$$missed" || { echo "runs on entry 0's address codeword that mutant 6 leaves passing:$$missed"; exit 1; }
+
+# The checks of the store runs on bad inputs: a copy that writes the stored data without its
+# correction, so the pins carry the upset word, a copy that counts a corrected entry in
+# BUS_CORRECTED, and an unchanged copy with the upset forced on the entry's output, which does not
+# hold it. Each run must fail on the line given.
+upset-bench-store-bad-inputs:
+	@$(call store_copy,bad_store_correction,tests/upset/bad_store_correction.diff)
+	@$(call store_copy,bad_store_count,tests/upset/bad_store_count.diff)
+	@$(call store_copy,output_force,)
+	@passed=""; \
+	for case in bad_store_correction:entry0_data5:'the pins write' bad_store_correction:entry1_data5:'the pins write' \
+	  bad_store_count:entry0_check1:'BUS_CORRECTED went from' bad_store_count:entry1_data5:'BUS_CORRECTED went from' \
+	  output_force:entry0_address4:'lost the upset value'; do \
+	  copy=$${case%%:*}; rest=$${case#*:}; upset=$${rest%%:*}; pattern=$${rest#*:}; log=$(UPSET_STORE_DIR)/$$copy/$$upset.log; \
+	  options=""; test $$copy != output_force || options="$(call define_macro,PUFFIN_UPSET_STORE_OUTPUT)"; \
+	  $(call store_copy_run,$$copy,$$upset,$$options); status=$$?; \
+	  line=$$(grep -m1 'BENCH FAIL' $$log); \
+	  if echo "$$line" | grep -q "$$pattern"; then echo "$$copy $$upset gives, as it must: $${line#*BENCH FAIL }"; \
+	  else echo "FAIL upset bench $$copy: $$upset did not fail on '$$pattern' (exit $$status, $${line:-no BENCH FAIL})"; \
+	    passed="$$passed $$copy:$$upset"; fi; \
+	done; \
+	test -z "$$passed" || { echo "store runs that miss their bad input:$$passed"; exit 1; }
 
 # The fetch hold's own bench with its probe bound in, which the sign-off's runs of the same bench
 # leave out because it reaches inside the design. The premise checks of the array pins are bound
@@ -697,8 +774,9 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 # continuous integration: sources, testbench, the flow through placement and its proofs
 # hold-bench-bad-unread is a listed miss and stays out: with a correct way memo no run from the pins
 # reaches a hit in a way that was not read, so the bench passes on that copy.
-ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded hold-bench \
-  hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants ci-flow equiv early
+ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded \
+  upset-bench-mutant-6 upset-bench-store-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill \
+  hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
