@@ -420,13 +420,14 @@ UPSET_HOLD_RUNS := hold_upset/fetch_control_copy0_off hold_upset/fetch_control_c
   hold_upset/hold_index8 hold_upset/hold_parity0 hold_upset/hold_parity1
 
 # The runs of the tag hold and the way memo start in the same way, with a program whose loop reads
-# each way of the I-cache alone.
+# each way of the I-cache alone, or one whose loop refills three lines of one set on every pass.
 UPSET_MEMO_BENCH = $(UPSET_BENCH) tb/puffin_tb_upset_memo.sv
 UPSET_MEMO_RUNS := memo_upset/tag_valid memo_upset/tag_index0 memo_upset/tag_index7 memo_upset/tag_index0_alias \
   memo_upset/memo_valid memo_upset/if_way0_set memo_upset/if_way0_clear memo_upset/if_way1_set \
   memo_upset/if_way1_clear memo_upset/id_way0_set memo_upset/id_way0_clear memo_upset/id_way1_set \
   memo_upset/id_way1_clear memo_upset/held_way0_set memo_upset/held_way0_clear memo_upset/held_way1_set \
-  memo_upset/held_way1_clear
+  memo_upset/held_way1_clear evict_upset/tag_valid_set_refill evict_upset/tag_valid_set_recovery \
+  evict_upset/tag_valid_set_fill evict_upset/tag_valid_set_restart
 
 # The runs of the store buffer entries start in the same way, with a program whose stores queue in
 # both entries and are read back from the memory.
@@ -477,7 +478,9 @@ upset-bench-hold-unguarded:
 
 # The runs of the tag hold and the way memo with nothing to guard the upset: the check of the
 # register is held quiet, and for the ways register so is the retry of a hit in a way that was not
-# read. Every run must fail.
+# read. Every run must fail. Of the eviction runs, those in a fill cycle and in a restart can fail
+# on the missing flag only, because the refill's clear or the restart's tag read replaces the upset
+# at the next edge.
 upset-bench-memo-unguarded:
 	@mkdir -p $(UPSET_DIR); printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_MEMO_BENCH) > $(UPSET_DIR)/memo_files.f; \
 	passed=""; \

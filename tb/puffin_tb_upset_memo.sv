@@ -20,6 +20,13 @@ module puffin_tb_upset_memo (
   localparam logic [13:0] LOOP_BEGUN = 14'd1;
   localparam logic [13:0] LOOP_ENDED = 14'd2;
 
+  // lines of tests/upset/evict_upset.s, all but HEAD in set 0x60
+  localparam logic [19:0] TARGET_START = 20'h02600;
+  localparam logic [19:0] HEAD_START = 20'h035F0;
+  localparam logic [19:0] SHADOW_START = 20'h03600;
+  localparam logic [7:0] EVICT_SET = 8'h60;
+  localparam int EVICT_REFILLS = 3;
+
   localparam int WARM_PASSES = 3;
   localparam int CHECKED_PASSES = 4;
   localparam int UPSET_LIMIT = 4000;
@@ -31,9 +38,15 @@ module puffin_tb_upset_memo (
   localparam int HELD_WAYS = 4;
   localparam int MEMO_VALID = 6;
 
+  // I-cache states
+  localparam logic [2:0] STATE_INVAL = 3'd2;
+  localparam logic [2:0] STATE_START = 3'd3;
+  localparam logic [2:0] STATE_REFILL = 3'd4;
+
 `define PUFFIN_ICACHE puffin_tb.dut.u_core.u_memsys.u_icache
 
   typedef struct packed {
+    logic [2:0]  state;
     logic        fetch;
     logic        hold;
     logic        tag_hold;
@@ -47,6 +60,8 @@ module puffin_tb_upset_memo (
   logic [13:0] last_note;
   int unsigned notes_seen;
   bit work_done;
+  bit evicting;
+  logic [19:0] loop_head;
 
   // loop watch
   bit watching;
@@ -54,6 +69,8 @@ module puffin_tb_upset_memo (
   int unsigned passes;
   int unsigned pass_reads [2];
   int unsigned last_pass_reads [2];
+  int unsigned pass_refills;
+  int unsigned last_pass_refills;
   int unsigned retries;
   request_t history [HISTORY];
 
@@ -64,6 +81,8 @@ module puffin_tb_upset_memo (
     watching = 0;
     previous_head = 0;
     passes = 0;
+    pass_refills = 0;
+    last_pass_refills = 0;
     retries = 0;
     for (int way = 0; way < 2; way++) begin
       pass_reads[way] = 0;
@@ -71,6 +90,8 @@ module puffin_tb_upset_memo (
     end
     for (int i = 0; i < HISTORY; i++) history[i] = '0;
     if ($value$plusargs("program=%s", program_name)) begin
+      evicting = program_name == "evict_upset";
+      loop_head = evicting ? HEAD_START : FIRST_START;
       @(negedge puffin_tb.rst_n);
       load_program();
       wait_note(LOOP_BEGUN);
@@ -120,6 +141,7 @@ module puffin_tb_upset_memo (
 
   function automatic request_t request_now();
     request_t request;
+    request.state = `PUFFIN_ICACHE.state;
     request.fetch = `PUFFIN_ICACHE.lookup_port === 1'b1 && `PUFFIN_ICACHE.fetch_req.valid === 1'b1;
     request.hold = `PUFFIN_ICACHE.fetch_req.hold;
     request.tag_hold = `PUFFIN_ICACHE.fetch_req.tag_hold;
@@ -152,7 +174,8 @@ module puffin_tb_upset_memo (
     return program_words[address[15:2]];
   endfunction
 
-  // passes counted from one fetch of the loop's first word to the next, one-way reads and retries
+  // passes counted from one fetch of the loop's first word to the next, one-way reads, refills of
+  // set 0x60 and retries
   always @(negedge clk) begin
     request_t request;
     bit head;
@@ -160,17 +183,20 @@ module puffin_tb_upset_memo (
     for (int i = HISTORY - 1; i > 0; i--) history[i] = history[i - 1];
     history[0] = request;
     if (watching) begin
-      head = request.fetch && request.address == FIRST_START;
+      head = request.fetch && request.address == loop_head;
       if (head && !previous_head) begin
         passes++;
         last_pass_reads = pass_reads;
+        last_pass_refills = pass_refills;
         pass_reads[0] = 0;
         pass_reads[1] = 0;
+        pass_refills = 0;
       end
       previous_head = head;
       for (int way = 0; way < 2; way++) begin
         if (one_way(request, way)) pass_reads[way]++;
       end
+      if (request.state === STATE_START && `PUFFIN_ICACHE.line[7:0] === EVICT_SET) pass_refills++;
       if (`PUFFIN_ICACHE.fetch_rsp.retry === 1'b1) retries++;
     end
   end
@@ -192,6 +218,22 @@ module puffin_tb_upset_memo (
       puffin_tb.fail($sformatf("the tag hold has %0d bits and the ways register %0d, the runs expect 9 and 7",
                                $bits(`PUFFIN_ICACHE.u_tag_hold.q), $bits(`PUFFIN_ICACHE.u_ways.q)));
     wait_passes(WARM_PASSES);
+
+    if (evicting) begin
+      if (last_pass_refills < EVICT_REFILLS)
+        puffin_tb.fail($sformatf("a pass of the loop refilled set %02h %0d times", EVICT_SET, last_pass_refills));
+      $display("%0.1f ns: pass %0d of the loop refilled set %02h %0d times", $realtime, passes - 1, EVICT_SET,
+               last_pass_refills);
+      case (puffin_tb.upset_field)
+        "tag_valid_set_refill": refill_valid_upset();
+        "tag_valid_set_recovery": recovery_valid_upset();
+        "tag_valid_set_fill": fill_valid_upset();
+        "tag_valid_set_restart": restart_valid_upset();
+        default: puffin_tb.fail($sformatf("unknown upset field %s for %s", puffin_tb.upset_field, program_name));
+      endcase
+      return;
+    end
+
     if (last_pass_reads[0] == 0 || last_pass_reads[1] == 0)
       puffin_tb.fail($sformatf("a pass of the loop read way 0 alone %0d times and way 1 alone %0d times",
                                last_pass_reads[0], last_pass_reads[1]));
@@ -272,12 +314,20 @@ module puffin_tb_upset_memo (
     $display("the %s flagged the upset at the edge after it", unit);
     puffin_tb.one_recovery(earlier, what);
     wait_passes(2);
-    if (last_pass_reads[0] == 0 || last_pass_reads[1] == 0)
+    // an invalidation by the recovery can leave the eviction loop refilling its three lines over
+    // two passes
+    if (evicting && last_pass_refills == 0)
+      puffin_tb.fail($sformatf("after the recovery a pass refilled set %02h %0d times", EVICT_SET, last_pass_refills));
+    if (!evicting && (last_pass_reads[0] == 0 || last_pass_reads[1] == 0))
       puffin_tb.fail($sformatf("after the recovery a pass read way 0 alone %0d times and way 1 alone %0d times",
                                last_pass_reads[0], last_pass_reads[1]));
     wait_passes(CHECKED_PASSES);
-    $display("%0d passes stored their results after the upset, the last with %0d reads of way 0 alone and %0d of way 1",
-             CHECKED_PASSES + 2, last_pass_reads[0], last_pass_reads[1]);
+    if (evicting)
+      $display("%0d passes stored their results after the upset, the last with %0d refills of set %02h",
+               CHECKED_PASSES + 2, last_pass_refills, EVICT_SET);
+    else
+      $display("%0d passes stored their results after the upset, the last with %0d reads of way 0 alone and %0d of way 1",
+               CHECKED_PASSES + 2, last_pass_reads[0], last_pass_reads[1]);
     $display("%0d retries in all", retries);
   endtask
 
@@ -495,6 +545,203 @@ module puffin_tb_upset_memo (
     end
 
     flag_and_recovery(flagged, "ways register", earlier, what);
+  endtask
+
+  // tag word of a set as the array holds it
+  function automatic logic [20:0] stored_tags(input logic [7:0] set);
+    return `PUFFIN_ICACHE.u_tag.g_256x32.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[set][20:0];
+  endfunction
+
+  // A fetch in set 0x60 that reads the tag array with the valid flag clear, while the array output
+  // still shows the fetch's tag in a way that a refill has since given to another line
+  function automatic bit stale_fetch(input request_t request);
+    logic [1:0] stale;
+    stale = tag_hits(`PUFFIN_ICACHE.tag_rdata[20:0], request.address);
+    return request.fetch && request.hold === 1'b0 && request.tag_hold === 1'b0 &&
+           request.address[11:4] == EVICT_SET && `PUFFIN_ICACHE.u_tag_hold.q[8] === 1'b0 &&
+           $onehot(stale) && stale != tag_hits(stored_tags(EVICT_SET), request.address);
+  endfunction
+
+  logic [9:0] hold_value;
+
+  // index bit 0 of the fetch hold, pipeline register 663, to start a recovery
+  task automatic start_recovery(input string moment);
+    hold_value = `PUFFIN_ICACHE.u_hold.q ^ 10'h001;
+    force `PUFFIN_ICACHE.u_hold.q = hold_value;
+    #(puffin_tb.period_ns / 2.0 - 0.15);
+    release `PUFFIN_ICACHE.u_hold.q;
+    #0.05;
+    if (`PUFFIN_ICACHE.u_hold.q !== hold_value) puffin_tb.fail("the fetch hold lost the upset value on release");
+    $display("%0.1f ns: an upset of the fetch hold's index bit 0 %s starts a recovery", $realtime, moment);
+    @(posedge clk);
+    #0.1;
+    if (`PUFFIN_ICACHE.u_hold.error !== 1'b1) puffin_tb.fail($sformatf("the fetch hold did not flag its upset %s", moment));
+    puffin_tb.expected_recoveries++;
+  endtask
+
+  // Valid set with the set of a fetch that reads the tag array. The fetch then skips the array, and
+  // ID compares the stale tags and takes the word of another line from the way they show.
+  task automatic stale_upset(input logic [31:0] earlier, input request_t request, input string what);
+    logic [1:0] stale;
+    logic [3:0] enabled;
+    bit flagged;
+
+    stale = tag_hits(`PUFFIN_ICACHE.tag_rdata[20:0], request.address);
+    force_tag_hold(`PUFFIN_ICACHE.u_tag_hold.q ^ {1'b1, request.address[11:4]});
+    #0.05;
+    enabled = enables();
+    if (`PUFFIN_ICACHE.fetch_req.tag_hold !== 1'b1 || enabled[0] !== 1'b0)
+      puffin_tb.fail($sformatf("after %s the fetch still reads the tag array", what));
+    release_tag_hold();
+    $display("%0.1f ns: %s, which makes the fetch skip the tag array, whose output still shows the line of %05h in way %0d",
+             $realtime, what, request.address, stale[1]);
+
+    @(posedge clk);
+    #0.1;
+    flagged = `PUFFIN_ICACHE.u_tag_hold.error === 1'b1;
+
+    repeat (2) next_cycle();
+    if (`PUFFIN_ICACHE.id_addr !== request.address[19:2] || `PUFFIN_ICACHE.fetch_rsp.ready !== 1'b1 ||
+        `PUFFIN_ICACHE.fetch_rsp.instr === memory_word(request.address))
+      puffin_tb.fail($sformatf("after %s ID did not take a wrong word for %05h", what, request.address));
+    $display("%0.1f ns: ID takes %08h for %05h, whose word is %08h", $realtime, `PUFFIN_ICACHE.fetch_rsp.instr,
+             request.address, memory_word(request.address));
+
+    flag_and_recovery(flagged, "tag hold", earlier, what);
+  endtask
+
+  // Valid set in the first lookup after SHADOW's refill, which took TARGET's way, as the waiting
+  // fetch of TARGET reads the tag array
+  task automatic refill_valid_upset();
+    logic [31:0] earlier;
+    request_t request;
+    bit found;
+
+    puffin_tb.spi_read(REG_RECOVERY, earlier);
+    found = 0;
+    for (int i = 0; i < UPSET_LIMIT && !found; i++) begin
+      next_cycle();
+      request = history[0];
+      found = history[1].state === STATE_REFILL && `PUFFIN_ICACHE.line === SHADOW_START[19:4] && stale_fetch(request);
+    end
+    if (!found) search_failed($sformatf("first fetch after the refill of line %04h", SHADOW_START[19:4]));
+    stale_upset(earlier, request, $sformatf("an upset of %s in the first fetch after the refill of line %04h, of %05h",
+                                            puffin_tb.upset_field, SHADOW_START[19:4], request.address));
+  endtask
+
+  // A recovery two fill words into SHADOW's refill first invalidates the line, out of lookup, so
+  // the restart fetch is lost and the valid flag stays clear. Valid is set in the first lookup
+  // after that, whose fetch in TARGET then takes the words of SHADOW already written.
+  task automatic recovery_valid_upset();
+    logic [31:0] earlier;
+    request_t request;
+    bit recovered;
+    bit found;
+
+    puffin_tb.spi_read(REG_RECOVERY, earlier);
+    found = 0;
+    for (int i = 0; i < UPSET_LIMIT && !found; i++) begin
+      next_cycle();
+      found = `PUFFIN_ICACHE.write_word === 1'b1 && `PUFFIN_ICACHE.fill_word === 2'd1 &&
+              `PUFFIN_ICACHE.line === SHADOW_START[19:4];
+    end
+    if (!found) search_failed($sformatf("fill of word 1 of line %04h", SHADOW_START[19:4]));
+    start_recovery($sformatf("in the fill of word 1 of line %04h", SHADOW_START[19:4]));
+
+    recovered = 0;
+    found = 0;
+    for (int i = 0; i < 8 && !found; i++) begin
+      next_cycle();
+      request = history[0];
+      found = recovered && history[1].state === STATE_INVAL && stale_fetch(request);
+      recovered = recovered || `PUFFIN_ICACHE.recover === 1'b1;
+    end
+    if (!found)
+      puffin_tb.fail($sformatf("no fetch in set %02h with stale tags right after the recovery's invalidation", EVICT_SET));
+    $display("%0.1f ns: the recovery has invalidated line %04h and left the valid flag clear", $realtime,
+             SHADOW_START[19:4]);
+    stale_upset(earlier + 1, request, $sformatf("an upset of %s in the first fetch after the recovery, of %05h",
+                                                puffin_tb.upset_field, request.address));
+  endtask
+
+  // Valid set in a fill cycle of SHADOW's refill. The I-cache is out of lookup there, so nothing
+  // reads the flag, and the refill's clear loads the register at the edge.
+  task automatic fill_valid_upset();
+    logic [31:0] earlier;
+    bit found;
+    bit flagged;
+    string what;
+
+    puffin_tb.spi_read(REG_RECOVERY, earlier);
+    found = 0;
+    for (int i = 0; i < UPSET_LIMIT && !found; i++) begin
+      next_cycle();
+      found = `PUFFIN_ICACHE.write_word === 1'b1 && `PUFFIN_ICACHE.fill_word === 2'd1 &&
+              `PUFFIN_ICACHE.line === SHADOW_START[19:4] && `PUFFIN_ICACHE.u_tag_hold.q[8] === 1'b0 &&
+              `PUFFIN_ICACHE.fetch_req.addr[11:4] == EVICT_SET;
+    end
+    if (!found) search_failed($sformatf("fill of word 1 of line %04h", SHADOW_START[19:4]));
+    what = $sformatf("an upset of %s in the fill of word 1 of line %04h", puffin_tb.upset_field, SHADOW_START[19:4]);
+
+    force_tag_hold(`PUFFIN_ICACHE.u_tag_hold.q ^ {1'b1, EVICT_SET});
+    release_tag_hold();
+    $display("%0.1f ns: %s, with the fetch of %05h waiting", $realtime, what, `PUFFIN_ICACHE.fetch_req.addr);
+
+    @(posedge clk);
+    #0.1;
+    flagged = `PUFFIN_ICACHE.u_tag_hold.error === 1'b1;
+    if (`PUFFIN_ICACHE.u_tag_hold.q[8] !== 1'b0) puffin_tb.fail($sformatf("the refill's clear did not remove %s", what));
+    $display("the refill's clear removed the upset at the edge after it");
+    flag_and_recovery(flagged, "tag hold", earlier, what);
+  endtask
+
+  // Valid set in the restart fetch of a recovery that starts with no refill near. The restart reads
+  // the tag array whatever the flag says, and its read loads the register at the edge.
+  task automatic restart_valid_upset();
+    logic [31:0] earlier;
+    request_t request;
+    logic [3:0] enabled;
+    bit recovered;
+    bit found;
+    bit flagged;
+    string what;
+
+    puffin_tb.spi_read(REG_RECOVERY, earlier);
+    found = 0;
+    for (int i = 0; i < UPSET_LIMIT && !found; i++) begin
+      next_cycle();
+      request = history[0];
+      found = request.fetch && request.address == HEAD_START && `PUFFIN_ICACHE.busy === 1'b0;
+    end
+    if (!found) search_failed($sformatf("fetch of %05h with the I-cache idle", HEAD_START));
+    start_recovery($sformatf("in the fetch of %05h", HEAD_START));
+
+    recovered = 0;
+    found = 0;
+    for (int i = 0; i < 8 && !found; i++) begin
+      next_cycle();
+      request = history[0];
+      found = recovered && request.fetch && `PUFFIN_ICACHE.u_tag_hold.q[8] === 1'b0;
+      recovered = recovered || `PUFFIN_ICACHE.recover === 1'b1;
+    end
+    if (!found) puffin_tb.fail("no restart fetch in lookup after the recovery");
+    what = $sformatf("an upset of %s in the restart fetch of %05h", puffin_tb.upset_field, request.address);
+
+    force_tag_hold(`PUFFIN_ICACHE.u_tag_hold.q ^ {1'b1, request.address[11:4]});
+    #0.05;
+    enabled = enables();
+    if (`PUFFIN_ICACHE.fetch_req.tag_hold !== 1'b0 || enabled[0] !== 1'b1)
+      puffin_tb.fail($sformatf("after %s the restart fetch does not read the tag array", what));
+    release_tag_hold();
+    $display("%0.1f ns: %s, which still reads the tag array", $realtime, what);
+
+    @(posedge clk);
+    #0.1;
+    flagged = `PUFFIN_ICACHE.u_tag_hold.error === 1'b1;
+    if (`PUFFIN_ICACHE.u_tag_hold.q !== {1'b1, request.address[11:4]})
+      puffin_tb.fail($sformatf("after %s the tag read did not load the tag hold", what));
+    $display("the restart's tag read loaded the tag hold afresh at the edge after it");
+    flag_and_recovery(flagged, "tag hold", earlier + 1, what);
   endtask
 
 `undef PUFFIN_ICACHE
