@@ -1,7 +1,8 @@
 # command lines of the project's own sign-off checks, included by checks/signoff_checks.mk
 
 # a testbench of a check: file list $(1), top modules $(2), options and plusargs $(3), log $(4)
-simulate_check = $(SIMULATOR) sim -f $(1) --timescale 1ns/1ps $(addprefix --top ,$(2)) --threads 1 --build-threads 2 $(3) > $(4) 2>&1
+# POPPY_OFF=link keeps the simulator clear of its known fault 1357 (tools/README.rst, Simulation)
+simulate_check = POPPY_OFF=link $(SIMULATOR) sim -f $(1) --timescale 1ns/1ps $(addprefix --top ,$(2)) --threads 1 --build-threads 2 $(3) > $(4) 2>&1
 
 # kit cell models without their specify blocks, whose delays are all zero
 netlist_models = -nospecify
