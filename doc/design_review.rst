@@ -7,7 +7,8 @@ for each one. The Puffin-MCU specification describes the result. Findings R2-1 t
 second reading of the corrected plan, R2-5 to R2-7 from a reading of the frozen design and its
 layout records, R3-1 to R3-3 from a reading of release 1.0, R4-1 to R4-6 from a reading of release
 1.1, R5-1, R5-2 and R2P-1 to R2P-5 from readings of release 1.2 and of the plan for release 2.0,
-and R6-1, R6-2, R21-1 and R21-2 from readings of release 2.0 and of the plan for release 2.1.
+R6-1, R6-2, R21-1 and R21-2 from readings of release 2.0 and of the plan for release 2.1, and R7-1
+to R7-3 from a reading of release 2.1's record, which changed tests and records only.
 
 A finding is serious when its case loses or corrupts data, hangs the core or misses one of the
 specification's limits, and minor otherwise. The last column names the testbench run, protocol
@@ -548,3 +549,56 @@ the plan for release 2.1 (Puffin-MCU specification, section Fetch hold).
        extra bench on a copy with both the memo and the way-read bits broken fails with a wrong
        store (``make hold-probe-bad-inputs``). A copy that only ignores the way-read bits passes the
        extra bench (``make hold-bench-bad-unread``, a listed miss)
+
+Seventh round
+-------------
+
+Findings R7-1 to R7-3 come from a reading of release 2.1's run record and the sign-off's mutant
+notes of run S13. None changes the RTL, the constraints or the layout, and release 2.1's figures
+stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R7-1
+     - Three mutants of the sign-off's draw survive release 2.1's benches. Mutant 6 inverts address
+       check bit 2 of store buffer entry 0 on its way to the bus unit, which corrects it without a
+       count, and no test upset a queued entry. Mutant 1 (the memo's way-1 hit for PC plus 4 held
+       at 0) was caught by the probe only on a copy made by hand, and control mutant 104 (the fetch
+       clock gate's busy term held at 1) had no test, since no bench watched the gate in sleep.
+     - minor
+     - Upset runs of the store buffer entries, where one upset in entry 0's address codeword
+       becomes a double error under mutant 6 and drops the store with the bus error interrupt. A
+       probe check that the fetch clock gate is closed in every cycle of sleep without a busy
+       refill and open in every other, with a test that sleeps three times while the host polls
+       over SPI. Each mutant is a patch under ``tests/`` whose copy must fail in ``make ci``.
+     - ``store_upset/*`` in ``make upset-bench`` (9 runs, all pass) and ``make
+       upset-bench-mutant-6`` (4 runs fail on the bus error interrupt); ``make
+       upset-bench-store-bad-inputs``; hold_sleep in ``make hold-bench`` and ``make
+       hold-probe-mutants`` (mutants 1 and 104 and a gate that ignores a busy refill each fail)
+   * - R7-2
+     - The tag hold's valid flop was upset only from 1 to 0. An upset that sets it while it is 0
+       can make a fetch skip the tag array and take its tags from the tag output register, which
+       may still hold the set read before a refill or a recovery.
+     - serious
+     - No design change: the register's parity flags the upset at the next edge and a recovery
+       follows. Four runs set the flop in a fill word, in the first lookup after a refill, in a
+       recovery's restart and in the first lookup after a recovery that invalidated the refilled
+       line, in a loop that refills one set three times a pass.
+     - ``evict_upset/*`` in ``make upset-bench`` (4 runs, all pass); in ``make
+       upset-bench-memo-unguarded`` the two lookup runs store a wrong word and the fill and
+       restart runs fail on the missing flag
+   * - R7-3
+     - The help line of ``make hold-bench-bad-unread`` said that the copy must fail, though it
+       passes and is a listed miss. The README's list of documents left out release 2.1's notes,
+       its upset rows did not name the runs, and the board load's pending row named runs S2 to S11
+       only.
+     - minor
+     - The help line, the README's rows and list and the pending row are corrected.
+     - ``make help``; the README; the pending row (runs S2 to S13), which ``signoff lock`` passes
