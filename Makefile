@@ -83,7 +83,7 @@ help:
 	@echo "make upset-bench-hold-unguarded  the runs of the fetch hold with nothing guarding the upset, which must fail"
 	@echo "make upset-bench-memo-unguarded  the runs of the tag hold and way memo with nothing guarding the upset, which must fail"
 	@echo "make upset-bench-mutant-6  the store runs on a copy with mutant 6, whose runs on entry 0's address must fail"
-	@echo "make upset-bench-store-bad-inputs  store runs on copies that write or count a corrected entry wrongly, which must fail"
+	@echo "make upset-bench-store-bad-inputs  store runs on copies that write, count, hold or rewrite a corrected entry wrongly, which must fail"
 	@echo "make hold-bench  the fetch hold's own bench with its probe inside the design"
 	@echo "make hold-bench-bad-input  its pairs run on a copy of the RTL with a broken word select, which must fail"
 	@echo "make hold-bench-bad-fill  a run without the probe on a copy whose fills leave the held set valid, which must fail"
@@ -538,15 +538,19 @@ upset-bench-mutant-6:
 
 # The checks of the store runs on bad inputs: a copy that writes the stored data without its
 # correction, so the pins carry the upset word, a copy that counts a corrected entry in
-# BUS_CORRECTED, and an unchanged copy with the upset forced on the entry's output, which does not
-# hold it. Each run must fail on the line given.
+# BUS_CORRECTED, a copy whose waiting entries recompute their check bits, a copy whose bus unit
+# holds back an entry with a single data error, and an unchanged copy with the upset forced on the
+# entry's output, which does not hold it. Each run must fail on the line given.
 upset-bench-store-bad-inputs:
 	@$(call store_copy,bad_store_correction,tests/upset/bad_store_correction.diff)
 	@$(call store_copy,bad_store_count,tests/upset/bad_store_count.diff)
+	@$(call store_copy,bad_store_refresh,tests/upset/bad_store_refresh.diff)
+	@$(call store_copy,bad_store_hold,tests/upset/bad_store_hold.diff)
 	@$(call store_copy,output_force,)
 	@passed=""; \
 	for case in bad_store_correction:entry0_data5:'the pins write' bad_store_correction:entry1_data5:'the pins write' \
 	  bad_store_count:entry0_check1:'BUS_CORRECTED went from' bad_store_count:entry1_data5:'BUS_CORRECTED went from' \
+	  bad_store_refresh:entry0_check1:'changed while its store waited' bad_store_hold:entry0_data5:'still waits' \
 	  output_force:entry0_address4:'lost the upset value'; do \
 	  copy=$${case%%:*}; rest=$${case#*:}; upset=$${rest%%:*}; pattern=$${rest#*:}; log=$(UPSET_STORE_DIR)/$$copy/$$upset.log; \
 	  options=""; test $$copy != output_force || options="$(call define_macro,PUFFIN_UPSET_STORE_OUTPUT)"; \
