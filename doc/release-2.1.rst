@@ -103,9 +103,11 @@ Board load on the bus data pads
 Survivors of the mutant draw
   Mutants 1 and 6 and control mutant 104 of the sign-off's draw survive. Mutant 1 stops the memo
   from reading way 1 alone for the fetch PC plus 4, and mutant 104 holds the fetch clock gate
-  open; both change power alone, and the probe of ``make hold-bench`` catches mutant 1. Mutant 6
-  inverts a stored check bit of a store buffer entry, which the bus unit's decoder corrects
-  without a count.
+  open; both change power alone. Mutant 6 inverts a stored check bit of a store buffer entry,
+  which the bus unit's decoder corrects without a count. They still survive the sign-off's bench,
+  which sees only the pins, but each now fails a run of its own on a copy of the RTL in ``make
+  ci``: the probe's hold_ways and hold_sleep for mutants 1 and 104, and the store buffer's upset
+  runs on entry 0's address codeword for mutant 6 (Runs, section Function runs after release 2.1).
 
 Worst setup
   The worst setup check of the sign-off, a parity group's check path bounded to 2.5 ns, keeps

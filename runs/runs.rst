@@ -111,3 +111,101 @@ keeps 10 % of each limit before routing, in the routed repair or on the global r
 L13 and L14b are timed by the flow's final report. S13 ran L14a's settings from a clean checkout
 and built the same final DEF. It is the layout of release 2.1, and its release run is in
 `release-2.1.rst`. The power of each is in that record.
+
+Function runs after release 2.1
+-------------------------------
+
+These runs add tests to release 2.1 and change no RTL, constraint or layout, so S13's figures
+stand. They were run at commit 656d670 in one thread each, the store runs' bad inputs at 4f29f42,
+and the CI times below come from clean checkouts.
+
+=================================== ==================================================================
+Command                             Result
+=================================== ==================================================================
+``make upset-bench``                89 runs, each ``BENCH PASS``, among them the 9 ``store_upset``
+                                    and the 4 ``evict_upset`` runs below
+``make upset-bench-memo-unguarded`` all 21 runs fail, as they must
+``make upset-bench-mutant-6``       the 4 runs on entry 0's address codeword fail, as they must
+``make upset-bench-store-bad-inputs`` the 7 runs fail on their bad inputs, as they must
+``make hold-bench``                 12 runs, each ``BENCH PASS``, hold_sleep among them
+``make hold-probe-mutants``         the 3 copies fail, as they must
+=================================== ==================================================================
+
+The store runs flip one bit of a queued store buffer entry while its store waits for the bus:
+data bit 5 and data check bit 1 of each entry, address bit 4, strobe 0 and address check bits 0
+and 6 of entry 0, and address bit 4 of entry 1. The loop of ``tests/upset/store_upset.s`` stores
+three words a pass into a line that it has not read and loads them back. Each run reads STATUS,
+BUS_ERROR_ADDR and the seven counters over SPI before the upset and four passes after it, and
+watches the bus error interrupt from the upset to the end. From store_upset/entry0_address_check0::
+
+    28828.0 ns: an upset of entry0_address_check0 in the store of 8d202a5e to word 020a9, address codeword c7c20a9 made c3c20a9
+    28892.2 ns: the bus writes 8d202a5e with check bits 2a to word 020a9
+    53744.0 ns: after the upset: STATUS 0 BUS_ERROR_ADDR 0 RECOVERY 0 REGFILE_PARITY 0 CHECKPOINT_CORRECTED 0 ICACHE_PARITY 0 DCACHE_PARITY 0 BUS_CORRECTED 0 BUS_UNCORRECTABLE 0
+    493 writes checked against the reference model over 16263 cycles
+    BENCH PASS
+
+Mutant 6 of the sign-off's draw inverts address check bit 2 of entry 0 as the entry goes to the
+bus unit (``tests/upset/mutant_6.diff``). With one more upset in that codeword the decoder sees two
+errors and drops the store::
+
+    fails on mutant 6 as it must: entry0_address4: store_upset: the bus error interrupt is raised after the upset of entry0_address4 (at 28883.7 ns, cycle 3379, 128 writes checked, reference pc 00000094)
+    fails on mutant 6 as it must: entry0_strobe0: store_upset: the bus error interrupt is raised after the upset of entry0_strobe0 (at 28883.7 ns, cycle 3379, 128 writes checked, reference pc 00000094)
+    fails on mutant 6 as it must: entry0_address_check0: store_upset: the bus error interrupt is raised after the upset of entry0_address_check0 (at 28883.7 ns, cycle 3379, 128 writes checked, reference pc 00000094)
+    fails on mutant 6 as it must: entry0_address_check6: store_upset: the bus error interrupt is raised after the upset of entry0_address_check6 (at 28883.7 ns, cycle 3379, 128 writes checked, reference pc 00000094)
+
+The data runs and entry 1's address run pass on that copy, since the mutant touches only entry 0's
+address codeword. The bad inputs are a copy that writes the stored data uncorrected (``the pins
+write 608d202a7e to word 020a9 ... the store retired 2a8d202a5e``), a copy that counts the
+correction in BUS_CORRECTED (``BUS_CORRECTED went from 00000000 to 00000001``), a copy whose
+waiting entries rewrite their check bits (``entry 0 changed while its store waited``), a copy
+whose bus unit holds back an entry with a single data error (``entry 0 still waits 4000 cycles``)
+and a force on the entry's output rather than its register (``entry 0 lost the upset value on
+release``).
+
+The four ``evict_upset`` runs set the tag hold's valid flop from 0 to 1, in a loop
+(``tests/upset/evict_upset.s``) that refills I-cache set 0x60 three times a pass and stores four
+results a pass. tag_valid_set_fill sets it in a fill word of a refill, tag_valid_set_refill in the
+first lookup after the refill, tag_valid_set_restart in the restart of a recovery and
+tag_valid_set_recovery in the first lookup after a recovery that invalidated the refilled line.
+Each is flagged at the next edge, one recovery follows and 413 writes match the reference. From
+tag_valid_set_refill::
+
+    8236.0 ns: an upset of tag_valid_set_refill in the first fetch after the refill of line 0360, of 02604, which makes the fetch skip the tag array, whose output still shows the line of 02604 in way 0
+    8248.8 ns: ID takes 6297c793 for 02604, whose word is 3d27c793
+    the tag hold flagged the upset at the edge after it
+    6 passes stored their results after the upset, the last with 2 refills of set 60
+
+With the check held quiet, the two lookup runs store a wrong word (``write of 07d2f66a to word
+01c00, expected 07d2fa05``), and the fill and restart runs fail on the missing flag alone, because
+the refill's clear and the restart's tag read replace the upset at the next edge.
+
+hold_sleep runs the hold loop and sleeps three times in WFI while the host reads the counters and
+STATUS over SPI, and irq wakes the core. The third WFI is the last word of its line, so a refill of
+the next line runs into the sleep. The probe checks that the fetch clock gate is closed in every
+cycle of sleep without a busy refill and open in every other, in every run of the hold bench. A
+stall with the fetch hold valid is among the open cycles, since the specification's gate table
+opens the fetch gate whenever the core is awake::
+
+    3 sleeps, 60 SPI reads while the core slept, the longest wake-up 22 cycles from irq to a bus write
+    hold probe: fetch clock gate closed in 18526 cycles over 3 sleeps, open in 25 cycles of sleep with an I-cache refill busy
+
+The copies of ``make hold-probe-mutants`` fail so::
+
+    probe_mutant_1 gives, as it must: BENCH FAIL hold_ways: fetch of 01808 read both ways, though the held tags of set 80 hit way 1 alone (at 8103.5 ns, cycle 948, 2 writes checked, reference pc 00000034)
+    probe_mutant_104 gives, as it must: BENCH FAIL hold_sleep: fetch clock pulsed at the edge before 14728.2 ns, while the core slept with no I-cache refill busy (at 14728.2 ns, cycle 1723, 9 writes checked, reference pc 00001140)
+    probe_gate_refill gives, as it must: BENCH FAIL hold_sleep: fetch clock stopped at the edge before 14608.5 ns, while an I-cache refill was busy in sleep (at 14608.5 ns, cycle 1709, 9 writes checked, reference pc 00001140)
+
+The sign-off's extra bench does not run hold_sleep, and the sign-off's bench, coverage and
+mutants were not run again for these tests beyond ``make bench`` in ``make ci``. Some checks were
+seen to fail once only on copies made by hand, which no target keeps: the probe's check that the
+gate never closed in a sleep and its check of a gate that stops while the core is awake, and the
+store runs' timeouts (no write on the pins, none in memory, no read-back), the end of the loop
+before the run, a bus error interrupt before the upset, the guard on the entries' widths and the
+program's own read-back and trap failures. The check of an interrupt before the upset samples once,
+after the warm passes, so with the interrupt enabled an earlier bus error shows instead as a trap
+and a wrong next store, which the main bench reports.
+
+``make ci`` from a clean checkout (``.ci/run`` with an empty home folder) took 730 s at commit
+96b9a18, release 2.1's last commit, and 711 s at commit 4f29f42 with these tests (650 s at the
+earlier commit 98ab01f), far inside continuous integration's limit of 180 minutes. The new targets
+add about a minute of simulation, and the run-to-run spread of the whole is larger than that.
