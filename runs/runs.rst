@@ -119,17 +119,17 @@ These runs add tests to release 2.1 and change no RTL, constraint or layout, so 
 stand. They were run at commit 656d670 in one thread each, the store runs' bad inputs at 4f29f42,
 and the CI times below come from clean checkouts.
 
-=================================== ==================================================================
-Command                             Result
-=================================== ==================================================================
-``make upset-bench``                89 runs, each ``BENCH PASS``, among them the 9 ``store_upset``
-                                    and the 4 ``evict_upset`` runs below
-``make upset-bench-memo-unguarded`` all 21 runs fail, as they must
-``make upset-bench-mutant-6``       the 4 runs on entry 0's address codeword fail, as they must
-``make upset-bench-store-bad-inputs`` the 7 runs fail on their bad inputs, as they must
-``make hold-bench``                 12 runs, each ``BENCH PASS``, hold_sleep among them
-``make hold-probe-mutants``         the 3 copies fail, as they must
-=================================== ==================================================================
+======================================= ==============================================================
+Command                                 Result
+======================================= ==============================================================
+``make upset-bench``                    89 runs, each ``BENCH PASS``, among them the 9 ``store_upset``
+                                        and the 4 ``evict_upset`` runs below
+``make upset-bench-memo-unguarded``     all 21 runs fail, as they must
+``make upset-bench-mutant-6``           the 4 runs on entry 0's address codeword fail, as they must
+``make upset-bench-store-bad-inputs``   the 7 runs fail on their bad inputs, as they must
+``make hold-bench``                     12 runs, each ``BENCH PASS``, hold_sleep among them
+``make hold-probe-mutants``             the 3 copies fail, as they must
+======================================= ==============================================================
 
 The store runs flip one bit of a queued store buffer entry while its store waits for the bus:
 data bit 5 and data check bit 1 of each entry, address bit 4, strobe 0 and address check bits 0
