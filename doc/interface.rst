@@ -95,7 +95,8 @@ Instruction set
 
 The CPU executes RV32IM with Zicsr in machine mode only. FENCE executes as a no-operation, and
 FENCE.I waits until every earlier store has been written to the external memory and then
-invalidates the instruction cache. WFI is described below. Misaligned loads and stores trap.
+invalidates the instruction cache. WFI is described below, and MRET under Traps. Misaligned loads
+and stores trap. Every other encoding is an illegal instruction.
 
 CSRs
 ~~~~
@@ -185,7 +186,9 @@ MUL, MULH, MULHSU, MULHU                   4
 DIV, DIVU, REM, REMU                       33
 user of a load's result                    stalls until the load is three instructions ahead of it
 CSR instruction                            waits until every older instruction has retired
-MRET, WFI, FENCE.I                         retire, then fetch the next instruction anew
+MRET, WFI                                  retire, then fetch the next instruction anew
+FENCE.I                                    retire, clear every I-cache tag (256 cycles), then fetch
+                                           the next instruction anew from the bus
 ========================================== ===========================================================
 
 A load of a word that an earlier store has written waits until the store has been written into the
@@ -286,23 +289,28 @@ takes each MISO bit on the rising edge, as in any mode 0 target. Every frame ret
 contents as they were before the frame's own write. A write takes effect when its 48th bit has been
 received. Frames that are cut short are ignored.
 
-============================================== =========
+============================================== ==========
 Host timing                                    Minimum
-============================================== =========
+============================================== ==========
 ``spi_sck`` period                             50 ns
+``spi_sck`` high, and ``spi_sck`` low          20 ns each
 ``spi_cs_n`` falling to the first rising SCK   30 ns
 ``spi_cs_n`` high between frames               100 ns
-============================================== =========
+``rst_n`` rising to the first rising SCK       8.547 ns
+============================================== ==========
 
 ``spi_cs_n`` and ``spi_mosi`` may change up to 20 ns after a rising SCK edge, and the chip is timed
 to take them at the next one, 50 - 20 = 30 ns later. The release of the frame logic by
 ``spi_cs_n`` falling is timed the same way, so the host must leave at least 30 ns before the first
-rising SCK edge, whatever its SCK rate.
+rising SCK edge, whatever its SCK rate. The registers that receive the command and the data are
+reset by ``rst_n`` alone, and its release is timed to reach them within one core clock period of
+the pin, which sets the minimum after ``rst_n``.
 
 Registers
 ~~~~~~~~~
 
 Registers are 32 bits wide. Unlisted addresses read 0 and ignore writes. Reserved bits read 0.
+Write-only registers read 0.
 
 ======= ==================== ====== ==========================================================
 Address Name                 Access Contents
@@ -322,7 +330,7 @@ Address Name                 Access Contents
 0x0E    BUS_UNCORRECTABLE    R/W    bus words with an uncorrectable error
 0x10    INJECT_GROUP         W      bits 9:0, the parity group register to upset once
 0x11    INJECT_FILL          W      bit 0 instruction cache, bit 1 data cache
-0x12    INJECT_REG           W      bits 4:0, register x1 to x31
+0x12    INJECT_REG           W      bits 4:0, register x1 to x31, where 0 has no effect
 0x13    INJECT_CHECKPOINT    W      bits 4:0 register, bits 13:8 codeword bit 0 to 38
 0x15    FETCH_CONTROL        RW     bit 0 HOLD_OFF
 ======= ==================== ====== ==========================================================
@@ -330,7 +338,8 @@ Address Name                 Access Contents
 STATUS holds ERR (bit 0), BUS_ERROR (bit 1), CPU_IN_RESET (bit 2), SLEEPING (bit 3), BIST_BUSY
 (bit 4), BIST_DONE (bit 5) and BIST_FAIL (bit 6). Writing 1 to ERR or BUS_ERROR clears it, and the
 other bits ignore writes. ERR is set whenever the pipeline's error flag rises, and drives the
-``err`` pin.
+``err`` pin. Nothing else sets it. Cache parity errors and bus errors leave it unchanged and are
+counted in ICACHE_PARITY, DCACHE_PARITY, BUS_CORRECTED and BUS_UNCORRECTABLE.
 
 RECOVERY_CYCLES measures each recovery in core clock cycles, from the first cycle in which the
 pipeline's error flag is set to the cycle at whose end the first instruction after it retires, both
@@ -350,9 +359,9 @@ FETCH_CONTROL.HOLD_OFF turns off the I-cache's fetch hold, tag hold and way memo
 the I-cache read last takes the instruction from the data arrays' held outputs, a fetch from the
 set whose tags were read last leaves the tag array idle, and a fetch whose way is known from the
 held tags reads only that way's data array. With it at 1 every fetch reads all four I-cache arrays,
-as in release 1.2. Programs see no difference in results, only in power. A fetch that finds its
-hit in a way that was not read is repeated at the cost of one cycle, which needs two lines of one
-set fetched back to back, or an upset. The bit resets to 0 with ``rst_n`` and keeps its
+as in release 1.2. Programs see no difference in results. With it at 0 a fetch that finds its hit
+in a way that was not read is repeated at the cost of one cycle, which needs two lines of one set
+fetched back to back, or an upset. The bit resets to 0 with ``rst_n`` and keeps its
 value through a CPU reset and a recovery. Setting it takes effect within two core clock cycles of
 the register update.
 
@@ -378,7 +387,8 @@ Memory BIST
 
 BIST runs a March C- test on all nine arrays at once. Writing 1 to CONTROL.BIST_START while the CPU
 reset has taken effect starts it. BIST_BUSY is then set until the test ends, when BIST_DONE is set
-and BIST_RESULT holds the fail bits. A start while the CPU is not held in reset is ignored. BIST
+and BIST_RESULT holds the fail bits. BIST_DONE stays set until the next BIST start or until
+``rst_n`` resets the chip. A start while the CPU is not held in reset is ignored. BIST
 leaves the arrays' contents undefined, so the CPU reset must follow before the CPU runs again, which
 it does when CPU_RESET is cleared. BIST_BUSY stays set for 5,124 core cycles (10 operations on
 each of 512 addresses and 4 cycles to finish the compares), about 43.8 us.

@@ -81,7 +81,7 @@ Branches are resolved in EX, and fetch continues on the fall-through path until 
 instruction waits in ID until every older instruction has retired, because the CSRs change only at
 retirement. MRET, WFI and FENCE.I retire with a pipeline flush and a refetch of the next PC, and
 after a WFI fetch stays stopped until the core wakes. The table gives the costs with every access
-hitting.
+hitting, except after FENCE.I, which empties the I-cache.
 
 ===================================== ================================================
 Case                                  Cycles
@@ -92,7 +92,9 @@ DIV, DIVU, REM, REMU                  33
 user of a load result                 2 lost at distance 1, 1 at distance 2, none from
                                       distance 3
 CSR instruction                       about 6, for the older instructions to retire
-MRET, WFI, FENCE.I                    about 9, flush and refetch
+MRET, WFI                             about 9, flush and refetch
+FENCE.I                               about 9, plus 256 for the I-cache tag clear and
+                                      the refills of the code that follows
 recovery                              10, or 42 with a divide at the head
 ===================================== ================================================
 
@@ -1221,7 +1223,7 @@ Double error in a checkpoint word
   and counted nowhere. This lies outside the single-upset model.
 
 Upset during the tag clear
-  After a reset or FENCE.I each cache clears its tags one set a cycle. An upset of the state or the
+  After a reset each cache, and after FENCE.I the I-cache, clears its tags one set a cycle. An upset of the state or the
   set counter during the clear, or one that clears the I-cache's pending-clear bit, can leave sets
   uncleared, and recovery does not restart the clear. An upset that sets the pending-clear bit only
   clears the I-cache once more. Upsets in the refill control itself are covered (model
