@@ -58,7 +58,11 @@ Resets
 
 The chip has three resets. Each one alone does the following.
 
-``rst_n`` low resets everything, asynchronously. Its release reaches each clock domain through a
+``rst_n`` low resets everything, asynchronously, but for the bus pins. The strobes go high at once.
+The address, data and check pins and their drive take their idle values one core clock period
+after the next rising edge of ``bus_clk``, at most three core clock cycles after the fall, and
+``bus_clk`` then stops. A write that is on the pins when ``rst_n`` falls is therefore either written
+whole or not at all. Its release reaches each clock domain through a
 synchronizer, so the CPU starts to fetch from address 0 a few core clock cycles after the pin
 rises. After release the caches clear their tag arrays, which takes 256 cycles, before the first
 fetch completes. Every SPI register returns to its reset value.

@@ -642,6 +642,7 @@ The next pin values (address, strobes, data, check bits and one output enable pe
 in triplicated registers on ``bus_clk``. While the bus is idle the address and data registers
 follow the next possible transfer. The pin registers copy them one core cycle after each
 ``bus_clk`` edge, on the pin gate's clock, and are triplicated too, with voters at the outputs.
+The bus unit's own reset reaches them only through these inputs (section Resets).
 Every output therefore changes one core period (8.547 ns) after the forwarded clock edge at which
 the SRAM sampled the value before, so output hold at the SRAM does not rest on the pads' delays or
 on delay cells. The extra stage costs no bus cycle, because the SRAM samples each value at the
@@ -919,8 +920,11 @@ CPU reset bit         pipeline, caches, recovery unit, bus unit    SPI port and 
                                                                    register
 ===================== ============================================ ==========================================
 
-``rst_n`` is released through synchronizers for the core and register domain, for the bus clock
-and for the CPU. The CPU reset is released on the bus side first and then on the core side. The
+``rst_n`` sets the bus strobes at once. The bus clock divider and the other pin registers are
+cleared three core edges after the fall (``u_resets.u_root_late``), after the next pin edge has
+loaded the bus unit's idle values, so no address, data or drive pin changes off the pin phase and
+a write on the pins keeps them until the SRAM has sampled it. ``rst_n`` is released through
+synchronizers for the core and register domain, for the bus clock and for the CPU. The CPU reset is released on the bus side first and then on the core side. The
 SPI frame logic has no synchronizer and is released by ``spi_cs_n`` falling. After release both
 caches clear their tags, the checkpoint is cleared and the CPU fetches from address 0.
 
@@ -931,7 +935,9 @@ still takes two edges of the domain's clock. An upset chain refills from its inp
 edges.
 
 The CPU reset bit (``CONTROL.CPU_RESET``) is a request. It is taken only when the bus unit reports a
-quiet bus cycle boundary, after the transfer in flight (DR-12), and it is held while BIST runs. A
+quiet bus cycle boundary, after the transfer in flight (DR-12), and only at a pin edge, so that the
+bus unit's clear reaches the pin registers through their inputs at their next load. It is held
+while BIST runs, and a write that starts BIST and clears the bit keeps it as well. A
 read-modify-write that has started counts as one transfer and completes its write. Queued stores
 that have not started are discarded. While the bit is set the bus stays idle and
 ``STATUS.CPU_IN_RESET`` reads 1. Clearing it restarts the CPU as after ``rst_n``, including the tag

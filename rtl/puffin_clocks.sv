@@ -20,6 +20,7 @@ module puffin_clocks (
   output logic clk_regs,
   output logic clk_bist,
   output logic clk_spi,
+  output logic pin_cycle,
   output logic sleeping
 );
 
@@ -41,6 +42,7 @@ module puffin_clocks (
 
   // The pin registers of the bus unit take their value one core cycle after each bus clock edge,
   // so the external SRAM sees a whole core period of hold behind every forwarded clock edge.
+  // The edge that ends a cycle with the divider at 0 is such a pin edge.
   puffin_tmr_reg #(.WIDTH(1)) u_pins_phase (
     .clk    (clk),
     .rst_n  (rst_n),
@@ -48,6 +50,8 @@ module puffin_clocks (
     .d      (bus_enable),
     .q      (pins_enable)
   );
+
+  assign pin_cycle = divider == 2'd0;
 
   // sleep state
   // wake can come straight from the irq pin while every CPU clock is stopped, so it is

@@ -36,9 +36,11 @@ module puffin_core
   logic clk_regs;
   logic clk_bist;
   logic clk_spi;
+  logic pin_cycle;
 
   // resets
   logic root_rst_n;
+  logic pins_rst_n;
   logic cpu_rst_n;
   logic bus_rst_n;
   logic spi_rst_n;
@@ -105,7 +107,7 @@ module puffin_core
 
   puffin_clocks u_clocks (
     .clk           (clk),
-    .rst_n         (root_rst_n),
+    .rst_n         (pins_rst_n),
     .cpu_rst_n     (cpu_rst_n),
     .test_mode     (test_mode),
     .spi_sck       (spi_sck),
@@ -125,6 +127,7 @@ module puffin_core
     .clk_regs      (clk_regs),
     .clk_bist      (clk_bist),
     .clk_spi       (clk_spi),
+    .pin_cycle     (pin_cycle),
     .sleeping      (sleeping)
   );
 
@@ -137,7 +140,10 @@ module puffin_core
     .cpu_reset       (cpu_reset),
     .bus_quiet       (bus_quiet),
     .bist_busy       (bist_busy),
+    .bist_start      (bist_start),
+    .pin_cycle       (pin_cycle),
     .root_rst_n      (root_rst_n),
+    .pins_rst_n      (pins_rst_n),
     .cpu_rst_n       (cpu_rst_n),
     .bus_rst_n       (bus_rst_n),
     .spi_rst_n       (spi_rst_n),
@@ -196,6 +202,8 @@ module puffin_core
     .clk_pins          (clk_pins),
     .rst_n             (cpu_rst_n),
     .bus_rst_n         (bus_rst_n),
+    .strobe_rst_n      (root_rst_n),
+    .pins_rst_n        (pins_rst_n),
     .test_mode         (test_mode),
     .fetch_req         (fetch_req),
     .fetch_rsp         (fetch_rsp),

@@ -7,6 +7,8 @@ module puffin_memsys
   input  logic          clk_pins,
   input  logic          rst_n,
   input  logic          bus_rst_n,
+  input  logic          strobe_rst_n,
+  input  logic          pins_rst_n,
   input  logic          test_mode,
 
   input  fetch_req_t    fetch_req,
@@ -165,6 +167,8 @@ module puffin_memsys
     .clk                  (clk_bus),
     .pin_clk              (clk_pins),
     .rst_n                (bus_rst_n),
+    .strobe_rst_n         (strobe_rst_n),
+    .pins_rst_n           (pins_rst_n),
     .cpu_reset_req        (cpu_reset_req),
     .irefill_toggle       (irefill_toggle),
     .irefill_line         (irefill_line),

@@ -7,7 +7,10 @@ module puffin_resets (
   input  logic cpu_reset,
   input  logic bus_quiet,
   input  logic bist_busy,
+  input  logic bist_start,
+  input  logic pin_cycle,
   output logic root_rst_n,
+  output logic pins_rst_n,
   output logic cpu_rst_n,
   output logic bus_rst_n,
   output logic spi_rst_n,
@@ -35,14 +38,41 @@ module puffin_resets (
     .rst_n            (root_rst_n)
   );
 
+  // bus clock divider and bus pins
+  // rst_n raises the bus strobes at once, but the divider runs on for three core edges, so the
+  // address, data and drive pins take their idle values at the next pin edge and a write that is
+  // on the pins keeps them until the SRAM has sampled it
+  logic [2:0] root_late;
+  logic       pins_functional_rst_n;
+
+  puffin_tmr_reg #(.WIDTH(3), .RESET_VALUE(3'b000)) u_root_late (
+    .clk    (clk),
+    .rst_n  (1'b1),
+    .enable (1'b1),
+    .d      ({root_late[1:0], root_sync}),
+    .q      (root_late)
+  );
+
+  assign pins_functional_rst_n = root_sync || root_late[2];
+
+  puffin_reset_mux u_mux_pins_rst_n (
+    .functional_rst_n (pins_functional_rst_n),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_n            (pins_rst_n)
+  );
+
   // CPU reset hold
   // the hold is taken only once the bus unit reports a quiet cycle boundary, and is kept while
   // BIST runs so that the CPU never restarts on arrays that BIST is still writing
+  // It is taken at a pin edge, so the bus unit's clear reaches the pin registers' inputs three
+  // core periods before they next load. A BIST start in the same write keeps it too, since
+  // BIST_BUSY rises one edge after the start.
   // an upset of the hold would reset the CPU at once, so it is triplicated
   logic hold_q;
   logic hold_enable;
 
-  assign hold_enable = (cpu_reset && bus_quiet) || (!cpu_reset && !bist_busy);
+  assign hold_enable = (cpu_reset && bus_quiet && pin_cycle) || (!cpu_reset && !bist_busy && !bist_start);
 
   puffin_tmr_reg #(.WIDTH(1)) u_hold (
     .clk    (clk),
