@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -84,6 +84,7 @@ help:
 	@echo "make upset-bench-memo-unguarded  the runs of the tag hold and way memo with nothing guarding the upset, which must fail"
 	@echo "make upset-bench-mutant-6  the store runs on a copy with mutant 6, whose runs on entry 0's address must fail"
 	@echo "make upset-bench-store-bad-inputs  store runs on copies that write, count, hold or rewrite a corrected entry wrongly, which must fail"
+	@echo "make upset-bench-late-bad-inputs  late pin reset runs with two copies upset or the vote bypassed, which must fail at the pins"
 	@echo "make hold-bench  the fetch hold's own bench with its probe inside the design"
 	@echo "make hold-bench-bad-input  its pairs run on a copy of the RTL with a broken word select, which must fail"
 	@echo "make hold-bench-bad-fill  a run without the probe on a copy whose fills leave the held set valid, which must fail"
@@ -437,13 +438,20 @@ UPSET_STORE_ENTRY0_ADDRESS := store_upset/entry0_address4 store_upset/entry0_str
 UPSET_STORE_RUNS := store_upset/entry0_data5 store_upset/entry0_check1 store_upset/entry1_data5 \
   store_upset/entry1_check1 $(UPSET_STORE_ENTRY0_ADDRESS) store_upset/entry1_address4
 
+# The runs of the late pin reset register take the store runs' program. Each bit of each copy is
+# upset to 0 once while the chip runs, and once in the first core cycle after rst_n falls on a write.
+UPSET_LATE_BENCH = $(UPSET_BENCH) tb/puffin_tb_upset_late.sv
+UPSET_LATE_BITS := copy0_bit0 copy0_bit1 copy0_bit2 copy1_bit0 copy1_bit1 copy1_bit2 copy2_bit0 copy2_bit1 copy2_bit2
+UPSET_LATE_RUNS := $(addprefix store_upset/late_,$(UPSET_LATE_BITS)) $(addprefix store_upset/late_reset_,$(UPSET_LATE_BITS))
+
 upset-bench:
 	@mkdir -p $(UPSET_DIR); printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_BENCH) > $(UPSET_DIR)/files.f; \
 	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_HOLD_BENCH) > $(UPSET_DIR)/hold_files.f; \
 	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_MEMO_BENCH) > $(UPSET_DIR)/memo_files.f; \
 	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_STORE_BENCH) > $(UPSET_DIR)/store_files.f; \
+	printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_LATE_BENCH) > $(UPSET_DIR)/late_files.f; \
 	failed=""; \
-	for run in $(UPSET_RUNS) $(UPSET_HOLD_RUNS) $(UPSET_MEMO_RUNS) $(UPSET_STORE_RUNS); do \
+	for run in $(UPSET_RUNS) $(UPSET_HOLD_RUNS) $(UPSET_MEMO_RUNS) $(UPSET_STORE_RUNS) $(UPSET_LATE_RUNS); do \
 	  test=$${run%%/*}; upset=$${run#$$test}; upset=$${upset#/}; name=$$test$${upset:+-$$upset}; \
 	  args="+test=$$test$${upset:+ +upset=$$upset} +period_ns=8.547"; files=files.f; \
 	  case " $(UPSET_HOLD_RUNS) " in *" $$run "*) \
@@ -452,6 +460,8 @@ upset-bench:
 	    args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547"; files=memo_files.f ;; esac; \
 	  case " $(UPSET_STORE_RUNS) " in *" $$run "*) \
 	    args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547"; files=store_files.f ;; esac; \
+	  case " $(UPSET_LATE_RUNS) " in *" $$run "*) \
+	    args="+test=$(UPSET_HOLD_HOST) +program=$$test +upset=$$upset +period_ns=8.547"; files=late_files.f ;; esac; \
 	  $(call simulate_check,$(UPSET_DIR)/$$files,puffin_tb,$$args,$(UPSET_DIR)/$$name.log); status=$$?; \
 	  last=$$(grep -v 'timing check' $(UPSET_DIR)/$$name.log | tail -n 1); \
 	  if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' $(UPSET_DIR)/$$name.log; then \
@@ -561,6 +571,61 @@ upset-bench-store-bad-inputs:
 	    passed="$$passed $$copy:$$upset"; fi; \
 	done; \
 	test -z "$$passed" || { echo "store runs that miss their bad input:$$passed"; exit 1; }
+
+# Copies of the RTL for the runs of the late pin reset register, made as for the store runs
+UPSET_LATE_DIR := $(BUILD_DIR)/upset-late
+
+define late_copy
+rm -rf $(UPSET_LATE_DIR)/$(1) && mkdir -p $(UPSET_LATE_DIR)/$(1) && cp -r rtl $(UPSET_LATE_DIR)/$(1)/ && \
+for change in $(2); do \
+  patch -s -p1 --forward --fuzz=0 -d $(UPSET_LATE_DIR)/$(1) < $$change || { echo "FAIL $(1): $$change does not apply"; exit 1; }; \
+done; \
+printf '%s\n' $(addprefix $(UPSET_LATE_DIR)/$(1)/,$(DESIGN_RTL)) $(CHECK_MODELS) $(abspath $(UPSET_LATE_BENCH)) \
+  > $(UPSET_LATE_DIR)/$(1)/files.f
+endef
+
+late_copy_run = $(call simulate_check,$(UPSET_LATE_DIR)/$(1)/files.f,puffin_tb,+test=$(UPSET_HOLD_HOST) \
+  +program=store_upset +upset=$(2) +period_ns=8.547 $(3),$(UPSET_LATE_DIR)/$(1)/$(4).log)
+
+# The checks of the late register's runs on bad inputs. While the chip runs, root_sync holds the
+# pin reset off whatever the register holds, so an upset there can reach the pins only on a copy
+# that takes the pin reset from the register alone (bad_late_release.diff). There the same upset
+# in two copies must fail, and on the unchanged RTL it is only reported. In the cycle after the
+# fall of rst_n the register alone holds the pins, and the same upset in two copies must fail on
+# the unchanged RTL, as must an upset of copy 0 on a copy whose register uses copy 0 in place of
+# its vote (bad_late_vote.diff). Three of the runs leave out the checks that fail first, so that
+# the data pin, bus_clk and pin edge checks are seen to fail as well. Each run must fail on the
+# line given.
+LATE_PINS_FAILURE := bus_addr changed|data pins changed|bus_clk rose|the pins hold|bus protocol
+
+upset-bench-late-bad-inputs:
+	@$(call late_copy,unchanged,)
+	@$(call late_copy,bad_late_vote,tests/upset/bad_late_vote.diff)
+	@$(call late_copy,bad_late_release,tests/upset/bad_late_release.diff)
+	@for upset in late_copies01_bit0 late_copies12_bit1 late_copies02_bit2; do \
+	  log=$(UPSET_LATE_DIR)/unchanged/$$upset.log; \
+	  $(call late_copy_run,unchanged,$$upset,,$$upset); status=$$?; \
+	  line=$$(grep -m1 'BENCH FAIL' $$log); last=$$(grep -v 'timing check' $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -z "$$line" ]; then echo "unchanged $$upset passes, not counted"; \
+	  else echo "unchanged $$upset fails, not counted: $${line:-exit $$status, last line: $$last}"; fi; \
+	done
+	@passed=""; \
+	for case in unchanged:late_reset_copies01_bit0::'bus_addr changed' unchanged:late_reset_copies12_bit1::'bus_addr changed' \
+	  unchanged:late_reset_copies02_bit2::'bus_addr changed' unchanged:late_reset_copies02_bit2:address:'data pins changed' \
+	  unchanged:late_reset_copies12_bit1:address,data:'bus_clk rose 0 times' \
+	  unchanged:late_reset_copies01_bit0:address,data:'the pins hold' \
+	  bad_late_vote:late_reset_copy0_bit0::'$(LATE_PINS_FAILURE)' bad_late_vote:late_reset_copy0_bit1::'$(LATE_PINS_FAILURE)' \
+	  bad_late_vote:late_reset_copy0_bit2::'$(LATE_PINS_FAILURE)' bad_late_release:late_copies01_bit0::'$(LATE_PINS_FAILURE)' \
+	  bad_late_release:late_copies12_bit1::'$(LATE_PINS_FAILURE)' bad_late_release:late_copies02_bit2::'$(LATE_PINS_FAILURE)'; do \
+	  copy=$${case%%:*}; rest=$${case#*:}; upset=$${rest%%:*}; rest=$${rest#*:}; quiet=$${rest%%:*}; pattern=$${rest#*:}; \
+	  name=$$upset$${quiet:+-quiet-$$quiet}; log=$(UPSET_LATE_DIR)/$$copy/$$name.log; \
+	  $(call late_copy_run,$$copy,$$upset,$${quiet:++late_quiet=$$quiet},$$name); status=$$?; \
+	  line=$$(grep -m1 'BENCH FAIL' $$log); \
+	  if echo "$$line" | grep -qE "$$pattern"; then echo "$$copy $$name gives, as it must: $${line#*BENCH FAIL }"; \
+	  else echo "FAIL upset bench $$copy: $$name did not fail on '$$pattern' (exit $$status, $${line:-no BENCH FAIL})"; \
+	    passed="$$passed $$copy:$$name"; fi; \
+	done; \
+	test -z "$$passed" || { echo "late register runs that miss their bad input:$$passed"; exit 1; }
 
 # The fetch hold's own bench with its probe bound in, which the sign-off's runs of the same bench
 # leave out because it reaches inside the design. The premise checks of the array pins are bound
@@ -782,8 +847,8 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 # hold-bench-bad-unread is a listed miss and stays out: with a correct way memo no run from the pins
 # reaches a hit in a way that was not read, so the bench passes on that copy.
 ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded \
-  upset-bench-mutant-6 upset-bench-store-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill \
-  hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants ci-flow equiv early
+  upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input \
+  hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
