@@ -372,7 +372,10 @@ the register update.
 Error injection
 ~~~~~~~~~~~~~~~
 
-Each injection register write acts once.
+Each injection register write acts once. A write is held until the core takes it: one made while
+the core sleeps acts at the wake-up, and an INJECT_GROUP write that meets a pipeline flush acts on
+the register after the flush. A second write of the same injection register before the first has
+acted replaces it.
 
 - INJECT_GROUP inverts the stored parity of the first group of the pipeline register with that
   number. The numbers are listed in Puffin-MCU specification, section Pipeline register numbers,

@@ -313,6 +313,10 @@ bus report flags and       21   ``u_memsys.u_bus.u_report`` and       reports an
 address                         ``u_report_addr``                     loses one, or reports a wrong address
 BIST busy                  1    ``u_bist.u_busy``                     hands every array to BIST while the CPU
                                                                       runs
+injection requests         6    ``u_regs.u_inject``                   makes an injection that was not
+                                                                      written, or loses one
+late pin reset             3    ``u_resets.u_root_late``              after a fall of ``rst_n``, clears the bus
+                                                                      pins before the SRAM has sampled a write
 ========================== ==== ===================================== ======================================
 
 The bus unit's sequencer with the store buffer's head pointer, the store buffer's tail pointer, the
@@ -335,8 +339,8 @@ synchronizers and taken flags            value again, or renews the read snapsho
                                          the events of the few cycles between, and a repeated injection
                                          makes one more corrected error
 read snapshot                            reloaded by every read
-injection pulses and operands            an upset makes at most one injection, which the scheme corrects
-                                         and counts like any other upset
+injection operands                       an upset moves a pending injection to another register or bit,
+                                         which the scheme corrects and counts like any other upset
 error counters, ``RECOVERY_CYCLES``      an upset only miscounts
 and its measurement, count pulses
 BIST sequence, result and comparators    used only while BIST runs with the CPU held in reset, and
@@ -848,8 +852,9 @@ Gate          Covers                                                      Enable
 fetch         IF, I-cache control and arrays                              not sleeping, or an I-cache
                                                                           refill busy
 execute       ID, EX, multiply and divide                                 not sleeping
-memory        MEM, WB, D-cache control and arrays, write buffer, store    not sleeping, or the memory
-              buffer                                                      system busy
+memory        MEM, WB, D-cache control and arrays, write buffer, store    not sleeping, the memory
+              buffer                                                      system busy, or a bus error
+                                                                          event not yet counted
 commit        C1 to C3, PC, CSRs, recovery unit, checkpoint array,        not sleeping
               register file
 register file one gate for each word, below the commit gate               a write of the word
@@ -875,7 +880,10 @@ triplicated, because an upset in any of them would shorten a bus cycle or stop o
 sleeps, for each request from the frame logic, so a host can poll the counters.
 
 WFI retires, and then, while no interrupt is pending and enabled in ``mie``, the core sleeps and
-the gates close as the table gives. The memory and bus gates wait for the store buffer (DR-7), so a
+the gates close as the table gives. It falls asleep only once no error flag, recovery or
+``INJECT_GROUP`` request is pending, because the commit clock stops with it and would hold such an
+event, and its count, through the sleep. An injection register written while the core sleeps is
+held as a request and acts at the wake-up. The memory and bus gates wait for the store buffer (DR-7), so a
 store issued just before the WFI is on the bus before the clocks stop. The fetch gate waits for an
 I-cache refill (R2-1), because a refill stopped half way would leave the fetch unit waiting on
 wake-up for words that never arrive. ``STATUS.SLEEPING`` reads 1 while the core sleeps. The wake-up

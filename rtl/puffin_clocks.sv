@@ -9,6 +9,7 @@ module puffin_clocks (
   input  logic cpu_reset_req,
   input  logic fetch_busy,
   input  logic mem_busy,
+  input  logic events_busy,
   input  logic regs_request,
   input  logic bist_request,
   output logic clk_fetch,
@@ -100,7 +101,7 @@ module puffin_clocks (
 
   assign fetch_enable = !sleeping_q || fetch_busy;
   assign exec_enable = !sleeping_q;
-  assign mem_enable = !sleeping_q || mem_busy;
+  assign mem_enable = !sleeping_q || mem_busy || events_busy;
   assign commit_enable = !sleeping_q;
   assign bus_enable = phase && (!sleeping_q || mem_busy);
   assign regs_enable = !sleeping_q || regs_request;

@@ -64,8 +64,10 @@ module puffin_core
   logic          memsys_parity_error;
   logic          fetch_busy;
   logic          mem_busy;
+  logic          mem_events_busy;
   logic          bus_quiet;
   logic          sleep_req;
+  logic          sleep_allowed;
   logic          wake;
   logic          irq_sync;
   logic          sleeping;
@@ -88,6 +90,7 @@ module puffin_core
   logic [31:0] spi_write_data;
   logic [31:0] spi_read_data;
   logic        regs_request;
+  logic        inject_busy;
   logic        fetch_hold_off;
   logic        bist_start;
   logic        bist_busy;
@@ -111,11 +114,12 @@ module puffin_core
     .cpu_rst_n     (cpu_rst_n),
     .test_mode     (test_mode),
     .spi_sck       (spi_sck),
-    .sleep_req     (sleep_req),
+    .sleep_req     (sleep_allowed),
     .wake          (wake),
     .cpu_reset_req (cpu_reset_req),
     .fetch_busy    (fetch_busy),
     .mem_busy      (mem_busy),
+    .events_busy   (mem_events_busy),
     .regs_request  (regs_request),
     .bist_request  (bist_start || bist_busy),
     .clk_fetch     (clk_fetch),
@@ -220,6 +224,7 @@ module puffin_core
     .parity_error      (memsys_parity_error),
     .fetch_busy        (fetch_busy),
     .mem_busy          (mem_busy),
+    .events_busy       (mem_events_busy),
     .cpu_reset_req     (cpu_reset_req),
     .bus_quiet         (bus_quiet),
     .events            (memsys_events),
@@ -243,6 +248,9 @@ module puffin_core
   );
 
   assign events = cpu_events | memsys_events;
+
+  // a group injection is seen through before the core falls asleep
+  assign sleep_allowed = sleep_req && !inject_busy;
 
   puffin_spi u_spi (
     .clk          (clk_spi),
@@ -269,6 +277,7 @@ module puffin_core
     .spi_read_data      (spi_read_data),
     .error_flag_rise    (error_flag_rise),
     .retired            (retired),
+    .pipe_kill          (pipe_kill),
     .events             (events),
     .bus_error_clear    (bus_error_clear),
     .bus_error_pending  (bus_error_pending),
@@ -285,6 +294,7 @@ module puffin_core
     .bist_start         (bist_start),
     .err                (err),
     .clock_request      (regs_request),
+    .inject_busy        (inject_busy),
     .fetch_hold_off     (fetch_hold_off)
   );
 

@@ -47,6 +47,7 @@ module puffin_cpu
   logic                 error;
   logic                 recovery_busy;
   logic                 wfi_wait;
+  logic                 wfi_sleep;
   logic [31:2]          pc_arch;
 
   logic                 id_present;
@@ -313,7 +314,7 @@ module puffin_cpu
     .interrupt_external (interrupt_external),
     .wake               (wake),
     .wfi_wait           (wfi_wait),
-    .sleep_req          (sleep_req)
+    .sleep_req          (wfi_sleep)
   );
 
   // error flag tree; each unit ORs its own group registers locally
@@ -342,6 +343,10 @@ module puffin_cpu
     .bist_cmd                   (bist_cmd),
     .bist_fail                  (bist_fail)
   );
+
+  // The core falls asleep only once a recovery has ended, because the commit clock stops with
+  // it, and a flag or reload held through the sleep would count its event in every cycle.
+  assign sleep_req = wfi_sleep && !error && !flag && !recovery_busy;
 
   assign pipe_kill = kill;
   assign recover = flag;

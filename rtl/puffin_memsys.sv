@@ -28,6 +28,7 @@ module puffin_memsys
 
   output logic          fetch_busy,
   output logic          mem_busy,
+  output logic          events_busy,
   input  logic          cpu_reset_req,
   output logic          bus_quiet,
 
@@ -227,6 +228,9 @@ module puffin_memsys
   // clock gate enables, each from registers whose clock it keeps running
   assign fetch_busy = icache_busy;
   assign mem_busy = dcache_busy || !store_buffer_empty || bus_active || (irefill_toggle != iack) || (drefill_toggle != dack) || (report_toggle != report_seen);
+
+  // the event pulses of a report clear only at the next memory clock edge
+  assign events_busy = bus_corrected || bus_uncorrectable || bus_error_set;
 
   always_comb begin
     events = '0;

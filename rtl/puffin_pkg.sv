@@ -92,9 +92,12 @@ package puffin_pkg;
     logic bus_uncorrectable;
   } err_events_t;
 
-  // error injection from the SPI register port, one-cycle pulses with held operands
+  // error injection from the SPI register port, requests with held operands, raised only while the
+  // core is awake
+  // group_held: a group request already taken, which a flush must keep
   typedef struct packed {
     logic                      group_valid;
+    logic                      group_held;
     logic [INJECT_ID_BITS-1:0] group_id;
     logic                      reg_valid;
     logic [4:0]                reg_index;

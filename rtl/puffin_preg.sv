@@ -21,7 +21,10 @@ module puffin_preg #(
   logic [GROUPS-1:0] predicted;
   logic [GROUPS-1:0] observed;
   logic [GROUPS-1:0] next_parity;
+  logic [GROUPS-1:0] flush_parity;
+  logic              inject_match;
   logic              inject_here;
+  logic              inject_kept;
 
   // parity by group of G bits
   always_comb begin
@@ -33,7 +36,9 @@ module puffin_preg #(
     end
   end
 
-  assign inject_here = inject.group_valid && (inject.group_id == puffin_pkg::INJECT_ID_BITS'(ID));
+  assign inject_match = inject.group_id == puffin_pkg::INJECT_ID_BITS'(ID);
+  assign inject_here = inject.group_valid && inject_match;
+  assign inject_kept = (inject.group_valid || inject.group_held) && inject_match;
 
   always_comb begin
     next_parity = q_parity;
@@ -43,6 +48,9 @@ module puffin_preg #(
     next_parity[0] = next_parity[0] ^ inject_here;
   end
 
+  // a flush leaves the injected parity of a zeroed group until the error flop has taken it
+  assign flush_parity = GROUPS'(inject_kept);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q <= '0;
@@ -50,7 +58,7 @@ module puffin_preg #(
       error <= 1'b0;
     end else if (flush) begin
       q <= '0;
-      q_parity <= '0;
+      q_parity <= flush_parity;
       error <= 1'b0;
     end else begin
       if (enable) begin

@@ -14,6 +14,7 @@ module puffin_regs
 
   input  logic        error_flag_rise,
   input  logic        retired,
+  input  logic        pipe_kill,
   input  err_events_t events,
   input  logic        bus_error_clear,
   output logic        bus_error_pending,
@@ -33,6 +34,7 @@ module puffin_regs
   output logic        bist_start,
   output logic        err,
   output logic        clock_request,
+  output logic        inject_busy,
   output logic        fetch_hold_off
 );
 
@@ -272,32 +274,91 @@ module puffin_regs
     assign counter_q[index] = count;
   end
 
-  // error injection, one-cycle pulses with operands held
-  inject_t inject_q;
+  // error injection
+  // A write is held as a request until the core takes it, since a sleeping core stops the clocks
+  // of every unit that an injection reaches, and a request is given only while the core is awake.
+  // A group request is taken at one edge and then kept over flushes until an edge that is no
+  // flush, so that the group's error flop sees the inverted parity, and the core does not fall
+  // asleep meanwhile. The requests are triplicated, because an upset could otherwise lose one or
+  // repeat it after a sleep.
+  logic       write_group;
+  logic       write_reg;
+  logic       write_checkpoint;
+  logic       write_fill;
+  logic       awake;
+  logic       group_pending;
+  logic       group_applied;
+  logic       group_done;
+  logic       reg_pending;
+  logic       checkpoint_pending;
+  logic       icache_fill_pending;
+  logic       dcache_fill_pending;
+  logic       group_pending_d;
+  logic       group_applied_d;
+  logic       reg_pending_d;
+  logic       checkpoint_pending_d;
+  logic       icache_fill_pending_d;
+  logic       dcache_fill_pending_d;
+  logic [INJECT_ID_BITS-1:0] group_id_q;
+  logic [4:0] reg_index_q;
+  logic [4:0] checkpoint_index_q;
+  logic [5:0] checkpoint_bit_q;
+
+  assign write_group = write_strobe && (address == ADDR_INJECT_GROUP);
+  assign write_reg = write_strobe && (address == ADDR_INJECT_REG);
+  assign write_checkpoint = write_strobe && (address == ADDR_INJECT_CHECKPOINT);
+  assign write_fill = write_strobe && (address == ADDR_INJECT_FILL);
+  assign awake = !sleeping;
+
+  assign group_done = group_applied && awake && !pipe_kill;
+  assign group_pending_d = write_group || (group_pending && !group_done);
+  assign group_applied_d = !write_group && group_pending && !group_done && (group_applied || awake);
+  assign reg_pending_d = write_reg || (reg_pending && !awake);
+  assign checkpoint_pending_d = write_checkpoint || (checkpoint_pending && !awake);
+  assign icache_fill_pending_d = (write_fill && data[0]) || (icache_fill_pending && !awake);
+  assign dcache_fill_pending_d = (write_fill && data[1]) || (dcache_fill_pending && !awake);
+
+  puffin_tmr_reg #(.WIDTH(6)) u_inject (
+    .clk    (clk_regs),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      ({group_pending_d, group_applied_d, reg_pending_d, checkpoint_pending_d, icache_fill_pending_d,
+              dcache_fill_pending_d}),
+    .q      ({group_pending, group_applied, reg_pending, checkpoint_pending, icache_fill_pending,
+              dcache_fill_pending})
+  );
 
   always_ff @(posedge clk_regs or negedge rst_n) begin
     if (!rst_n) begin
-      inject_q <= '0;
+      group_id_q <= '0;
+      reg_index_q <= 5'd0;
+      checkpoint_index_q <= 5'd0;
+      checkpoint_bit_q <= 6'd0;
     end else begin
-      inject_q.group_valid <= write_strobe && (address == ADDR_INJECT_GROUP);
-      inject_q.reg_valid <= write_strobe && (address == ADDR_INJECT_REG);
-      inject_q.checkpoint_valid <= write_strobe && (address == ADDR_INJECT_CHECKPOINT);
-      inject_q.icache_fill <= write_strobe && (address == ADDR_INJECT_FILL) && data[0];
-      inject_q.dcache_fill <= write_strobe && (address == ADDR_INJECT_FILL) && data[1];
-      if (write_strobe && (address == ADDR_INJECT_GROUP)) begin
-        inject_q.group_id <= data[INJECT_ID_BITS-1:0];
+      if (write_group) begin
+        group_id_q <= data[INJECT_ID_BITS-1:0];
       end
-      if (write_strobe && (address == ADDR_INJECT_REG)) begin
-        inject_q.reg_index <= data[4:0];
+      if (write_reg) begin
+        reg_index_q <= data[4:0];
       end
-      if (write_strobe && (address == ADDR_INJECT_CHECKPOINT)) begin
-        inject_q.checkpoint_index <= data[4:0];
-        inject_q.checkpoint_bit <= data[13:8];
+      if (write_checkpoint) begin
+        checkpoint_index_q <= data[4:0];
+        checkpoint_bit_q <= data[13:8];
       end
     end
   end
 
-  assign inject = inject_q;
+  assign inject.group_valid = group_pending && awake && !group_applied;
+  assign inject.group_held = group_pending && awake && group_applied;
+  assign inject.group_id = group_id_q;
+  assign inject.reg_valid = reg_pending && awake;
+  assign inject.reg_index = reg_index_q;
+  assign inject.checkpoint_valid = checkpoint_pending && awake;
+  assign inject.checkpoint_index = checkpoint_index_q;
+  assign inject.checkpoint_bit = checkpoint_bit_q;
+  assign inject.icache_fill = icache_fill_pending && awake;
+  assign inject.dcache_fill = dcache_fill_pending && awake;
+  assign inject_busy = group_pending;
 
   // read data, taken when the command byte arrives and before the frame's own write
   logic [31:0] read_value;
@@ -348,11 +409,8 @@ module puffin_regs
   assign spi_read_data = snapshot_q;
 
   // clock request while the core sleeps
-  logic pulse_pending;
-
-  assign pulse_pending = bist_start_q || inject_q.group_valid || inject_q.reg_valid ||
-                         inject_q.checkpoint_valid || inject_q.icache_fill || inject_q.dcache_fill;
+  // an injection request needs no clock of its own, since it waits for the wake-up
   assign clock_request = read_pending || write_pending || (|event_bits) || error_flag_rise ||
-                         bus_error_set || bus_error_clear || pulse_pending || measuring_q;
+                         bus_error_set || bus_error_clear || bist_start_q || measuring_q;
 
 endmodule

@@ -25,7 +25,7 @@ _start:
 
   # pipeline registers
   li s1, GROUP_SLEEPS
-1:
+5:
   ASK (ACT_SLEEP_INJECT | WAKES_AT_SLEEP), KIND_GROUP
   wfi
   ACK
@@ -35,7 +35,7 @@ _start:
   SIG a6
   REQUEST ACT_CHECK_INJECT, KIND_GROUP
   addi s1, s1, -1
-  bnez s1, 1b
+  bnez s1, 5b
 
   # a register read after the wake-up
   ASK (ACT_SLEEP_INJECT | WAKES_AT_SLEEP), KIND_REG
