@@ -102,8 +102,8 @@ First round
        load drops a store-and-load loop below one instruction a cycle, and deferring the write
        without a match returns stale data.
      - serious
-     - A one-entry write buffer writes the data arrays in a cycle in which no load reads them and
-       takes part in the load match. The throughput figure is defined over the straight-line body without the
+     - A two-entry write buffer writes the data arrays in a cycle in
+       which no load reads them and takes part in the load match. The throughput figure is defined over the straight-line body without the
        loop branch.
      - - workload run, with a full-word store every four instructions, passes
          (``FIGURE ipc_permille`` 1000)

@@ -110,14 +110,17 @@ instruction in ``mepc``.
 
 A store looks up the D-cache like a load. When it leaves WB it joins a queue of pending stores
 (three entries), which holds stores that have looked up the cache and not yet retired. A store
-retires only when the store buffer has a free entry and, if it hit, the write buffer is empty. At
-retirement a store that hit moves to the one-entry write buffer, and every store goes to the store
-buffer, which writes it to the bus. A store that missed is not allocated and skips the write
-buffer.
+retires only when the store buffer has a free entry and, if it hit, the write buffer has a free
+entry. At retirement a store that hit moves to the two-entry write buffer, and every store goes to
+the store buffer, which writes it to the bus. A store that missed is not allocated and skips the
+write buffer.
 
-The write buffer writes the data arrays in any cycle in which no load reads the arrays and no fill
-word is written. A load in WB whose word address matches a pending store or the write buffer waits
-until that store has been written into the data arrays (DR-8). A waiting load does not read the
+The write buffer writes its older entry into the data arrays in any cycle in which no load reads
+the arrays and no fill word is written, and the younger entry moves up in the cycle after. With
+two entries a store every fourth instruction always finds a free one, because the buffer is
+emptied in the cycles of the stores' own lookups that no load takes. A load in WB whose word
+address matches a pending store or either write buffer entry waits until that store has been
+written into the data arrays (DR-8). A waiting load does not read the
 arrays, so it does not hold off the write buffer that it waits for.
 
 Throughput
@@ -482,7 +485,9 @@ selects the way and checks the byte parity of the selected word. The D-cache doe
 and WB. The parity check covers all four bytes of the addressed word, whatever the access size.
 
 When WB's copy of the array outputs was lost or has gone stale during a stall, WB reads the arrays
-again. This replay takes 2 cycles and happens only after a stall.
+again. This replay takes 2 cycles and happens only after a stall. In the replay cycle no new
+request can reach the arrays, so MEM reads its own word again in that cycle, and the loads behind
+it read normally.
 
 Fetch hold
 ~~~~~~~~~~
@@ -762,7 +767,9 @@ cycle of margin.
 
 The models are cut to the smallest size at which requests collide. They use lines of two words,
 programs of three instructions over four word addresses, data values 0 to 2 and word stores only,
-so read-modify-write and the bus code are not modelled. They leave out the I-cache, FENCE.I, WFI,
+so read-modify-write and the bus code are not modelled. The write buffer has one entry in
+``memory_pipeline`` and two in the RTL, so the second entry, and MEM's own read in a replay cycle,
+are covered by simulation alone. They leave out the I-cache, FENCE.I, WFI,
 the CPU reset, branches, multiply and divide, traps, the register reload and the 48-cycle bound.
 Each run has at most one upset, and none in the store buffer, the bus unit, the arrays or the fill
 data.

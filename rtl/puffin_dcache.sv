@@ -89,7 +89,8 @@ module puffin_dcache
   logic        pend_full;
   logic        pend_match;
 
-  // write buffer, control triplicated, data with its byte parity from retirement
+  // write buffer of two entries, the head and the store queued behind it, control triplicated,
+  // data with its byte parity from retirement
   logic [15:0] wbuf_q;
   logic [15:0] wbuf_d;
   logic        wbuf_valid;
@@ -98,7 +99,17 @@ module puffin_dcache
   logic [9:0]  wbuf_index;
   logic [31:0] wbuf_data;
   logic [3:0]  wbuf_parity;
+  logic [15:0] queued_q;
+  logic [15:0] queued_d;
+  logic        queued_valid;
+  logic [9:0]  queued_index;
+  logic [31:0] queued_data;
+  logic [3:0]  queued_parity;
+  logic [15:0] retire_entry;
   logic        wbuf_load;
+  logic        wbuf_full;
+  logic        head_load;
+  logic        queued_load;
   logic        wbuf_write;
   logic        wbuf_match;
   logic [3:0]  retire_parity;
@@ -161,6 +172,9 @@ module puffin_dcache
   logic        set_busy;
   logic        store_wait;
   logic        replay_go;
+  logic        replay_mem;
+  logic        replay;
+  logic [8:0]  replay_index;
   logic        own_data;
   logic        own_tag;
   logic        core_read;
@@ -235,6 +249,8 @@ module puffin_dcache
   assign wb_sign = wb_info[23];
   assign {rd_wb, wb_data, wb_valid, mem_fresh, mem_valid} = flags_q;
   assign {wbuf_valid, wbuf_way, wbuf_strb, wbuf_index} = wbuf_q;
+  assign queued_valid = queued_q[15];
+  assign queued_index = queued_q[9:0];
   assign {armed, count, state} = control_q;
   assign {bad, mask, way, word, line} = refill_q;
   assign {fault_valid, fault_addr} = fault_q;
@@ -264,14 +280,22 @@ module puffin_dcache
     end
   end
 
-  assign wbuf_match = wbuf_valid && (wbuf_index == wb_addr[11:2]);
+  assign wbuf_match = (wbuf_valid && (wbuf_index == wb_addr[11:2])) || (queued_valid && (queued_index == wb_addr[11:2]));
   assign store_wait = !wb_store && (pend_match || wbuf_match);
   assign pend_full = pend_valid[PENDING-1];
 
   // WB reads the arrays again when its copy was lost or went stale
   assign replay_go = wb_valid && !wb_data && !rd_wb && !own_fill && !own_tag_op && (state != WAIT) && !set_busy && !store_wait;
-  assign own_data = own_fill || replay_go;
-  assign own_tag = own_tag_op || (own_fill && last_word) || replay_go;
+
+  // While WB takes its replayed copy it cannot leave, so an access in MEM stays and the core makes
+  // no request. MEM reads its word again in that cycle, because the replay has replaced its copy at
+  // the array outputs, and in WB it would replay in turn and take the port from the next load.
+  assign replay_mem = rd_wb && mem_valid && !mem_fresh && !own_fill && !own_tag_op;
+  assign replay = replay_go || replay_mem;
+  assign replay_index = rd_wb ? mem_index[11:3] : wb_addr[11:3];
+
+  assign own_data = own_fill || replay;
+  assign own_tag = own_tag_op || (own_fill && last_word) || replay;
   assign core_read = dmem_req.valid && !own_data && !own_tag;
   assign core_load = core_read && !dmem_req.store;
   assign wbuf_write = wbuf_valid && !own_data && !core_load;
@@ -337,7 +361,7 @@ module puffin_dcache
   assign select = rd_wb ? wb_addr[2] : mem_index[2];
 
   assign mem_valid_d = dmem_req.valid || (mem_valid && !mem_move);
-  assign mem_fresh_d = dmem_req.valid && core_read;
+  assign mem_fresh_d = (dmem_req.valid && core_read) || replay_mem;
   assign wb_valid_d = mem_move || (wb_valid && !wb_leave);
 
   always_comb begin
@@ -444,15 +468,27 @@ module puffin_dcache
     .error    (pend_error)
   );
 
-  // write buffer
+  // write buffer, a store that hit retires while an entry is free
   assign wbuf_load = store_retire.valid && pend_valid[0] && pend_hit[0];
-  assign store_ok = !(wbuf_valid && pend_valid[0] && pend_hit[0]);
+  assign wbuf_full = wbuf_valid && queued_valid;
+  assign store_ok = !(wbuf_full && pend_valid[0] && pend_hit[0]);
+  assign retire_entry = {1'b1, pend_way[0], store_retire.strb, store_retire.addr[11:2]};
+
+  // The queued store moves up one cycle after the head has written, so that the late load request
+  // behind wbuf_write selects only the head's valid bit, as with a single entry.
+  assign head_load = !wbuf_valid && (queued_valid || wbuf_load);
+  assign queued_load = wbuf_load && (wbuf_valid || queued_valid);
 
   always_comb begin
     wbuf_d = wbuf_q;
     wbuf_d[15] = wbuf_valid && !wbuf_write;
-    if (wbuf_load) begin
-      wbuf_d = {1'b1, pend_way[0], store_retire.strb, store_retire.addr[11:2]};
+    if (head_load) begin
+      wbuf_d = queued_valid ? queued_q : retire_entry;
+    end
+    queued_d = queued_q;
+    queued_d[15] = queued_valid && wbuf_valid;
+    if (queued_load) begin
+      queued_d = retire_entry;
     end
   end
 
@@ -464,14 +500,27 @@ module puffin_dcache
     .q      (wbuf_q)
   );
 
+  puffin_tmr_reg #(.WIDTH(16)) u_queued (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (1'b1),
+    .d      (queued_d),
+    .q      (queued_q)
+  );
+
   for (genvar index = 0; index < 4; index++) begin : g_retire_parity
     assign retire_parity[index] = ^store_retire.data[8 * index +: 8];
   end
 
+  // the parity moves up with the data, so an upset in either entry is found when the word is read
   always_ff @(posedge clk) begin
-    if (wbuf_load) begin
-      wbuf_data <= store_retire.data;
-      wbuf_parity <= retire_parity;
+    if (head_load) begin
+      wbuf_data <= queued_valid ? queued_data : store_retire.data;
+      wbuf_parity <= queued_valid ? queued_parity : retire_parity;
+    end
+    if (queued_load) begin
+      queued_data <= store_retire.data;
+      queued_parity <= retire_parity;
     end
   end
 
@@ -521,7 +570,7 @@ module puffin_dcache
         // the refill reads the line only after every older store has reached the bus
         if (pipe_kill) begin
           state_d = RUN;
-        end else if (stores_drained && !pend_valid[0] && !wbuf_valid && !in_flight) begin
+        end else if (stores_drained && !pend_valid[0] && !wbuf_valid && !queued_valid && !in_flight) begin
           state_d = START;
           toggle_d = !refill_toggle;
         end
@@ -654,26 +703,28 @@ module puffin_dcache
     end
   end
 
-  assign busy = (state != RUN) || wbuf_valid || in_flight;
+  assign busy = (state != RUN) || wbuf_valid || queued_valid || in_flight;
 
   // array ports, the EX address goes straight to the pins unless the cache owns the cycle
   always_comb begin
     if (own_fill) begin
       internal_index = {line[7:0], fill_word[1]};
-    end else if (replay_go) begin
-      internal_index = wb_addr[11:3];
+    end else if (replay) begin
+      internal_index = replay_index;
     end else begin
       internal_index = wbuf_index[9:1];
     end
   end
 
   assign data_index = core_load ? dmem_req.addr[11:3] : internal_index;
-  assign tag_index = core_read ? dmem_req.addr[11:4] : (replay_go ? wb_addr[11:4] : tag_set);
+  assign tag_index = core_read ? dmem_req.addr[11:4] : (replay ? replay_index[8:1] : tag_set);
 
-  assign way_enable[0] = (write_fill && !way) || replay_go || core_load || (wbuf_write && !wbuf_way);
-  assign way_enable[1] = (write_fill && way) || replay_go || core_load || (wbuf_write && wbuf_way);
-  assign parity_enable = write_fill || replay_go || core_load || wbuf_write;
-  assign tag_enable = tag_write || replay_go || core_read;
+  // The load request arrives late, so the enables take it in one gate after the terms from
+  // registers. A write buffer write is held off only by a load, which enables the arrays anyway.
+  assign way_enable[0] = core_load || (write_fill && !way) || replay || (wbuf_valid && !own_data && !wbuf_way);
+  assign way_enable[1] = core_load || (write_fill && way) || replay || (wbuf_valid && !own_data && wbuf_way);
+  assign parity_enable = core_load || write_fill || replay || (wbuf_valid && !own_data);
+  assign tag_enable = tag_write || replay || core_read;
 
   assign wbuf_bytes = {{8{wbuf_strb[3]}}, {8{wbuf_strb[2]}}, {8{wbuf_strb[1]}}, {8{wbuf_strb[0]}}};
   assign way_wdata = own_fill ? {fill_data, fill_data} : {wbuf_data, wbuf_data};
@@ -724,7 +775,7 @@ module puffin_dcache
   puffin_sram #(.DEPTH(512), .WIDTH(64)) u_way0 (
     .clk        (clk),
     .enable     (way_enable[0]),
-    .write      (!(replay_go || core_load)),
+    .write      (!(replay || core_load)),
     .addr       (data_index),
     .wdata      (way_wdata),
     .wmask      (way_wmask),
@@ -738,7 +789,7 @@ module puffin_dcache
   puffin_sram #(.DEPTH(512), .WIDTH(64)) u_way1 (
     .clk        (clk),
     .enable     (way_enable[1]),
-    .write      (!(replay_go || core_load)),
+    .write      (!(replay || core_load)),
     .addr       (data_index),
     .wdata      (way_wdata),
     .wmask      (way_wmask),
@@ -752,7 +803,7 @@ module puffin_dcache
   puffin_sram #(.DEPTH(512), .WIDTH(16)) u_parity (
     .clk        (clk),
     .enable     (parity_enable),
-    .write      (!(replay_go || core_load)),
+    .write      (!(replay || core_load)),
     .addr       (data_index),
     .wdata      (parity_wdata),
     .wmask      (parity_wmask),
@@ -766,7 +817,7 @@ module puffin_dcache
   puffin_sram #(.DEPTH(256), .WIDTH(32)) u_tag (
     .clk        (clk),
     .enable     (tag_enable),
-    .write      (!(replay_go || core_read)),
+    .write      (!(replay || core_read)),
     .addr       (tag_index),
     .wdata      (tag_wdata),
     .wmask      (tag_wmask),

@@ -8,6 +8,11 @@
 # Every loaded word is checked and then feeds the next pass, so a store that was lost or written
 # wrong shows in the stores after it.
 #
+# The refill of each pass brings the core into step with the bus clock, so a pass of a fixed length
+# would start its stores at the same point of the bus cycle every time, and at some points the bus
+# takes the first store before the second arrives. One, two or no nops ahead of the stores, in turn
+# from pass to pass, move them over all three core cycles of a bus cycle.
+#
 # The bus error interrupt is enabled and traps to unexpected_trap, which the reference model never
 # reaches.
 .equ RING, 0x8000
@@ -34,6 +39,7 @@ _start:
   li a5, 0x5BE0CD19
   li a6, 0x6A09E667
   li a7, 0xBB67AE85
+  li s8, 0
   li s9, PASSES
   NOTE ACT_NONE, LOOP_BEGUN
 
@@ -47,6 +53,13 @@ loop:
   add a2, a2, a6
   sub a1, a1, a7
 
+  la t3, stores
+  slli t5, s8, 2
+  sub t3, t3, t5
+  jr t3
+  nop
+  nop
+stores:
   sw a0, 0(s11)
   sw a1, 4(s11)
   sw a2, 8(s11)
@@ -65,6 +78,14 @@ loop:
   slli t4, t0, 3
   xor a3, a3, t4
   addi s11, s11, 16
+
+  # s8 counts 0, 1, 2 and around
+  addi s8, s8, 1
+  xori t5, s8, 3
+  seqz t5, t5
+  addi t5, t5, -1
+  and s8, s8, t5
+
   addi s9, s9, -1
   bnez s9, loop
 
