@@ -895,7 +895,8 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 # reaches a hit in a way that was not read, so the bench passes on that copy.
 ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded \
   upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input \
-  hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants ci-flow equiv early
+  hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 \
+  ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
