@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 fault-bench-mutant-96 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -94,6 +94,7 @@ help:
 	@echo "make hold-probe-mutants  mutants 1 and 104 of the sign-off's draw and a fetch gate that ignores a refill, which the probe must find"
 	@echo "make fault-bench  bus pins in resets, throughput, injections in flushes and sleep, counters in sleep, BIST with the CPU released"
 	@echo "make fault-bench-release-2.1  the same runs on the RTL of release 2.1, which must fail, all but sleep_bus_error"
+	@echo "make fault-bench-mutant-96  the checkpoint injection in sleep on a copy with control mutant 96, which must fail"
 	@echo "make enable-pin-timing  worst setup into the I-cache enable pins, on the last sign-off's extraction"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
 	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
@@ -754,6 +755,20 @@ fault-bench-release-2.1:
 	done; \
 	test -z "$$passed" || { echo "runs that pass on release 2.1:$$passed"; exit 1; }
 
+# Control mutant 96 of the sign-off's draw loads the checkpoint injection's operands on every
+# register write. The sleep_inject run writes STATUS after its injection in the sleep, and must fail
+# on a copy with the mutant, since the injection then names register 0.
+FAULT_MUTANT_DIR := $(BUILD_DIR)/fault-mutant-96
+
+fault-bench-mutant-96:
+	@rm -rf $(FAULT_MUTANT_DIR) && mkdir -p $(FAULT_MUTANT_DIR) && cp -r rtl $(FAULT_MUTANT_DIR)/ && \
+	patch -s -p1 -d $(FAULT_MUTANT_DIR) < tests/fault/mutant_96.diff || { echo "FAIL mutant 96: patch does not apply"; exit 1; }; \
+	printf '%s\n' -DFUNCTIONAL $(addprefix $(FAULT_MUTANT_DIR)/,$(DESIGN_RTL)) $(CHECK_MODELS) $(FAULT_BENCH) > $(FAULT_MUTANT_DIR)/files.f; \
+	$(call simulate_check,$(FAULT_MUTANT_DIR)/files.f,puffin_fault_tb,+test=sleep_inject +inject=checkpoint +period_ns=8.547,$(FAULT_MUTANT_DIR)/run.log); \
+	line=$$(grep -m1 'BENCH FAIL' $(FAULT_MUTANT_DIR)/run.log); \
+	if [ -n "$$line" ]; then echo "fails on mutant 96 as it must: $${line#*BENCH FAIL }"; \
+	else echo "FAIL fault bench: sleep_inject did not fail on mutant 96"; exit 1; fi
+
 # The runs of release 1.1 on the RTL of release 1.0, taken from its commit. With
 # PUFFIN_SINGLE_FLOPS the bench addresses the single synchronizer and report flops of that RTL,
 # and every run must fail there.
@@ -896,7 +911,7 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded \
   upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input \
   hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 \
-  ci-flow equiv early
+  fault-bench-mutant-96 ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

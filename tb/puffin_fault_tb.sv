@@ -889,6 +889,8 @@ module puffin_fault_tb;
         default: fail($sformatf("unknown injection kind %0d", kind));
       endcase
       injections_done++;
+      // a write of 0 to STATUS changes nothing, and must leave the pending injection's operands
+      spi_write(REG_STATUS, 32'h0);
     end
     spi_read(REG_STATUS, data);
     wait_cycles(100);
