@@ -60,6 +60,11 @@ L13   S12, RTL, margin pre-route final     +0.096    0.000     +0.152   --      
 L14a  S12, RTL, margin routed    slack     +0.196    0.000     +0.125   --       0      693,689      `release-2.1.rst`
 L14b  S12, RTL, margin at GR     final     +0.225    0.000     +0.152   --       0      --           `release-2.1.rst`
 S13   L14a from a clean checkout sign-off  +0.196    0.000     +0.125   --       0      693,689      `release-2.1.rst`
+L15   2.2 RTL, bus pins, BIST    slack     +0.203    0.000     +0.123   --       0      689,011      `release-2.2.rst`
+L16   L15, injections, counters  slack     +0.136    0.000     +0.065   --       0      698,408      `release-2.2.rst`
+L17   L16, write buffer          slack     +0.167    0.000     +0.129   --       0      695,044      `release-2.2.rst`
+L18   L17, placement weights     slack     +0.133    0.000     +0.100   --       0      692,381      `release-2.2.rst`
+S14   L17 from a clean checkout  sign-off  +0.167    0.000     +0.129   --       0      695,044      `release-2.2.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`. The

@@ -5,17 +5,17 @@ puffin,bench_ipc_permille,1000
 puffin,bench_recovery_cycles,42
 puffin,bench_workload_end_ns,82535
 puffin,bench_workload_start_ns,21297
-puffin,cell_area_um2,693689
+puffin,cell_area_um2,695044
 puffin,core_area_um2,2.83956e+06
 puffin,die_area_um2,6.19014e+06
-puffin,excepted_endpoints,10727
+puffin,excepted_endpoints,10865
 puffin,exceptions,15
-puffin,hold_slack_ns,0.125281
+puffin,hold_slack_ns,0.128635
 puffin,max_delays_ns,11.047
 puffin,multicycles,4
 puffin,period_ns,8.547
-puffin,power_mw,59.5276
-puffin,setup_slack_ns,0.196334
-puffin,synth_cells,29217
-puffin,timed_endpoints,52061
-puffin,wire_length_um,4.34511e+06
+puffin,power_mw,59.7995
+puffin,setup_slack_ns,0.166586
+puffin,synth_cells,29788
+puffin,timed_endpoints,52878
+puffin,wire_length_um,4.29636e+06
