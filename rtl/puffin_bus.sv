@@ -6,7 +6,6 @@ module puffin_bus
   input  logic                    clk,
   input  logic                    pin_clk,
   input  logic                    rst_n,
-  input  logic                    strobe_rst_n,
   input  logic                    pins_rst_n,
   input  logic                    cpu_reset_req,
 
@@ -338,13 +337,12 @@ module puffin_bus
   // pin registers, voted right at the outputs
   // They load one core cycle after each bus clock edge, so every pin changes a core period after
   // the forwarded clock edge at which the SRAM samples it, whatever the pads' delays.
-  // The bus unit's own reset reaches them only through their inputs, at a pin edge. rst_n sets
-  // the strobes at once and clears the other pins only after the next pin edge, so a write on the
-  // pins when rst_n falls keeps its address and data until the SRAM has sampled it, and is either
-  // written whole or dropped.
+  // The bus unit's own reset reaches them only through their inputs, at a pin edge, and rst_n
+  // clears them only after the next pin edge has loaded the idle values, so a write on the pins
+  // when rst_n falls stays there until the SRAM has sampled it.
   puffin_tmr_reg #(.WIDTH(3), .RESET_VALUE(3'b111)) u_strobe_pins (
     .clk    (pin_clk),
-    .rst_n  (strobe_rst_n),
+    .rst_n  (pins_rst_n),
     .enable (1'b1),
     .d      (strobes_q),
     .q      ({bus_cs_n, bus_we_n, bus_oe_n})

@@ -206,7 +206,6 @@ module puffin_core
     .clk_pins          (clk_pins),
     .rst_n             (cpu_rst_n),
     .bus_rst_n         (bus_rst_n),
-    .strobe_rst_n      (root_rst_n),
     .pins_rst_n        (pins_rst_n),
     .test_mode         (test_mode),
     .fetch_req         (fetch_req),

@@ -7,7 +7,6 @@ module puffin_memsys
   input  logic          clk_pins,
   input  logic          rst_n,
   input  logic          bus_rst_n,
-  input  logic          strobe_rst_n,
   input  logic          pins_rst_n,
   input  logic          test_mode,
 
@@ -168,7 +167,6 @@ module puffin_memsys
     .clk                  (clk_bus),
     .pin_clk              (clk_pins),
     .rst_n                (bus_rst_n),
-    .strobe_rst_n         (strobe_rst_n),
     .pins_rst_n           (pins_rst_n),
     .cpu_reset_req        (cpu_reset_req),
     .irefill_toggle       (irefill_toggle),

@@ -39,9 +39,9 @@ module puffin_resets (
   );
 
   // bus clock divider and bus pins
-  // rst_n raises the bus strobes at once, but the divider runs on for three core edges, so the
-  // address, data and drive pins take their idle values at the next pin edge and a write that is
-  // on the pins keeps them until the SRAM has sampled it
+  // the divider and the pin registers are cleared three core edges after rst_n falls, so every
+  // bus pin takes its idle value at the next pin edge and a write that is on the pins stays there
+  // until the SRAM has sampled it
   logic [2:0] root_late;
   logic       pins_functional_rst_n;
 
