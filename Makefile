@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 fault-bench-mutant-96 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 fault-bench-mutant-96 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 release-2.2 reset_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -61,9 +61,11 @@ help:
 	@echo "make release-1.1  the final database and GDS of release 1.1, rebuilt from its commit into $(BUILD)/release-1.1"
 	@echo "make release-1.2  the final database and DEF of release 1.2, rebuilt from its commit into $(BUILD)/release-1.2"
 	@echo "make release-2.0  the final database and DEF of release 2.0, rebuilt from its commit into $(BUILD)/release-2.0"
+	@echo "make release-2.2  the final database and DEF of release 2.2, rebuilt from its commit into $(BUILD)/release-2.2"
+	@echo "make reset_eco  the metal-only ECO of release 2.3 on the release 2.2 database"
 	@echo "make metal_eco   the metal-only ECO of release 1.2 on the release 1.1 database"
 	@echo "make functional_eco  the new netlist's changes patched into the release 1.0 database"
-	@echo "make final      the final database, DEF and netlist of this flow's own layout (FINAL_FROM=metal_eco: release 1.2's ECO)"
+	@echo "make final      the final database, DEF and netlist of release 2.3's ECO (FINAL_FROM=eco: this flow's own layout)"
 	@echo "make gds        the final GDS with seal ring and fill"
 	@echo "make gds-compare  layers of GDS_LAYOUT against GDS_BASE: equal below Metal1, fill changed only beside wire changes"
 	@echo "make gds-compare-cases  the comparison on bad inputs made from GDS_CASE, each of which must fail"
@@ -189,7 +191,9 @@ $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(FLOW_SHARED) $(wildcard $(ECO_PARASITICS)/*.spef),$(ECO_PARASITICS))
 
-# Release 2.1 is laid out from the start (FINAL_FROM=eco), as release 2.0 was. Release 1.2 is a metal-only ECO on the
+# Release 2.3 is a metal-only ECO on the final database of release 2.2 (FINAL_FROM=reset_eco), which make rebuilds
+# from the commit of its sign-off with that commit's own flow, at the thread count that made it. Release 2.2 was
+# laid out from the start (FINAL_FROM=eco), as releases 2.0 and 2.1 were. Release 1.2 is a metal-only ECO on the
 # final database of release 1.1 (FINAL_FROM=metal_eco), which is rebuilt from its own commit with its
 # own flow (which in turn rebuilds release 1.0 from its commit and patches it), at the thread count
 # that made it. FINAL_FROM=functional_eco takes the final database from this flow's own functional
@@ -202,7 +206,7 @@ RELEASE_1_0 := 28f365c4ee21b135154ca4e334236376c96b07b8
 RELEASE_1_0_THREADS := 8
 START_DIR := $(BUILD_DIR)/release-1.0
 START_DB := $(START_DIR)/build/final.odb
-FINAL_FROM ?= eco
+FINAL_FROM ?= reset_eco
 
 # Release 1.2's final layout, rebuilt from its last commit with that commit's own flow, which the
 # frozen check of release 2.0 compared with.
@@ -235,6 +239,34 @@ $(RELEASE_2_0_DEF):
 	  > $(RELEASE_2_0_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_2_0_DIR)/make.log; exit 1; }
 
 release-2.0: $(RELEASE_2_0_DEF)
+
+RELEASE_2_2 := 75e23ac219fb02df08382dd917a5d36935f0d034
+RELEASE_2_2_THREADS := 8
+RELEASE_2_2_DIR := $(BUILD_DIR)/release-2.2
+RELEASE_2_2_DB := $(RELEASE_2_2_DIR)/build/final.odb
+RELEASE_2_2_DEF := $(RELEASE_2_2_DIR)/build/final.def
+
+$(RELEASE_2_2_DB):
+	rm -rf $(RELEASE_2_2_DIR) && mkdir -p $(RELEASE_2_2_DIR)/source
+	git archive $(RELEASE_2_2) | tar -x -C $(RELEASE_2_2_DIR)/source
+	GIT_DIR=$$(git rev-parse --absolute-git-dir) MAKEFLAGS= $(MAKE) -C $(RELEASE_2_2_DIR)/source \
+	  BUILD=$(RELEASE_2_2_DIR)/build THREADS=$(RELEASE_2_2_THREADS) final \
+	  > $(RELEASE_2_2_DIR)/make.log 2>&1 || { tail -20 $(RELEASE_2_2_DIR)/make.log; exit 1; }
+
+$(RELEASE_2_2_DEF): $(RELEASE_2_2_DB)
+	@test -f $@ || { echo "the build of release 2.2 wrote no $@"; exit 1; }
+
+release-2.2: $(RELEASE_2_2_DB)
+
+# the scan chains of release 2.2 stand as they were, so their list comes with the database
+$(BUILD)/reset_eco_start.odb: $(RELEASE_2_2_DB)
+	cp $< $@
+	cp $(RELEASE_2_2_DIR)/build/scan_chains.txt $(BUILD)/reset_eco_chains.txt
+
+$(STAMPS)/reset_eco: $(BUILD)/reset_eco_start.odb $(NETLIST_SDC) FORCE
+	$(call stamp,$(BUILD)/reset_eco_start.odb $(NETLIST_SDC) flow/reset_eco.tcl $(FLOW_SHARED))
+
+reset_eco: $(BUILD)/reset_eco.odb
 
 # The nested build of release 1.1 takes release 1.0 from this repository's history, through GIT_DIR.
 # The GDS is made in a second call without it, since the kit's seal ring script labels the layout
@@ -795,7 +827,7 @@ upset-bench-release-1.0:
 # The whole sign-off takes tens of minutes, and only one may run on the machine at a time. The
 # project's own checks and the views run after it, and the target fails if any of them fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-signoff: $(BUILD)/final.gds $(if $(filter eco,$(FINAL_FROM)),$(RELEASE_2_0_DEF))
+signoff: $(BUILD)/final.gds $(if $(filter eco,$(FINAL_FROM)),$(RELEASE_2_0_DEF)) $(if $(filter reset_eco,$(FINAL_FROM)),$(RELEASE_2_2_DEF))
 	$(SIGNOFF) run signoff/puffin.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/puffin -j $(THREADS) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(if $(filter metal_eco,$(FINAL_FROM)),$(MAKE) --no-print-directory eco-checks || status=1;) \

@@ -11,7 +11,7 @@ CHECK_STAGE ?= $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(wildcard $(BUI
 CHECK_NETLIST ?= $(if $(CHECK_STAGE),$(BUILD_DIR)/$(CHECK_STAGE).v)
 CHECK_DEF ?= $(if $(CHECK_STAGE),$(BUILD_DIR)/$(CHECK_STAGE).def)
 # the ECOs keep the chain lists of their starts apart from this flow's own
-CHAIN_FILE ?= $(BUILD_DIR)/$(if $(filter final-functional_eco final-metal_eco,$(CHECK_STAGE)-$(FINAL_FROM)),$(FINAL_FROM)_chains.txt,scan_chains.txt)
+CHAIN_FILE ?= $(BUILD_DIR)/$(if $(filter final-functional_eco final-metal_eco final-reset_eco,$(CHECK_STAGE)-$(FINAL_FROM)),$(FINAL_FROM)_chains.txt,scan_chains.txt)
 CHECK_CASE ?=
 
 # simulation models of the kit, and the parts that the benches share

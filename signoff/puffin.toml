@@ -119,12 +119,12 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the layout stages swap in the scan flops and stitch the chains, and test mode reroutes the shared bus pins"
 
-# Release 2.1 is laid out afresh on every layer from its RTL. The frozen check holds the pins, their
-# order and the outline to release 2.0's final layout, which make rebuilds from its commit, so that
-# the package and the board stay as they are.
+# Release 2.3 changes only wires of release 2.2's final layout, which make rebuilds from its commit.
+# The frozen check holds its cells, their places, the clock tree, the pins and the outline to that
+# layout, whose own frozen check held the pins and outline to release 2.0's.
 [frozen]
-start = "$build/release-2.0/build/final.def"
-keep = ["pins", "pin_order", "outline"]
+start = "$build/release-2.2/build/final.def"
+keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
 
 # The kit's extra rules take over an hour on this die in one thread; the release leaves them out
 # for designs of over 10,000 cells as well.
