@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 fault-bench-mutant-96 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 release-2.2 reset_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 fault-bench-release-2.2 fault-bench-mutant-96 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 release-2.2 reset_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -94,8 +94,9 @@ help:
 	@echo "make hold-bench-bad-premise  copies that break the array pin premises, which must fail"
 	@echo "make hold-probe-bad-inputs  design copies that each of the probe's checks must find"
 	@echo "make hold-probe-mutants  mutants 1 and 104 of the sign-off's draw and a fetch gate that ignores a refill, which the probe must find"
-	@echo "make fault-bench  bus pins in resets, throughput, injections in flushes and sleep, counters in sleep, BIST with the CPU released"
-	@echo "make fault-bench-release-2.1  the same runs on the RTL of release 2.1, which must fail, all but sleep_bus_error"
+	@echo "make fault-bench  bus pins in resets and at power-up, throughput, injections in flushes and sleep, counters in sleep, BIST with the CPU released"
+	@echo "make fault-bench-release-2.1  the same runs on the RTL of release 2.1, which must fail, all but sleep_bus_error and power_up_reset"
+	@echo "make fault-bench-release-2.2  the chip resets in the store loop on the RTL of release 2.2, which must fail"
 	@echo "make fault-bench-mutant-96  the checkpoint injection in sleep on a copy with control mutant 96, which must fail"
 	@echo "make enable-pin-timing  worst setup into the I-cache enable pins, on the last sign-off's extraction"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
@@ -743,9 +744,15 @@ hold-probe-mutants:
 	@$(call hold_bad_input,probe_gate_refill,tests/hold/bad_gate_refill.diff,$(HOLD_BENCH) $(HOLD_PROBE),+test=hold_sleep,fetch clock stopped .* while an I-cache refill was busy)
 
 # The fault bench, one run a line of its test and its own plusargs, each after a slash. Every run
-# must pass on the RTL of the checkout. Every run but sleep_bus_error must fail on the RTL of
-# release 2.1, taken from its commit: there the read-modify-write's own write keeps the memory
-# clock for the edge that clears the bus error pulse, so that run passes on release 2.1 as well.
+# must pass on the RTL of the checkout. Every run but sleep_bus_error and the power-up run must
+# fail on the RTL of release 2.1, taken from its commit: there the read-modify-write's own write
+# keeps the memory clock for the edge that clears the bus error pulse, so that run passes on
+# release 2.1 as well, and its pin registers take the chip reset at once, so the bus is idle at
+# power-up there too. On the RTL of release 2.2 the strobes rise as rst_n falls, which
+# pin_reset_stores must find.
+# A run that ends in start=N starts the design from random two-state values with seed N. No such
+# run is listed, because a reset net that starts asserted gives its asynchronous resets no edge,
+# so those registers keep their random values until a clock edge, which the chip would not do.
 FAULT_BENCH := model/puffin_ref.sv tb/puffin_tb_sram.sv tb/puffin_tb_spi.sv tb/puffin_fault_tb.sv
 FAULT_FLUSH_GROUPS := 0 4 6 8 11 14 17 600 656
 FAULT_SLEEP_GROUPS := 6 8 14 600 640 656
@@ -753,16 +760,22 @@ FAULT_RUNS_2_1 := cpu_reset_stores pin_reset_stores throughput_report throughput
   $(foreach group,$(FAULT_FLUSH_GROUPS),$(foreach flush,trap mret fence,flush_inject/group=$(group)/flush=$(flush))) \
   $(addprefix sleep_inject/inject=group/group=,$(FAULT_SLEEP_GROUPS)) sleep_inject/inject=reg \
   sleep_inject/inject=fill sleep_inject/inject=checkpoint sleep_uncorrectable sleep_corrected bist_release
-FAULT_RUNS := $(FAULT_RUNS_2_1) sleep_bus_error
+FAULT_RUNS_2_2 := pin_reset_stores
+FAULT_RUNS := $(FAULT_RUNS_2_1) sleep_bus_error power_up_reset
 FAULT_DIR := $(BUILD_DIR)/fault_bench
 RELEASE_2_1 := ce08c01
 RELEASE_2_1_FAULT_DIR := $(BUILD_DIR)/fault-release-2.1
+RELEASE_2_2_FAULT_DIR := $(BUILD_DIR)/fault-release-2.2
+
+# log name and simulator arguments of the run in $run
+FAULT_ARGS = name=$$(echo $$run | tr '/=' '--'); seed=$$(echo $$run | sed -n 's|.*/start=\([0-9]*\).*|\1|p'); \
+  args="+test=$$(echo $$run | sed 's|/| +|g') +period_ns=8.547$${seed:+ $(call random_start,$$seed,puffin_fault_tb.dut)}"
 
 fault-bench:
 	@mkdir -p $(FAULT_DIR); printf '%s\n' -DFUNCTIONAL $(DESIGN_RTL) $(CHECK_MODELS) $(FAULT_BENCH) > $(FAULT_DIR)/files.f; \
 	failed=""; \
 	for run in $(FAULT_RUNS); do \
-	  name=$$(echo $$run | tr '/=' '--'); args="+test=$$(echo $$run | sed 's#/# +#g') +period_ns=8.547"; \
+	  $(FAULT_ARGS); \
 	  $(call simulate_check,$(FAULT_DIR)/files.f,puffin_fault_tb,$$args,$(FAULT_DIR)/$$name.log); status=$$?; \
 	  if [ $$status -ne 0 ] || ! grep -q 'BENCH PASS' $(FAULT_DIR)/$$name.log || grep -q 'BENCH FAIL' $(FAULT_DIR)/$$name.log; then \
 	    echo "FAIL fault bench $$name: $$(grep -m1 'BENCH FAIL' $(FAULT_DIR)/$$name.log || echo "exit $$status")"; \
@@ -771,21 +784,29 @@ fault-bench:
 	done; \
 	test -z "$$failed" || { echo "fault bench failed:$$failed"; exit 1; }
 
+# runs $(3) on the RTL of release $(1), taken from commit $(2) into folder $(4), each of which must fail
+define fault_release
+@rm -rf $(4) && mkdir -p $(4)/source
+@git archive $(2) rtl design.json | tar -x -C $(4)/source
+@cd $(4)/source && printf '%s\n' -DFUNCTIONAL $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  | sed 's|^rtl/|$(4)/source/rtl/|' > $(4)/files.f
+@printf '%s\n' $(CHECK_MODELS) $(FAULT_BENCH) >> $(4)/files.f
+@passed=""; \
+for run in $(3); do \
+  $(FAULT_ARGS); \
+  $(call simulate_check,$(4)/files.f,puffin_fault_tb,$$args,$(4)/$$name.log); status=$$?; \
+  line=$$(grep -m1 'BENCH FAIL' $(4)/$$name.log); \
+  if [ -n "$$line" ]; then echo "fails on $(1) as it must: $$name: $${line#*BENCH FAIL }"; \
+  else echo "FAIL fault bench on $(1): $$name did not fail (exit $$status)"; passed="$$passed $$name"; fi; \
+done; \
+test -z "$$passed" || { echo "runs that pass on release $(1):$$passed"; exit 1; }
+endef
+
 fault-bench-release-2.1:
-	@rm -rf $(RELEASE_2_1_FAULT_DIR) && mkdir -p $(RELEASE_2_1_FAULT_DIR)/source
-	@git archive $(RELEASE_2_1) rtl design.json | tar -x -C $(RELEASE_2_1_FAULT_DIR)/source
-	@cd $(RELEASE_2_1_FAULT_DIR)/source && printf '%s\n' -DFUNCTIONAL $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
-	  | sed 's|^rtl/|$(RELEASE_2_1_FAULT_DIR)/source/rtl/|' > $(RELEASE_2_1_FAULT_DIR)/files.f
-	@printf '%s\n' $(CHECK_MODELS) $(FAULT_BENCH) >> $(RELEASE_2_1_FAULT_DIR)/files.f
-	@passed=""; \
-	for run in $(FAULT_RUNS_2_1); do \
-	  name=$$(echo $$run | tr '/=' '--'); args="+test=$$(echo $$run | sed 's#/# +#g') +period_ns=8.547"; \
-	  $(call simulate_check,$(RELEASE_2_1_FAULT_DIR)/files.f,puffin_fault_tb,$$args,$(RELEASE_2_1_FAULT_DIR)/$$name.log); status=$$?; \
-	  line=$$(grep -m1 'BENCH FAIL' $(RELEASE_2_1_FAULT_DIR)/$$name.log); \
-	  if [ -n "$$line" ]; then echo "fails on 2.1 as it must: $$name: $${line#*BENCH FAIL }"; \
-	  else echo "FAIL fault bench on 2.1: $$name did not fail (exit $$status)"; passed="$$passed $$name"; fi; \
-	done; \
-	test -z "$$passed" || { echo "runs that pass on release 2.1:$$passed"; exit 1; }
+	$(call fault_release,2.1,$(RELEASE_2_1),$(FAULT_RUNS_2_1),$(RELEASE_2_1_FAULT_DIR))
+
+fault-bench-release-2.2:
+	$(call fault_release,2.2,$(RELEASE_2_2),$(FAULT_RUNS_2_2),$(RELEASE_2_2_FAULT_DIR))
 
 # Control mutant 96 of the sign-off's draw loads the checkpoint injection's operands on every
 # register write. The sleep_inject run writes STATUS after its injection in the sleep, and must fail
@@ -943,7 +964,7 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded \
   upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input \
   hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 \
-  fault-bench-mutant-96 ci-flow equiv early
+  fault-bench-release-2.2 fault-bench-mutant-96 ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -51,11 +51,15 @@ module puffin_fault_tb;
   localparam int BIST_CYCLES = 5124;
 
   // reset_stores.s: CPU resets and chip resets made during its store loop, and the offsets of
-  // each rst_n fall from the core edge that put a word store on the pins, in core periods
+  // each rst_n fall from the core edge that put a word store on the pins, in core periods. The
+  // SRAM samples that store at the bus_clk edge two core periods after it, so the first six
+  // falls come ahead of that edge and the last three after it.
   localparam int CPU_RESET_TRIALS = 6;
   localparam int PIN_RESET_TRIALS = 9;
   localparam real PIN_RESET_OFFSET [PIN_RESET_TRIALS] = '{0.012, 0.47, 1.012, 1.47, 1.883, 1.988, 2.012, 2.47, 2.883};
   localparam int PIN_RESET_CYCLES = 12;
+  localparam int BUS_DIVIDE = 3;
+  localparam int IDLE_CYCLES = 3;
 
   // sleep_counters.s and sleep_bus_error.s: words with wrong bits, and the sleep before irq
   localparam logic [17:0] SLEEP_LINES_WORD = 18'h01400;
@@ -151,8 +155,14 @@ module puffin_fault_tb;
   logic [6:0] transfer_check;
   realtime transfer_time;
 
+  // The SRAM has no reset pin. Its model's reset only restarts the protocol checks, so in a chip
+  // reset the bench holds it off until the bus must be idle, and the model still takes a write at
+  // an edge after the fall.
+  bit sram_held;
+  wire sram_rst_n = rst_n || sram_held;
+
   puffin_tb_sram sram (
-    .rst_n(rst_n),
+    .rst_n(sram_rst_n),
     .bus_clk(bus_clk),
     .bus_cs_n(bus_cs_n),
     .bus_we_n(bus_we_n),
@@ -218,21 +228,27 @@ module puffin_fault_tb;
   bit expected_bus_error;
   logic [17:0] expected_error_word;
 
-  // pin phase: the core edge times, set where clk rises, and the latest bus_clk rise
+  // pin phase: the core edge times, set where clk rises, the latest bus_clk rise and the latest
+  // pin edge
   bit phase_watch;
   realtime core_edge;
   realtime previous_core_edge;
   realtime bus_rise;
+  realtime pin_edge;
   realtime reset_fall;
   int unsigned phase_changes;
 
-  // chip resets in the store loop: the store on the pins when rst_n fell, and the word it
-  // addresses as it was then
+  // chip resets in the store loop: the store on the pins when rst_n fell, the word it addresses
+  // as it was then, and what the pins did while rst_n was low
   bit pin_reset_window;
   logic [17:0] reset_store_word;
   logic [38:0] reset_store_value;
   logic [38:0] reset_old_value;
   int unsigned reset_store_writes;
+  logic [59:0] reset_pins;
+  realtime reset_write_time;
+  realtime reset_idle_time;
+  int unsigned reset_samples;
   int unsigned cpu_resets_done;
   int unsigned pin_resets_done;
 
@@ -249,7 +265,10 @@ module puffin_fault_tb;
   bit injected;
 
   // CONTROL value that starts BIST; 3 releases the CPU by a second write while BIST runs
+  // The cycle of that write is kept here rather than in the task, because Verilator cannot wait
+  // on a variable of a task from a process that the task forked.
   logic [31:0] bist_write;
+  longint unsigned bist_written;
 
   // flush sweep
   logic [9:0] group;
@@ -276,7 +295,9 @@ module puffin_fault_tb;
     clk = 0;
     // reset starts released and falls at 1 ns, so that the falling edge resets every register
     // from any start state; the SPI host holds spi_cs_n low until then for the frame logic
-    rst_n = 1;
+    // The power-up run holds rst_n low from time 0 instead, or from 1 ps with a random start.
+    rst_n = ($test$plusargs("test=power_up") && !$test$plusargs("start=")) ? 1'b0 : 1'b1;
+    sram_held = 0;
     irq = 0;
     test_mode = 0;
     scan_en = 0;
@@ -309,6 +330,7 @@ module puffin_fault_tb;
     core_edge = 0;
     previous_core_edge = 0;
     bus_rise = -1000.0;
+    pin_edge = -1000.0;
     reset_fall = -1000.0;
     phase_changes = 0;
     pin_reset_window = 0;
@@ -316,6 +338,10 @@ module puffin_fault_tb;
     reset_store_value = '0;
     reset_old_value = '0;
     reset_store_writes = 0;
+    reset_pins = '0;
+    reset_write_time = 0;
+    reset_idle_time = 0;
+    reset_samples = 0;
     cpu_resets_done = 0;
     pin_resets_done = 0;
     sleeps_served = 0;
@@ -484,8 +510,9 @@ module puffin_fault_tb;
   end
 
   // Pin phase. Every bus pin changes, in value or drive, at the first core edge after a bus_clk
-  // rise. The one exception is the strobes going high at the moment rst_n falls. The clock loop
-  // sets core_edge in the same step as the edge, so it is current for every change the edge makes.
+  // rise, the pin edge, and in a chip reset too, where the strobes can then only go high. The
+  // clock loop sets core_edge and pin_edge in the same step as the edge, so they are current for
+  // every change the edge makes.
   always @(posedge bus_clk) bus_rise = $realtime;
 
   function automatic bit at_phase();
@@ -493,16 +520,16 @@ module puffin_fault_tb;
   endfunction
 
   function automatic string phase_text();
-    return $sformatf("%0.3f ns after the last bus_clk rise (%0.3f ns) instead of %0.3f ns", $realtime - bus_rise,
-                     bus_rise, core_edge - previous_core_edge);
+    return $sformatf("%0.3f ns after the last bus_clk rise (%0.3f ns) instead of %0.3f ns%s", $realtime - bus_rise,
+                     bus_rise, core_edge - previous_core_edge, $realtime == reset_fall ? ", as rst_n fell" : "");
   endfunction
 
   always @(bus_cs_n or bus_we_n or bus_oe_n) begin
     if (phase_watch) begin
       phase_changes++;
-      if (!at_phase() && !($realtime == reset_fall && {bus_cs_n, bus_we_n, bus_oe_n} === 3'b111))
+      if (!at_phase())
         fail($sformatf("strobes changed to cs_n %b we_n %b oe_n %b %s", bus_cs_n, bus_we_n, bus_oe_n, phase_text()));
-      if (!rst_n && $realtime != reset_fall)
+      if (!rst_n && {bus_cs_n, bus_we_n, bus_oe_n} !== 3'b111)
         fail($sformatf("strobes changed to cs_n %b we_n %b oe_n %b while rst_n is low", bus_cs_n, bus_we_n, bus_oe_n));
     end
     if (expect_idle && rst_n && {bus_cs_n, bus_we_n, bus_oe_n} !== 3'b111)
@@ -513,8 +540,8 @@ module puffin_fault_tb;
     if (phase_watch) begin
       phase_changes++;
       if (!at_phase())
-        fail($sformatf("bus_addr %05h, data %08h and check bits %02h changed %s%s", bus_addr, chip_data[31:0],
-                       chip_data[38:32], phase_text(), $realtime == reset_fall ? ", as rst_n fell" : ""));
+        fail($sformatf("bus_addr %05h, data %08h and check bits %02h changed %s", bus_addr, chip_data[31:0],
+                       chip_data[38:32], phase_text()));
     end
     if (expect_idle && rst_n && chip_data !== 39'bz)
       fail($sformatf("data pins driven (%010h) while %s", chip_data, idle_reason));
@@ -636,7 +663,6 @@ module puffin_fault_tb;
   // bus idle until BIST ends, and the CPU then starts from address 0 by itself
   task automatic bist_release();
     logic [31:0] data;
-    longint unsigned written;
     bit busy_seen;
     int unsigned polls;
 
@@ -647,11 +673,11 @@ module puffin_fault_tb;
     restart_reference();
 
     spi_write(REG_CONTROL, bist_write);
-    written = cycles;
+    bist_written = cycles;
     idle_reason = "BIST runs";
     fork
       begin
-        wait (cycles >= written + BIST_CYCLES);
+        wait (cycles >= bist_written + BIST_CYCLES);
         expect_idle = 0;
         restart_seen = 0;
         restart_watch = 1;
@@ -680,7 +706,7 @@ module puffin_fault_tb;
     if (!restart_seen) fail("no fetch within 2000 cycles of the end of BIST");
     restart_watch = 0;
     $display("BIST started by writing %0d to CONTROL: %0d STATUS reads, first fetch %0d cycles after the write",
-             bist_write, polls, restart_cycle - written);
+             bist_write, polls, restart_cycle - bist_written);
   endtask
 
   // CPU resets during the store loop. Each write lands at another delay, so that the hold is taken
@@ -708,13 +734,17 @@ module puffin_fault_tb;
     restart_watch = 0;
   endtask
 
-  // A chip reset while a word store is on the pins: the strobes go high at once, the other pins
-  // change only at their phase, the data pins are released and bus_clk stops within a bus cycle,
-  // and the SRAM writes the whole word or nothing.
+  // A chip reset while a word store is on the pins. Every pin changes only at a pin edge, a fall
+  // ahead of the SRAM's edge still lets the SRAM take the whole word there, and within three core
+  // cycles the bus is idle and bus_clk stops.
   task automatic pin_reset_trial();
     realtime launch;
+    real fraction;
     realtime offset;
+    realtime sram_edge;
+    bit ahead;
     string where;
+    string taken;
 
     wait_cycles(60 + 17 * pin_resets_done);
     do begin
@@ -723,44 +753,70 @@ module puffin_fault_tb;
       launch = $realtime;
       #0.001;
     end while (!(bus_cs_n === 1'b0 && bus_we_n === 1'b0));
-    offset = PIN_RESET_OFFSET[pin_resets_done] * period_ns;
-    where = $sformatf("rst_n fell %0.3f ns after the core edge that put the write of word %05h on the pins", offset,
-                      bus_addr);
+    fraction = PIN_RESET_OFFSET[pin_resets_done];
+    offset = fraction * period_ns;
+    sram_edge = launch + (BUS_DIVIDE - 1) * (launch - previous_core_edge);
+    ahead = launch + offset < sram_edge;
+    where = $sformatf("rst_n fell %0.3f core periods after the core edge that put the write of word %05h on the pins",
+                      fraction, bus_addr);
     #(offset - 0.001);
 
     reset_store_word = bus_addr;
     reset_store_value = {bus_ecc, bus_data};
     reset_old_value = sram.peek(bus_addr);
     reset_store_writes = 0;
+    reset_idle_time = -1.0;
     pin_reset_window = 1;
     comparing = 0;
+    sram_held = 1;
     reset_fall = $realtime;
-    rst_n = 0;
+    reset_pins = bus_pins();
     fork
+      sample_reset_pins(reset_pins, where);
+    join_none
+    rst_n = 0;
+
+    fork
+      // the store at the SRAM's edge
+      if (ahead) begin
+        #(sram_edge - $realtime + 1.0);
+        if (reset_store_writes == 0)
+          fail($sformatf("the SRAM took nothing at its bus_clk edge %0.3f ns after the fall, %s", sram_edge - reset_fall,
+                         where));
+        if (reset_write_time < sram_edge - 0.01 || reset_write_time > sram_edge + 0.01)
+          fail($sformatf("the SRAM took the store %0.3f ns after the fall, not at its edge %0.3f ns after it, %s",
+                         reset_write_time - reset_fall, sram_edge - reset_fall, where));
+      end
+
+      // idle bus and stopped bus_clk
       begin
-        #(1.0);
+        #(IDLE_CYCLES * period_ns);
         if ({bus_cs_n, bus_we_n, bus_oe_n} !== 3'b111)
-          fail($sformatf("strobes cs_n %b we_n %b oe_n %b 1 ns after %s", bus_cs_n, bus_we_n, bus_oe_n, where));
-        #(3 * period_ns + 0.2 - 1.0);
-        if (!rst_n) begin
-          if (chip_data !== 39'bz)
-            fail($sformatf("data pins still driven (%010h) a bus cycle after %s", chip_data, where));
-                while (!rst_n) begin
-            @(posedge bus_clk or posedge rst_n);
-            if (!rst_n) fail($sformatf("bus_clk rose %0.3f ns after %s", $realtime - reset_fall, where));
-          end
+          fail($sformatf("strobes cs_n %b we_n %b oe_n %b three core cycles after %s", bus_cs_n, bus_we_n, bus_oe_n, where));
+        if (four_state && chip_data !== 39'bz)
+          fail($sformatf("data pins still driven (%010h) three core cycles after %s", chip_data, where));
+        sram_held = 0;
+        while (!rst_n) begin
+          @(posedge bus_clk or posedge rst_n);
+          if (!rst_n) fail($sformatf("bus_clk rose %0.3f ns after %s", $realtime - reset_fall, where));
         end
       end
     join_none
 
     wait_cycles(PIN_RESET_CYCLES);
     if (bus_clk !== 1'b0) fail($sformatf("bus_clk not low while rst_n is low, %s", where));
-    if (chip_data !== 39'bz) fail($sformatf("data pins driven while rst_n is low, %s", where));
-    if (sram.peek(reset_store_word) !== reset_old_value && sram.peek(reset_store_word) !== reset_store_value)
-      fail($sformatf("word %05h holds %010h, neither the old word %010h nor the store %010h, %s", reset_store_word,
-                     sram.peek(reset_store_word), reset_old_value, reset_store_value, where));
-    $display("chip reset %0d: %s, after which the SRAM wrote %s", pin_resets_done + 1, where,
-             reset_store_writes != 0 ? "the whole word" : "nothing");
+    if (four_state && chip_data !== 39'bz) fail($sformatf("data pins driven while rst_n is low, %s", where));
+    if (reset_store_writes > (ahead ? 1 : 0))
+      fail($sformatf("the SRAM took the store %0d times after %s", reset_store_writes, where));
+    if (sram.peek(reset_store_word) !== reset_store_value)
+      fail($sformatf("word %05h holds %010h, not the whole store %010h (it held %010h before), %s", reset_store_word,
+                     sram.peek(reset_store_word), reset_store_value, reset_old_value, where));
+    if (ahead)
+      taken = $sformatf("the SRAM took the whole word at its edge %0.3f ns after the fall", reset_write_time - reset_fall);
+    else
+      taken = $sformatf("the SRAM had taken the whole word %0.3f ns before it", reset_fall - sram_edge);
+    $display("chip reset %0d: %s, %s; bus idle %0.3f ns and last bus_clk rise %0.3f ns after the fall, %0d samples",
+             pin_resets_done + 1, where, taken, reset_idle_time - reset_fall, bus_rise - reset_fall, reset_samples);
 
     bus_reads_single = 0;
     bus_reads_double = 0;
@@ -778,6 +834,44 @@ module puffin_fault_tb;
     restart_watch = 0;
   endtask
 
+  // the bus pins as the chip drives them
+  function automatic logic [59:0] bus_pins();
+    return {bus_cs_n, bus_we_n, bus_oe_n, bus_addr, chip_data};
+  endfunction
+
+  // a released data pin reads as z only in four states
+  function automatic bit bus_idle();
+    return {bus_cs_n, bus_we_n, bus_oe_n} === 3'b111 && (!four_state || chip_data === 39'bz);
+  endfunction
+
+  // Pins sampled while rst_n is low, just after the fall and then at a quarter and three
+  // quarters of each core period. Two samples that differ need a pin edge between them, which
+  // also finds a change that the phase watch would miss, such as one at the fall itself.
+  task automatic sample_reset_pins(input logic [59:0] at_fall, input string where);
+    logic [59:0] previous;
+    realtime previous_time;
+    realtime phase;
+
+    previous = at_fall;
+    previous_time = reset_fall;
+    reset_samples = 0;
+    #0.001;
+    while (!rst_n) begin
+      reset_samples++;
+      if (bus_pins() !== previous && pin_edge <= previous_time)
+        fail($sformatf("bus pins changed between %0.3f and %0.3f ns after the fall with no pin edge between, strobes %b to %b, bus_addr %05h to %05h, data and check bits %010h to %010h, %s",
+                       previous_time - reset_fall, $realtime - reset_fall, previous[59:57], {bus_cs_n, bus_we_n, bus_oe_n},
+                       previous[56:39], bus_addr, previous[38:0], chip_data, where));
+      if (reset_idle_time < 0 && bus_idle()) reset_idle_time = $realtime;
+      previous = bus_pins();
+      previous_time = $realtime;
+      phase = $realtime - core_edge;
+      if (phase < 0.2 * period_ns) #(0.25 * period_ns - phase);
+      else if (phase < 0.7 * period_ns) #(0.75 * period_ns - phase);
+      else #(1.25 * period_ns - phase);
+    end
+  endtask
+
   function automatic void check_reset_write();
     if (!transfer_write)
       fail($sformatf("bus read of word %05h after rst_n fell", transfer_word));
@@ -785,13 +879,15 @@ module puffin_fault_tb;
       fail($sformatf("SRAM wrote %02h %08h to word %05h after rst_n fell, with the store of %010h to word %05h on the pins",
                      transfer_check, transfer_data, transfer_word, reset_store_value, reset_store_word));
     reset_store_writes++;
+    reset_write_time = transfer_time;
   endfunction
 
   task automatic store_loop();
     case (test)
       "cpu_reset_stores": if (cpu_resets_done < CPU_RESET_TRIALS) cpu_reset_trial();
       "pin_reset_stores": if (pin_resets_done < PIN_RESET_TRIALS) pin_reset_trial();
-      default: fail("the store loop runs only under cpu_reset_stores and pin_reset_stores");
+      "power_up_reset": ;
+      default: fail("the store loop runs only under cpu_reset_stores, pin_reset_stores and power_up_reset");
     endcase
   endtask
 
@@ -1097,6 +1193,61 @@ module puffin_fault_tb;
 
   // runs
 
+  // Power-up with rst_n low from time 0, sampled at a quarter and three quarters of each core
+  // period. The pins may be unknown until clk has run three cycles, and the bus is idle from then
+  // on. The program then starts as in every other run.
+  task automatic power_up_check();
+    int unsigned samples;
+    int unsigned unknown_strobes;
+    int unsigned unknown_address;
+    int unsigned unknown_data;
+    int unsigned unknown_clock;
+    realtime strobes_high;
+    realtime data_released;
+
+    if (!four_state)
+      fail("the power-up run needs four states: in two, a register whose asynchronous reset starts asserted is never reset");
+    samples = 0;
+    unknown_strobes = 0;
+    unknown_address = 0;
+    unknown_data = 0;
+    unknown_clock = 0;
+    strobes_high = -1.0;
+    data_released = -1.0;
+
+    // With a random two-state start no unknown value falls to 0 at time 0, and an asynchronous
+    // reset that never sees a falling edge takes effect only at its register's next clock edge,
+    // later than in the chip. rst_n therefore falls 1 ps after the start there.
+    if ($test$plusargs("start=")) #0.001 rst_n = 0;
+    #(0.25 * period_ns - $realtime);
+    repeat (2 * PIN_RESET_CYCLES) begin
+      if ($realtime < IDLE_CYCLES * period_ns) begin
+        samples++;
+        if (any_x({bus_cs_n, bus_we_n, bus_oe_n})) unknown_strobes++;
+        if (any_x(bus_addr)) unknown_address++;
+        if (any_x(chip_data)) unknown_data++;
+        if (any_x(bus_clk)) unknown_clock++;
+      end else if (!bus_idle()) begin
+        fail($sformatf("bus not idle %0.2f core periods into a power-up with rst_n low: strobes %b, data pins %010h",
+                       $realtime / period_ns, {bus_cs_n, bus_we_n, bus_oe_n}, chip_data));
+      end
+      if ({bus_cs_n, bus_we_n, bus_oe_n} !== 3'b111) strobes_high = -1.0;
+      else if (strobes_high < 0) strobes_high = $realtime;
+      if (four_state && chip_data !== 39'bz) data_released = -1.0;
+      else if (data_released < 0) data_released = $realtime;
+      #(0.5 * period_ns);
+    end
+    $display("power-up with rst_n low: in the first %0d core cycles %0d of %0d samples had unknown strobes, %0d an unknown address, %0d unknown data pins and %0d an unknown bus_clk",
+             IDLE_CYCLES, unknown_strobes, samples, unknown_address, unknown_data, unknown_clock);
+    $display("power-up with rst_n low: strobes high from %0.3f ns and data pins released from %0.3f ns, core period %0.3f ns",
+             strobes_high, data_released, period_ns);
+  endtask
+
+  function automatic bit any_x(input logic [38:0] value);
+    foreach (value[i]) if (value[i] === 1'bx) return 1;
+    return 0;
+  endfunction
+
   task automatic start_program(input real limit_us);
     load_program(program_name);
     fork
@@ -1150,6 +1301,7 @@ module puffin_fault_tb;
         if (clk) begin
           previous_core_edge = core_edge;
           core_edge = $realtime;
+          if (bus_rise == previous_core_edge) pin_edge = core_edge;
         end
       end
     join_none
@@ -1157,7 +1309,7 @@ module puffin_fault_tb;
     limit_us = 1000.0;
     case (test)
       "bist_release": program_name = "bist_release";
-      "cpu_reset_stores", "pin_reset_stores": program_name = "reset_stores";
+      "cpu_reset_stores", "pin_reset_stores", "power_up_reset": program_name = "reset_stores";
       "sleep_uncorrectable", "sleep_corrected": program_name = "sleep_counters";
       "sleep_bus_error": program_name = "sleep_bus_error";
       "throughput_report", "throughput_bodies": program_name = "throughput";
@@ -1171,8 +1323,9 @@ module puffin_fault_tb;
     spi.lead_ns = 50.0;
     spi.tail_ns = 25.0;
 
+    if (test == "power_up_reset") power_up_check();
     start_program(limit_us);
-    if (test inside {"cpu_reset_stores", "pin_reset_stores"}) begin
+    if (test inside {"cpu_reset_stores", "pin_reset_stores", "power_up_reset"}) begin
       wait (rst_n);
       phase_watch = 1;
     end
