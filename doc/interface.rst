@@ -58,14 +58,18 @@ Resets
 
 The chip has three resets. Each one alone does the following.
 
-``rst_n`` low resets everything, asynchronously, but for the bus pins. The strobes go high at once.
-The address, data and check pins and their drive take their idle values one core clock period
-after the next rising edge of ``bus_clk``, at most three core clock cycles after the fall, and
-``bus_clk`` then stops. A write that is on the pins when ``rst_n`` falls is therefore either written
-whole or not at all. Its release reaches each clock domain through a
-synchronizer, so the CPU starts to fetch from address 0 a few core clock cycles after the pin
-rises. After release the caches clear their tag arrays, which takes 256 cycles, before the first
-fetch completes. Every SPI register returns to its reset value.
+``rst_n`` low resets everything asynchronously but the bus pins, which need ``clk``. Every bus pin
+takes its idle value at the next pin edge, one core clock period after a rising edge of ``bus_clk``
+and at most three core clock cycles after the fall. ``bus_clk`` rises at most once more, up to the
+third core clock edge after the fall, and then stops. A write that is on the pins when ``rst_n``
+falls is written whole at the rising edge of ``bus_clk`` that ends its cycle. A fall inside the
+setup and hold window of a pin edge at which a transfer starts can leave that transfer in part on
+the pins (Puffin-MCU integration notes, section Known limits). After power-up with ``rst_n`` low,
+the bus pins and ``bus_clk`` have no defined value until ``clk`` has run three cycles, and
+``bus_clk`` can rise with the strobes low in that time. The release of ``rst_n`` reaches each clock
+domain through a synchronizer, so the CPU starts to fetch from address 0 a few core clock cycles
+after the pin rises. After release the caches clear their tag arrays, which takes 256 cycles,
+before the first fetch completes. Every SPI register returns to its reset value.
 
 The CPU reset bit (``CONTROL.CPU_RESET``) resets the pipeline, the caches, the recovery unit and the
 bus unit. The SPI port, the error counters, the error status, ``BUS_ERROR_ADDR`` and BIST keep
@@ -207,7 +211,8 @@ the time between two rising edges. ``bus_clk`` is high for half a core clock per
 low for the remaining 21.37 ns of the 25.641 ns cycle, and the SRAM on the board must accept a
 clock high time of 4.27 ns. The chip changes its outputs one core clock period (8.547 ns) after a
 rising edge of ``bus_clk``, never while ``bus_clk`` is high, and they are valid at least 11 ns
-before the next rising edge. They hold for at least 8.547 ns less the difference between the pads'
+before the next rising edge. This holds in every reset too, and from the third ``clk`` cycle after
+power-up (section Resets). They hold for at least 8.547 ns less the difference between the pads'
 delays behind each rising edge at the pins. Read data must be valid
 on the pins 12 ns after the rising edge at which the SRAM drives it and stay valid until the next
 rising edge.

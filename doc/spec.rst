@@ -935,10 +935,12 @@ CPU reset bit         pipeline, caches, recovery unit, bus unit    SPI port and 
                                                                    register
 ===================== ============================================ ==========================================
 
-``rst_n`` sets the bus strobes at once. The bus clock divider and the other pin registers are
-cleared three core edges after the fall (``u_resets.u_root_late``), after the next pin edge has
-loaded the bus unit's idle values, so no address, data or drive pin changes off the pin phase and
-a write on the pins keeps them until the SRAM has sampled it. ``rst_n`` is released through
+``rst_n`` clears the bus clock divider and every pin register, the strobes included, three core
+edges after the fall (``u_resets.u_root_late``), after the next pin edge has loaded the bus unit's
+idle values. No bus pin therefore changes off the pin phase, and a write on the pins stays there
+until the SRAM has sampled it. After power-up with ``rst_n`` low, the late reset, the divider and
+the pin registers start at unknown values, and the pins and ``bus_clk`` are defined once ``clk``
+has run three cycles. ``rst_n`` is released through
 synchronizers for the core and register domain, for the bus clock and for the CPU. The CPU reset is released on the bus side first and then on the core side. The
 SPI frame logic has no synchronizer and is released by ``spi_cs_n`` falling. After release both
 caches clear their tags, the checkpoint is cleared and the CPU fetches from address 0.
