@@ -34,7 +34,7 @@ CASE_NAMES := scan_shift_open_chain xprop_floating_strobe bist_stuck_bit clock_t
   power_per_access_low_limit power_per_access_no_read_enable
 
 .PHONY: own-checks signoff-checks own-checks-cases $(CHECK_NAMES) xprop-rtl xprop-netlist $(addprefix case-,$(CASE_NAMES)) \
-  upset-window pad-tables bus-pin-timing ir-picture rail-ends netlist-changes eco-checks \
+  upset-window pad-tables bus-pin-timing reset-window ir-picture rail-ends netlist-changes eco-checks \
   power-breakdown power-breakdown-case enable-pin-timing power-per-access
 
 # The checks never rebuild the layout. Their own results are kept current by hand: file $(1) is
@@ -273,6 +273,23 @@ bus-pin-timing:
 	  status=$$?; grep -h '^FIGURE' $(CHECKS_DIR)/bus_pin_timing_$$corner.log; \
 	  if [ $$status -ne 0 ] || grep -q '^FAIL' $(CHECKS_DIR)/bus_pin_timing_$$corner.log; then \
 	    echo "FAIL bus_pin_timing: $$corner (see $(CHECKS_DIR)/bus_pin_timing_$$corner.log)"; exit 1; fi; \
+	done
+
+# spread of the arrivals of a fall of rst_n at the bus pin registers' inputs, on the last
+# sign-off's extraction; RESET_CLEAR_ARCS=0 leaves the clears untimed and makes it fail
+RESET_CLEAR_ARCS ?= 1
+
+reset-window:
+	@mkdir -p $(CHECKS_DIR)
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  PUFFIN_SIGNOFF_DIR=$(SIGNOFF_DIR) PUFFIN_CORNER=$$corner PUFFIN_MACROS="$(DESIGN_MACROS)" \
+	    PUFFIN_SDC=$(abspath constraints/puffin_func.sdc) PUFFIN_CLEAR_ARCS=$(RESET_CLEAR_ARCS) \
+	    openroad -no_init -no_splash -exit checks/reset_window.tcl > $(CHECKS_DIR)/reset_window_$$corner.log 2>&1; \
+	  status=$$?; grep -h '^FIGURE' $(CHECKS_DIR)/reset_window_$$corner.log; \
+	  if [ $$status -ne 0 ] || grep -q '^FAIL' $(CHECKS_DIR)/reset_window_$$corner.log \
+	    || ! grep -q '^FIGURE .* reset_window_ns ' $(CHECKS_DIR)/reset_window_$$corner.log; then \
+	    grep -h '^FAIL' $(CHECKS_DIR)/reset_window_$$corner.log; \
+	    echo "FAIL reset_window: $$corner (see $(CHECKS_DIR)/reset_window_$$corner.log)"; exit 1; fi; \
 	done
 
 # worst setup into the I-cache arrays' enable pins at the slow corner, against the budget of the
