@@ -62,8 +62,8 @@ The chip has three resets. Each one alone does the following.
 takes its idle value at the next pin edge, one core clock period after a rising edge of ``bus_clk``
 and at most three core clock cycles after the fall. ``bus_clk`` rises at most once more, up to the
 third core clock edge after the fall, and then stops. A write that is on the pins when ``rst_n``
-falls is written whole at the rising edge of ``bus_clk`` that ends its cycle. A fall inside the
-setup and hold window of a pin edge at which a transfer starts can leave that transfer in part on
+falls is written whole at the rising edge of ``bus_clk`` that ends its cycle. A fall some 3 to 14
+ns, by corner, ahead of a pin edge at which a transfer starts can leave that transfer in part on
 the pins (Puffin-MCU integration notes, section Known limits). After power-up with ``rst_n`` low,
 the bus pins and ``bus_clk`` have no defined value until ``clk`` has run three cycles, and
 ``bus_clk`` can rise with the strobes low in that time. The release of ``rst_n`` reaches each clock

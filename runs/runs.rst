@@ -65,6 +65,8 @@ L16   L15, injections, counters  slack     +0.136    0.000     +0.065   --      
 L17   L16, write buffer          slack     +0.167    0.000     +0.129   --       0      695,044      `release-2.2.rst`
 L18   L17, placement weights     slack     +0.133    0.000     +0.100   --       0      692,381      `release-2.2.rst`
 S14   L17 from a clean checkout  sign-off  +0.167    0.000     +0.129   --       0      695,044      `release-2.2.rst`
+N1    2.3 RTL, reset ECO on S14  final     +0.167    0.000     +0.152   --       0      695,044      `release-2.3.rst`
+S15   N1 from a clean checkout   sign-off  +0.167    0.000     +0.129   --       0      695,044      `release-2.3.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`. The
@@ -116,6 +118,12 @@ keeps 10 % of each limit before routing, in the routed repair or on the global r
 L13 and L14b are timed by the flow's final report. S13 ran L14a's settings from a clean checkout
 and built the same final DEF. It is the layout of release 2.1, and its release run is in
 `release-2.1.rst`. The power of each is in that record.
+
+L15 to L18 are development layouts of release 2.2, and S14 ran L17's settings from a clean
+checkout and built the same final DEF (`release-2.2.rst`). N1 is the metal-only ECO of release 2.3
+on a rebuild of S14's database, timed by the stage's own report on its extraction at maximum RC,
+and S15 ran it from a clean checkout and built the same final DEF. S15 is the layout of release
+2.3 (`release-2.3.rst`).
 
 Function runs after release 2.1
 -------------------------------

@@ -14,8 +14,8 @@ puffin,hold_slack_ns,0.128635
 puffin,max_delays_ns,11.047
 puffin,multicycles,4
 puffin,period_ns,8.547
-puffin,power_mw,59.7995
-puffin,setup_slack_ns,0.166586
-puffin,synth_cells,29788
+puffin,power_mw,59.7997
+puffin,setup_slack_ns,0.166585
+puffin,synth_cells,29746
 puffin,timed_endpoints,52878
-puffin,wire_length_um,4.29636e+06
+puffin,wire_length_um,4.29668e+06
