@@ -74,7 +74,10 @@ Run S15 gave SIGNOFF OPEN, 28 checks passed and the board load open. The frozen 
 placement, base layers, clock tree, pins, pin order and outline against release 2.2's rebuilt
 final layout, with no cell added, moved, removed or resized and four nets rerouted. Every one of
 the project's own checks passed, the power by energy per access among them (71.459 mW), and every
-view was built and read back.
+view was built and read back. The release run on S15 gives SIGNOFF FAIL with 29 checks passed and
+only the electrical check failed, on the board load, since a release allows no open item, as for
+releases 2.0 and 2.1. The stricter antenna deck finds no marker, and the upset window is 0.721 ns
+(8.4 % of the cycle), as on the rebuilt layout of release 2.2.
 
 Open items
 ----------

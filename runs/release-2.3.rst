@@ -110,9 +110,32 @@ transfer starts, can take the transfer's strobes with idle address, data or driv
 ``RESET_CLEAR_ARCS=0`` no input is reached and the target fails, as it must. No simulation reaches
 this window, and release 2.3 leaves it open (release notes, Open items).
 
+Release run
+-----------
+
+The release run took S15's build from S15's own checkout, with an output folder of its own::
+
+   signoff run signoff/puffin.toml --release --out <own folder> -D build=<S15's build> -j 8
+
+It took about 19 min and gave::
+
+   PASS  frozen       6 of 6 items passed, 176 s
+   FAIL  electrical   19 of 28 items passed, 214 s
+   PASS  slack        57 of 57 items passed, 216 s
+   PASS  drc          3 of 3 items passed, 936 s
+   PASS  lvs          26 of 26 items passed, 1119 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF FAIL puffin (not signed off): 29 passed; failed: electrical; not applicable: lock, rebuilt, levels, faults
+
+A release allows no open item, so the board load fails it, as for releases 2.0 and 2.1, and the
+other checks pass. That checkout has no lock folder beside it, so its lock check was not
+applicable; ``signoff run --only lock`` from the repository's own folder on the same build passed
+(``PASS  lock  3 of 3 items passed``), as did ``signoff lock``.
+
 Other runs on S15
 -----------------
 
+``make antenna-strict`` finds no marker on S15's GDS (``antenna_strict: 0 markers on 0 gates``).
 ``make upset-window`` gives 0.721 ns, 8.4 % of the cycle, from ``u_core.u_memsys.u_icache.u_refill``
 to predicted parity, on S15 and on the rebuilt final DEF of release 2.2 alike. Release 2.1 had
 0.700 ns, and release 2.2's own layout had not been measured.
