@@ -1238,8 +1238,10 @@ Window on computed values (DR-11)
   commit stage entry shows no window from a register that is not checked again. On the layout of
   release 1.0 (run S7) the widest window is 0.79 ns (9.3% of the cycle), from the I-cache refill
   register into predicted parity, on that of release 1.2 (run S10) 0.78 ns (9.2%), between the
-  same registers, and on that of release 2.0 (run S11) 0.73 ns (8.5%), from the I-cache control
-  register into predicted parity. The figures are static upper bounds for each flop.
+  same registers, on that of release 2.0 (run S11) 0.73 ns (8.5%), from the I-cache control
+  register into predicted parity, on that of release 2.1 (run S13) 0.70 ns (8.2%), from the
+  divider's operand register, and on that of release 2.3 (run S15) 0.72 ns (8.4%), from the
+  I-cache refill register. The figures are static upper bounds for each flop.
 
 Double error in a checkpoint word
   A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read
