@@ -76,8 +76,8 @@ final layout, with no cell added, moved, removed or resized and four nets rerout
 the project's own checks passed, the power by energy per access among them (71.459 mW), and every
 view was built and read back. The release run on S15 gives SIGNOFF FAIL with 29 checks passed and
 only the electrical check failed, on the board load, since a release allows no open item, as for
-releases 2.0 and 2.1. The stricter antenna deck finds no marker, and the upset window is 0.721 ns
-(8.4 % of the cycle), as on the rebuilt layout of release 2.2.
+releases 2.0 and 2.1. The kit's extra DRC rules and the stricter antenna deck find no marker, and
+the upset window is 0.721 ns (8.4 % of the cycle), as on the rebuilt layout of release 2.2.
 
 Open items
 ----------

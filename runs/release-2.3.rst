@@ -136,6 +136,13 @@ Other runs on S15
 -----------------
 
 ``make antenna-strict`` finds no marker on S15's GDS (``antenna_strict: 0 markers on 0 gates``).
+The kit's extra DRC rules (``make drc-extra``, one thread) pass on it::
+
+   PASS  drc          3 of 3 items passed, 4911 s
+           note: not counted: 1129 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The deck ran 863 rules with density and found no marker outside the kit's black boxes, with the
+same 1,129 markers inside the pads as in every release.
 ``make upset-window`` gives 0.721 ns, 8.4 % of the cycle, from ``u_core.u_memsys.u_icache.u_refill``
 to predicted parity, on S15 and on the rebuilt final DEF of release 2.2 alike. Release 2.1 had
 0.700 ns, and release 2.2's own layout had not been measured.
