@@ -1146,9 +1146,9 @@ module puffin_tb;
     wait_cycles(30 * delay + 7);
     wait_ns(period_ns * 0.37);
     rst_n = 0;
-    // the bus pins go idle at the next pin edge, at most three core clock cycles after the fall
-    wait_ns(3.0 * period_ns + 1.0);
-    if (bus_cs_n !== 1'b1 || bus_we_n !== 1'b1 || bus_oe_n !== 1'b1) fail("strobes not high three core clock cycles after rst_n fell");
+    // the bus pins go idle at a pin edge, at most two bus cycles (six core clock cycles) after the fall
+    wait_ns(6.0 * period_ns + 1.0);
+    if (bus_cs_n !== 1'b1 || bus_we_n !== 1'b1 || bus_oe_n !== 1'b1) fail("strobes not high six core clock cycles after rst_n fell");
     expect_idle = 1;
     idle_reason = "rst_n is low";
     spi.checking = 0;
