@@ -7,6 +7,7 @@ module puffin_bus
   input  logic                    pin_clk,
   input  logic                    rst_n,
   input  logic                    pins_rst_n,
+  input  logic                    stop,
   input  logic                    cpu_reset_req,
 
   input  logic                    irefill_toggle,
@@ -337,14 +338,22 @@ module puffin_bus
   // pin registers, voted right at the outputs
   // They load one core cycle after each bus clock edge, so every pin changes a core period after
   // the forwarded clock edge at which the SRAM samples it, whatever the pads' delays.
-  // The bus unit's own reset reaches them only through their inputs, at a pin edge, and rst_n
-  // clears them only after the next pin edge has loaded the idle values, so a write on the pins
-  // when rst_n falls stays there until the SRAM has sampled it.
+  // When rst_n falls, stop rises on a core edge, from the timed reset chain, and holds until the
+  // chain clears this unit, the pin registers and the divider. While it is high every pin register
+  // loads its reset value, so the pins go idle whole at one pin edge, and the clears that follow
+  // find every pin at its reset value. The bus unit's registers and the core side that feeds them
+  // are cleared only after that edge, so every transfer that reaches the pins is whole.
+  logic [2:0]  strobe_pins_d;
+  logic [95:0] pins_d;
+
+  assign strobe_pins_d = strobes_q | {3{stop}};
+  assign pins_d = {addr_q, data_q, ecc_q, data_oe_q, ecc_oe_q} & {96{!stop}};
+
   puffin_tmr_reg #(.WIDTH(3), .RESET_VALUE(3'b111)) u_strobe_pins (
     .clk    (pin_clk),
     .rst_n  (pins_rst_n),
     .enable (1'b1),
-    .d      (strobes_q),
+    .d      (strobe_pins_d),
     .q      ({bus_cs_n, bus_we_n, bus_oe_n})
   );
 
@@ -352,7 +361,7 @@ module puffin_bus
     .clk    (pin_clk),
     .rst_n  (pins_rst_n),
     .enable (1'b1),
-    .d      ({addr_q, data_q, ecc_q, data_oe_q, ecc_oe_q}),
+    .d      (pins_d),
     .q      ({bus_addr, bus_data_out, bus_ecc_out, bus_data_oe, bus_ecc_oe})
   );
 

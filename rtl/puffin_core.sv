@@ -41,6 +41,7 @@ module puffin_core
   // resets
   logic root_rst_n;
   logic pins_rst_n;
+  logic bus_stop;
   logic cpu_rst_n;
   logic bus_rst_n;
   logic spi_rst_n;
@@ -153,7 +154,8 @@ module puffin_core
     .spi_rst_n       (spi_rst_n),
     .spi_frame_rst_n (spi_frame_rst_n),
     .cpu_reset_req   (cpu_reset_req),
-    .cpu_in_reset    (cpu_in_reset)
+    .cpu_in_reset    (cpu_in_reset),
+    .bus_stop        (bus_stop)
   );
 
   // external interrupt, synchronized on the free-running clock so it can wake a sleeping core
@@ -207,6 +209,7 @@ module puffin_core
     .rst_n             (cpu_rst_n),
     .bus_rst_n         (bus_rst_n),
     .pins_rst_n        (pins_rst_n),
+    .bus_stop          (bus_stop),
     .test_mode         (test_mode),
     .fetch_req         (fetch_req),
     .fetch_rsp         (fetch_rsp),

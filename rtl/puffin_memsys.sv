@@ -8,6 +8,7 @@ module puffin_memsys
   input  logic          rst_n,
   input  logic          bus_rst_n,
   input  logic          pins_rst_n,
+  input  logic          bus_stop,
   input  logic          test_mode,
 
   input  fetch_req_t    fetch_req,
@@ -168,6 +169,7 @@ module puffin_memsys
     .pin_clk              (clk_pins),
     .rst_n                (bus_rst_n),
     .pins_rst_n           (pins_rst_n),
+    .stop                 (bus_stop),
     .cpu_reset_req        (cpu_reset_req),
     .irefill_toggle       (irefill_toggle),
     .irefill_line         (irefill_line),

@@ -16,10 +16,14 @@ module puffin_resets (
   output logic spi_rst_n,
   output logic spi_frame_rst_n,
   output logic cpu_reset_req,
-  output logic cpu_in_reset
+  output logic cpu_in_reset,
+  output logic bus_stop
 );
 
   // chip reset into the core clock domain
+  // rst_n clears only this synchronizer at once. Every other register of the core, bus and CPU
+  // domains follows its output through the timed chain below, so the fall reaches them only on
+  // core clock edges.
   // Each reset synchronizer is three chains with a vote, since one upset of a single chain to 0
   // would reset the chip or the CPU (specification, section Control and status registers).
   logic root_sync;
@@ -31,32 +35,39 @@ module puffin_resets (
     .q     (root_sync)
   );
 
+  // timed reset chain
+  // Bit 0 takes root_sync, which falls at any time, and bit 1 is the first stage that logic reads.
+  // From the edge after bit 1 falls, bus_stop makes every bus pin register load its idle value,
+  // so the pins go idle at the first pin edge from the third core edge after the fall reaches the
+  // synchronizer, at the fifth edge at the latest. Bit 4 falls at the fifth edge and clears every
+  // register of the core, bus and CPU domains, the clock divider and the pin registers: by then the
+  // pins hold their idle values, which are the reset values, so no pin changes off a pin edge. The
+  // stop covers bits 1 to 4, so it lasts until the clear, even for a fall of a single cycle, and
+  // ends with the clear's release. Release comes five core edges after root_sync rises.
+  logic [4:0] root_late;
+  logic       chain_rst_n;
+
+  puffin_tmr_reg #(.WIDTH(5), .RESET_VALUE(5'b00000)) u_root_late (
+    .clk    (clk),
+    .rst_n  (1'b1),
+    .enable (1'b1),
+    .d      ({root_late[3:0], root_sync}),
+    .q      (root_late)
+  );
+
+  assign bus_stop = !(&root_late[4:1]);
+  assign chain_rst_n = root_late[4];
+
   puffin_reset_mux u_mux_root_rst_n (
-    .functional_rst_n (root_sync),
+    .functional_rst_n (chain_rst_n),
     .test_rst_n       (rst_n),
     .test_mode        (test_mode),
     .rst_n            (root_rst_n)
   );
 
-  // bus clock divider and bus pins
-  // the divider and the pin registers are cleared three core edges after rst_n falls, so every
-  // bus pin takes its idle value at the next pin edge and a write that is on the pins stays there
-  // until the SRAM has sampled it
-  logic [2:0] root_late;
-  logic       pins_functional_rst_n;
-
-  puffin_tmr_reg #(.WIDTH(3), .RESET_VALUE(3'b000)) u_root_late (
-    .clk    (clk),
-    .rst_n  (1'b1),
-    .enable (1'b1),
-    .d      ({root_late[1:0], root_sync}),
-    .q      (root_late)
-  );
-
-  assign pins_functional_rst_n = root_sync || root_late[2];
-
+  // bus clock divider and bus pins, cleared with the rest, after the pins have gone idle
   puffin_reset_mux u_mux_pins_rst_n (
-    .functional_rst_n (pins_functional_rst_n),
+    .functional_rst_n (chain_rst_n),
     .test_rst_n       (rst_n),
     .test_mode        (test_mode),
     .rst_n            (pins_rst_n)
@@ -94,7 +105,7 @@ module puffin_resets (
 
   logic hold_functional_rst_n;
 
-  assign hold_functional_rst_n = rst_n && !hold_q;
+  assign hold_functional_rst_n = chain_rst_n && !hold_q;
 
   puffin_reset_mux u_mux_hold_rst_n (
     .functional_rst_n (hold_functional_rst_n),
