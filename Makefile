@@ -62,10 +62,10 @@ help:
 	@echo "make release-1.2  the final database and DEF of release 1.2, rebuilt from its commit into $(BUILD)/release-1.2"
 	@echo "make release-2.0  the final database and DEF of release 2.0, rebuilt from its commit into $(BUILD)/release-2.0"
 	@echo "make release-2.2  the final database and DEF of release 2.2, rebuilt from its commit into $(BUILD)/release-2.2"
-	@echo "make reset_eco  the metal-only ECO of release 2.3 on the release 2.2 database"
+	@echo "make reset_eco  the metal-only ECO of release 2.3 on the release 2.2 database (FINAL_FROM=reset_eco)"
 	@echo "make metal_eco   the metal-only ECO of release 1.2 on the release 1.1 database"
 	@echo "make functional_eco  the new netlist's changes patched into the release 1.0 database"
-	@echo "make final      the final database, DEF and netlist of release 2.3's ECO (FINAL_FROM=eco: this flow's own layout)"
+	@echo "make final      the final database, DEF and netlist of this flow's own layout (FINAL_FROM=reset_eco: release 2.3's ECO)"
 	@echo "make gds        the final GDS with seal ring and fill"
 	@echo "make gds-compare  layers of GDS_LAYOUT against GDS_BASE: equal below Metal1, fill changed only beside wire changes"
 	@echo "make gds-compare-cases  the comparison on bad inputs made from GDS_CASE, each of which must fail"
@@ -86,7 +86,7 @@ help:
 	@echo "make upset-bench-memo-unguarded  the runs of the tag hold and way memo with nothing guarding the upset, which must fail"
 	@echo "make upset-bench-mutant-6  the store runs on a copy with mutant 6, whose runs on entry 0's address must fail"
 	@echo "make upset-bench-store-bad-inputs  store runs on copies that write, count, hold or rewrite a corrected entry wrongly, which must fail"
-	@echo "make upset-bench-late-bad-inputs  late pin reset runs with two copies upset or the vote bypassed, which must fail at the pins"
+	@echo "make upset-bench-late-bad-inputs  timed reset chain runs with two copies upset, the vote bypassed or the chain bypassed, which must fail"
 	@echo "make hold-bench  the fetch hold's own bench with its probe inside the design"
 	@echo "make hold-bench-bad-input  its pairs run on a copy of the RTL with a broken word select, which must fail"
 	@echo "make hold-bench-bad-fill  a run without the probe on a copy whose fills leave the held set valid, which must fail"
@@ -193,9 +193,9 @@ $(STAMPS)/route: $(BUILD)/cts.odb FORCE
 $(STAMPS)/eco: $(BUILD)/route.odb FORCE
 	$(call stamp,$(BUILD)/route.odb flow/eco.tcl $(FLOW_SHARED) $(wildcard $(ECO_PARASITICS)/*.spef),$(ECO_PARASITICS))
 
-# Release 2.3 is a metal-only ECO on the final database of release 2.2 (FINAL_FROM=reset_eco), which make rebuilds
-# from the commit of its sign-off with that commit's own flow, at the thread count that made it. Release 2.2 was
-# laid out from the start (FINAL_FROM=eco), as releases 2.0 and 2.1 were. Release 1.2 is a metal-only ECO on the
+# The release is laid out from the start (FINAL_FROM=eco), as releases 2.0 to 2.2 were. Release 2.3 was a
+# metal-only ECO on the final database of release 2.2 (FINAL_FROM=reset_eco), which make rebuilds from the
+# commit of its sign-off with that commit's own flow, at the thread count that made it. Release 1.2 is a metal-only ECO on the
 # final database of release 1.1 (FINAL_FROM=metal_eco), which is rebuilt from its own commit with its
 # own flow (which in turn rebuilds release 1.0 from its commit and patches it), at the thread count
 # that made it. FINAL_FROM=functional_eco takes the final database from this flow's own functional
@@ -208,7 +208,7 @@ RELEASE_1_0 := 28f365c4ee21b135154ca4e334236376c96b07b8
 RELEASE_1_0_THREADS := 8
 START_DIR := $(BUILD_DIR)/release-1.0
 START_DB := $(START_DIR)/build/final.odb
-FINAL_FROM ?= reset_eco
+FINAL_FROM ?= eco
 
 # Release 1.2's final layout, rebuilt from its last commit with that commit's own flow, which the
 # frozen check of release 2.0 compared with.
@@ -475,11 +475,15 @@ UPSET_STORE_ENTRY0_ADDRESS := store_upset/entry0_address4 store_upset/entry0_str
 UPSET_STORE_RUNS := store_upset/entry0_data5 store_upset/entry0_check1 store_upset/entry1_data5 \
   store_upset/entry1_check1 $(UPSET_STORE_ENTRY0_ADDRESS) store_upset/entry1_address4
 
-# The runs of the late pin reset register take the store runs' program. Each bit of each copy is
-# upset to 0 once while the chip runs, and once in the first core cycle after rst_n falls on a write.
+# The runs of the timed reset chain take the store runs' program. Each bit of each copy is upset to 0
+# once while the chip runs and once in the core cycle in which rst_n falls on a write, and upset to 1
+# in reset, in the cycle after the bit has taken the 0, because the chain alone holds the core
+# in reset while rst_n is low. rst_n falls in the first, second or third core cycle of the write for
+# copy 0, 1 or 2, so every bit is upset at each point of the bus cycle.
 UPSET_LATE_BENCH = $(UPSET_BENCH) tb/puffin_tb_upset_late.sv
-UPSET_LATE_BITS := copy0_bit0 copy0_bit1 copy0_bit2 copy1_bit0 copy1_bit1 copy1_bit2 copy2_bit0 copy2_bit1 copy2_bit2
-UPSET_LATE_RUNS := $(addprefix store_upset/late_,$(UPSET_LATE_BITS)) $(addprefix store_upset/late_reset_,$(UPSET_LATE_BITS))
+UPSET_LATE_BITS := $(foreach copy,0 1 2,$(foreach bit,0 1 2 3 4,copy$(copy)_bit$(bit)))
+UPSET_LATE_RUNS := $(addprefix store_upset/late_,$(UPSET_LATE_BITS)) $(addprefix store_upset/late_reset_,$(UPSET_LATE_BITS)) \
+  $(addprefix store_upset/late_set_,$(UPSET_LATE_BITS))
 
 upset-bench:
 	@mkdir -p $(UPSET_DIR); printf '%s\n' $(DESIGN_RTL) $(CHECK_MODELS) $(UPSET_BENCH) > $(UPSET_DIR)/files.f; \
@@ -609,7 +613,7 @@ upset-bench-store-bad-inputs:
 	done; \
 	test -z "$$passed" || { echo "store runs that miss their bad input:$$passed"; exit 1; }
 
-# Copies of the RTL for the runs of the late pin reset register, made as for the store runs
+# Copies of the RTL for the runs of the timed reset chain, made as for the store runs
 UPSET_LATE_DIR := $(BUILD_DIR)/upset-late
 
 define late_copy
@@ -624,45 +628,45 @@ endef
 late_copy_run = $(call simulate_check,$(UPSET_LATE_DIR)/$(1)/files.f,puffin_tb,+test=$(UPSET_HOLD_HOST) \
   +program=store_upset +upset=$(2) +period_ns=8.547 $(3),$(UPSET_LATE_DIR)/$(1)/$(4).log)
 
-# The checks of the late register's runs on bad inputs. While the chip runs, root_sync holds the
-# pin reset off whatever the register holds, so an upset there can reach the pins only on a copy
-# that takes the pin reset from the register alone (bad_late_release.diff). There the same upset
-# in two copies must fail, and on the unchanged RTL it is only reported. In the cycle after the
-# fall of rst_n the register alone holds the pins, and the same upset in two copies must fail on
-# the unchanged RTL, as must an upset of copy 0 on a copy whose register uses copy 0 in place of
-# its vote (bad_late_vote.diff). Three of the runs leave out the checks that fail first, so that
-# the data pin, bus_clk and pin edge checks are seen to fail as well. Each run must fail on the
-# line given.
-LATE_PINS_FAILURE := bus_addr changed|data pins changed|bus_clk rose|the pins hold|bus protocol
-
+# The checks of the chain's runs on bad inputs. The same upset in two copies must fail on the
+# unchanged RTL. While the chip runs it stops the pins or clears the chip. After the fall of rst_n
+# a 0 that reaches bit 4 early clears the pins off a pin edge or stops bus_clk before the write is
+# sampled, a 1 in bit 1 before the pin edge at E3 lets the bus unit back onto the pins, and a 1
+# that delays the clear lets bus_clk rise after E5. +late_quiet= leaves out the checks that fail
+# first, so that each check is seen to fail, and +late_cycle= moves the fall to another core cycle
+# of the write. An upset of copy 0 alone must fail in the same ways on a copy whose chain uses
+# copy 0 in place of its vote (bad_late_vote.diff). Every fall of rst_n must fail on a copy whose
+# registers take root_sync in place of the chain's last stage, so that they are cleared at once and
+# released untimed (bad_late_release.diff). Each run must fail on the line given.
 upset-bench-late-bad-inputs:
 	@$(call late_copy,unchanged,)
 	@$(call late_copy,bad_late_vote,tests/upset/bad_late_vote.diff)
 	@$(call late_copy,bad_late_release,tests/upset/bad_late_release.diff)
-	@for upset in late_copies01_bit0 late_copies12_bit1 late_copies02_bit2; do \
-	  log=$(UPSET_LATE_DIR)/unchanged/$$upset.log; \
-	  $(call late_copy_run,unchanged,$$upset,,$$upset); status=$$?; \
-	  line=$$(grep -m1 'BENCH FAIL' $$log); last=$$(grep -v 'timing check' $$log | tail -n 1); \
-	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && [ -z "$$line" ]; then echo "unchanged $$upset passes, not counted"; \
-	  else echo "unchanged $$upset fails, not counted: $${line:-exit $$status, last line: $$last}"; fi; \
-	done
 	@passed=""; \
-	for case in unchanged:late_reset_copies01_bit0::'bus_addr changed' unchanged:late_reset_copies12_bit1::'bus_addr changed' \
-	  unchanged:late_reset_copies02_bit2::'bus_addr changed' unchanged:late_reset_copies02_bit2:address:'data pins changed' \
-	  unchanged:late_reset_copies12_bit1:address,data:'bus_clk rose 0 times' \
-	  unchanged:late_reset_copies01_bit0:address,data:'the pins hold' \
-	  bad_late_vote:late_reset_copy0_bit0::'$(LATE_PINS_FAILURE)' bad_late_vote:late_reset_copy0_bit1::'$(LATE_PINS_FAILURE)' \
-	  bad_late_vote:late_reset_copy0_bit2::'$(LATE_PINS_FAILURE)' bad_late_release:late_copies01_bit0::'$(LATE_PINS_FAILURE)' \
-	  bad_late_release:late_copies12_bit1::'$(LATE_PINS_FAILURE)' bad_late_release:late_copies02_bit2::'$(LATE_PINS_FAILURE)'; do \
-	  copy=$${case%%:*}; rest=$${case#*:}; upset=$${rest%%:*}; rest=$${rest#*:}; quiet=$${rest%%:*}; pattern=$${rest#*:}; \
-	  name=$$upset$${quiet:+-quiet-$$quiet}; log=$(UPSET_LATE_DIR)/$$copy/$$name.log; \
-	  $(call late_copy_run,$$copy,$$upset,$${quiet:++late_quiet=$$quiet},$$name); status=$$?; \
+	for case in unchanged:late_copies01_bit0::'while rst_n is high' unchanged:late_copies12_bit2::'while rst_n is high' \
+	  unchanged:late_copies02_bit4::'while rst_n is high' unchanged:late_copies01_bit0:late_quiet=reset:'write to word' \
+	  unchanged:late_reset_copies01_bit4::'strobes changed' \
+	  unchanged:late_reset_copies01_bit4:late_quiet=strobes:'bus_addr changed' \
+	  unchanged:late_reset_copies01_bit4:late_quiet=strobes,address:'data pins changed' \
+	  unchanged:late_reset_copies01_bit4:late_quiet=strobes,address,data:'before the pin edge that ends the write' \
+	  unchanged:late_reset_copies01_bit4:late_quiet=strobes,address,data,hold:'bus_clk rose 0 times' \
+	  unchanged:late_reset_copies12_bit2::'bus_clk rose 1 times .* 2 expected' \
+	  unchanged:late_set_copies01_bit1::'not idle' unchanged:late_set_copies02_bit2:late_cycle=3:'after E5' \
+	  bad_late_vote:late_copy0_bit0::'while rst_n is high' bad_late_vote:late_copy0_bit4::'while rst_n is high' \
+	  bad_late_vote:late_reset_copy0_bit3::'strobes changed' bad_late_vote:late_reset_copy0_bit1:late_cycle=2:'bus_clk rose 1 times' \
+	  bad_late_vote:late_set_copy0_bit0::'not idle' bad_late_vote:late_set_copy0_bit3:late_cycle=3:'after E5' \
+	  bad_late_release:late_reset_copy0_bit0::'strobes changed' bad_late_release:late_reset_copy1_bit0::'strobes changed' \
+	  bad_late_release:late_set_copy2_bit0::'strobes changed'; do \
+	  copy=$${case%%:*}; rest=$${case#*:}; upset=$${rest%%:*}; rest=$${rest#*:}; options=$${rest%%:*}; pattern=$${rest#*:}; \
+	  name=$$upset$${options:+-$$(echo $$options | tr '+=,' '-_.')}; log=$(UPSET_LATE_DIR)/$$copy/$$name.log; \
+	  plusargs=$$(echo $$options | sed 's/+/ +/g; s/^./+&/'); \
+	  $(call late_copy_run,$$copy,$$upset,$$plusargs,$$name); status=$$?; \
 	  line=$$(grep -m1 'BENCH FAIL' $$log); \
 	  if echo "$$line" | grep -qE "$$pattern"; then echo "$$copy $$name gives, as it must: $${line#*BENCH FAIL }"; \
 	  else echo "FAIL upset bench $$copy: $$name did not fail on '$$pattern' (exit $$status, $${line:-no BENCH FAIL})"; \
 	    passed="$$passed $$copy:$$name"; fi; \
 	done; \
-	test -z "$$passed" || { echo "late register runs that miss their bad input:$$passed"; exit 1; }
+	test -z "$$passed" || { echo "timed reset chain runs that miss their bad input:$$passed"; exit 1; }
 
 # The fetch hold's own bench with its probe bound in, which the sign-off's runs of the same bench
 # leave out because it reaches inside the design. The premise checks of the array pins are bound
@@ -849,7 +853,7 @@ upset-bench-release-1.0:
 # The whole sign-off takes tens of minutes, and only one may run on the machine at a time. The
 # project's own checks and the views run after it, and the target fails if any of them fails.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
-signoff: $(BUILD)/final.gds $(if $(filter eco,$(FINAL_FROM)),$(RELEASE_2_0_DEF)) $(if $(filter reset_eco,$(FINAL_FROM)),$(RELEASE_2_2_DEF))
+signoff: $(BUILD)/final.gds $(if $(filter eco reset_eco,$(FINAL_FROM)),$(RELEASE_2_2_DEF))
 	$(SIGNOFF) run signoff/puffin.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/puffin -j $(THREADS) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; \
 	$(if $(filter metal_eco,$(FINAL_FROM)),$(MAKE) --no-print-directory eco-checks || status=1;) \

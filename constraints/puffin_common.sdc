@@ -12,8 +12,9 @@ set_load 10.0 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-# rst_n asserts asynchronously and is released through a synchronizer in each domain, and irq
-# enters through a two-stage synchronizer, so both only need to reach their first stage in one core period.
+# rst_n clears the root synchronizer and the SPI port at once, and everything else through the
+# timed chain behind that synchronizer, and irq enters through a two-stage synchronizer, so both
+# only need to reach their first stage in one core period.
 set_max_delay 8.547 -from [get_ports {rst_n irq}]
 
 # err is a sticky status level that the board reads at any time, so it is bounded rather than budgeted.

@@ -122,11 +122,13 @@ set trunk_padding 4
 set hold_margin 0.12
 set port_hold_cell sg13g2_dlygate4sd3_1
 # Repairs on routed wires time both corners on the maximum RC of sign-off's slow corner, so they
-# keep a larger hold margin for the fast one, whose RC is the minimum. Sign-off read the arrays'
+# keep a larger hold margin for the fast one, whose RC is the minimum. At 0.15 sign-off read a scan
+# shift path between clock gates at +0.099 ns, 53 ps below this flow's figure, and 0.18 gave it
+# +0.136 ns for about 490 more hold buffers. Sign-off read the arrays'
 # BIST compare paths about 20 ps below this flow's figure, so the setup margin is 0.25 for a
 # target of 0.20 ns at sign-off.
 set routed_setup_margin 0.25
-set routed_hold_margin 0.15
+set routed_hold_margin 0.18
 # The routed repair's slew and load repair keeps this share of each limit, in percent. Run S12
 # failed the sign-off's slew limit of 2.507 ns at the slow corner by up to 23 ps on the buffers of
 # the test_mode net to the clock gates' test enables, which this flow's own figures held within the

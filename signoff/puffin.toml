@@ -68,7 +68,7 @@ reason = "SCK runs only inside a frame, so rst_n clears the SPI registers direct
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "chip reset pin, asserted at once and released through a synchronizer in each clock domain"
+reason = "chip reset pin, taken by the root synchronizer, which it clears at once; every other register of the core clock domains is cleared and released by the timed chain behind it, and the bus and CPU resets are released through their own synchronizers"
 
 [[crossing]]
 scheme = "other"
@@ -119,12 +119,12 @@ hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "the layout stages swap in the scan flops and stitch the chains, and test mode reroutes the shared bus pins"
 
-# Release 2.3 changes only wires of release 2.2's final layout, which make rebuilds from its commit.
-# The frozen check holds its cells, their places, the clock tree, the pins and the outline to that
-# layout, whose own frozen check held the pins and outline to release 2.0's.
+# The layout is made anew. The frozen check holds its pins, their order and the outline to release
+# 2.2's final layout, which make rebuilds from its commit, and whose pins and outline release 2.3's
+# metal-only ECO kept.
 [frozen]
 start = "$build/release-2.2/build/final.def"
-keep = ["placement", "base_layers", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["pins", "pin_order", "outline"]
 
 # The kit's extra rules take over an hour on this die in one thread; the release leaves them out
 # for designs of over 10,000 cells as well.
