@@ -275,7 +275,7 @@ bus-pin-timing:
 	    echo "FAIL bus_pin_timing: $$corner (see $(CHECKS_DIR)/bus_pin_timing_$$corner.log)"; exit 1; fi; \
 	done
 
-# spread of the arrivals of a fall of rst_n at the bus pin registers' inputs, on the last
+# the registers that a fall of rst_n reaches with no clock edge between, and when, on the last
 # sign-off's extraction; RESET_CLEAR_ARCS=0 leaves the clears untimed and makes it fail
 RESET_CLEAR_ARCS ?= 1
 
@@ -287,7 +287,7 @@ reset-window:
 	    openroad -no_init -no_splash -exit checks/reset_window.tcl > $(CHECKS_DIR)/reset_window_$$corner.log 2>&1; \
 	  status=$$?; grep -h '^FIGURE' $(CHECKS_DIR)/reset_window_$$corner.log; \
 	  if [ $$status -ne 0 ] || grep -q '^FAIL' $(CHECKS_DIR)/reset_window_$$corner.log \
-	    || ! grep -q '^FIGURE .* reset_window_ns ' $(CHECKS_DIR)/reset_window_$$corner.log; then \
+	    || ! grep -q '^FIGURE .* fall_to_chain_ns ' $(CHECKS_DIR)/reset_window_$$corner.log; then \
 	    grep -h '^FAIL' $(CHECKS_DIR)/reset_window_$$corner.log; \
 	    echo "FAIL reset_window: $$corner (see $(CHECKS_DIR)/reset_window_$$corner.log)"; exit 1; fi; \
 	done

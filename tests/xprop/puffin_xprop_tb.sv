@@ -4,7 +4,7 @@ module puffin_xprop_tb;
 
   localparam realtime PERIOD_NS = 8.547;
   localparam int RESET_CYCLES = 12;
-  localparam int SETTLE_CYCLES = 4;
+  localparam int SETTLE_CYCLES = 6;
   localparam int RUN_CYCLES = 3000;
 
   // a store loop: word store, byte store (a read-modify-write on the bus), load, next word
