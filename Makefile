@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 fault-bench-release-2.2 fault-bench-mutant-96 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 release-2.2 reset_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 fault-bench-release-2.2 fault-bench-delays fault-bench-delays-release-2.3 fault-bench-reset-bad-inputs fault-bench-mutant-96 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 release-2.2 reset_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -97,6 +97,9 @@ help:
 	@echo "make fault-bench  bus pins in resets and at power-up, throughput, injections in flushes and sleep, counters in sleep, BIST with the CPU released"
 	@echo "make fault-bench-release-2.1  the same runs on the RTL of release 2.1, which must fail, all but sleep_bus_error and power_up_reset"
 	@echo "make fault-bench-release-2.2  the chip resets in the store loop on the RTL of release 2.2, which must fail"
+	@echo "make fault-bench-delays  chip resets ahead of a write on a copy of the RTL whose clears carry the layout's delays"
+	@echo "make fault-bench-delays-release-2.3  the same on a delayed copy of release 2.3's RTL, which must fail for every set of delays"
+	@echo "make fault-bench-reset-bad-inputs  chip resets in the store loop on copies that break the reset's bounds, which must fail"
 	@echo "make fault-bench-mutant-96  the checkpoint injection in sleep on a copy with control mutant 96, which must fail"
 	@echo "make enable-pin-timing  worst setup into the I-cache enable pins, on the last sign-off's extraction"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
@@ -813,6 +816,91 @@ fault-bench-release-2.1:
 fault-bench-release-2.2:
 	$(call fault_release,2.2,$(RELEASE_2_2),$(FAULT_RUNS_2_2),$(RELEASE_2_2_FAULT_DIR))
 
+# The run pin_reset_delays on a copy of the RTL whose clears carry the layout's delays, made by
+# tests/fault/delay_clears.py. Each set names the delays in ns of the fall at the strobe sources,
+# at the other pin sources, at the sequencer and the core side that feeds the bus unit, and of the
+# late pin reset after its core edge. They span the arrivals of the fall that release 2.3's
+# layout has, 3.46 to 5.13 ns at the strobe sources and 3.35 to 5.56 ns at the others at the fast
+# corner, 7.75 to 12.06 and 7.49 to 13.30 ns at the slow corner. Every run must pass on the RTL of
+# the checkout and fail on the RTL of release 2.3. There each set fails first where rst_n falls
+# 1 ns ahead, through the late pin reset, so the falls inside the spread between the strobe
+# sources and the others run alone as well, and each of them must fail on a pin edge that carries
+# no whole bus cycle.
+FAULT_DELAY_SETS := fast_equal:4.0:4.0:4.0:1.0 fast_earliest:3.46:3.35:3.35:1.0 fast_strobes_late:5.1:3.4:3.4:1.0 \
+  fast_strobes_early:3.46:5.56:5.56:1.0 slow_equal:10.0:10.0:10.0:2.0 slow_strobes_late:12.0:7.5:7.5:2.0 \
+  slow_latest:12.06:13.3:13.3:2.0
+FAULT_DELAY_SPREADS := fast_strobes_late/4.5 fast_strobes_early/4.5 slow_strobes_late/8.0
+FAULT_DELAY_RUNS := $(FAULT_DELAY_SETS) $(foreach spread,$(FAULT_DELAY_SPREADS),\
+  $(filter $(firstword $(subst /, ,$(spread))):%,$(FAULT_DELAY_SETS)):$(lastword $(subst /, ,$(spread))))
+RELEASE_2_3 := be5ee01
+FAULT_DELAY_DIR := $(BUILD_DIR)/fault-delays
+RELEASE_2_3_DELAY_DIR := $(BUILD_DIR)/fault-delays-release-2.3
+
+# log name, simulator arguments and the fall of one alone, for the run in $run
+FAULT_DELAY_ARGS = set -- $$(echo $$run | tr ':' ' '); fall=$$6; name=$$1$${fall:+-fall-$$fall}; \
+  args="$(call define_macro,PUFFIN_STROBES_CLEAR_NS=$$2) $(call define_macro,PUFFIN_SOURCES_CLEAR_NS=$$3) \
+  $(call define_macro,PUFFIN_CONTROL_CLEAR_NS=$$4) $(call define_macro,PUFFIN_PINS_CLEAR_NS=$$5) \
+  +test=pin_reset_delays +period_ns=8.547$${fall:+ +fall_ns=$$fall}"
+
+# the delayed copy in folder $(1) of the RTL that folder $(1)/source holds, and its file list
+define delayed_copy
+@python3 tests/fault/delay_clears.py $(1)/source/rtl $(1)/rtl
+@cd $(1)/source && printf '%s\n' -DFUNCTIONAL $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+  | sed 's|^rtl/|$(1)/rtl/|' > $(1)/files.f
+@printf '%s\n' tests/fault/puffin_clear_delay.sv $(CHECK_MODELS) $(FAULT_BENCH) >> $(1)/files.f
+endef
+
+fault-bench-delays:
+	@rm -rf $(FAULT_DELAY_DIR) && mkdir -p $(FAULT_DELAY_DIR)/source && cp -r rtl design.json $(FAULT_DELAY_DIR)/source/
+	$(call delayed_copy,$(FAULT_DELAY_DIR))
+	@failed=""; \
+	for run in $(FAULT_DELAY_RUNS); do \
+	  $(FAULT_DELAY_ARGS); \
+	  $(call simulate_check,$(FAULT_DELAY_DIR)/files.f,puffin_fault_tb,$$args,$(FAULT_DELAY_DIR)/$$name.log); status=$$?; \
+	  if [ $$status -ne 0 ] || ! grep -q 'BENCH PASS' $(FAULT_DELAY_DIR)/$$name.log || grep -q 'BENCH FAIL' $(FAULT_DELAY_DIR)/$$name.log; then \
+	    echo "FAIL fault bench pin_reset_delays $$name: $$(grep -m1 'BENCH FAIL' $(FAULT_DELAY_DIR)/$$name.log || echo "exit $$status")"; \
+	    failed="$$failed $$name"; \
+	  else echo "PASS fault bench pin_reset_delays $$name"; fi; \
+	done; \
+	test -z "$$failed" || { echo "pin_reset_delays failed:$$failed"; exit 1; }
+
+fault-bench-delays-release-2.3:
+	@rm -rf $(RELEASE_2_3_DELAY_DIR) && mkdir -p $(RELEASE_2_3_DELAY_DIR)/source
+	@git archive $(RELEASE_2_3) rtl design.json | tar -x -C $(RELEASE_2_3_DELAY_DIR)/source
+	$(call delayed_copy,$(RELEASE_2_3_DELAY_DIR))
+	@passed=""; \
+	for run in $(FAULT_DELAY_RUNS); do \
+	  $(FAULT_DELAY_ARGS); \
+	  $(call simulate_check,$(RELEASE_2_3_DELAY_DIR)/files.f,puffin_fault_tb,$$args,$(RELEASE_2_3_DELAY_DIR)/$$name.log); status=$$?; \
+	  line=$$(grep -m1 'BENCH FAIL' $(RELEASE_2_3_DELAY_DIR)/$$name.log); \
+	  if [ -n "$$line" ] && { [ -z "$$fall" ] || echo "$$line" | grep -q 'at the pin edge'; }; then \
+	    echo "fails on 2.3 as it must: pin_reset_delays $$name: $${line#*BENCH FAIL }"; \
+	  else echo "FAIL fault bench on 2.3: pin_reset_delays $$name did not fail$${fall:+ at a pin edge}: $${line:-exit $$status}"; \
+	    passed="$$passed $$name"; fi; \
+	done; \
+	test -z "$$passed" || { echo "runs that pass on release 2.3:$$passed"; exit 1; }
+
+# Copies that break the bounds of a chip reset, each of which pin_reset_stores must find with its
+# own message: a stop one core edge late lets a transfer start at the third edge, a chain one edge
+# longer lets bus_clk rise after the fifth, and data pins that the stop leaves alone stay driven
+# behind high strobes.
+FAULT_RESET_BAD_DIR := $(BUILD_DIR)/fault-reset-bad
+
+define fault_reset_bad_input
+rm -rf $(FAULT_RESET_BAD_DIR)/$(1) && mkdir -p $(FAULT_RESET_BAD_DIR)/$(1) && cp -r rtl $(FAULT_RESET_BAD_DIR)/$(1)/ && \
+patch -s -p1 -d $(FAULT_RESET_BAD_DIR)/$(1) < tests/fault/$(1).diff || { echo "FAIL fault bench bad input $(1): its change does not apply"; exit 1; }; \
+printf '%s\n' -DFUNCTIONAL $(addprefix $(FAULT_RESET_BAD_DIR)/$(1)/,$(DESIGN_RTL)) $(CHECK_MODELS) $(FAULT_BENCH) > $(FAULT_RESET_BAD_DIR)/$(1)/files.f; \
+$(call simulate_check,$(FAULT_RESET_BAD_DIR)/$(1)/files.f,puffin_fault_tb,+test=pin_reset_stores +period_ns=8.547,$(FAULT_RESET_BAD_DIR)/$(1)/run.log); \
+line=$$(grep -m1 'BENCH FAIL' $(FAULT_RESET_BAD_DIR)/$(1)/run.log); \
+if echo "$$line" | grep -q -E '$(2)'; then echo "$(1) fails, as it must: $${line#*BENCH FAIL }"; \
+else echo "FAIL fault bench bad input $(1): pin_reset_stores did not fail with $(2): $${line:-no failure}"; exit 1; fi
+endef
+
+fault-bench-reset-bad-inputs:
+	@$(call fault_reset_bad_input,bad_stop_late,started at a pin edge .* later than the core edge 2)
+	@$(call fault_reset_bad_input,bad_chain_long,bus_clk rose .* later than the core edge 5)
+	@$(call fault_reset_bad_input,bad_pins_held,bus not idle at a pin edge 6 core cycles)
+
 # Control mutant 96 of the sign-off's draw loads the checkpoint injection's operands on every
 # register write. The sleep_inject run writes STATUS after its injection in the sleep, and must fail
 # on a copy with the mutant, since the injection then names register 0.
@@ -969,7 +1057,8 @@ stage-picture: $(BUILD)/$(PICTURE_STAGE).def
 ci: tools-present bench upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded \
   upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input \
   hold-bench-bad-fill hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 \
-  fault-bench-release-2.2 fault-bench-mutant-96 ci-flow equiv early
+  fault-bench-release-2.2 fault-bench-delays fault-bench-delays-release-2.3 fault-bench-reset-bad-inputs \
+  fault-bench-mutant-96 ci-flow equiv early
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -1,5 +1,19 @@
 `timescale 1ns/1ps
 
+// delays of the clears in a delayed copy of the RTL, in ns
+`ifndef PUFFIN_STROBES_CLEAR_NS
+`define PUFFIN_STROBES_CLEAR_NS 0.0
+`endif
+`ifndef PUFFIN_SOURCES_CLEAR_NS
+`define PUFFIN_SOURCES_CLEAR_NS 0.0
+`endif
+`ifndef PUFFIN_CONTROL_CLEAR_NS
+`define PUFFIN_CONTROL_CLEAR_NS 0.0
+`endif
+`ifndef PUFFIN_PINS_CLEAR_NS
+`define PUFFIN_PINS_CLEAR_NS 0.0
+`endif
+
 module puffin_fault_tb;
 
   import puffin_ref_pkg::*;
@@ -59,7 +73,22 @@ module puffin_fault_tb;
   localparam real PIN_RESET_OFFSET [PIN_RESET_TRIALS] = '{0.012, 0.47, 1.012, 1.47, 1.883, 1.988, 2.012, 2.47, 2.883};
   localparam int PIN_RESET_CYCLES = 12;
   localparam int BUS_DIVIDE = 3;
-  localparam int IDLE_CYCLES = 3;
+
+  // bounds of a chip reset, in core edges or cycles after the fall of rst_n: a transfer can still
+  // start at a pin edge up to the second edge, bus_clk can rise up to the fifth, and the bus is
+  // idle at a pin edge within six cycles. At power-up the pins are unknown for five cycles.
+  localparam int START_EDGES = 2;
+  localparam int LAST_BUS_EDGE = 5;
+  localparam int IDLE_CYCLES = 6;
+  localparam int POWER_UP_CYCLES = 5;
+  localparam realtime EDGE_TOLERANCE = 0.01;
+
+  // pin_reset_delays: the same store loop on a copy of the RTL whose clears carry the layout's
+  // delays, with rst_n falling this many ns ahead of a pin edge at which a word write starts
+  // (+fall_ns picks one)
+  localparam int DELAY_TRIALS = 6;
+  localparam real DELAY_FALL_NS [DELAY_TRIALS] = '{1.0, 2.0, 3.0, 4.5, 6.0, 8.0};
+  localparam real PINS_CLEAR_NS = `PUFFIN_PINS_CLEAR_NS;
 
   // sleep_counters.s and sleep_bus_error.s: words with wrong bits, and the sleep before irq
   localparam logic [17:0] SLEEP_LINES_WORD = 18'h01400;
@@ -157,7 +186,7 @@ module puffin_fault_tb;
 
   // The SRAM has no reset pin. Its model's reset only restarts the protocol checks, so in a chip
   // reset the bench holds it off until the bus must be idle, and the model still takes a write at
-  // an edge after the fall.
+  // an edge after the fall. pin_reset_delays holds it off while rst_n is low.
   bit sram_held;
   wire sram_rst_n = rst_n || sram_held;
 
@@ -252,6 +281,20 @@ module puffin_fault_tb;
   int unsigned cpu_resets_done;
   int unsigned pin_resets_done;
 
+  // the core edge before the fall and the core period, from which the bounds are counted, the
+  // pin edge at which the bus was first idle, and the bus_clk rises after it
+  realtime reset_edge;
+  realtime reset_period;
+  realtime reset_idle_edge;
+  int unsigned reset_bus_rises;
+  int unsigned reset_transfers;
+
+  // pin_reset_delays: pin edges checked for one whole bus cycle, and the falls to make
+  bit cycle_watch;
+  int unsigned cycles_checked;
+  int unsigned delay_trials;
+  real single_fall_ns;
+
   // sleeps and injections
   int unsigned sleeps_served;
   int unsigned sleep_group_index;
@@ -344,6 +387,15 @@ module puffin_fault_tb;
     reset_samples = 0;
     cpu_resets_done = 0;
     pin_resets_done = 0;
+    reset_edge = 0;
+    reset_period = 0;
+    reset_idle_edge = -1.0;
+    reset_bus_rises = 0;
+    reset_transfers = 0;
+    cycle_watch = 0;
+    cycles_checked = 0;
+    delay_trials = DELAY_TRIALS;
+    single_fall_ns = 0.0;
     sleeps_served = 0;
     sleep_group_index = 0;
     checks_done = 0;
@@ -510,18 +562,31 @@ module puffin_fault_tb;
   end
 
   // Pin phase. Every bus pin changes, in value or drive, at the first core edge after a bus_clk
-  // rise, the pin edge, and in a chip reset too, where the strobes can then only go high. The
-  // clock loop sets core_edge and pin_edge in the same step as the edge, so they are current for
-  // every change the edge makes.
+  // rise, the pin edge, and in a chip reset too, where a transfer can start only up to the second
+  // core edge after the fall. The clock loop sets core_edge and pin_edge in the same step as the
+  // edge, so they are current for every change the edge makes.
   always @(posedge bus_clk) bus_rise = $realtime;
 
   function automatic bit at_phase();
     return $realtime == core_edge && bus_rise == previous_core_edge;
   endfunction
 
+  // A change as late after a core edge as the modeled pin reset is named as such, and still fails.
   function automatic string phase_text();
+    string cause;
+    cause = "";
+    if ($realtime == reset_fall) cause = ", as rst_n fell";
+    else if (PINS_CLEAR_NS > 0.0 && !rst_n && $realtime - core_edge > PINS_CLEAR_NS - 0.002 &&
+             $realtime - core_edge < PINS_CLEAR_NS + 0.002)
+      cause = $sformatf(", %0.3f ns after the core edge at %0.3f ns, as the late pin reset arrives", $realtime - core_edge,
+                        core_edge);
     return $sformatf("%0.3f ns after the last bus_clk rise (%0.3f ns) instead of %0.3f ns%s", $realtime - bus_rise,
-                     bus_rise, core_edge - previous_core_edge, $realtime == reset_fall ? ", as rst_n fell" : "");
+                     bus_rise, core_edge - previous_core_edge, cause);
+  endfunction
+
+  // a transfer starting later than START_EDGES core edges after the fall
+  function automatic bit past_start();
+    return !rst_n && $realtime > reset_edge + START_EDGES * reset_period + EDGE_TOLERANCE;
   endfunction
 
   always @(bus_cs_n or bus_we_n or bus_oe_n) begin
@@ -529,8 +594,9 @@ module puffin_fault_tb;
       phase_changes++;
       if (!at_phase())
         fail($sformatf("strobes changed to cs_n %b we_n %b oe_n %b %s", bus_cs_n, bus_we_n, bus_oe_n, phase_text()));
-      if (!rst_n && {bus_cs_n, bus_we_n, bus_oe_n} !== 3'b111)
-        fail($sformatf("strobes changed to cs_n %b we_n %b oe_n %b while rst_n is low", bus_cs_n, bus_we_n, bus_oe_n));
+      if (past_start() && {bus_cs_n, bus_we_n, bus_oe_n} !== 3'b111)
+        fail($sformatf("strobes changed to cs_n %b we_n %b oe_n %b %0.3f ns after rst_n fell, later than the core edge %0d after it",
+                       bus_cs_n, bus_we_n, bus_oe_n, $realtime - reset_fall, START_EDGES));
     end
     if (expect_idle && rst_n && {bus_cs_n, bus_we_n, bus_oe_n} !== 3'b111)
       fail($sformatf("strobes changed to cs_n %b we_n %b oe_n %b while %s", bus_cs_n, bus_we_n, bus_oe_n, idle_reason));
@@ -546,6 +612,60 @@ module puffin_fault_tb;
     if (expect_idle && rst_n && chip_data !== 39'bz)
       fail($sformatf("data pins driven (%010h) while %s", chip_data, idle_reason));
   end
+
+  // In pin_reset_delays every pin edge carries one whole bus cycle: idle, a read, or a write of
+  // the program's next store with every data and check pin driven. bus_oe_n belongs to the data
+  // cycle of the transfer before, so it can be low in an idle cycle or a read.
+  always @(posedge clk) begin
+    if (cycle_watch) begin
+      #0.001;
+      if (pin_edge == core_edge) check_pin_cycle();
+    end
+  end
+
+  function automatic void check_pin_cycle();
+    logic [2:0] strobes;
+    logic [6:0] check;
+    ref_event_e outcome;
+    string when;
+
+    strobes = {bus_cs_n, bus_we_n, bus_oe_n};
+    when = rst_n ? "" : $sformatf(" %0.3f ns after rst_n fell", $realtime - reset_fall);
+    cycles_checked++;
+    if ($isunknown(strobes) || strobes[2:1] == 2'b10 || strobes == 3'b000)
+      fail($sformatf("strobes cs_n %b we_n %b oe_n %b at the pin edge%s are no bus cycle", bus_cs_n, bus_we_n, bus_oe_n,
+                     when));
+
+    // idle or read
+    if (strobes[1]) begin
+      if (!strobes[2] && $isunknown(bus_addr))
+        fail($sformatf("read at the pin edge%s with bus_addr %05h", when, bus_addr));
+      if (four_state && chip_data !== 39'bz)
+        fail($sformatf("%s at the pin edge%s with the data pins driven (%010h)",
+                       strobes[2] ? "idle strobes" : $sformatf("read of word %05h", bus_addr), when, chip_data));
+      return;
+    end
+
+    // write
+    if ($isunknown(bus_addr) || $isunknown(chip_data))
+      fail($sformatf("write strobes at the pin edge%s with bus_addr %05h and data pins %010h, not a whole write", when,
+                     bus_addr, chip_data));
+    if (!store_pending) begin
+      outcome = reference.run(STEP_LIMIT, expected);
+      if (outcome == REF_ERROR) fail(reference.error_text);
+      if (outcome != REF_STORE)
+        fail($sformatf("write of %08h to word %05h at the pin edge%s after the program has ended", chip_data[31:0],
+                       bus_addr, when));
+      store_pending = 1;
+    end
+    if (bus_addr != expected.word || (expected.known && chip_data[31:0] != expected.data))
+      fail($sformatf("write of %08h to word %05h at the pin edge%s, the program's next store (pc %08h) is of %08h to word %05h",
+                     chip_data[31:0], bus_addr, when, expected.pc, expected.data, expected.word));
+    check = secded_check(chip_data[31:0]) ^ (expected.bus_error ? 7'b0000011 : 7'b0000000);
+    if (chip_data[38:32] != check)
+      fail($sformatf("write to word %05h at the pin edge%s has check bits %02h, expected %02h", bus_addr, when,
+                     chip_data[38:32], check));
+  endfunction
 
   // program image
 
@@ -735,8 +855,9 @@ module puffin_fault_tb;
   endtask
 
   // A chip reset while a word store is on the pins. Every pin changes only at a pin edge, a fall
-  // ahead of the SRAM's edge still lets the SRAM take the whole word there, and within three core
-  // cycles the bus is idle and bus_clk stops.
+  // ahead of the SRAM's edge still lets the SRAM take the whole word there, a transfer that
+  // starts up to the second core edge after the fall is whole too, and within six core cycles
+  // the bus is idle and bus_clk stops.
   task automatic pin_reset_trial();
     realtime launch;
     real fraction;
@@ -765,14 +886,17 @@ module puffin_fault_tb;
     reset_store_value = {bus_ecc, bus_data};
     reset_old_value = sram.peek(bus_addr);
     reset_store_writes = 0;
+    reset_transfers = 0;
     reset_idle_time = -1.0;
     pin_reset_window = 1;
-    comparing = 0;
     sram_held = 1;
     reset_fall = $realtime;
+    reset_edge = core_edge;
+    reset_period = core_edge - previous_core_edge;
     reset_pins = bus_pins();
     fork
       sample_reset_pins(reset_pins, where);
+      watch_reset_bus(where);
     join_none
     rst_n = 0;
 
@@ -788,18 +912,10 @@ module puffin_fault_tb;
                          reset_write_time - reset_fall, sram_edge - reset_fall, where));
       end
 
-      // idle bus and stopped bus_clk
+      // the SRAM model restarts its checks once the bus must be idle
       begin
         #(IDLE_CYCLES * period_ns);
-        if ({bus_cs_n, bus_we_n, bus_oe_n} !== 3'b111)
-          fail($sformatf("strobes cs_n %b we_n %b oe_n %b three core cycles after %s", bus_cs_n, bus_we_n, bus_oe_n, where));
-        if (four_state && chip_data !== 39'bz)
-          fail($sformatf("data pins still driven (%010h) three core cycles after %s", chip_data, where));
         sram_held = 0;
-        while (!rst_n) begin
-          @(posedge bus_clk or posedge rst_n);
-          if (!rst_n) fail($sformatf("bus_clk rose %0.3f ns after %s", $realtime - reset_fall, where));
-        end
       end
     join_none
 
@@ -815,8 +931,9 @@ module puffin_fault_tb;
       taken = $sformatf("the SRAM took the whole word at its edge %0.3f ns after the fall", reset_write_time - reset_fall);
     else
       taken = $sformatf("the SRAM had taken the whole word %0.3f ns before it", reset_fall - sram_edge);
-    $display("chip reset %0d: %s, %s; bus idle %0.3f ns and last bus_clk rise %0.3f ns after the fall, %0d samples",
-             pin_resets_done + 1, where, taken, reset_idle_time - reset_fall, bus_rise - reset_fall, reset_samples);
+    $display("chip reset %0d: %s, %s; %0d more transfers, bus idle at the pin edge %0.3f ns, %0d bus_clk rises after it, the last %0.3f ns after the fall, %0d samples",
+             pin_resets_done + 1, where, taken, reset_transfers, reset_idle_edge - reset_fall, reset_bus_rises,
+             bus_rise - reset_fall, reset_samples);
 
     bus_reads_single = 0;
     bus_reads_double = 0;
@@ -825,13 +942,122 @@ module puffin_fault_tb;
     wait_ns(period_ns * 0.41);
     rst_n = 1;
     pin_reset_window = 0;
-    comparing = 1;
     restart_seen = 0;
     restart_watch = 1;
     pin_resets_done++;
     for (int i = 0; i < 1000 && !restart_seen; i++) @(posedge clk);
     if (!restart_seen) fail("no fetch within 1000 cycles of the rst_n release");
     restart_watch = 0;
+  endtask
+
+  // A chip reset that falls a given time ahead of a pin edge at which a word write starts. The
+  // bus unit's strobes, loaded at a bus_clk rise, reach the pins at the next core edge, so the
+  // write is known from them a core period ahead. The SRAM model's reset is held off for as long
+  // as rst_n is low, because the chip's SRAM has none, and after the trial the SRAM must hold the
+  // program's stores and nothing else.
+  task automatic pin_delay_trial();
+    real fall_ns;
+    realtime write_edge;
+    string where;
+
+    fall_ns = single_fall_ns > 0.0 ? single_fall_ns : DELAY_FALL_NS[pin_resets_done];
+    wait_cycles(60 + 17 * pin_resets_done);
+    do begin
+      @(posedge bus_clk);
+      #0.001;
+    end while (dut.u_core.u_memsys.u_bus.strobes_q[2:1] !== 2'b00);
+    write_edge = core_edge + (core_edge - previous_core_edge);
+    where = $sformatf("rst_n fell %0.1f ns ahead of the pin edge at which the write of word %05h starts", fall_ns,
+                      dut.u_core.u_memsys.u_bus.addr_q);
+    #(write_edge - fall_ns - $realtime);
+
+    reset_store_word = bus_addr;
+    reset_store_value = {bus_ecc, bus_data};
+    reset_store_writes = 0;
+    reset_transfers = 0;
+    reset_idle_time = -1.0;
+    pin_reset_window = 1;
+    sram_held = 1;
+    reset_fall = $realtime;
+    reset_edge = core_edge;
+    reset_period = core_edge - previous_core_edge;
+    reset_pins = bus_pins();
+    fork
+      sample_reset_pins(reset_pins, where);
+      watch_reset_bus(where);
+    join_none
+    rst_n = 0;
+
+    wait_cycles(PIN_RESET_CYCLES);
+    if (bus_clk !== 1'b0) fail($sformatf("bus_clk not low while rst_n is low, %s", where));
+    if (!bus_idle())
+      fail($sformatf("bus not idle %0d core cycles after the fall: strobes %b, data pins %010h, %s", PIN_RESET_CYCLES,
+                     {bus_cs_n, bus_we_n, bus_oe_n}, chip_data, where));
+    check_memory(where);
+    $display("chip reset %0d: %s; %0d transfers after the fall, bus idle at the pin edge %0.3f ns, %0d bus_clk rises after it, the last %0.3f ns after the fall",
+             pin_resets_done + 1, where, reset_transfers, reset_idle_edge - reset_fall, reset_bus_rises, bus_rise - reset_fall);
+
+    bus_reads_single = 0;
+    bus_reads_double = 0;
+    expected_bus_error = 0;
+    restart_reference();
+    sram_held = 0;
+    wait_ns(period_ns * 0.41);
+    rst_n = 1;
+    pin_reset_window = 0;
+    restart_seen = 0;
+    restart_watch = 1;
+    pin_resets_done++;
+    for (int i = 0; i < 1000 && !restart_seen; i++) @(posedge clk);
+    if (!restart_seen) fail("no fetch within 1000 cycles of the rst_n release");
+    restart_watch = 0;
+  endtask
+
+  // every SRAM word against the reference model, which has taken each store that the SRAM took
+  function automatic void check_memory(input string where);
+    for (int unsigned i = 0; i < MEM_WORDS; i++)
+      if (sram.peek(i) !== 39'(reference.memory[i]))
+        fail($sformatf("SRAM word %05h holds %010h, where the program's stores leave %010h, %s", i, sram.peek(i),
+                       reference.memory[i], where));
+  endfunction
+
+  // The bus must be idle at a pin edge within IDLE_CYCLES of the fall, and bus_clk rises no later
+  // than the fifth core edge after the fall while rst_n is low. bus_clk rises every third core
+  // edge, so that leaves it at most one rise between the first idle pin edge and the fifth edge.
+  task automatic watch_reset_bus(input string where);
+    realtime last_rise;
+    realtime idle_limit;
+
+    last_rise = reset_edge + LAST_BUS_EDGE * reset_period;
+    idle_limit = reset_fall + IDLE_CYCLES * reset_period;
+    reset_idle_edge = -1.0;
+    reset_bus_rises = 0;
+    fork
+      // first idle pin edge
+      while (!rst_n && reset_idle_edge < 0) begin
+        @(posedge clk);
+        #0.001;
+        if (pin_edge == core_edge && bus_idle()) reset_idle_edge = core_edge;
+      end
+
+      begin
+        #(idle_limit - $realtime);
+        if (!rst_n && reset_idle_edge < 0)
+          fail($sformatf("bus not idle at a pin edge %0d core cycles after the fall: strobes cs_n %b we_n %b oe_n %b, data pins %010h, last pin edge %0.3f ns after the fall, %s",
+                         IDLE_CYCLES, bus_cs_n, bus_we_n, bus_oe_n, chip_data, pin_edge - reset_fall, where));
+      end
+
+      // bus_clk rises
+      while (!rst_n) begin
+        @(posedge bus_clk or posedge rst_n);
+        if (!rst_n) begin
+          if (reset_idle_edge >= 0) reset_bus_rises++;
+          if ($realtime > last_rise + EDGE_TOLERANCE)
+            fail($sformatf("bus_clk rose %0.3f ns after the fall, later than the core edge %0d after it (%0.3f ns), %s",
+                           $realtime - reset_fall, LAST_BUS_EDGE, last_rise - reset_fall, where));
+        end
+      end
+    join
   endtask
 
   // the bus pins as the chip drives them
@@ -872,22 +1098,36 @@ module puffin_fault_tb;
     end
   endtask
 
+  // A transfer that the SRAM takes after the fall is the one that was on the pins then, or one
+  // that started at a pin edge up to the second core edge after the fall. Every write among them
+  // must be the program's next store.
   function automatic void check_reset_write();
-    if (!transfer_write)
-      fail($sformatf("bus read of word %05h after rst_n fell", transfer_word));
-    if (transfer_word != reset_store_word || {transfer_check, transfer_data} !== reset_store_value)
-      fail($sformatf("SRAM wrote %02h %08h to word %05h after rst_n fell, with the store of %010h to word %05h on the pins",
-                     transfer_check, transfer_data, transfer_word, reset_store_value, reset_store_word));
-    reset_store_writes++;
-    reset_write_time = transfer_time;
+    realtime start;
+    start = transfer_time - (BUS_DIVIDE - 1) * reset_period;
+    if (start < reset_fall) begin
+      if (!transfer_write)
+        fail($sformatf("bus read of word %05h on the pins as rst_n fell", transfer_word));
+      if (transfer_word != reset_store_word || {transfer_check, transfer_data} !== reset_store_value)
+        fail($sformatf("SRAM wrote %02h %08h to word %05h after rst_n fell, with the store of %010h to word %05h on the pins",
+                       transfer_check, transfer_data, transfer_word, reset_store_value, reset_store_word));
+      reset_store_writes++;
+      reset_write_time = transfer_time;
+    end else begin
+      if (start > reset_edge + START_EDGES * reset_period + EDGE_TOLERANCE)
+        fail($sformatf("the SRAM took a bus %s of word %05h that started at a pin edge %0.3f ns after rst_n fell, later than the core edge %0d after it",
+                       transfer_write ? "write" : "read", transfer_word, start - reset_fall, START_EDGES));
+      reset_transfers++;
+    end
+    if (transfer_write) check_write();
   endfunction
 
   task automatic store_loop();
     case (test)
       "cpu_reset_stores": if (cpu_resets_done < CPU_RESET_TRIALS) cpu_reset_trial();
       "pin_reset_stores": if (pin_resets_done < PIN_RESET_TRIALS) pin_reset_trial();
+      "pin_reset_delays": if (pin_resets_done < delay_trials) pin_delay_trial();
       "power_up_reset": ;
-      default: fail("the store loop runs only under cpu_reset_stores, pin_reset_stores and power_up_reset");
+      default: fail("the store loop runs only under cpu_reset_stores, pin_reset_stores, pin_reset_delays and power_up_reset");
     endcase
   endtask
 
@@ -1194,7 +1434,7 @@ module puffin_fault_tb;
   // runs
 
   // Power-up with rst_n low from time 0, sampled at a quarter and three quarters of each core
-  // period. The pins may be unknown until clk has run three cycles, and the bus is idle from then
+  // period. The pins may be unknown until clk has run five cycles, and the bus is idle from then
   // on. The program then starts as in every other run.
   task automatic power_up_check();
     int unsigned samples;
@@ -1221,7 +1461,7 @@ module puffin_fault_tb;
     if ($test$plusargs("start=")) #0.001 rst_n = 0;
     #(0.25 * period_ns - $realtime);
     repeat (2 * PIN_RESET_CYCLES) begin
-      if ($realtime < IDLE_CYCLES * period_ns) begin
+      if ($realtime < POWER_UP_CYCLES * period_ns) begin
         samples++;
         if (any_x({bus_cs_n, bus_we_n, bus_oe_n})) unknown_strobes++;
         if (any_x(bus_addr)) unknown_address++;
@@ -1238,7 +1478,7 @@ module puffin_fault_tb;
       #(0.5 * period_ns);
     end
     $display("power-up with rst_n low: in the first %0d core cycles %0d of %0d samples had unknown strobes, %0d an unknown address, %0d unknown data pins and %0d an unknown bus_clk",
-             IDLE_CYCLES, unknown_strobes, samples, unknown_address, unknown_data, unknown_clock);
+             POWER_UP_CYCLES, unknown_strobes, samples, unknown_address, unknown_data, unknown_clock);
     $display("power-up with rst_n low: strobes high from %0.3f ns and data pins released from %0.3f ns, core period %0.3f ns",
              strobes_high, data_released, period_ns);
   endtask
@@ -1294,6 +1534,7 @@ module puffin_fault_tb;
     if (flush_window < 0) fail($sformatf("unknown flush %s", flush));
     if (!(inject inside {"group", "reg", "fill", "checkpoint"})) fail($sformatf("unknown injection %s", inject));
     if (!$value$plusargs("bist_write=%d", bist_write)) bist_write = 2;
+    if ($value$plusargs("fall_ns=%f", single_fall_ns)) delay_trials = 1;
     reference = new();
     fork
       forever begin
@@ -1309,7 +1550,7 @@ module puffin_fault_tb;
     limit_us = 1000.0;
     case (test)
       "bist_release": program_name = "bist_release";
-      "cpu_reset_stores", "pin_reset_stores", "power_up_reset": program_name = "reset_stores";
+      "cpu_reset_stores", "pin_reset_stores", "pin_reset_delays", "power_up_reset": program_name = "reset_stores";
       "sleep_uncorrectable", "sleep_corrected": program_name = "sleep_counters";
       "sleep_bus_error": program_name = "sleep_bus_error";
       "throughput_report", "throughput_bodies": program_name = "throughput";
@@ -1323,11 +1564,15 @@ module puffin_fault_tb;
     spi.lead_ns = 50.0;
     spi.tail_ns = 25.0;
 
+    if (test == "pin_reset_delays")
+      $display("clears delayed by %0.2f ns at the strobe sources, %0.2f ns at the other pin sources, %0.2f ns at the sequencer and core side, %0.2f ns at the pin registers",
+               `PUFFIN_STROBES_CLEAR_NS, `PUFFIN_SOURCES_CLEAR_NS, `PUFFIN_CONTROL_CLEAR_NS, `PUFFIN_PINS_CLEAR_NS);
     if (test == "power_up_reset") power_up_check();
     start_program(limit_us);
-    if (test inside {"cpu_reset_stores", "pin_reset_stores", "power_up_reset"}) begin
+    if (test inside {"cpu_reset_stores", "pin_reset_stores", "pin_reset_delays", "power_up_reset"}) begin
       wait (rst_n);
       phase_watch = 1;
+      cycle_watch = test == "pin_reset_delays";
     end
     finish_program();
 
@@ -1338,6 +1583,8 @@ module puffin_fault_tb;
       "pin_reset_stores":
         if (pin_resets_done != PIN_RESET_TRIALS)
           fail($sformatf("%0d of %0d chip resets made", pin_resets_done, PIN_RESET_TRIALS));
+      "pin_reset_delays":
+        if (pin_resets_done != delay_trials) fail($sformatf("%0d of %0d chip resets made", pin_resets_done, delay_trials));
       "sleep_uncorrectable", "sleep_corrected":
         if (sleeps_served != SLEEP_LINES + 1) fail($sformatf("the core slept %0d times, expected %0d", sleeps_served, SLEEP_LINES + 1));
       "sleep_bus_error":
@@ -1356,6 +1603,7 @@ module puffin_fault_tb;
       $display("%0d bus reads of a word with one wrong bit, %0d with two, counted once each", bus_reads_single,
                bus_reads_double);
     if (phase_watch) $display("%0d changes of the bus pins, each at its phase", phase_changes);
+    if (cycle_watch) $display("%0d pin edges, each with one whole bus cycle", cycles_checked);
 
     if (writes_checked == 0) fail("no write was checked");
     if (!failed) begin
