@@ -104,7 +104,7 @@ help:
 	@echo "make enable-pin-timing  worst setup into the I-cache enable pins, on the last sign-off's extraction"
 	@echo "make upset-window  the window of late upsets, measured on the final layout"
 	@echo "make bus-pin-timing  worst setup and hold at the bus pins, on the last sign-off's extraction"
-	@echo "make reset-window  spread of the arrivals of a fall of rst_n at the bus pin registers, on the last sign-off's extraction"
+	@echo "make reset-window  what a fall of rst_n reaches between clock edges, and when, on the last sign-off's extraction"
 	@echo "make pad-tables  load range, own capacitance and delay of the kit's output pads"
 	@echo "make power-breakdown  the last sign-off's power by unit, kind and array access (POWER_BASE=instances.tsv"
 	@echo "                with POWER_BASE_NETLIST=netlist: against another run)"

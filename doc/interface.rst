@@ -58,15 +58,15 @@ Resets
 
 The chip has three resets. Each one alone does the following.
 
-``rst_n`` low resets everything asynchronously but the bus pins, which need ``clk``. Every bus pin
-takes its idle value at the next pin edge, one core clock period after a rising edge of ``bus_clk``
-and at most three core clock cycles after the fall. ``bus_clk`` rises at most once more, up to the
-third core clock edge after the fall, and then stops. A write that is on the pins when ``rst_n``
-falls is written whole at the rising edge of ``bus_clk`` that ends its cycle. A fall some 3 to 14
-ns, by corner, ahead of a pin edge at which a transfer starts can leave that transfer in part on
-the pins (Puffin-MCU integration notes, section Known limits). After power-up with ``rst_n`` low,
-the bus pins and ``bus_clk`` have no defined value until ``clk`` has run three cycles, and
-``bus_clk`` can rise with the strobes low in that time. The release of ``rst_n`` reaches each clock
+``rst_n`` low resets the whole chip on ``clk`` edges, so ``clk`` must run, and clears the SPI port
+at once. Every bus pin takes its idle value at one pin edge, one core clock period after a rising
+edge of ``bus_clk``, at most six core clock cycles after the fall: strobes high, address and data
+0 and no data pin driven. A transfer that is on the pins when ``rst_n`` falls, or that starts at a
+pin edge before the bus goes idle, stays whole on the pins until the next pin edge, so a write is
+written whole at the rising edge of ``bus_clk`` that ends its cycle. ``bus_clk`` rises at most
+once more, with the bus idle, up to the sixth core clock edge after the fall, and then stops.
+After power-up with ``rst_n`` low, the bus pins and ``bus_clk`` have no defined value until ``clk``
+has run five cycles, and ``bus_clk`` can rise with the strobes low in that time. The release of ``rst_n`` reaches each clock
 domain through a synchronizer, so the CPU starts to fetch from address 0 a few core clock cycles
 after the pin rises. After release the caches clear their tag arrays, which takes 256 cycles,
 before the first fetch completes. Every SPI register returns to its reset value.
@@ -211,7 +211,7 @@ the time between two rising edges. ``bus_clk`` is high for half a core clock per
 low for the remaining 21.37 ns of the 25.641 ns cycle, and the SRAM on the board must accept a
 clock high time of 4.27 ns. The chip changes its outputs one core clock period (8.547 ns) after a
 rising edge of ``bus_clk``, never while ``bus_clk`` is high, and they are valid at least 11 ns
-before the next rising edge. This holds in every reset too, and from the third ``clk`` cycle after
+before the next rising edge. This holds in every reset too, and from the fifth ``clk`` cycle after
 power-up (section Resets). They hold for at least 8.547 ns less the difference between the pads'
 delays behind each rising edge at the pins. Read data must be valid
 on the pins 12 ns after the rising edge at which the SRAM drives it and stay valid until the next

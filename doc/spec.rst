@@ -318,8 +318,8 @@ BIST busy                  1    ``u_bist.u_busy``                     hands ever
                                                                       runs
 injection requests         6    ``u_regs.u_inject``                   makes an injection that was not
                                                                       written, or loses one
-late pin reset             3    ``u_resets.u_root_late``              after a fall of ``rst_n``, clears the bus
-                                                                      pins before the SRAM has sampled a write
+reset chain                5    ``u_resets.u_root_late``              resets the chip, or stops the bus pins
+                                                                      without a reset
 ========================== ==== ===================================== ======================================
 
 The bus unit's sequencer with the store buffer's head pointer, the store buffer's tail pointer, the
@@ -927,7 +927,7 @@ The chip has three resets. Each one alone does the following.
 ===================== ============================================ ==========================================
 Reset                 Resets                                       Keeps
 ===================== ============================================ ==========================================
-``rst_n`` low         everything, asserted asynchronously          nothing
+``rst_n`` low         everything, on ``clk`` edges                 nothing
 CPU reset bit         pipeline, caches, recovery unit, bus unit    SPI port and registers, error counters,
                                                                    ``STATUS.ERR`` and ``BUS_ERROR``,
                                                                    ``BUS_ERROR_ADDR``, BIST
@@ -935,21 +935,35 @@ CPU reset bit         pipeline, caches, recovery unit, bus unit    SPI port and 
                                                                    register
 ===================== ============================================ ==========================================
 
-``rst_n`` clears the bus clock divider and every pin register, the strobes included, three core
-edges after the fall (``u_resets.u_root_late``), after the next pin edge has loaded the bus unit's
-idle values. No bus pin therefore changes off the pin phase, and a write on the pins stays there
-until the SRAM has sampled it. After power-up with ``rst_n`` low, the late reset, the divider and
-the pin registers start at unknown values, and the pins and ``bus_clk`` are defined once ``clk``
-has run three cycles. ``rst_n`` is released through
-synchronizers for the core and register domain, for the bus clock and for the CPU. The CPU reset is released on the bus side first and then on the core side. The
+``rst_n`` clears only the root synchronizer (``u_resets.u_sync_root``) and the SPI port at once.
+A five-stage chain behind the synchronizer (``u_resets.u_root_late``, triplicated like the
+synchronizers) takes the rest of the chip into reset on core clock edges, so the fall reaches no
+register behind the bus pins between two edges. Its first stage takes the synchronizer's output,
+which can fall at any time. From the edge after the second stage falls, ``bus_stop`` makes every
+bus pin register load its idle value, which is also its reset value: strobes high, address, data
+and check bits 0, and no data pin driven. The pins therefore go idle together at the first pin
+edge from the third core edge after the fall reaches the chain. The fall reaches the chain within
+one core period less its setup time (5.3 ns at the slow corner, ``make reset-window``), so the
+pins are idle no later than the sixth core edge after the fall. The fifth stage falls at the fifth edge and clears every other register of
+the core, bus and CPU domains, the clock divider and the pin registers, which by then hold their
+reset values. The stop lasts from the second stage to the fifth, so a fall that the chain takes
+for a single cycle also stops the pins before the clear, and it ends with the clear's release.
+A transfer that reached the pins before the stop stays there until the next pin edge, one core
+period after the rising edge of ``bus_clk`` at which the SRAM takes it, so a write is written
+whole. ``bus_clk`` rises at most once more, with the bus idle, and stops once the divider is
+cleared. ``rst_n`` therefore needs ``clk``. After power-up with ``rst_n`` low, the chain, the
+divider and the pin registers start at unknown values, and the pins and ``bus_clk`` are defined
+once ``clk`` has run five cycles. The chain releases everything five core edges after the root
+synchronizer, which takes two edges after ``rst_n`` rises, and the bus clock and CPU domains are
+then released through their own synchronizers, the bus side first and then the core side. The
 SPI frame logic has no synchronizer and is released by ``spi_cs_n`` falling. After release both
 caches clear their tags, the checkpoint is cleared and the CPU fetches from address 0.
 
 Each reset synchronizer (``puffin_reset_sync``) is three two-stage chains with a majority vote
 ahead of its reset mux, because one upset to 0 in a single chain would reset the chip or the CPU.
-All chains clear at once and release on the same edge, so assertion stays asynchronous and release
-still takes two edges of the domain's clock. An upset chain refills from its input within two
-edges.
+All chains clear at once and release on the same edge, so the clear takes effect at once and the
+release still takes two edges of the domain's clock. An upset chain refills from its input within
+two edges.
 
 The CPU reset bit (``CONTROL.CPU_RESET``) is a request. It is taken only when the bus unit reports a
 quiet bus cycle boundary, after the transfer in flight (DR-12), and only at a pin edge, so that the
@@ -1008,9 +1022,9 @@ rising edge with the same 20 ns. The release of the frame logic is therefore tim
 the minimum lead. The minimum input delay is 0, so the MOSI path must not be shorter than the SCK
 path to the capture flop. The scan figures are a quarter of the 40 ns scan period.
 
-``irq`` is synchronized, ``rst_n`` is asserted asynchronously and released through synchronizers,
-``test_mode`` and ``scan_en`` are static within a mode, and ``err`` is a sticky status read at any
-time. The constraints give each of these its written reason.
+``irq`` is synchronized, ``rst_n`` reaches the root synchronizer and the SPI port at once and the
+rest through the timed chain behind it, ``test_mode`` and ``scan_en`` are static within a mode,
+and ``err`` is a sticky status read at any time. The constraints give each of these its written reason.
 
 
 Floorplan
@@ -1240,8 +1254,9 @@ Window on computed values (DR-11)
   register into predicted parity, on that of release 1.2 (run S10) 0.78 ns (9.2%), between the
   same registers, on that of release 2.0 (run S11) 0.73 ns (8.5%), from the I-cache control
   register into predicted parity, on that of release 2.1 (run S13) 0.70 ns (8.2%), from the
-  divider's operand register, and on that of release 2.3 (run S15) 0.72 ns (8.4%), from the
-  I-cache refill register. The figures are static upper bounds for each flop.
+  divider's operand register, on that of release 2.3 (run S15) 0.72 ns (8.4%), from the I-cache
+  refill register, and on that of release 2.4 (run S16) 0.66 ns (7.7%), from the D-cache refill
+  register. The figures are static upper bounds for each flop.
 
 Double error in a checkpoint word
   A register word whose parity fails while its checkpoint word has two bad bits is reloaded as read
