@@ -794,9 +794,15 @@ module puffin_hold_tb;
       end
     join_none
     comparing = 1;
+
+    // The chip reset takes effect at the fifth core edge after the fall, and until then the arrays'
+    // strobes keep their unknown start values, so the premise checks bound into the arrays start
+    // once it holds.
+    $assertoff(0, dut);
     if ($realtime < 1.0) #(1.0 - $realtime);
     rst_n = 0;
     wait_cycles(6);
+    $asserton(0, dut);
     wait_ns(period_ns * 0.41);
     rst_n = 1;
     restart_seen = 0;
