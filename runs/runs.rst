@@ -67,6 +67,9 @@ L18   L17, placement weights     slack     +0.133    0.000     +0.100   --      
 S14   L17 from a clean checkout  sign-off  +0.167    0.000     +0.129   --       0      695,044      `release-2.2.rst`
 N1    2.3 RTL, reset ECO on S14  final     +0.167    0.000     +0.152   --       0      695,044      `release-2.3.rst`
 S15   N1 from a clean checkout   sign-off  +0.167    0.000     +0.129   --       0      695,044      `release-2.3.rst`
+D1    2.4 RTL, hold margin 0.15  sign-off  +0.228    0.000     +0.099   --       0      696,557      `release-2.4.rst`
+D2    D1, hold margin 0.18       slack     +0.229    0.000     +0.136   --       0      700,834      `release-2.4.rst`
+S16   D2 from a clean checkout   sign-off  +0.229    0.000     +0.136   --       0      700,834      `release-2.4.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`. The
@@ -124,6 +127,11 @@ checkout and built the same final DEF (`release-2.2.rst`). N1 is the metal-only 
 on a rebuild of S14's database, timed by the stage's own report on its extraction at maximum RC,
 and S15 ran it from a clean checkout and built the same final DEF. S15 is the layout of release
 2.3 (`release-2.3.rst`).
+
+D1 and D2 are development layouts of release 2.4, laid out anew from its RTL, D1 with the routed
+repair's hold margin of 0.15 ns and D2 with 0.18 ns. D1's area is the flow's own final report.
+S16 ran D2's settings from a clean checkout and built the same final DEF, and is the layout of
+release 2.4 (`release-2.4.rst`).
 
 Function runs after release 2.1
 -------------------------------
