@@ -166,7 +166,13 @@ Other runs on S16
 ``make antenna-strict`` finds no marker on S16's GDS (``antenna_strict: 0 markers on 0 gates``).
 ``make upset-window`` gives 0.655 ns, 7.7 % of the cycle, from ``u_core.u_memsys.u_dcache.u_refill``
 to predicted parity (0.570 ns with library delays alone). ``make bus-pin-timing`` gives the figures
-of the integration notes, section External memory bus. The kit's extra DRC rules (``make drc-extra``) were still running on S16 when this record was written.
+of the integration notes, section External memory bus. The kit's extra DRC rules (``make drc-extra``, two threads) pass on it::
+
+   PASS  drc          3 of 3 items passed, 3573 s
+           note: not counted: 1129 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, Pad.fR_M3, Pad.fR_M4, Pad.fR_M5, Pad.fR_TM1, Pad.fR_TM2)
+
+The deck ran 863 rules with density and found no marker outside the kit's black boxes, with the
+same 1,129 markers inside the pads as in every release.
 
 Function
 --------
