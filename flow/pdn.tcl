@@ -111,6 +111,23 @@ proc pad_rail {inst pin side} {
   return $rail
 }
 
+# The pad's vdd pin shape on TopMetal2 that holds the link's end, a square of the link's width
+# centred at y, or NULL. A supply pad (sg13g2_IOPadVdd) has such a plate over its vdd rail, tied to
+# the rail by its own TopVia2 array, which the views leave out; a link that ends on the plate is
+# joined to the rail already, and a via of the grid's own there would sit 0.10 to 0.14 um from the
+# pad's cuts, under the TopVia2 spacing of 1.06 um (design rule TV2.b).
+proc pin_top_metal2 {inst x0 y x1} {
+  set half [expr {($x1 - $x0) / 2}]
+  foreach geometry [[$inst findITerm vdd] getGeometries] {
+    lassign $geometry layer rect
+    if {[$layer getName] eq "TopMetal2" && [$rect xMin] <= $x0 && [$rect xMax] >= $x1 \
+      && [$rect yMin] <= $y - $half && [$rect yMax] >= $y + $half} {
+      return $rect
+    }
+  }
+  return NULL
+}
+
 # the mesh stripe of the net that crosses the ring nearest to x, within the span x0 to x1
 proc crossing_stripe {net layer ring x x0 x1} {
   set found ""
@@ -165,6 +182,7 @@ set ring_height [expr {round($ring_width * $dbu)}]
 set ring_via [block_via $link_width $ring_height]
 set rail_via [block_via $link_width $link_width]
 set links 0
+set plate_links 0
 foreach inst [$block getInsts] {
   if {![$inst isPad] || ![string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
     continue
@@ -216,7 +234,9 @@ foreach inst [$block getInsts] {
     }
     set swire [odb::dbSWire_create $net ROUTED]
     odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
-    if {$pin eq "vdd"} {
+    if {$pin eq "vdd" && [pin_top_metal2 $inst $x0 $rail_middle $x1] ne "NULL"} {
+      incr plate_links
+    } elseif {$pin eq "vdd"} {
       odb::dbSBox_create $swire $rail_via [expr {($x0 + $x1) / 2}] $rail_middle STRIPE
     } elseif {$stripe eq ""} {
       odb::dbSBox_create $swire $ring_via [expr {($x0 + $x1) / 2}] $ring_middle STRIPE
@@ -224,7 +244,7 @@ foreach inst [$block getInsts] {
     incr links
   }
 }
-puts "pdn: $links links from the ring to north and south pads"
+puts "pdn: $links links from the ring to north and south pads, $plate_links of them ending on a pad's own TopMetal2"
 
 # The rows stop at the arrays' halos. Where the next strap of a rail's own net lies in the halo or
 # over the array, the rail crosses no strap there and hangs up to 55 um from its last via stack.
