@@ -44,7 +44,7 @@ export PUFFIN_LIBS := $(SLOW_LIBS)
 export PUFFIN_LEFS := $(TECH_LEF) $(CELL_LEF)
 export PUFFIN_THREADS := $(THREADS)
 
-.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 fault-bench-release-2.2 fault-bench-delays fault-bench-delays-release-2.3 fault-bench-reset-bad-inputs fault-bench-mutant-96 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 release-2.2 reset_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case floorplan-check ci-flow early bench versions clean FORCE
+.PHONY: all ci upset-bench upset-bench-release-1.0 upset-bench-hold-unguarded upset-bench-memo-unguarded upset-bench-mutant-6 upset-bench-store-bad-inputs upset-bench-late-bad-inputs hold-bench hold-bench-bad-input hold-bench-bad-fill hold-bench-bad-unread hold-bench-bad-premise hold-probe-bad-inputs hold-probe-mutants fault-bench fault-bench-release-2.1 fault-bench-release-2.2 fault-bench-delays fault-bench-delays-release-2.3 fault-bench-reset-bad-inputs fault-bench-mutant-96 picture eco-picture stage-picture help synth equiv floorplan pdn scan_swap place cts route eco release-1.0 release-1.1 release-1.2 metal_eco functional_eco release-2.0 release-2.2 reset_eco final gds gds-compare gds-compare-cases signoff drc-extra antenna-strict antenna-strict-case drc-kit-cells drc-kit-cells-case floorplan-check ci-flow early bench versions clean FORCE
 
 all: ci-flow equiv early
 
@@ -69,12 +69,14 @@ help:
 	@echo "make gds        the final GDS with seal ring and fill"
 	@echo "make gds-compare  layers of GDS_LAYOUT against GDS_BASE: equal below Metal1, fill changed only beside wire changes"
 	@echo "make gds-compare-cases  the comparison on bad inputs made from GDS_CASE, each of which must fail"
-	@echo "make signoff    everything to the GDS, the sign-off command, the project's own checks and the views"
+	@echo "make signoff    everything to the GDS, the sign-off command, the project's own checks, the kit's decks around its cells and the views"
 	@echo "make views      the hand-off views of the final layout, each read back, into $(BUILD)/views"
 	@echo "make views-cases  damaged views, on which the read-back must fail"
 	@echo "make drc-extra  the kit's extra DRC rules on the final GDS, which the whole sign-off leaves out"
 	@echo "make antenna-strict  the stricter antenna deck on the final GDS, for nets across the arrays' edges"
 	@echo "make antenna-strict-case  the antenna check on small layouts within and past its allowance"
+	@echo "make drc-kit-cells  the kit's main and maximal DRC decks around the kit's pads and arrays, which the sign-off takes as black boxes"
+	@echo "make drc-kit-cells-case  the same on a copy with shapes too near a pad's and an array's own, which must fail"
 	@echo "make floorplan-check  holds the placed design to the floorplan and scan targets"
 	@echo "make ci-flow    synthesis through global placement, and the floorplan check"
 	@echo "make equiv      proves the placed netlist equal to the RTL"
@@ -944,6 +946,7 @@ upset-bench-release-1.0:
 signoff: $(BUILD)/final.gds $(if $(filter eco reset_eco,$(FINAL_FROM)),$(RELEASE_2_2_DEF))
 	$(SIGNOFF) run signoff/puffin.toml -D build=$(BUILD_DIR) --out $(BUILD_DIR)/signoff/puffin -j $(THREADS) $(SIGNOFF_FLAGS); \
 	status=$$?; $(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(MAKE) --no-print-directory drc-kit-cells || status=1; \
 	$(if $(filter metal_eco,$(FINAL_FROM)),$(MAKE) --no-print-directory eco-checks || status=1;) \
 	$(MAKE) --no-print-directory views || status=1; exit $$status
 
@@ -1019,6 +1022,39 @@ antenna-strict-case:
 	@grep -q '^FAIL antenna_strict: past the allowance at 1 of' $(ANTENNA_CASE_DIR)/fail.log \
 	  || { tail -5 $(ANTENNA_CASE_DIR)/fail.log; echo "antenna case: no failure of the gate at 250"; exit 1; }
 	@echo "antenna case: ratios of 150 and 210 pass, a ratio of 250 joined on Metal2 fails"
+
+# The kit's main and maximal DRC decks on the areas around the kit's pads and arrays, whose inner
+# shapes the sign-off command's drc check leaves out (it takes them as black boxes). The cut holds
+# every cell of the pad ring and every array, grown by 10 um, and 20 um more as a margin; a copy of
+# the same windows with the kit's cells alone tells the kit's own markers from the project's. The
+# four deck runs go side by side. KIT_CELLS_CASE=near_shapes adds shapes too near a pad's and an
+# array's own, which must fail.
+KIT_CELLS_GDS ?= $(BUILD)/final.gds
+KIT_CELLS_DIR ?= $(BUILD_DIR)/kit_cells_drc
+KIT_CELLS_CASE ?=
+KIT_CELLS_DECKS := main=$(KIT_DECKS)/../ihp-sg13g2.drc maximal=$(KIT_DECKS)/sg13g2_maximal.drc
+KIT_CELLS_THREADS ?= $(shell echo $$(( ($(THREADS) + 3) / 4 )))
+
+drc-kit-cells:
+	@test -f $(KIT_CELLS_GDS) || { echo "FAIL kit_cells_drc: $(KIT_CELLS_GDS) is missing (make gds)"; exit 1; }
+	@rm -rf $(KIT_CELLS_DIR) && mkdir -p $(KIT_CELLS_DIR)
+	$(PYTHON_EXE) checks/kit_cells_cut.py $(KIT_CELLS_GDS) $(KIT_CELLS_DIR) $(KIT_CELLS_CASE) > $(KIT_CELLS_DIR)/cut.log 2>&1; \
+	  status=$$?; cat $(KIT_CELLS_DIR)/cut.log; test $$status -eq 0
+	@for run in $(KIT_CELLS_DECKS); do deck=$${run%%=*}; for label in full kit; do \
+	  top=$$(sed -n "s/^$$label: .*, top cell //p" $(KIT_CELLS_DIR)/cut.log); \
+	  klayout -b -r $${run#*=} -rd input=$(abspath $(KIT_CELLS_DIR))/$$label.gds -rd topcell=$$top \
+	    -rd report=$(abspath $(KIT_CELLS_DIR))/$${label}_$$deck.lyrdb -rd threads=$(KIT_CELLS_THREADS) -rd run_mode=deep \
+	    > $(KIT_CELLS_DIR)/$${label}_$$deck.log 2>&1 & \
+	done; done; wait
+	$(PYTHON_EXE) checks/kit_cells_drc.py $(KIT_CELLS_DIR) $(foreach run,$(KIT_CELLS_DECKS),$(firstword $(subst =, ,$(run))))
+
+drc-kit-cells-case:
+	@if $(MAKE) --no-print-directory drc-kit-cells KIT_CELLS_CASE=near_shapes KIT_CELLS_DIR=$(KIT_CELLS_DIR)_case \
+	  > $(KIT_CELLS_DIR)_case.log 2>&1; then echo "kit cells case: shapes too near the kit's own passed"; exit 1; fi
+	@line=$$(grep '^FAIL kit_cells_drc:' $(KIT_CELLS_DIR)_case.log | tail -n 1); echo "$$line"; \
+	  for rule in TV2.b M4.b; do echo "$$line" | grep -q "$$rule " \
+	  || { echo "kit cells case: no $$rule marker of the added shapes (see $(KIT_CELLS_DIR)_case.log)"; exit 1; }; done
+	@echo "kit cells case: the added TopVia2 and Metal4 shapes fail"
 
 # The README's picture of the final layout, with the standard cells coloured by unit. The PNG is
 # generated, and committed with its script.
