@@ -103,6 +103,12 @@ Release timing of the chain
   edges, passes every upset run, since the bus and CPU synchronizers still release after the stop
   ends. The release is checked by the sign-off's recovery timing only.
 
+TopVia2 space at two supply pads
+  Release 2.4's GDS breaks the kit's rule TV2.b (TopVia2 space, 1.06 um): the supply grid's
+  TopVia2 arrays on the VDD rail of the supply pads at x 1,100 um north and x 1,346 um south lie
+  0.10 to 0.14 um from the pads' own cuts. The sign-off's drc check, which takes the pads as black
+  boxes, and ``make drc-extra`` passed it; ``make drc-kit-cells`` fails on it. Release 2.5 mends it.
+
 Survivors of the mutant draw
   Unchanged: survivors 1 and 105 fail ``make hold-probe-mutants``, control survivor 96 fails
   ``make fault-bench-mutant-96``, and survivor 5, a stored check bit of store buffer entry 1, has no

@@ -70,6 +70,7 @@ S15   N1 from a clean checkout   sign-off  +0.167    0.000     +0.129   --      
 D1    2.4 RTL, hold margin 0.15  sign-off  +0.228    0.000     +0.099   --       0      696,557      `release-2.4.rst`
 D2    D1, hold margin 0.18       slack     +0.229    0.000     +0.136   --       0      700,834      `release-2.4.rst`
 S16   D2 from a clean checkout   sign-off  +0.229    0.000     +0.136   --       0      700,834      `release-2.4.rst`
+S17   S16, no vias at VDD pads   sign-off  +0.229    0.000     +0.136   --       0      700,834      `release-2.5.rst`
 ===== ========================== ========= ========= ========= ======== ======== ====== ============ ==========================
 
 Synthesis runs are in `trial-synthesis.rst`, and the function checks in `function-signoff.rst`. The
@@ -132,6 +133,10 @@ D1 and D2 are development layouts of release 2.4, laid out anew from its RTL, D1
 repair's hold margin of 0.15 ns and D2 with 0.18 ns. D1's area is the flow's own final report.
 S16 ran D2's settings from a clean checkout and built the same final DEF, and is the layout of
 release 2.4 (`release-2.4.rst`).
+
+S17 is S16's flow with the supply grid's TopVia2 arrays left out where a link ends on a supply
+pad's own TopMetal2 plate, run from a clean checkout. Its final DEF differs from S16's by those two
+vias alone, and it is the layout of release 2.5 (`release-2.5.rst`).
 
 Function runs after release 2.1
 -------------------------------
